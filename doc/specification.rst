@@ -1,0 +1,431 @@
+Specification
+=============
+
+``abiu_pca`` measures the phase return of up to four channels of a hopping
+synthesizer. Each channel's down-converted tone is tracked by its own
+phase-locked loop. On every hop the block predicts the continuous reference
+phase of the new frequency state, reloads each loop with it and times how long
+the loop takes to settle. At the end of each dwell the loop's accumulated phase
+correction is the channel's return error for that state. The block emits one
+128-bit record per channel per hop and keeps running statistics. A 257-bit
+capture bus passes through the block in two register stages.
+
+The block is one flat level in sky130hd, closed at 12.0 ns on ``clk_core``.
+What is seen at its ports and registers, including every cycle relation that a
+testbench needs, is in the Interface document. This document gives the
+organisation that produces it, the floorplan and clocking, and the derived
+sizes.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 62
+
+   * - Module
+     - Instances
+     - Function
+   * - ``track_loop``
+     - ``u_loop0`` to ``u_loop3``
+     - NCO, table address, unfold, derotation, detector, PI filter, offset
+       accumulator, settle timer
+   * - ``sincos_table``
+     - ``u_table0``, ``u_table1``
+     - 256x32 table of one channel pair: port 0 for the even channel and for
+       register-port writes, port 1 for the odd channel
+   * - ``phase_store``
+     - ``u_phase_store0`` to ``u_phase_store3``
+     - 512x32 reference-phase store of one channel, with the prediction add
+       and the write-back
+   * - ``phase_predictor``
+     - ``u_predictor``
+     - sequential product ``F(s) * (t_h + 16)``, four bits per cycle
+   * - ``sram_512x32``
+     - ``u_freq_table``
+     - frequency-word table
+   * - ``wrap_solver``
+     - ``u_solver``
+     - run control, hop acceptance and sequencing, dwell capture, record
+       assembly, memory arbitration
+   * - ``statistics``
+     - ``u_stats``
+     - per-channel count, sums, worst case, slips, first visits, histogram
+       read-modify-write, one shared 16x16 squarer
+   * - ``sram_256x32``
+     - ``u_histogram``
+     - settling-time histogram
+   * - ``result_fifo``
+     - ``u_fifo``
+     - 8 records of 128 bits, valid/ready output, drop count
+   * - ``reg_port``
+     - ``u_reg_port``
+     - register-port protocol on ``clk_reg``, request and response holding
+       registers, core-in-reset flag
+   * - ``reg_file``
+     - ``u_reg_file``
+     - core-side responder, register file, memory windows
+   * - ``pass_through``
+     - ``u_pass``
+     - two register stages of the capture bus
+   * - wrappers
+     -
+     - ``sram_256x32``, ``sram_512x32``, ``clock_gate``
+       (``sky130_fd_sc_hd__sdlclkp``), ``sync_2ff``, ``reset_sync``
+
+The parameter ``CHANNELS`` (3 or 4) sets the number of loops and stores. It is
+chosen after the first synthesis, as the value whose cell count is nearest
+37,000. The tables follow it: one per channel pair, so three channels keep both
+tables and leave port 1 of ``u_table1`` idle.
+
+Tracking loop
+-------------
+
+The loop closes in exactly five cycles from the phase register back to itself.
+The gains assume this delay, so the stage map is fixed and the RTL matches the
+model cycle for cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Stage
+     - Work
+     - Timing at ss, 100 C
+   * - 1 address
+     - resolves the carry-save phase, drives the table address
+       (``ph[29:22]``) and pipes the quadrant on
+     - carry-propagate add of 32 bits, then the macro's address setup
+   * - 2 table
+     - macro read, quadrant swap and negate, cosine and sine registers
+     - half a cycle: the macro's data follows the falling edge
+   * - 3 multiply
+     - four 16x16 products (``xi*cos``, ``xq*sin``, ``xq*cos``,
+       ``xi*sin``), each kept as two carry-save vectors
+     - Booth tree without its final adder
+   * - 4 detect
+     - product sums, detector, proportional and integral terms shifted by
+       their gains
+     - two 32-bit adds and a shifter
+   * - 5 filter
+     - integrator update, phase = phase + ``F`` + filter output in carry-save
+       form, hop reload, offset accumulator, settle timer
+     - 3:2 compressors, no carry propagation on the phase
+
+The phase is held in carry-save form (a sum and a carry vector) in stage 5 and
+resolved in stage 1, which otherwise holds only the address. The phase stays
+exact modulo 2\ :sup:`32`, so the model does not see the difference. The
+proportional term enters the last level of the stage-5 compressor tree, so the
+gear select of the change order adds a multiplexer in parallel with the
+earlier levels and no level to the critical path.
+
+Samples enter through the port register and a second register at the tile
+edge, for every channel alike. A sample at the pins in cycle *n* reaches stage
+3 in cycle *n* + 2, where it meets the table word addressed by ``ph(n)``.
+
+Each table word holds the cosine and sine of one angle of the first quadrant,
+so one read per cycle serves one channel and no index fold is needed. The
+quadrant swap and negation fit into the half cycle after the macro's data,
+because the negation of a value of at most 32767 needs no saturation.
+
+Hop and dwell sequence
+----------------------
+
+The solver keeps the run state (active, stop pending, dwell open), the sample
+count ``t``, a spacing counter that saturates at 64 and starts saturated, and
+the state and opening time of the open dwell. An accepted hop in cycle *h*
+starts the sequence below. The stop that closes a run uses the same sequence
+from the capture to the last statistics update, without the reads, the product
+and the reload.
+
+1. Cycle *h*: each loop's offset accumulator, turn flag, settled status,
+   settle time and missing flag are captured, if a dwell is open. The loops'
+   PI updates stop.
+2. Cycle *h* + 1: each phase store whose loop settled writes back
+   ``P(s_old) + O``, with the visited flag set. ``P(s_old)`` is the value read
+   when the closed dwell opened, kept in the store unit. The predictor reads
+   ``F(s_new)``.
+3. Cycle *h* + 2: each store reads ``P(s_new)``. Because the write came first,
+   a hop to the same state reads the updated value.
+4. Cycles *h* + 3 to *h* + 10: the predictor forms ``F(s_new) * (t_h + 16)``
+   modulo 2\ :sup:`32`, four multiplier bits per cycle. In *h* + 11 each store
+   adds its ``P(s_new) & ~1``.
+5. Cycle *h* + 16: every loop reloads its phase with its prediction, loads
+   ``F(s_new)`` and clears its integrator and offset accumulator.
+6. Cycle *h* + 21: the first detector value from the reloaded phase reaches
+   stage 5. This resume strobe restarts the PI updates and the settle timer
+   and, in the gear revision, the gear counter. Errors from the old phase are
+   never judged.
+7. Cycles *h* + 4 to *h* + 15: the closed dwell's records are offered to the
+   FIFO (channel *c* in *h* + 4 + *c*), the statistics are updated in the same
+   cycles, and the histogram is read and written for each channel. All of
+   this ends well before the earliest next hop at *h* + 64.
+
+A dwell of the minimum 64 cycles thus has 43 PI updates. With the default
+gains and an input amplitude between half and full scale, the loop's
+proportional gain per update lies between 0.098 and 0.195 (the detector gives
+about 0.78 of the phase error, in turn units, times the amplitude). The five-
+cycle delay keeps the loop stable below a gain of 0.28. After 43 updates the
+residual of a phase step is below 1.2% at half scale, so the recorded error at
+the defaults is within 2% of the true return error plus the table's
+quantization of about 2\ :sup:`-11` turn.
+
+Return error and slips
+----------------------
+
+The offset accumulator is 40 bits wide, so that a correction of more than one
+turn is seen. The return error is its low 32 bits, which is the principal
+value. A slip is flagged when a settled dwell that is not a first visit has an
+error magnitude above ``SLIP_THRESHOLD``, or when the accumulator left ±1 turn
+during the dwell.
+
+A first visit has no earlier visit to return to. Its offset is the arbitrary
+starting phase of the state, so it is written to the store (when settled) and
+recorded with ``first`` set, but it never enters the error statistics and
+never flags a slip.
+
+Settling is live: any detector value outside the threshold, and any missing
+sample, clears the settled status and the run counter. The record's status is
+the one at the close, so a loop that settles and then leaves the threshold
+records an unsettled dwell, and its transient never reaches the store. The
+settle time is the update index at which the final in-threshold run began.
+
+A dwell that did not settle is recorded with its flag and counted in the
+histogram's last bin. It neither advances its stored phase nor enters the
+error statistics.
+
+Run stop
+--------
+
+A stop that arrives soon after a hop must not capture the new dwell before its
+loops have reloaded, and must not overwrite the capture of the previous dwell
+while that dwell's records are still being written. The solver therefore holds
+a stop pending until 64 cycles have passed since the last accepted hop,
+ignoring new hops meanwhile, then closes the open dwell and reports the run
+stopped 64 cycles later, when the closing sequence has finished. Memory writes
+and a new run start are accepted only from then on.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Memory
+     - Macro
+     - Port 0 (read/write)
+     - Port 1 (read)
+   * - sine/cosine tables
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - even channel every cycle; register-port access while stopped
+     - odd channel every cycle
+   * - frequency table
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - hop read in *h* + 1; register port otherwise
+     - disabled
+   * - phase stores
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - write-back in *h* + 1, read in *h* + 2; clear; register port
+       otherwise
+     - disabled
+   * - histogram
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - read-modify-write per channel; clear; register port otherwise
+     - disabled
+
+The macros register their inputs on the rising edge and give read data after
+the falling edge, so a read in cycle *k* is registered at the end of cycle
+*k* + 1. Every port-0 user is granted by the solver in a fixed order: the hop
+sequence, then the clear, then the register port. A register-port request
+waits while a higher user holds the port. Port 1 of the stores, the frequency
+table and the histogram is held disabled (chip select high) with its address
+tied. The wrappers drive chip select only in the cycles of a real access,
+because a disabled port draws no read current.
+
+The macros have a typical view only. They are timed with the 10% derate of a
+typical-only view, and their address and mask pins carry a 0.04 ns slew limit
+that no cell meets. That limit is listed as a macro-pin exception and replaced
+by the SDC's own limit.
+
+Register-port handshake
+-----------------------
+
+The ``clk_reg`` side (``reg_port``) takes a request at a rising edge with
+``reg_req`` high, ``reg_ack`` low and the port idle. It loads the address,
+write flag and write data into holding registers and raises the request level.
+The ``clk_core`` side (``reg_file``) sees the level through a two-stage
+synchronizer. In the cycle in which the synchronized level is high and the
+responder is armed, the responder performs the access: a register write takes
+effect at the end of that cycle, and a register read is captured into the
+read-data holding register at the same edge. A memory access is performed
+when the solver grants port 0, and its data is captured two cycles later. The
+responder then raises the acknowledge level. The ``clk_reg`` side sees it
+through a two-stage synchronizer, copies the read data to ``reg_rdata``,
+raises ``reg_ack`` and lowers the request level. The responder lowers its
+acknowledge level when it sees the request level low, and ``reg_ack`` falls
+once ``reg_req`` and the synchronized acknowledge are both low.
+
+The request level is held from the load of the holding registers until the
+acknowledge is seen, and the read data from its capture until the request
+level has fallen, so both crossings carry stable data qualified by a
+synchronized level. The responder is armed only after it has seen the request
+level low, so a request that was already high when the core's reset ended is
+never performed.
+
+Resets of one domain:
+
+* The holding registers on both sides have no reset. The ``clk_reg`` side
+  loads its holding registers only while idle with the synchronized
+  acknowledge low, and the idle state is reached after reset only when the
+  acknowledge is low. Its minimum reset length covers the core's longest
+  execution, so the core has finished any request that it took before the
+  ``clk_reg`` side can load new values. A request is thus performed as it was
+  written, or not at all.
+* ``rst_core_n`` sets a core-in-reset flag in the ``clk_reg`` domain
+  asynchronously. The flag is released through its own two-stage synchronizer
+  after the core reset ends, and passes through two further ``clk_reg``
+  stages, reset to 1 by ``rst_reg_n``, before the protocol logic uses it.
+  While it is set, a transfer waiting for the core ends with ``reg_ack``, read
+  data 0 and ``ABORTED`` set, and no new transfer to a core address starts.
+  The extra stages keep the state, acknowledge and abort registers from
+  sampling a signal that changes between them.
+
+Capture pass-through
+--------------------
+
+Stage 1 registers ``raw_in_data`` and ``raw_in_valid`` near the west edge,
+stage 2 near the east edge, so that the 2.8 mm between them get a whole
+cycle. The 256 data flops of each stage are clock-gated by that stage's
+incoming valid. The two valid flops run on the free-running clock, because a
+valid gated by itself would hold its last 1.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 20 50
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``clk_core``
+     - ``clk_core``
+     - 12.0 ns; 40 ns in shift
+     - everything except the register-port front end
+   * - ``clk_reg``
+     - ``clk_reg``
+     - 40 ns
+     - register-port protocol, request and response holding registers,
+       core-in-reset flag
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer on its own clock. The modes are ``func`` and ``shift``. In
+``shift``, ``test_mode`` = 1 bypasses the reset synchronizers and ``scan_en`` =
+1 opens the clock gates through their test enables. Both clock ports are driven
+at 40 ns. There are eight chains, seven on ``clk_core`` and one on
+``clk_reg``, stitched by placement, and no chain mixes domains or ends on a
+synchronizer's first stage.
+
+Clock gates stand per loop (the stage registers that only move in a run), on
+the predictor's product registers, the statistics accumulators, the register
+file, the FIFO entries and the 256 data flops of each pass-through stage.
+
+Floorplan
+---------
+
+The core is sized for 46% utilization, counting standard cells and macros,
+with a 1.5:1 outline whose long side runs west to east. With four channels the
+macros take 1.995 mm\ :sup:`2` (three 479.78 x 397.5 um and five 683.1 x
+416.54 um macros). With an estimated 0.47 mm\ :sup:`2` of cells the core is
+about 5.36 mm\ :sup:`2`, 2,835 x 1,890 um. The outline is computed from the
+synthesis at the chosen ``CHANNELS`` and frozen at RTL freeze.
+
+From south to north the core has five bands:
+
+1. A south macro row, 30 um above the core edge, in orientation FS so that
+   port 0's data pins face north: ``u_phase_store0``, ``u_freq_table``,
+   ``u_phase_store2``. The clock, reset and scan pins sit in the gap west of
+   ``u_freq_table``.
+2. The loop band. Tile 0 in the west holds ``u_table0`` with loop 0 on its
+   south and west sides and loop 1 on its north and east sides. Seven of port
+   1's address pins are on the macro's south edge near its south-east corner,
+   so that corner, about 85 x 85 um, belongs to the odd loop. The hop logic
+   sits in the centre. Tile 1 in the east holds ``u_table1`` with loops 2 and
+   3, and the FIFO sits at the east end beside the result pins.
+3. A north macro row in orientation N, so that port 0's data pins face south:
+   ``u_phase_store1`` over loop 1, ``u_histogram`` over the hop logic,
+   ``u_phase_store3`` over loop 3. The register port and register file sit in
+   the gap west of ``u_histogram``, under the register-port pins.
+4. A 30 um channel for the tie cells of the unused port-1 pins. Two port-1
+   address pins of each 512x32 macro face the loop band, and their tie cells
+   sit there.
+5. The pass-through corridor along the north edge, free of macros.
+   ``raw_in_*`` pins take the northern part of the west edge and
+   ``raw_out_*`` the northern part of the east edge.
+
+The corridor's height follows from its 257 wires on met3 at 70% use of the
+0.68 um pitch: 257 x 0.68 / 0.7 = 250 um. The macro rows take 416.54 um each,
+the south margin and the tie channel 30 um each, and the loop band the
+remainder, 747 um at a core height of 1,890 um. The floorplan script fails when
+the loop band would be shorter than the table height plus the loops' rows
+around it.
+
+Each phase store sits beside its own loop, so only the shared product, the
+state address and the sequence strobes cross the die. The capture bus never
+enters the loop band, and the register-port wires cross the corridor on
+vertical layers only. Samples for loops 2 and 3 and the record words to the
+FIFO cross a tile, so they are registered at the tile edge, with the same
+latency for every channel.
+
+Signals use li1 to met4. met5 carries power only: horizontal met5 straps over
+the whole die, vertical met4 straps between macros, and a macro grid that joins
+each macro's met4 ring from met5. The static drop limit is 3% of each rail at
+the typical corner, taking 4 mW for each SRAM on top of its own Liberty power
+(about 2.3 mW for each clocked port at 83.33 MHz). The clock root is in the
+centre of the loop band, fed from the south pin gap. SRAM clock pins are sinks
+of the same tree and are held within 150 ps of their tile's mean flop arrival.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Target
+   * - placed worst setup slack at ss, with scan flops, clock gates, 5% OCV
+       and 0.36 ns uncertainty, before RTL freeze
+     - at least -0.6 ns
+   * - sign-off setup and hold, every mode and corner
+     - at least 0
+   * - cells
+     - nearest 37,000 with ``CHANNELS`` set; at most 74,000
+   * - utilization at the floorplan
+     - 46%
+   * - throughput
+     - one sample per channel per cycle, hops every 64 cycles, one record per
+       channel per hop
+   * - static IR drop
+     - 3% per rail
+
+Port budgets count from the mean clock arrival at the port registers: inputs
+4.8 ns (samples), 5.4 ns (hops), 6.0 ns (capture bus), 20 ns (register port);
+outputs 6.0 ns (results, capture bus, ``s_axis_tready``) and 20 ns (register
+port). Every input is driven by ``sky130_fd_sc_hd__buf_2`` and every output
+drives 20 fF. In ``shift`` every port has half the 40 ns period.
+
+Change order: gear-shifted acquisition
+--------------------------------------
+
+The gear revision multiplies the proportional term by four for the first
+``GEAR_LENGTH`` PI updates after each resume strobe (1 to 31, 0 switches it
+off). ``GEAR_LENGTH`` is ``GAINS`` bits 20:16, which read 0 in the base
+revision. A 5-bit down-counter shared by all loops is loaded by the resume
+strobe, and each loop's stage 5 selects ``p << 2`` while the counter is not
+zero. It is an ECO on the routed base database: room for its cells is kept
+beside each loop's stage 5 and beside the register file, and its flops join
+existing clock leaves and chains.
