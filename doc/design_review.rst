@@ -1,0 +1,187 @@
+Design review
+=============
+
+The plan was reviewed before the RTL was written by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+the boundaries and corners, the clock and power plans and the design's own
+hazards. Each finding below has its failing case, its severity, the fix now in
+the Specification (or the reason for none) and the test or run that covers it.
+Runs named ``test=...`` are runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 30 27
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A pass-through valid gated by its own valid: one beat with
+       ``raw_in_valid`` high, then low. Stage 1's gate closes with its valid
+       at 1, and ``raw_out_valid`` stays high, so the capture controller takes
+       the beat every cycle.
+     - serious
+     - Only the 256 data flops of each stage are gated, by that stage's
+       incoming valid. Both valid flops run on the free-running clock.
+     - ``test=pass_through``: single beats and back-to-back bursts separated
+       by idle cycles, each beat out exactly once, two cycles later.
+   * - The first hop of a run closes a dwell that never opened. It writes back
+       a store entry with an offset collected while tracking nothing, sets
+       the visited flag and pushes records, so the real first visit is not
+       marked.
+     - serious
+     - A dwell-open flag, cleared at run start. The first hop only opens a
+       dwell, and the run stop closes the open one, so *H* hops give *H*
+       records per channel. The spacing counter starts saturated.
+     - ``test=hop_rules``: two runs back to back with different first states
+       (no record, store write or statistics for the opening hop), a run
+       stopped mid-dwell; ``record_ratio`` of exactly 1 in
+       ``test=workload``.
+   * - A core reset alone during a register-port transfer replays the
+       request or returns stale data: read A has ``reg_ack`` high and
+       ``reg_req`` held when ``rst_core_n`` pulses. The core leaves reset,
+       sees the request still high and performs A again; its acknowledge can
+       complete read B with A's data, and a run start is applied twice.
+     - serious
+     - The core responder is armed only after it has seen the request level
+       low. A core-in-reset flag in the ``clk_reg`` domain ends a transfer in
+       flight with an acknowledge, read data 0 and ``ABORTED``, and holds new
+       core requests until the core is out of reset.
+     - ``test=resets``: ``rst_core_n`` alone at its minimum length in each
+       cycle of a read and of a write, each followed at once by a new
+       transfer; the same for ``rst_reg_n`` alone and both together.
+   * - The gear window and the settle timer start at the reload, before the
+       first detector value of the reloaded phase reaches stage 5. A gear
+       length of 1 to 4 boosts nothing, and on a same-state hop with a settle
+       count of 3 the loop is declared settled on errors of the old phase.
+     - serious
+     - The resume strobe in *h* + 21, the first stage-5 cycle carrying an
+       error from the reloaded phase, starts the settle timer and the gear
+       counter. The gear window counts PI updates from that strobe.
+     - ``test=hop_rules``: a same-state hop with a settle count of 3 and a
+       disturbed old phase (no early settle). The gear revision's runs with
+       lengths 1 and 31.
+   * - A reload at *h* + 48 leaves 12 PI updates in a 64-cycle dwell. The
+       captured offset is 0.35 to 1.31 of the true return error, the residual
+       is written into the store and reappears on later visits, and a settle
+       count above 13 can never be met.
+     - serious
+     - The predictor forms its product four bits per cycle and R = 16, which
+       gives 43 PI updates per minimum dwell. An unsettled dwell neither
+       advances its store nor enters the statistics. The Specification states
+       the expected accuracy at the register defaults.
+     - ``test=workload``: 64-cycle spacing, coherent tones with known phase
+       steps, each record against the model and the error within the stated
+       accuracy; ``test=hop_rules``: unsettled dwells leave the store
+       unchanged.
+   * - Fixed band heights do not fit every core that the sizing rule allows:
+       at three channels the core is 1,778 um tall and the stack of fixed
+       bands overflows by 55 um.
+     - serious
+     - The outline comes from the synthesis at the chosen ``CHANNELS``. The
+       band heights are derived from the core height, the corridor from its
+       track need, and the loop band takes the remainder. The floorplan
+       script fails when the stack does not fit.
+     - The floorplan check in CI, seen to fail on a core that is too short,
+       and the placed layout picture.
+   * - Port 1's address pins of the 256x32 table are not all on its north and
+       east sides: seven are on the south edge near the south-east corner,
+       inside the even loop's strip. Two port-1 address pins of each 512x32
+       macro face the loop band.
+     - minor
+     - The table's south-east corner belongs to the odd loop, and the ties
+       for the 512x32 pins sit on the loop-band side.
+     - The placement regions of the floorplan script; a routed run without
+       violations at those pins.
+   * - SRAM power for the drop: sign-off adds the 4 mW to the macro's own
+       Liberty power, about 2.3 mW per clocked port, so each SRAM is taken at
+       6 to 9 mW.
+     - note
+     - None: this errs on the safe side and stays as the specification's
+       figure.
+     - The drop run, whose record states the macro power used.
+   * - First visits enter the error statistics: after the stores are
+       cleared, a first visit's offset is the state's arbitrary starting
+       phase (0.4 turn, say), yet it enters the sum, the sum of squares and
+       the worst case and can flag a slip. Up to 2,048 such values keep the
+       worst case near half a turn.
+     - serious
+     - A first visit writes its store (when settled) and is recorded with
+       ``first`` set, but never enters ``COUNT``, ``SUM``, ``SUMSQ``,
+       ``WORST`` or ``SLIPS``, and never flags a slip.
+     - ``test=workload`` and ``test=hop_rules``: statistics after first
+       visits with large starting phases against the model and the
+       expected sums.
+   * - A stop soon after a hop: dwell A settled with 0.1 turn, a hop to B in
+       *h*, a stop in *h* + 10. Closing B at once records A's offset as B's
+       (its loops have not reloaded yet) and overwrites A's capture while its
+       records and histogram update are still pending.
+     - serious
+     - A stop is held pending until 64 cycles after the last accepted hop,
+       with new hops ignored, then closes the dwell. The run is reported
+       stopped, and memory writes and a restart are accepted, only when that
+       closing sequence has finished.
+     - ``test=hop_rules``: a stop written a few cycles after a hop; both
+       dwells' records against the model.
+   * - Missing samples settle a loop without a signal: with
+       ``s_axis_tvalid`` low from the reload to the next hop, each zero
+       sample gives a detector output of 0, the loop settles with offset 0
+       and the store is written with the visited flag set, so the next real
+       visit reports its starting phase as a return error.
+     - serious
+     - Every missing sample that reaches the detector clears the settled
+       status and the run counter, and marks the dwell.
+     - ``test=hop_rules``: a dwell with missing samples records
+       unsettled and ``missing``, and leaves the store unchanged.
+   * - Settled status latched or live: with a settle count of 8, an
+       underdamped loop is in the threshold for updates 10 to 17 and outside
+       it at the close. A latched status stores the transient and reports a
+       false error on the next visit.
+     - serious
+     - Settled is the live status at the close. Any value outside the
+       threshold clears the status and the count, and the settle time is
+       the start of the final in-threshold run.
+     - ``test=hop_rules``: a phase disturbance late in a dwell after the
+       loop settled; the record is unsettled and the store unchanged.
+   * - The core-in-reset flag is asserted asynchronously into running
+       ``clk_reg`` logic: the state flop may see it while the acknowledge
+       flop misses it, so the master waits forever for ``reg_ack`` or the
+       abort status is lost.
+     - serious
+     - The flag passes through two further ``clk_reg`` stages, not reset by
+       the core reset, before any protocol logic uses it; the core reset's
+       minimum length includes that delay.
+     - ``test=resets``: ``rst_core_n`` in each ``clk_reg`` cycle of a
+       transfer; exactly one acknowledge and the abort status each time.
+       Structure checked by the sign-off crossing check.
+   * - A ``clk_reg`` reset changes address and data while the core still
+       sees the request: a register write is in flight, ``rst_reg_n`` clears
+       the holding registers, and the core samples them as they clear and
+       writes 0 to address 0 while a run continues.
+     - serious
+     - The holding registers on both sides have no reset. The ``clk_reg``
+       side loads its holding registers only while idle with the core's
+       acknowledge low, and its minimum reset length outlasts the core's
+       longest execution. The read-data holding register of the core has no
+       reset either.
+     - ``test=resets``: ``rst_reg_n`` in each cycle of a write; the write is
+       performed as requested or not at all, checked by reading back every
+       register.
+   * - After a ``clk_reg`` reset, a new request could take the acknowledge of
+       the dropped one: the core is still performing a memory read that
+       waits for the hop sequence, raises its acknowledge, and the new
+       transfer returns the old read's data.
+     - serious
+     - Part of the fix above: the ``clk_reg`` side becomes idle only with the
+       acknowledge low, and its minimum reset length (320 ns) covers the
+       core's longest execution (216 ns).
+     - ``test=resets``: ``rst_reg_n`` during a memory read while running,
+       then an immediate new read.
+   * - ``clk_core`` (12 ns) and ``clk_reg`` (40 ns) edges coincide every
+       120 ns in simulation, where the order of the two edges decides the
+       synchronizer outcome, so a cycle-exact comparison of the register
+       port would depend on the simulator's event order.
+     - minor
+     - The testbench offsets ``clk_reg`` so that no edges coincide, and the
+       Interface states that a coincident edge may go either way.
+     - Every testbench run.

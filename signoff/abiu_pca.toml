@@ -1,0 +1,27 @@
+include = "signoff/abiu_pca.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/abiu_pca.v"
+def = "build/flow/final/abiu_pca.def"
+gds = "build/flow/final/abiu_pca.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/abiu_pca_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/abiu_pca_shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis; the functional comparison holds the scan enable and test mode low"
