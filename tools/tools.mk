@@ -1,0 +1,53 @@
+# synthesis: gatesyn, by a Tcl script that reads its settings from the environment
+define synthesize
+	SYNTH_TOP='$(TOP)' SYNTH_SOURCES='$(RTL)' SYNTH_PARAMETERS='$(PARAMETERS)' SYNTH_SDC='$(FUNC_SDC)' \
+	SYNTH_OUT='$(1)' SYNTH_STAGES='$(2)' SIGNOFF_SDC_DIR='$(SIGNOFF_SDC_DIR)' THREADS='$(THREADS)' \
+	SLOW_LIB='$(SLOW_LIB)' MACRO_LIBS='$(MACRO_LIBS)' TECH_LEF='$(TECH_LEF)' CELL_LEF='$(CELL_LEF)' \
+	MACRO_LEFS='$(MACRO_LEFS)' gatesyn --run-record $(1).record.json tools/synth.tcl > $(1).log 2>&1 \
+	|| { tail -40 $(1).log; exit 1; }
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(1).log || true
+endef
+
+# layout: laypnr, on OpenROAD scripts; $(1) is the script, $(2) the log
+define layout
+	laypnr -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+endef
+
+# pictures: OpenROAD itself, since laypnr draws none; $(1) is the script, $(2) the log
+define picture
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
+	|| { tail -20 $(2); exit 1; }
+endef
+
+# simulation: poppy, $(1) a file list, $(2) the bench top, $(3) the seed
+define simulate
+	poppy sim -f $(1) --top $(2) --seed $(3)
+endef
+
+# equivalence: eqcheck, of the netlist $(1) against the RTL, in folder $(2)
+# the RTL's reference lacks the scan outputs, which the netlist drives from the chains, and scan_en is held low
+define prove_equal
+	rm -rf $(2) && mkdir -p $(2)/in
+	gatesyn ref --top $(TOP) $(PARAMETERS:%=-G %) --lib $(SLOW_LIB) $(MACRO_LIBS:%=--lib %) --remove-port scan_out \
+	    --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(RTL) > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
+	tclsh flow/lib/drop_ports.tcl $(1) $(2)/in/net.v scan_out
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/net.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: $(TOP)" \
+	    "verilog_design2_top: $(TOP)" \
+	    "liberty_files: ['$(SLOW_LIB)', $(subst $(space),$(comma) ,$(patsubst %,'%',$(realpath $(MACRO_LIBS))))]" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: [clk_core, clk_reg]" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0}" \
+	    "ignored_cells: ['sky130_fd_sc_hd__tapvpwrvgnd_1']" \
+	    "budget_wall_s: 1800" \
+	    "threads: $(THREADS)" \
+	    "report_json: report.json" \
+	    "log_file: eqcheck.log" > $(2)/job.yaml
+	cd $$(realpath $(2)) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -5 eqcheck.out; exit $$status
+endef
