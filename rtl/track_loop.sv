@@ -1,0 +1,392 @@
+module track_loop (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+    input  logic [15:0] sample_i,
+    input  logic [15:0] sample_q,
+    input  logic        sample_valid,
+    output logic [7:0]  table_addr,
+    input  logic [31:0] table_data,
+    input  logic [4:0]  kp_shift,
+    input  logic [4:0]  ki_shift,
+    input  logic [31:0] settle_threshold,
+    input  logic [5:0]  settle_count,
+    input  logic        reload,
+    input  logic [31:0] prediction,
+    input  logic [31:0] freq_word,
+    input  logic        pi_enable,
+    input  logic        resume,
+    input  logic        close,
+    output logic [31:0] cap_error,
+    output logic        cap_turn,
+    output logic        cap_settled,
+    output logic        cap_missing,
+    output logic [15:0] cap_settle_time
+);
+
+    // 3:2 compressor on whole words, carry vector already shifted
+    function automatic logic [63:0] compress(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+        logic [31:0] sum;
+        logic [31:0] carry;
+        sum = a ^ b ^ c;
+        carry = ((a & b) | (a & c) | (b & c)) << 1;
+        return {carry, sum};
+    endfunction
+
+    // radix-4 booth product of a 16-bit sample and a 17-bit table value, as two vectors whose sum is the
+    // product modulo 2^32; the row signs are folded into one constant row
+    function automatic logic [63:0] booth_product(input logic [15:0] x, input logic [16:0] m);
+        logic [16:0] recode;
+        logic [17:0] single;
+        logic [17:0] double;
+        logic [31:0] rows [9];
+        logic [8:0]  negative;
+        logic [2:0]  digit;
+        logic        one;
+        logic        two;
+        logic [17:0] multiple;
+        logic [17:0] row;
+        logic [63:0] level_a0;
+        logic [63:0] level_a1;
+        logic [63:0] level_a2;
+        logic [63:0] level_b0;
+        logic [63:0] level_b1;
+        logic [63:0] level_c0;
+        logic [63:0] level_d0;
+        recode = {x, 1'b0};
+        single = {m[16], m};
+        double = {m, 1'b0};
+        negative = '0;
+        for (int j = 0; j < 8; j++) begin
+            digit = recode[2*j +: 3];
+            one = digit[1] ^ digit[0];
+            two = (digit[2] & ~digit[1] & ~digit[0]) | (~digit[2] & digit[1] & digit[0]);
+            negative[j] = digit[2];
+            multiple = ({18{one}} & single) | ({18{two}} & double);
+            row = multiple ^ {18{digit[2]}};
+            rows[j] = 32'({~row[17], row[16:0]}) << (2 * j);
+            if (j > 0) begin
+                rows[j][2*j-2] = negative[j-1];
+            end
+        end
+        rows[8] = 32'h5556_0000;
+        rows[8][14] = negative[7];
+
+        level_a0 = compress(rows[0], rows[1], rows[2]);
+        level_a1 = compress(rows[3], rows[4], rows[5]);
+        level_a2 = compress(rows[6], rows[7], rows[8]);
+        level_b0 = compress(level_a0[31:0], level_a0[63:32], level_a1[31:0]);
+        level_b1 = compress(level_a1[63:32], level_a2[31:0], level_a2[63:32]);
+        level_c0 = compress(level_b0[31:0], level_b0[63:32], level_b1[31:0]);
+        level_d0 = compress(level_c0[31:0], level_c0[63:32], level_b1[63:32]);
+
+        // the carry vector is zero in bits 3:0 and 5, so a half adder at bit 4 leaves it zero up to bit 4
+        level_d0[37] = level_d0[4] & level_d0[36];
+        level_d0[4] = level_d0[4] ^ level_d0[36];
+        level_d0[36] = 1'b0;
+        return level_d0;
+    endfunction
+
+    // phase, held as a sum and a carry vector
+    logic [31:0] phase_sum;
+    logic [31:1] phase_carry;
+
+    // stage 1: address
+    logic [31:0] phase;
+    logic        swap;
+    logic        negate_cosine;
+    logic        negate_sine;
+
+    assign phase = phase_sum + {phase_carry, 1'b0};
+    assign table_addr = phase[29:22];
+
+    always_ff @(posedge clk) begin
+        swap <= phase[30];
+        negate_cosine <= phase[31] ^ phase[30];
+        negate_sine <= phase[31];
+    end
+
+    // stage 2: table word unfolded to the quadrant
+    logic [15:0] cosine_source;
+    logic [15:0] sine_source;
+    logic [16:0] cosine_next;
+    logic [16:0] sine_next;
+    logic [16:0] cosine;
+    logic [16:0] sine;
+
+    assign cosine_source = swap ? table_data[15:0] : table_data[31:16];
+    assign sine_source = swap ? table_data[31:16] : table_data[15:0];
+    assign cosine_next = negate_cosine ? -17'(signed'(cosine_source)) : 17'(signed'(cosine_source));
+    assign sine_next = negate_sine ? -17'(signed'(sine_source)) : 17'(signed'(sine_source));
+
+    always_ff @(posedge clk) begin
+        cosine <= cosine_next;
+        sine <= sine_next;
+    end
+
+    // tile-edge sample register; a missing sample is zero
+    logic [15:0] edge_i;
+    logic [15:0] edge_q;
+    logic        edge_valid;
+
+    always_ff @(posedge clk) begin
+        edge_i <= sample_valid ? sample_i : 16'd0;
+        edge_q <= sample_valid ? sample_q : 16'd0;
+        edge_valid <= sample_valid;
+    end
+
+    // stage 3: products in carry-save form
+    logic [63:0] product_ic_next;
+    logic [63:0] product_qs_next;
+    logic [63:0] product_qc_next;
+    logic [63:0] product_is_next;
+    logic [31:0] product_ic_sum;
+    logic [31:5] product_ic_carry;
+    logic [31:0] product_qs_sum;
+    logic [31:5] product_qs_carry;
+    logic [31:0] product_qc_sum;
+    logic [31:5] product_qc_carry;
+    logic [31:0] product_is_sum;
+    logic [31:5] product_is_carry;
+    logic        product_valid;
+
+    assign product_ic_next = booth_product(edge_i, cosine);
+    assign product_qs_next = booth_product(edge_q, sine);
+    assign product_qc_next = booth_product(edge_q, cosine);
+    assign product_is_next = booth_product(edge_i, sine);
+
+    always_ff @(posedge clk) begin
+        product_ic_sum <= product_ic_next[31:0];
+        product_ic_carry <= product_ic_next[63:37];
+        product_qs_sum <= product_qs_next[31:0];
+        product_qs_carry <= product_qs_next[63:37];
+        product_qc_sum <= product_qc_next[31:0];
+        product_qc_carry <= product_qc_next[63:37];
+        product_is_sum <= product_is_next[31:0];
+        product_is_carry <= product_is_next[63:37];
+        product_valid <= edge_valid;
+    end
+
+    // stage 4: detector
+    // yq - yi and yq + yi are formed from the vectors beside the signs of yi and yq, so the selection comes
+    // after one carry-propagate add; the 33rd bit of each candidate follows from the signs alone
+    logic [63:0] inphase_half;
+    logic [63:0] inphase_pair;
+    logic [63:0] quadrature_half;
+    logic [63:0] quadrature_pair;
+    logic [63:0] plus_half;
+    logic [63:0] plus_pair;
+    logic [63:0] minus_half;
+    logic [63:0] minus_pair;
+    logic [31:0] inphase;
+    logic [31:0] quadrature;
+    logic [31:0] plus;
+    logic [31:0] minus;
+    logic [31:0] error_next;
+    logic [31:0] proportional_next;
+    logic [31:0] integral_next;
+
+    assign inphase_half = compress(product_ic_sum, {product_ic_carry, 5'd0}, product_qs_sum);
+    assign inphase_pair = compress(inphase_half[31:0], inphase_half[63:32], {product_qs_carry, 5'd0});
+    assign quadrature_half = compress(product_qc_sum, {product_qc_carry, 5'd0}, ~product_is_sum);
+    assign quadrature_pair = compress(quadrature_half[31:0], quadrature_half[63:32] | 32'd1, ~{product_is_carry, 5'd0});
+    assign plus_half = compress(quadrature_pair[31:0], quadrature_pair[63:32] | 32'd1, inphase_pair[31:0]);
+    assign plus_pair = compress(plus_half[31:0], plus_half[63:32], inphase_pair[63:32]);
+    assign minus_half = compress(quadrature_pair[31:0], quadrature_pair[63:32] | 32'd1, ~inphase_pair[31:0]);
+    assign minus_pair = compress(minus_half[31:0], minus_half[63:32] | 32'd1, ~inphase_pair[63:32]);
+
+    assign inphase = inphase_pair[31:0] + inphase_pair[63:32];
+    assign quadrature = quadrature_pair[31:0] + (quadrature_pair[63:32] | 32'd1);
+    assign plus = plus_pair[31:0] + plus_pair[63:32];
+    assign minus = minus_pair[31:0] + (minus_pair[63:32] | 32'd1);
+
+    always_comb begin
+        if (!inphase[31]) begin
+            error_next = {quadrature[31], quadrature[31:1]};
+        end else if (!quadrature[31]) begin
+            error_next = {1'b0, minus[31:1]};
+        end else begin
+            error_next = {1'b1, plus[31:1]};
+        end
+    end
+
+    assign proportional_next = $signed(error_next) >>> kp_shift;
+    assign integral_next = $signed(error_next) >>> ki_shift;
+
+    logic [31:0] error;
+    logic [31:0] proportional;
+    logic [31:0] integral;
+    logic        error_valid;
+
+    always_ff @(posedge clk) begin
+        error <= error_next;
+        proportional <= proportional_next;
+        integral <= integral_next;
+        error_valid <= product_valid;
+    end
+
+    // stage 5: filter and phase
+    logic [31:0] frequency;
+    logic [31:0] integrator;
+    logic [39:0] offset;
+    logic        turn;
+    logic [31:0] integrator_term;
+    logic [31:0] integral_term;
+    logic [31:0] proportional_term;
+    logic [63:0] phase_level1;
+    logic [63:0] phase_level2;
+    logic [63:0] phase_level3;
+    logic [63:0] phase_level4;
+    logic [31:0] update;
+    logic [39:0] offset_next;
+
+    assign integrator_term = pi_enable ? integrator : 32'd0;
+    assign integral_term = pi_enable ? integral : 32'd0;
+    assign proportional_term = pi_enable ? proportional : 32'd0;
+
+    // the proportional term enters last, leaving its own path free for a gain select
+    assign phase_level1 = compress(phase_sum, {phase_carry, 1'b0}, frequency);
+    assign phase_level2 = compress(phase_level1[31:0], phase_level1[63:32], integrator_term);
+    assign phase_level3 = compress(phase_level2[31:0], phase_level2[63:32], integral_term);
+    assign phase_level4 = compress(phase_level3[31:0], phase_level3[63:32], proportional_term);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase_sum <= '0;
+            phase_carry <= '0;
+        end else if (reload) begin
+            phase_sum <= prediction;
+            phase_carry <= '0;
+        end else begin
+            phase_sum <= phase_level4[31:0];
+            phase_carry <= phase_level4[63:33];
+        end
+    end
+
+    logic frequency_clock;
+
+    clock_gate u_frequency_gate (
+        .clk(clk),
+        .enable(reload),
+        .scan_en(scan_en),
+        .gclk(frequency_clock)
+    );
+
+    always_ff @(posedge frequency_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            frequency <= '0;
+        end else begin
+            frequency <= freq_word;
+        end
+    end
+
+    assign update = integrator + integral + proportional;
+    assign offset_next = offset + {{8{update[31]}}, update};
+
+    logic filter_clock;
+
+    clock_gate u_filter_gate (
+        .clk(clk),
+        .enable(pi_enable | reload),
+        .scan_en(scan_en),
+        .gclk(filter_clock)
+    );
+
+    always_ff @(posedge filter_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            integrator <= '0;
+            offset <= '0;
+            turn <= 1'b0;
+        end else if (reload) begin
+            integrator <= '0;
+            offset <= '0;
+            turn <= 1'b0;
+        end else begin
+            integrator <= integrator + integral;
+            offset <= offset_next;
+            turn <= turn | (offset_next[39:32] != 8'h00 && offset_next[39:32] != 8'hFF);
+        end
+    end
+
+    // settle timer
+    logic [15:0] update_index;
+    logic [5:0]  run_length;
+    logic [15:0] run_start;
+    logic        settled;
+    logic        missing;
+    logic [15:0] index_now;
+    logic [5:0]  run_now;
+    logic [31:0] magnitude;
+    logic        in_threshold;
+    logic [5:0]  run_next;
+
+    assign index_now = resume ? 16'd0 : update_index;
+    assign run_now = resume ? 6'd0 : run_length;
+    assign magnitude = error[31] ? -error : error;
+    assign in_threshold = error_valid && magnitude <= settle_threshold;
+    assign run_next = (run_now == 6'd63) ? 6'd63 : run_now + 6'd1;
+
+    logic settle_clock;
+
+    clock_gate u_settle_gate (
+        .clk(clk),
+        .enable(pi_enable | resume),
+        .scan_en(scan_en),
+        .gclk(settle_clock)
+    );
+
+    always_ff @(posedge settle_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            update_index <= '0;
+            run_length <= '0;
+            run_start <= '0;
+            settled <= 1'b0;
+            missing <= 1'b0;
+        end else if (!pi_enable) begin
+            update_index <= '0;
+            run_length <= '0;
+            settled <= 1'b0;
+            missing <= 1'b0;
+        end else begin
+            update_index <= (index_now == 16'hFFFE) ? 16'hFFFE : index_now + 16'd1;
+            if (in_threshold) begin
+                run_length <= run_next;
+                settled <= run_next >= settle_count;
+                if (run_now == 6'd0) begin
+                    run_start <= index_now;
+                end
+            end else begin
+                run_length <= '0;
+                settled <= 1'b0;
+            end
+            missing <= (missing & ~resume) | ~error_valid;
+        end
+    end
+
+    // capture at the close of a dwell
+    logic capture_clock;
+
+    clock_gate u_capture_gate (
+        .clk(clk),
+        .enable(close),
+        .scan_en(scan_en),
+        .gclk(capture_clock)
+    );
+
+    always_ff @(posedge capture_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            cap_error <= '0;
+            cap_turn <= 1'b0;
+            cap_settled <= 1'b0;
+            cap_missing <= 1'b0;
+            cap_settle_time <= '0;
+        end else begin
+            cap_error <= offset[31:0];
+            cap_turn <= turn;
+            cap_settled <= settled;
+            cap_missing <= missing;
+            cap_settle_time <= settled ? run_start : 16'hFFFF;
+        end
+    end
+
+endmodule
