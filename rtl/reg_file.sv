@@ -1,0 +1,340 @@
+module reg_file
+  import abiu_pca_pkg::*;
+#(
+  parameter int CHANNELS = 4
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  input  logic                  request,
+  input  logic                  hold_write,
+  input  logic [15:0]           hold_addr,
+  input  logic [31:0]           hold_wdata,
+  output logic                  acknowledge,
+  output logic [31:0]           rdata,
+
+  input  logic                  running,
+  input  logic                  stop_pending,
+  input  logic                  clearing,
+  input  logic                  dwell_open,
+  output logic                  control_write,
+  output logic [1:0]            control_value,
+  input  logic                  run_start,
+  input  logic [31:0]           sample_count,
+  input  logic                  hop_accepted,
+  input  logic                  hop_ignored,
+  input  logic                  sample_missing,
+  input  logic                  record_dropped,
+
+  output logic [4:0]            kp_shift,
+  output logic [4:0]            ki_shift,
+  output logic [31:0]           settle_threshold,
+  output logic [5:0]            settle_count,
+  output logic [31:0]           slip_threshold,
+
+  output logic [4:0]            stat_select,
+  input  logic [31:0]           stat_data,
+
+  output logic                  mem_request,
+  output logic [1:0]            mem_target,
+  output logic [1:0]            mem_store,
+  output logic                  mem_write,
+  output logic [8:0]            mem_addr,
+  output logic [31:0]           mem_wdata,
+  input  logic                  mem_grant,
+  input  logic [31:0]           freq_rdata,
+  input  logic [32*CHANNELS-1:0] store_rdata,
+  input  logic [31:0]           hist_rdata,
+
+  output logic [1:0]            table_en,
+  output logic                  table_we,
+  output logic [7:0]            table_addr,
+  output logic [31:0]           table_wdata,
+  input  logic [31:0]           table0_rdata,
+  input  logic [31:0]           table1_rdata
+);
+
+  typedef enum logic [2:0] {
+    DISARMED,
+    IDLE,
+    MEM_WAIT,
+    MEM_DATA,
+    ACK
+  } state_t;
+
+  state_t state;
+  logic request_seen;
+  logic ack_level;
+  logic [31:0] rdata_hold;
+
+  logic is_register;
+  logic is_stat;
+  logic is_freq;
+  logic is_store;
+  logic is_hist;
+  logic is_table;
+  logic is_table_both;
+  logic is_memory;
+  logic [2:0] stat_channel;
+
+  logic perform;
+  logic refuse;
+  logic table_access;
+  logic register_write;
+  logic settings_write;
+  logic settings_clk;
+  logic capture;
+  logic rdata_clk;
+  logic [31:0] register_value;
+  logic [31:0] memory_value;
+  logic [31:0] store_value;
+
+  logic [31:0] hops_accepted;
+  logic [31:0] hops_ignored;
+  logic [31:0] missing_samples;
+  logic [31:0] records_dropped;
+  logic [31:0] accesses_refused;
+
+  // request level, held high in reset so that the responder arms only on a real low
+  sync_2ff #(.RESET_VALUE(1'b1)) u_request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (request),
+    .q     (request_seen)
+  );
+
+  // address decode
+  assign stat_channel = hold_addr[5:3] - 3'd2;
+  assign is_register = hold_addr[15:4] == 12'd0;
+  assign is_stat = hold_addr[15:6] == 10'd0 && hold_addr[5:4] != 2'b00 && int'(stat_channel) < CHANNELS;
+  assign is_freq = hold_addr[15:9] == 7'b0001_000;
+  assign is_store = hold_addr[15:11] == 5'b0010_0 && int'(hold_addr[10:9]) < CHANNELS;
+  assign is_hist = hold_addr[15:8] == 8'h30;
+  assign is_table = hold_addr[15:9] == 7'b0100_000;
+  assign is_table_both = hold_addr[15:8] == 8'h42;
+  assign is_memory = is_freq || is_store || is_hist;
+
+  // access decisions
+  // memory writes and table accesses are refused during a run, a pending stop included
+  assign perform = state == IDLE && request_seen;
+  assign refuse = perform && running && ((is_memory && hold_write) || is_table || (is_table_both && hold_write));
+  assign table_access = perform && !running && (is_table || (is_table_both && hold_write));
+  assign register_write = perform && hold_write && is_register;
+  assign settings_write = register_write && hold_addr[3:0] >= ADDR_GAINS[3:0] && hold_addr[3:0] <= ADDR_SLIP_THRESHOLD[3:0];
+  assign capture = (perform && !(is_memory && !refuse) && !table_access) || state == MEM_DATA;
+
+  // responder
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= DISARMED;
+      ack_level <= 1'b0;
+    end else begin
+      case (state)
+        DISARMED: begin
+          if (!request_seen) begin
+            state <= IDLE;
+          end
+        end
+
+        IDLE: begin
+          if (request_seen && is_memory && !refuse) begin
+            state <= MEM_WAIT;
+          end else if (table_access) begin
+            state <= MEM_DATA;
+          end else if (request_seen) begin
+            state <= ACK;
+            ack_level <= 1'b1;
+          end
+        end
+
+        MEM_WAIT: begin
+          if (mem_grant) begin
+            state <= MEM_DATA;
+          end
+        end
+
+        MEM_DATA: begin
+          state <= ACK;
+          ack_level <= 1'b1;
+        end
+
+        ACK: begin
+          if (!request_seen) begin
+            state <= IDLE;
+            ack_level <= 1'b0;
+          end
+        end
+
+        default: begin
+          state <= DISARMED;
+          ack_level <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+  assign acknowledge = ack_level;
+
+  // run control
+  assign control_write = register_write && hold_addr[3:0] == ADDR_CONTROL[3:0];
+  assign control_value = hold_wdata[1:0];
+
+  // settings
+  // the gate is open in reset, so that the flops clear even where the reset never had an edge
+  clock_gate u_settings_gate (
+    .clk     (clk),
+    .enable  (settings_write || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kp_shift <= RESET_KP_SHIFT;
+      ki_shift <= RESET_KI_SHIFT;
+      settle_threshold <= RESET_SETTLE_THRESHOLD;
+      settle_count <= RESET_SETTLE_COUNT;
+      slip_threshold <= RESET_SLIP_THRESHOLD;
+    end else if (settings_write) begin
+      case (hold_addr[3:0])
+        ADDR_GAINS[3:0]: begin
+          kp_shift <= hold_wdata[4:0];
+          ki_shift <= hold_wdata[12:8];
+        end
+        ADDR_SETTLE_THRESHOLD[3:0]: begin
+          settle_threshold <= hold_wdata;
+        end
+        ADDR_SETTLE_COUNT[3:0]: begin
+          settle_count <= hold_wdata[5:0];
+        end
+        ADDR_SLIP_THRESHOLD[3:0]: begin
+          slip_threshold <= hold_wdata;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // counters
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hops_accepted <= 32'd0;
+      hops_ignored <= 32'd0;
+      missing_samples <= 32'd0;
+      records_dropped <= 32'd0;
+      accesses_refused <= 32'd0;
+    end else if (run_start) begin
+      hops_accepted <= 32'd0;
+      hops_ignored <= 32'd0;
+      missing_samples <= 32'd0;
+      records_dropped <= 32'd0;
+      accesses_refused <= 32'd0;
+    end else begin
+      if (hop_accepted) begin
+        hops_accepted <= hops_accepted + 32'd1;
+      end
+      if (hop_ignored) begin
+        hops_ignored <= hops_ignored + 32'd1;
+      end
+      if (sample_missing) begin
+        missing_samples <= missing_samples + 32'd1;
+      end
+      if (record_dropped) begin
+        records_dropped <= records_dropped + 32'd1;
+      end
+      if (refuse) begin
+        accesses_refused <= accesses_refused + 32'd1;
+      end
+    end
+  end
+
+  // register read
+  assign stat_select = {stat_channel[1:0], hold_addr[2:0]};
+
+  always_comb begin
+    register_value = 32'd0;
+    if (is_stat) begin
+      register_value = stat_data;
+    end else if (is_register) begin
+      case (hold_addr[3:0])
+        ADDR_ID[3:0]: register_value = ID_BASE + 32'(CHANNELS);
+        ADDR_CONTROL[3:0]: register_value = {30'd0, clearing, running};
+        ADDR_STATUS[3:0]: register_value = {28'd0, dwell_open, clearing, stop_pending, running};
+        ADDR_GAINS[3:0]: register_value = {19'd0, ki_shift, 3'd0, kp_shift};
+        ADDR_SETTLE_THRESHOLD[3:0]: register_value = settle_threshold;
+        ADDR_SETTLE_COUNT[3:0]: register_value = {26'd0, settle_count};
+        ADDR_SLIP_THRESHOLD[3:0]: register_value = slip_threshold;
+        ADDR_SAMPLE_COUNT[3:0]: register_value = sample_count;
+        ADDR_HOPS_ACCEPTED[3:0]: register_value = hops_accepted;
+        ADDR_HOPS_IGNORED[3:0]: register_value = hops_ignored;
+        ADDR_MISSING_SAMPLES[3:0]: register_value = missing_samples;
+        ADDR_RECORDS_DROPPED[3:0]: register_value = records_dropped;
+        ADDR_ACCESSES_REFUSED[3:0]: register_value = accesses_refused;
+        default: register_value = 32'd0;
+      endcase
+    end
+  end
+
+  // memory read data, taken two cycles after the access
+  always_comb begin
+    store_value = 32'd0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (hold_addr[10:9] == 2'(c)) begin
+        store_value = store_rdata[32*c +: 32];
+      end
+    end
+  end
+
+  always_comb begin
+    memory_value = 32'd0;
+    if (is_freq) begin
+      memory_value = freq_rdata;
+    end else if (is_store) begin
+      memory_value = store_value;
+    end else if (is_hist) begin
+      memory_value = hist_rdata;
+    end else if (is_table) begin
+      memory_value = hold_addr[8] ? table1_rdata : table0_rdata;
+    end
+  end
+
+  // read data holding register, stable while the acknowledge is up
+  clock_gate u_rdata_gate (
+    .clk     (clk),
+    .enable  (capture),
+    .scan_en (scan_en),
+    .gclk    (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    if (capture) begin
+      if (hold_write) begin
+        rdata_hold <= 32'd0;
+      end else if (state == MEM_DATA) begin
+        rdata_hold <= memory_value;
+      end else begin
+        rdata_hold <= register_value;
+      end
+    end
+  end
+
+  assign rdata = rdata_hold;
+
+  // port-0 request to the solver
+  assign mem_request = state == MEM_WAIT;
+  assign mem_target = is_freq ? TARGET_FREQ : (is_store ? TARGET_STORE : TARGET_HIST);
+  assign mem_store = hold_addr[10:9];
+  assign mem_write = hold_write;
+  assign mem_addr = hold_addr[8:0];
+  assign mem_wdata = hold_wdata;
+
+  // sine and cosine tables, only while stopped
+  assign table_en[0] = table_access && (is_table_both || !hold_addr[8]);
+  assign table_en[1] = table_access && (is_table_both || hold_addr[8]);
+  assign table_we = hold_write;
+  assign table_addr = hold_addr[7:0];
+  assign table_wdata = hold_wdata;
+
+endmodule
