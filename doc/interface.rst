@@ -265,7 +265,8 @@ Detector (all products are full 32-bit signed):
 
 PI filter and NCO, in each cycle *k*:
 
-* ``p = e(k-4) >>> KP_SHIFT``, ``i = e(k-4) >>> KI_SHIFT``.
+* ``p = e(k-4) >>> KP_SHIFT``, ``i = e(k-4) >>> KI_SHIFT``, shifted in
+  cycle *k* − 1 with the ``GAINS`` of that cycle.
 * In a PI-update cycle: ``u = I + i + p``, ``I ← I + i``,
   ``O ← O + sext(u)``, and ``ph(k+1) = ph(k) + F + u``.
 * In any other cycle: ``ph(k+1) = ph(k) + F``. ``I`` and *O* hold.
@@ -404,8 +405,8 @@ the core is in reset. An unmapped address reads 0 and ignores writes.
    * - 0x0003
      - ``GAINS``
      - RW
-     - 0x0000_0802
-     - bits 4:0 ``KP_SHIFT`` (2), bits 12:8 ``KI_SHIFT`` (8)
+     - 0x0000_0C02
+     - bits 4:0 ``KP_SHIFT`` (2), bits 12:8 ``KI_SHIFT`` (12)
    * - 0x0004
      - ``SETTLE_THRESHOLD``
      - RW
@@ -497,7 +498,8 @@ the core is in reset. An unmapped address reads 0 and ignores writes.
 
 Register writes take effect at the end of the core cycle in which they are
 performed. A change of ``GAINS``, ``SETTLE_*`` or ``SLIP_THRESHOLD`` during a
-run acts from the next cycle. Reading a 64-bit pair during a run can tear.
+run acts from the next cycle (for ``GAINS``, on the terms shifted in the next
+cycle, which enter the PI update one cycle later). Reading a 64-bit pair during a run can tear.
 
 Memory access from the register port
 ------------------------------------

@@ -161,14 +161,18 @@ and the reload.
    cycles, and the histogram is read and written for each channel. All of
    this ends well before the earliest next hop at *h* + 64.
 
-A dwell of the minimum 64 cycles thus has 43 PI updates. With the default
-gains and an input amplitude between half and full scale, the loop's
-proportional gain per update lies between 0.098 and 0.195 (the detector gives
-about 0.78 of the phase error, in turn units, times the amplitude). The five-
-cycle delay keeps the loop stable below a gain of 0.28. After 43 updates the
-residual of a phase step is below 1.2% at half scale, so the recorded error at
-the defaults is within 2% of the true return error plus the table's
-quantization of about 2\ :sup:`-11` turn.
+A dwell of the minimum 64 cycles thus has 43 PI updates. The detector gives
+about 0.78 of the phase error, in turn units, times the input amplitude, so
+with ``KP_SHIFT`` = 2 the proportional gain per update lies between 0.098 and
+0.195 for amplitudes between half and full scale. The five-cycle delay keeps
+the loop stable below a gain of 0.28. The default ``KI_SHIFT`` of 12 keeps the
+integral path slow, because the source is coherent and the frequency word is
+exact. With a larger integral gain the delayed loop overshoots: at
+``KI_SHIFT`` = 8 a phase step still carries about 11% of its size after 43
+updates at half scale. At the defaults the residual after 43 updates is about
+1% at half scale, so the recorded error lies within 2% of the true return
+error plus the table's quantization of about 2\ :sup:`-11` turn. The workload
+run of the testbench checks every settled record against this bound.
 
 Return error and slips
 ----------------------

@@ -64,6 +64,8 @@ module abiu_pca_model #(
   // registers
   logic [4:0]  kp_shift;
   logic [4:0]  ki_shift;
+  logic [4:0]  kp_shift_used;
+  logic [4:0]  ki_shift_used;
   logic [31:0] settle_threshold;
   logic [5:0]  settle_count;
   logic [31:0] slip_threshold;
@@ -300,7 +302,9 @@ module abiu_pca_model #(
   // reset values of the core
   task automatic reset_core();
     kp_shift <= 5'd2;
-    ki_shift <= 5'd8;
+    ki_shift <= 5'd12;
+    kp_shift_used <= 5'd2;
+    ki_shift_used <= 5'd12;
     settle_threshold <= 32'h0040_0000;
     settle_count <= 6'd8;
     slip_threshold <= 32'h1000_0000;
@@ -544,14 +548,18 @@ module abiu_pca_model #(
       end
     end
 
+    // stage 4 shifts with the gains of its own cycle
+    kp_shift_used <= kp_shift;
+    ki_shift_used <= ki_shift;
+
     // tracking loops
     for (int c = 0; c < CHANNELS; c++) begin
       e_used = detector[c][3];
       valid_used = detector_valid[c][3];
-      // gains and threshold are those of the update cycle itself, as a register write acts from the next cycle
+      // the terms are shifted one cycle ahead of the update, with the gains of that cycle; the threshold is the update cycle's
       if (pi_update) begin
-        p = 32'($signed(e_used) >>> kp_shift);
-        i = 32'($signed(e_used) >>> ki_shift);
+        p = 32'($signed(e_used) >>> kp_shift_used);
+        i = 32'($signed(e_used) >>> ki_shift_used);
         u = integrator[c] + i + p;
         integrator[c] <= integrator[c] + i;
         new_offset = offset[c] + {{8{u[31]}}, u};

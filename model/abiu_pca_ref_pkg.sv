@@ -37,7 +37,7 @@ package abiu_pca_ref_pkg;
   localparam int STAT_FIRST_VISITS = 7;
 
   localparam logic [31:0] ID_BASE = 32'h5CA0_0000;
-  localparam logic [31:0] GAINS_RESET = 32'h0000_0802;
+  localparam logic [31:0] GAINS_RESET = 32'h0000_0C02;
   localparam logic [31:0] SETTLE_THRESHOLD_RESET = 32'h0040_0000;
   localparam logic [31:0] SETTLE_COUNT_RESET = 32'd8;
   localparam logic [31:0] SLIP_THRESHOLD_RESET = 32'h1000_0000;
