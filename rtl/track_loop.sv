@@ -210,8 +210,8 @@ module track_loop (
         end
     end
 
-    assign proportional_next = $signed(error_next) >>> kp_shift;
-    assign integral_next = $signed(error_next) >>> ki_shift;
+    assign proportional_next = signed'(error_next) >>> kp_shift;
+    assign integral_next = signed'(error_next) >>> ki_shift;
 
     logic [31:0] error;
     logic [31:0] proportional;
