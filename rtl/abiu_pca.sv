@@ -165,13 +165,14 @@ module abiu_pca #(
     if (!rst_core) begin
       sample_valid <= 1'b0;
       hop_event <= 1'b0;
-      s_axis_tready <= 1'b0;
     end else begin
       sample_valid <= s_axis_tvalid;
       hop_event <= hop_valid;
-      s_axis_tready <= 1'b1;
     end
   end
+
+  // ready is the synchronized reset itself, high from the first cycle out of reset
+  assign s_axis_tready = rst_core;
 
   assign scan_out = 8'd0;
 

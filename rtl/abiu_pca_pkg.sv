@@ -20,7 +20,7 @@ package abiu_pca_pkg;
 
   // reset values
   localparam logic [4:0] RESET_KP_SHIFT = 5'd2;
-  localparam logic [4:0] RESET_KI_SHIFT = 5'd8;
+  localparam logic [4:0] RESET_KI_SHIFT = 5'd12;
   localparam logic [31:0] RESET_SETTLE_THRESHOLD = 32'h0040_0000;
   localparam logic [5:0] RESET_SETTLE_COUNT = 6'd8;
   localparam logic [31:0] RESET_SLIP_THRESHOLD = 32'h1000_0000;

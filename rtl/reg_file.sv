@@ -55,15 +55,16 @@ module reg_file
   input  logic [31:0]           table1_rdata
 );
 
-  typedef enum logic [2:0] {
-    DISARMED,
+  // RELEASE waits for the request level low, after reset and after each acknowledge
+  typedef enum logic [1:0] {
+    RELEASE,
     IDLE,
-    MEM_WAIT,
-    MEM_DATA,
-    ACK
+    GRANT,
+    DATA
   } state_t;
 
   state_t state;
+  logic data_taken;
   logic request_seen;
   logic ack_level;
   logic [31:0] rdata_hold;
@@ -80,6 +81,7 @@ module reg_file
 
   logic perform;
   logic refuse;
+  logic memory_path;
   logic table_access;
   logic register_write;
   logic settings_write;
@@ -118,57 +120,52 @@ module reg_file
   // access decisions
   // memory writes and table accesses are refused during a run, a pending stop included
   assign perform = state == IDLE && request_seen;
-  assign refuse = perform && running && ((is_memory && hold_write) || is_table || (is_table_both && hold_write));
+  assign refuse = perform && running && ((is_memory && hold_write) || is_table || is_table_both);
+  assign memory_path = (is_memory || is_table || is_table_both) && !refuse;
   assign table_access = perform && !running && (is_table || (is_table_both && hold_write));
   assign register_write = perform && hold_write && is_register;
   assign settings_write = register_write && hold_addr[3:0] >= ADDR_GAINS[3:0] && hold_addr[3:0] <= ADDR_SLIP_THRESHOLD[3:0];
-  assign capture = (perform && !(is_memory && !refuse) && !table_access) || state == MEM_DATA;
+  assign capture = (perform && !memory_path) || (state == DATA && !data_taken);
 
   // responder
+  // a memory access takes port 0 in the cycle of its grant, and is acknowledged two cycles later
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= DISARMED;
+      state <= RELEASE;
       ack_level <= 1'b0;
+      data_taken <= 1'b0;
     end else begin
       case (state)
-        DISARMED: begin
-          if (!request_seen) begin
-            state <= IDLE;
-          end
-        end
-
-        IDLE: begin
-          if (request_seen && is_memory && !refuse) begin
-            state <= MEM_WAIT;
-          end else if (table_access) begin
-            state <= MEM_DATA;
-          end else if (request_seen) begin
-            state <= ACK;
-            ack_level <= 1'b1;
-          end
-        end
-
-        MEM_WAIT: begin
-          if (mem_grant) begin
-            state <= MEM_DATA;
-          end
-        end
-
-        MEM_DATA: begin
-          state <= ACK;
-          ack_level <= 1'b1;
-        end
-
-        ACK: begin
+        RELEASE: begin
           if (!request_seen) begin
             state <= IDLE;
             ack_level <= 1'b0;
           end
         end
 
-        default: begin
-          state <= DISARMED;
-          ack_level <= 1'b0;
+        IDLE: begin
+          if (perform && memory_path && (mem_grant || !is_memory)) begin
+            state <= DATA;
+          end else if (perform && memory_path) begin
+            state <= GRANT;
+          end else if (perform) begin
+            state <= RELEASE;
+            ack_level <= 1'b1;
+          end
+        end
+
+        GRANT: begin
+          if (mem_grant) begin
+            state <= DATA;
+          end
+        end
+
+        DATA: begin
+          if (data_taken) begin
+            state <= RELEASE;
+            ack_level <= 1'b1;
+          end
+          data_taken <= !data_taken;
         end
       endcase
     end
@@ -197,23 +194,19 @@ module reg_file
       settle_count <= RESET_SETTLE_COUNT;
       slip_threshold <= RESET_SLIP_THRESHOLD;
     end else if (settings_write) begin
-      case (hold_addr[3:0])
-        ADDR_GAINS[3:0]: begin
-          kp_shift <= hold_wdata[4:0];
-          ki_shift <= hold_wdata[12:8];
-        end
-        ADDR_SETTLE_THRESHOLD[3:0]: begin
-          settle_threshold <= hold_wdata;
-        end
-        ADDR_SETTLE_COUNT[3:0]: begin
-          settle_count <= hold_wdata[5:0];
-        end
-        ADDR_SLIP_THRESHOLD[3:0]: begin
-          slip_threshold <= hold_wdata;
-        end
-        default: begin
-        end
-      endcase
+      if (hold_addr[3:0] == ADDR_GAINS[3:0]) begin
+        kp_shift <= hold_wdata[4:0];
+        ki_shift <= hold_wdata[12:8];
+      end
+      if (hold_addr[3:0] == ADDR_SETTLE_THRESHOLD[3:0]) begin
+        settle_threshold <= hold_wdata;
+      end
+      if (hold_addr[3:0] == ADDR_SETTLE_COUNT[3:0]) begin
+        settle_count <= hold_wdata[5:0];
+      end
+      if (hold_addr[3:0] == ADDR_SLIP_THRESHOLD[3:0]) begin
+        slip_threshold <= hold_wdata;
+      end
     end
   end
 
@@ -277,7 +270,7 @@ module reg_file
     end
   end
 
-  // memory read data, taken two cycles after the access
+  // memory read data, taken in the cycle after the access
   always_comb begin
     store_value = 32'd0;
     for (int c = 0; c < CHANNELS; c++) begin
@@ -312,7 +305,7 @@ module reg_file
     if (capture) begin
       if (hold_write) begin
         rdata_hold <= 32'd0;
-      end else if (state == MEM_DATA) begin
+      end else if (state == DATA) begin
         rdata_hold <= memory_value;
       end else begin
         rdata_hold <= register_value;
@@ -323,7 +316,7 @@ module reg_file
   assign rdata = rdata_hold;
 
   // port-0 request to the solver
-  assign mem_request = state == MEM_WAIT;
+  assign mem_request = (perform && is_memory && memory_path) || state == GRANT;
   assign mem_target = is_freq ? TARGET_FREQ : (is_store ? TARGET_STORE : TARGET_HIST);
   assign mem_store = hold_addr[10:9];
   assign mem_write = hold_write;

@@ -21,21 +21,33 @@ module reg_port
   input  logic [31:0] core_rdata
 );
 
-  typedef enum logic [1:0] {
-    IDLE,
-    LOCAL,
-    WAIT,
-    DONE
-  } state_t;
-
-  state_t state;
+  logic req_q;
+  logic write_q;
+  logic [15:0] addr_q;
+  logic [31:0] wdata_q;
   logic core_up;
   logic [1:0] core_down_stages;
   logic core_down;
   logic ack_seen;
   logic aborted;
+  logic idle;
   logic local_access;
   logic start;
+
+  // port registers
+  always_ff @(posedge clk) begin
+    write_q <= reg_write;
+    addr_q <= reg_addr;
+    wdata_q <= reg_wdata;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_q <= 1'b0;
+    end else begin
+      req_q <= reg_req;
+    end
+  end
 
   // core-in-reset flag
   // set at once by the core reset and released through its own synchronizer
@@ -57,80 +69,60 @@ module reg_port
 
   assign core_down = core_down_stages[1];
 
-  // core acknowledge, held high in reset so that idle waits for the real level
-  sync_2ff #(.RESET_VALUE(1'b1)) u_ack_sync (
+  // core acknowledge
+  sync_2ff u_ack_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (acknowledge),
     .q     (ack_seen)
   );
 
-  assign local_access = reg_addr == ADDR_PORT_STATUS;
-  assign start = state == IDLE && reg_req && !ack_seen && (local_access || !core_down);
+  // a core transfer starts only with the core out of reset and its last acknowledge gone
+  assign local_access = addr_q == ADDR_PORT_STATUS;
+  assign idle = !request && !reg_ack;
+  assign start = idle && req_q && !local_access && !core_down && !ack_seen;
 
   // holding registers
   always_ff @(posedge clk) begin
     if (start) begin
-      hold_write <= reg_write;
-      hold_addr <= reg_addr;
-      hold_wdata <= reg_wdata;
+      hold_write <= write_q;
+      hold_addr <= addr_q;
+      hold_wdata <= wdata_q;
     end
   end
 
   // protocol
+  // the request level marks a transfer waiting for the core, reg_ack one waiting for the master's release
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= IDLE;
       request <= 1'b0;
       reg_ack <= 1'b0;
       reg_rdata <= 32'd0;
       aborted <= 1'b0;
-    end else begin
-      case (state)
-        IDLE: begin
-          if (start && local_access) begin
-            state <= LOCAL;
-          end else if (start) begin
-            state <= WAIT;
-            request <= 1'b1;
-          end
+    end else if (idle) begin
+      if (req_q && local_access) begin
+        reg_ack <= 1'b1;
+        reg_rdata <= write_q ? 32'd0 : {31'd0, aborted};
+        if (write_q && wdata_q[0]) begin
+          aborted <= 1'b0;
         end
-
-        LOCAL: begin
-          state <= DONE;
-          reg_ack <= 1'b1;
-          reg_rdata <= hold_write ? 32'd0 : {31'd0, aborted};
-          if (hold_write && hold_wdata[0]) begin
-            aborted <= 1'b0;
-          end
-        end
-
-        WAIT: begin
-          if (core_down) begin
-            state <= DONE;
-            request <= 1'b0;
-            reg_ack <= 1'b1;
-            reg_rdata <= 32'd0;
-            aborted <= 1'b1;
-          end else if (ack_seen) begin
-            state <= DONE;
-            request <= 1'b0;
-            reg_ack <= 1'b1;
-            reg_rdata <= core_rdata;
-          end
-        end
-
-        DONE: begin
-          if (!reg_req && !ack_seen) begin
-            state <= IDLE;
-            reg_ack <= 1'b0;
-          end
-        end
-
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      end else if (start) begin
+        request <= 1'b1;
+      end
+    end else if (request) begin
+      if (core_down) begin
+        request <= 1'b0;
+        reg_ack <= 1'b1;
+        reg_rdata <= 32'd0;
+        aborted <= 1'b1;
+      end else if (ack_seen) begin
+        request <= 1'b0;
+        reg_ack <= 1'b1;
+        reg_rdata <= core_rdata;
+      end
+    end else if (!req_q && !ack_seen) begin
+      reg_ack <= 1'b0;
+      reg_rdata <= 32'd0;
     end
   end
 
