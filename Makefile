@@ -1,0 +1,89 @@
+TOP := abiu_pca
+CHANNELS ?= 4
+THREADS ?= 8
+PARAMETERS := CHANNELS=$(CHANNELS)
+
+BUILD := build/flow
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+SIGNOFF_SDC_DIR := /opt/signoff
+
+RTL ?= rtl/abiu_pca_pkg.sv $(filter-out rtl/abiu_pca_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC := constraints/abiu_pca_func.sdc
+SHIFT_SDC := constraints/abiu_pca_shift.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/abiu_pca_common.sdc
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SLOW_LIB := $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+TYPICAL_LIB := $(LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+FAST_LIB := $(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+MACRO_LEFS := $(SRAMS:%=$(SRAM_DIR)/lef/%.lef)
+MACRO_LIBS := $(SRAMS:%=$(BUILD)/lib/%.lib)
+
+comma := ,
+space := $(empty) $(empty)
+
+include tools/tools.mk
+
+# settings that the layout scripts read
+export PLATFORM_DIR TOP THREADS CHANNELS BUILD TECH_LEF CELL_LEF SLOW_LIB TYPICAL_LIB FAST_LIB MACRO_LEFS MACRO_LIBS FUNC_SDC SHIFT_SDC
+
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+SETUP := flow/abiu_pca/setup.tcl
+
+.PHONY: all synth floorplan place equiv ci check clean FORCE
+all: place
+
+# content of the inputs: a stage is redone only when this changes
+define inputs
+	@mkdir -p $(dir $@)
+	@{ md5sum $(1); echo '$(2)'; } > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+endef
+
+# SRAM views without the 0.04 ns pin slew limit, which no cell meets; the SDC sets the limit instead
+$(BUILD)/lib/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(dir $@)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
+# synthesis
+SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+synth: $(SYNTH_NETLIST)
+$(BUILD)/synth/inputs: FORCE $(MACRO_LIBS)
+	$(call inputs,$(RTL) tools/synth.tcl $(SDC_FILES) $(MACRO_LIBS),$(TOP) $(PARAMETERS))
+$(SYNTH_NETLIST): $(BUILD)/synth/inputs $(MACRO_LIBS)
+	$(call synthesize,$@,$(BUILD)/synth/stages)
+
+# floorplan, power grid and scan flops
+floorplan: $(BUILD)/floorplan/$(TOP).odb
+$(BUILD)/floorplan/inputs: FORCE
+	$(call inputs,$(SYNTH_NETLIST) $(FLOW_LIB) $(SETUP) flow/abiu_pca/floorplan.tcl flow/abiu_pca/pdn.tcl flow/abiu_pca/scan.tcl $(SDC_FILES),$(THREADS))
+$(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs $(SYNTH_NETLIST)
+	$(call layout,flow/lib/floorplan.tcl,$(BUILD)/floorplan/layout.log)
+
+# global placement, scan chains, repair and detailed placement
+place: $(BUILD)/place/$(TOP).odb $(BUILD)/place/$(TOP).png
+$(BUILD)/place/inputs: FORCE
+	$(call inputs,$(BUILD)/floorplan/$(TOP).odb $(FLOW_LIB) $(SETUP) flow/abiu_pca/place.tcl flow/abiu_pca/scan.tcl $(SDC_FILES),$(THREADS))
+$(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs $(BUILD)/floorplan/$(TOP).odb
+	$(call layout,flow/lib/place.tcl,$(BUILD)/place/layout.log)
+$(BUILD)/place/$(TOP).png: $(BUILD)/place/$(TOP).odb scripts/picture.tcl
+	$(call picture,scripts/picture.tcl,$(BUILD)/place/picture.log)
+
+# floorplan and scan targets
+check: $(BUILD)/place/$(TOP).odb
+	CHECK_DB=$(BUILD)/place/$(TOP).odb CHECK_NETLIST=$(SYNTH_NETLIST) \
+	$(call layout,scripts/check_layout.tcl,$(BUILD)/place/check.log)
+	grep '^check:' $(BUILD)/place/check.log
+
+# the placed netlist against the RTL
+equiv: $(BUILD)/place/$(TOP).odb
+	$(call prove_equal,$(BUILD)/place/$(TOP).v,$(BUILD)/equiv)
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,65 @@
+set top $::env(TOP)
+set build $::env(BUILD)
+
+# floorplan
+set utilization 0.46
+set aspect 1.5
+set core_margin 10.0
+set site unithd
+set sram_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
+
+# bands, south to north
+set south_gap 30.0
+set tie_channel 30.0
+set corridor_wires 257
+set corridor_layer met3
+set corridor_track_use 0.70
+set fifo_width 150.0
+set tile_share 0.36
+set loop_strip_min 60.0
+set odd_loop_corner 85.0
+
+# SRAM rules: tops 0.8 um above the 6.9 um grid, and 60 um apart
+set sram_grid 6.9
+set sram_grid_offset 0.8
+set sram_spacing 60.0
+set macro_halo 10.0
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# pins
+set pin_hor_layer met3
+set pin_ver_layer met2
+
+# routing
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# power grid
+set rail_width 0.48
+set strap4_width 1.6
+set strap4_pitch 60.0
+set strap5_width 3.2
+set strap5_pitch 60.0
+
+# scan: seven chains on clk_core and one on clk_reg
+set scan_chains {
+    0 clk_core 1 clk_core 2 clk_core 3 clk_core 4 clk_core 5 clk_core 6 clk_core 7 clk_reg
+}
+
+# placement
+set place_density 0.60
+set pass_stage_width 300.0
+
+# register names of the units that get a region
+set unit_registers {
+    loop0 {u_loop0.*}
+    loop1 {u_loop1.*}
+    loop2 {u_loop2.*}
+    loop3 {*u_loop3.*}
+    hop {u_predictor.* u_solver.* u_stats.*}
+    fifo {u_fifo.*}
+    pass1 {u_pass.first_* u_pass.u_first_gate.*}
+    pass2 {u_pass.out_* u_pass.u_second_gate.*}
+    registers {u_reg_port.* u_reg_file.*}
+}
