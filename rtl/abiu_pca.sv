@@ -171,8 +171,14 @@ module abiu_pca #(
     end
   end
 
-  // ready is the synchronized reset itself, high from the first cycle out of reset
-  assign s_axis_tready = rst_core;
+  // ready rises with the core's reset release, from a synchronizer of its own
+  // so that the output does not sit behind the buffer tree of the core reset
+  reset_sync u_ready_sync (
+    .clk       (clk_core),
+    .rst_n_in  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_n_out (s_axis_tready)
+  );
 
   assign scan_out = 8'd0;
 
