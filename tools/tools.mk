@@ -26,6 +26,7 @@ endef
 
 # equivalence: eqcheck, of the netlist $(1) against the RTL, in folder $(2)
 # the RTL's reference lacks the scan outputs, which the netlist drives from the chains, and scan_en is held low
+# an x of the RTL (a read past the end of an array, say) may take any value where the findings name one
 define prove_equal
 	rm -rf $(2) && mkdir -p $(2)/in
 	gatesyn ref --top $(TOP) $(PARAMETERS:%=-G %) --lib $(SLOW_LIB) $(MACRO_LIBS:%=--lib %) --remove-port scan_out \
@@ -39,9 +40,11 @@ define prove_equal
 	    "verilog_design2_top: $(TOP)" \
 	    "liberty_files: ['$(SLOW_LIB)', $(subst $(space),$(comma) ,$(patsubst %,'%',$(realpath $(MACRO_LIBS))))]" \
 	    "mode: replace" \
-	    "golden_x: free" \
+	    "golden_x: $$(grep -q '^x ' $(2)/in/ref.findings && echo dont_care || echo free)" \
 	    "coarse_cells: true" \
 	    "clock: [clk_core, clk_reg]" \
+	    "reset: {rst_core_n: 0, rst_reg_n: 0}" \
+	    "reset_cycles: 4" \
 	    "control_rule: off" \
 	    "constants: {scan_en: 0}" \
 	    "ignored_cells: ['sky130_fd_sc_hd__tapvpwrvgnd_1']" \
