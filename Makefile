@@ -8,7 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 SIGNOFF_SDC_DIR := /opt/signoff
 
-RTL ?= rtl/abiu_pca_pkg.sv $(filter-out rtl/abiu_pca_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL ?= $(shell tclsh flow/lib/design_files.tcl design.json)
 FUNC_SDC := constraints/abiu_pca_func.sdc
 SHIFT_SDC := constraints/abiu_pca_shift.sdc
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/abiu_pca_common.sdc
@@ -36,7 +36,7 @@ export PLATFORM_DIR TOP THREADS CHANNELS BUILD TECH_LEF CELL_LEF SLOW_LIB TYPICA
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 SETUP := flow/abiu_pca/setup.tcl
 
-.PHONY: all synth floorplan place equiv ci check clean FORCE
+.PHONY: all synth floorplan place equiv ci check check-cases clean FORCE
 all: place
 
 # content of the inputs: a stage is redone only when this changes
@@ -81,9 +81,31 @@ check: $(BUILD)/place/$(TOP).odb
 	$(call layout,scripts/check_layout.tcl,$(BUILD)/place/check.log)
 	grep '^check:' $(BUILD)/place/check.log
 
+# the floorplan and the target check, each seen to fail on a bad input
+check-cases: $(BUILD)/place/$(TOP).odb
+	mkdir -p $(BUILD)/cases
+	if FLOW_SETTINGS=tests/cases/short_core.tcl \
+	    laypnr -no_init -no_splash -threads $(THREADS) -exit flow/lib/floorplan.tcl > $(BUILD)/cases/short_core.log 2>&1; then \
+	    echo "short core: the floorplan passed"; exit 1; fi
+	grep 'FLOW ERROR: the bands do not fit' $(BUILD)/cases/short_core.log
+	$(call layout,tests/cases/bad_layout.tcl,$(BUILD)/cases/bad_layout.log)
+	if CHECK_DB=$(BUILD)/cases/bad_layout.odb CHECK_NETLIST=$(SYNTH_NETLIST) \
+	    laypnr -no_init -no_splash -threads $(THREADS) -exit scripts/check_layout.tcl > $(BUILD)/cases/check.log 2>&1; then \
+	    echo "bad layout: the check passed"; exit 1; fi
+	grep 'check: FAIL' $(BUILD)/cases/check.log
+
 # the placed netlist against the RTL
 equiv: $(BUILD)/place/$(TOP).odb
 	$(call prove_equal,$(BUILD)/place/$(TOP).v,$(BUILD)/equiv)
+
+# continuous integration: bench, flow through placement, equivalence, early sign-off, targets
+SIGNOFF := signoff run signoff/$(TOP).toml
+ci:
+	$(SIGNOFF) --only lock,design,bench
+	$(MAKE) place
+	$(MAKE) equiv
+	$(SIGNOFF) --early $(BUILD)/place/$(TOP).def
+	$(MAKE) check check-cases
 
 clean:
 	rm -rf $(BUILD)

@@ -18,6 +18,11 @@ repair_design
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+
+# setup repair on the legal placement; pins keep their logic for the proof against the RTL
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
 check_placement -verbose
 global_connect
 foreach net {VDD VSS} {
