@@ -101,11 +101,15 @@ equiv: $(BUILD)/place/$(TOP).odb
 # continuous integration: bench, flow through placement, equivalence, early sign-off, targets
 SIGNOFF := signoff run signoff/$(TOP).toml
 ci:
-	$(SIGNOFF) --only lock,design,bench
-	$(MAKE) place
-	$(MAKE) equiv
-	$(SIGNOFF) --early $(BUILD)/place/$(TOP).def
-	$(MAKE) check check-cases
+	@failed=""; \
+	$(SIGNOFF) --only lock,design,bench || failed="$$failed bench"; \
+	if $(MAKE) place; then \
+	    $(MAKE) equiv || failed="$$failed equiv"; \
+	    $(SIGNOFF) --early $(BUILD)/place/$(TOP).def || failed="$$failed early"; \
+	    $(MAKE) check check-cases || failed="$$failed check"; \
+	else failed="$$failed place"; fi; \
+	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; \
+	echo "ci passed"
 
 clean:
 	rm -rf $(BUILD)

@@ -64,6 +64,16 @@ foreach inst [macros] {
     }
     check [expr {$wanted ne "" && [$inst getOrient] eq $wanted}] "$name in [$inst getOrient], planned [expr {$wanted eq "" ? "none" : $wanted}]"
     check [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name is fixed"
+    set box [$inst getBBox]
+    check [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}] \
+        "$name inside the core"
+    foreach other [macros] {
+        if {$other eq $inst} continue
+        set o [$other getBBox]
+        if {[$box xMin] < [$o xMax] && [$o xMin] < [$box xMax] && [$box yMin] < [$o yMax] && [$o yMin] < [$box yMax]} {
+            check 0 "$name overlaps [$other getName]"
+        }
+    }
 }
 
 # keep-outs: no cell within the halo of a macro
