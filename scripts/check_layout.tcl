@@ -2,6 +2,11 @@
 source flow/lib/common.tcl
 source flow/abiu_pca/setup.tcl
 
+# targets
+set target_utilization 0.46
+set target_aspect 1.5
+set target_chains {clk_core 7 clk_reg 1}
+
 set failures 0
 proc check {ok message} {
     global failures
@@ -43,10 +48,16 @@ foreach inst [macros] {
     set macro_area [expr {$macro_area + [microns [$box dx]] * [microns [$box dy]]}]
 }
 set used [expr {($cell_area + $macro_area) / $core_area}]
-check [expr {abs($used - $utilization) <= 0.005}] \
-    "utilization at the floorplan [format %.1f [expr {100 * $used}]]%, planned [format %.0f [expr {100 * $utilization}]]%"
+check [expr {abs($used - $target_utilization) <= 0.005}] \
+    "utilization at the floorplan [format %.1f [expr {100 * $used}]]%, target [format %.0f [expr {100 * $target_utilization}]]%"
+check [expr {$utilization == $target_utilization && $aspect == $target_aspect}] "flow settings: utilization $utilization, aspect $aspect"
 set ratio [expr {[microns [$core dx]] / [microns [$core dy]]}]
-check [expr {abs($ratio - $aspect) <= 0.01}] "core [format %.1f [microns [$core dx]]] x [format %.1f [microns [$core dy]]] um, ratio [format %.3f $ratio]"
+check [expr {abs($ratio - $target_aspect) <= 0.01}] "core [format %.1f [microns [$core dx]]] x [format %.1f [microns [$core dy]]] um, ratio [format %.3f $ratio]"
+set counts [dict create]
+foreach {index clock} $scan_chains {
+    dict incr counts $clock
+}
+check [expr {[lsort -stride 2 $counts] eq [lsort -stride 2 $target_chains]}] "flow settings: chains by clock $counts"
 
 # macros: rows and orientation
 set south {*u_phase_store0.* *u_freq_table.* *u_phase_store2.*}
@@ -77,15 +88,24 @@ foreach inst [macros] {
 }
 
 # keep-outs: no cell within the halo of a macro
+set keep_outs {}
+set halo [dbu $macro_halo]
+foreach macro [macros] {
+    set keep [$macro getBBox]
+    lappend keep_outs [list [expr {[$keep xMin] - $halo}] [expr {[$keep yMin] - $halo}] \
+        [expr {[$keep xMax] + $halo}] [expr {[$keep yMax] + $halo}]]
+}
 set intruders 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    foreach macro [macros] {
-        set keep [$macro getBBox]
-        set halo [dbu $macro_halo]
-        if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
-            [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    foreach keep $keep_outs {
+        lassign $keep kx0 ky0 kx1 ky1
+        if {$x1 > $kx0 && $x0 < $kx1 && $y1 > $ky0 && $y0 < $ky1} {
             incr intruders
         }
     }

@@ -79,39 +79,41 @@ proc clock_pin {inst} {
     fail "[$inst getName] has no clock pin"
 }
 
-# the port that clocks a pin, through buffers, inverters and clock gates
+# the port that clocks a pin, through buffers, inverters and clock gates; remembered by net
 proc clock_source {iterm} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return ""
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    if {[info exists ::clock_sources($net)]} {
+        return $::clock_sources($net)
+    }
+    set source ""
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            set source [$bterm getName]
         }
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
-            }
-        }
+    }
+    if {$source eq ""} {
         set driver ""
         foreach candidate [$net getITerms] {
             if {[$candidate isOutputSignal]} {
                 set driver [$candidate getInst]
-            }
-        }
-        if {$driver eq ""} {
-            return ""
-        }
-        set iterm ""
-        foreach name {CLK A} {
-            if {[$driver findITerm $name] ne "NULL"} {
-                set iterm [$driver findITerm $name]
                 break
             }
         }
-        if {$iterm eq ""} {
-            return ""
+        if {$driver ne ""} {
+            foreach name {CLK A} {
+                set input [$driver findITerm $name]
+                if {$input ne "NULL"} {
+                    set source [clock_source $input]
+                    break
+                }
+            }
         }
     }
-    return ""
+    set ::clock_sources($net) $source
+    return $source
 }
 
 proc data_net {inst} {
