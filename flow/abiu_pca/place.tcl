@@ -21,7 +21,7 @@ detailed_placement
 
 # setup repair on the legal placement; pins keep their logic for the proof against the RTL
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 global_connect

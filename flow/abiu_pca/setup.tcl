@@ -49,6 +49,7 @@ set scan_chains {
 
 # placement
 set place_density 0.60
+set setup_margin 0.0
 set pass_stage_width 300.0
 
 # register names of the units that get a region

@@ -1,5 +1,8 @@
 source flow/lib/common.tcl
 source flow/abiu_pca/setup.tcl
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
+}
 
 file mkdir $build/place
 read_libraries
