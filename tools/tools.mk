@@ -9,8 +9,9 @@ define synthesize
 endef
 
 # layout: laypnr, on OpenROAD scripts; $(1) is the script, $(2) the log
+LAYOUT = laypnr -no_init -no_splash -threads $(THREADS) -exit
 define layout
-	laypnr -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+	$(LAYOUT) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
 
 # pictures: OpenROAD itself, since laypnr draws none; $(1) is the script, $(2) the log
