@@ -85,12 +85,12 @@ check: $(BUILD)/place/$(TOP).odb
 check-cases: $(BUILD)/place/$(TOP).odb
 	mkdir -p $(BUILD)/cases
 	if FLOW_SETTINGS=tests/cases/short_core.tcl \
-	    laypnr -no_init -no_splash -threads $(THREADS) -exit flow/lib/floorplan.tcl > $(BUILD)/cases/short_core.log 2>&1; then \
+	    $(LAYOUT) flow/lib/floorplan.tcl > $(BUILD)/cases/short_core.log 2>&1; then \
 	    echo "short core: the floorplan passed"; exit 1; fi
 	grep 'FLOW ERROR: the bands do not fit' $(BUILD)/cases/short_core.log
 	$(call layout,tests/cases/bad_layout.tcl,$(BUILD)/cases/bad_layout.log)
 	if CHECK_DB=$(BUILD)/cases/bad_layout.odb CHECK_NETLIST=$(SYNTH_NETLIST) \
-	    laypnr -no_init -no_splash -threads $(THREADS) -exit scripts/check_layout.tcl > $(BUILD)/cases/check.log 2>&1; then \
+	    $(LAYOUT) scripts/check_layout.tcl > $(BUILD)/cases/check.log 2>&1; then \
 	    echo "bad layout: the check passed"; exit 1; fi
 	grep 'check: FAIL' $(BUILD)/cases/check.log
 
