@@ -28,6 +28,17 @@ global_connect
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr unconnected
+        }
+    }
+}
+if {$unconnected} {
+    fail "$unconnected supply pins are on no net"
+}
 
 # placed timing at the slow corner, with the SDC's derates and uncertainty
 estimate_parasitics -placement
