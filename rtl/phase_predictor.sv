@@ -48,12 +48,13 @@ module phase_predictor (
     assign partial[i] = digit[i] ? freq_word << i : 32'd0;
   end
 
+  // the product registers load only through their clock gate
   always_ff @(posedge product_clk) begin
     if (start) begin
       freq_word <= freq_data;
       factor <= multiplier;
       accumulator <= 32'd0;
-    end else if (active) begin
+    end else begin
       factor <= {factor[27:0], 4'd0};
       accumulator <= {accumulator[27:0], 4'd0} + partial[0] + partial[1] + partial[2] + partial[3];
     end

@@ -177,7 +177,7 @@ module reg_file
   assign control_write = register_write && hold_addr[3:0] == ADDR_CONTROL[3:0];
   assign control_value = hold_wdata[1:0];
 
-  // settings
+  // settings, loaded only through their clock gate
   // the gate is open in reset, so that the flops clear even where the reset never had an edge
   clock_gate u_settings_gate (
     .clk     (clk),
@@ -193,7 +193,7 @@ module reg_file
       settle_threshold <= RESET_SETTLE_THRESHOLD;
       settle_count <= RESET_SETTLE_COUNT;
       slip_threshold <= RESET_SLIP_THRESHOLD;
-    end else if (settings_write) begin
+    end else begin
       if (hold_addr[3:0] == ADDR_GAINS[3:0]) begin
         kp_shift <= hold_wdata[4:0];
         ki_shift <= hold_wdata[12:8];
@@ -293,7 +293,7 @@ module reg_file
     end
   end
 
-  // read data holding register, stable while the acknowledge is up
+  // read data holding register, loaded only through its clock gate and stable while the acknowledge is up
   clock_gate u_rdata_gate (
     .clk     (clk),
     .enable  (capture),
@@ -302,14 +302,12 @@ module reg_file
   );
 
   always_ff @(posedge rdata_clk) begin
-    if (capture) begin
-      if (hold_write) begin
-        rdata_hold <= 32'd0;
-      end else if (state == DATA) begin
-        rdata_hold <= memory_value;
-      end else begin
-        rdata_hold <= register_value;
-      end
+    if (hold_write) begin
+      rdata_hold <= 32'd0;
+    end else if (state == DATA) begin
+      rdata_hold <= memory_value;
+    end else begin
+      rdata_hold <= register_value;
     end
   end
 

@@ -60,7 +60,8 @@ module statistics #(
 
     assign update = record_valid && channel == 2'(c);
 
-    // open in reset as well, so that the accumulators clear without a reset edge
+    // the accumulators load only through this gate, which is open in reset as well
+    // so that they clear without a reset edge
     clock_gate u_gate (
       .clk     (clk),
       .enable  (clear || update || !rst_n),
@@ -83,7 +84,7 @@ module statistics #(
         worst <= 32'd0;
         slips <= 32'd0;
         first_visits <= 32'd0;
-      end else if (update) begin
+      end else begin
         if (counted) begin
           count <= count + 32'd1;
           sum <= sum + {{16{error[31]}}, error};
