@@ -43,10 +43,13 @@
     "plusargs": [
       "+test=workload",
       "+test=hop_rules",
-      "+test=settling",
+      "+test=hop_rules +part=settling",
       "+test=memories",
       "+test=pass_through",
-      "+test=resets"
+      "+test=resets +seed=1",
+      "+test=resets +sweep=core +seed=2",
+      "+test=resets +sweep=reg +seed=3",
+      "+test=resets +sweep=both +seed=4"
     ]
   },
   "spec": "doc/specification.rst",
