@@ -109,6 +109,8 @@ module abiu_pca #(
 
   logic record_valid;
   logic [127:0] record;
+  logic record_next;
+  logic [15:0] record_next_high;
 
   logic hist_read;
   logic hist_write;
@@ -295,6 +297,8 @@ module abiu_pca #(
     .product_multiplier (product_multiplier),
     .record_valid       (record_valid),
     .record             (record),
+    .record_next        (record_next),
+    .record_next_high   (record_next_high),
     .hist_read          (hist_read),
     .hist_write         (hist_write),
     .hist_addr          (hist_addr),
@@ -341,6 +345,8 @@ module abiu_pca #(
     .rst_n          (rst_core),
     .scan_en        (scan_en),
     .clear          (run_start),
+    .square_load    (record_next),
+    .square_operand (record_next_high),
     .record_valid   (record_valid),
     .error          (record[31:0]),
     .channel        (record[42:41]),

@@ -6,6 +6,8 @@ module statistics #(
   input  logic         scan_en,
 
   input  logic         clear,
+  input  logic         square_load,
+  input  logic [15:0]  square_operand,
   input  logic         record_valid,
   input  logic [31:0]  error,
   input  logic [1:0]   channel,
@@ -32,7 +34,7 @@ module statistics #(
 
   logic counted;
   logic [31:0] magnitude;
-  logic signed [15:0] error_high;
+  logic signed [15:0] operand;
   logic [31:0] square;
 
   logic [31:0] fields [CHANNELS][8];
@@ -43,9 +45,14 @@ module statistics #(
   assign counted = settled && !first;
   assign magnitude = error[31] ? 32'd0 - error : error;
 
-  // shared squarer of the upper half
-  assign error_high = error[31:16];
-  assign square = 32'(error_high * error_high);
+  // shared squarer of the upper half, registered in the cycle before the record arrives
+  assign operand = square_operand;
+
+  always_ff @(posedge clk) begin
+    if (square_load) begin
+      square <= 32'(operand * operand);
+    end
+  end
 
   // accumulators, one clock gate per channel
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel

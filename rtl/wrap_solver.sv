@@ -54,6 +54,8 @@ module wrap_solver
 
   output logic                   record_valid,
   output logic [127:0]           record,
+  output logic                   record_next,
+  output logic [15:0]            record_next_high,
 
   output logic                   hist_read,
   output logic                   hist_write,
@@ -228,7 +230,7 @@ module wrap_solver
 
   assign freq_read = step == STEP_WRITE_BACK && seq_hop;
   assign store_read = step == STEP_STORE_READ && seq_hop;
-  assign store_busy = step == STEP_WRITE_BACK || step == STEP_STORE_READ;
+  assign store_busy = (step == STEP_WRITE_BACK && seq_close) || store_read;
   assign store_old_state = cap_state;
   assign store_new_state = open_state;
   assign product_start = step == STEP_PRODUCT && seq_hop;
@@ -351,6 +353,10 @@ module wrap_solver
       end
     end
   end
+
+  // the statistics square the upper half of the error one cycle ahead of the record
+  assign record_next = record_step;
+  assign record_next_high = record_error[31:16];
 
   assign record_magnitude = record_error[31] ? 32'd0 - record_error : record_error;
   assign record_slip = record_settled && !record_first && (record_magnitude > slip_threshold || record_turn);
