@@ -36,7 +36,7 @@ export PLATFORM_DIR TOP THREADS CHANNELS BUILD TECH_LEF CELL_LEF SLOW_LIB TYPICA
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 SETUP := flow/abiu_pca/setup.tcl
 
-.PHONY: all synth floorplan place equiv ci check check-cases clean FORCE
+.PHONY: all synth floorplan place cts equiv ci check check-cases clean FORCE
 all: place
 
 # content of the inputs: a stage is redone only when this changes
@@ -74,6 +74,13 @@ $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs $(BUILD)/floorplan/$(TOP).odb
 	$(call layout,flow/lib/place.tcl,$(BUILD)/place/layout.log)
 $(BUILD)/place/$(TOP).png: $(BUILD)/place/$(TOP).odb scripts/picture.tcl
 	$(call picture,scripts/picture.tcl,$(BUILD)/place/picture.log)
+
+# clock trees, with setup and hold repair behind them
+cts: $(BUILD)/cts/$(TOP).odb
+$(BUILD)/cts/inputs: FORCE
+	$(call inputs,$(BUILD)/place/$(TOP).odb $(FLOW_LIB) $(SETUP) flow/abiu_pca/cts.tcl $(SDC_FILES),$(THREADS))
+$(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs $(BUILD)/place/$(TOP).odb
+	$(call layout,flow/lib/cts.tcl,$(BUILD)/cts/layout.log)
 
 # floorplan and scan targets
 check: $(BUILD)/place/$(TOP).odb

@@ -52,6 +52,15 @@ set place_density 0.60
 set setup_margin 0.0
 set pass_stage_width 300.0
 
+# clock tree
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_max_skew 0.25
+set cts_cluster_size 20
+set cts_cluster_diameter 60
+set hold_margin 0.05
+set sram_clock_window 0.15
+
 # register names of the units that get a region
 set unit_registers {
     loop0 {u_loop0.*}

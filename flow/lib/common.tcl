@@ -11,6 +11,23 @@ proc read_libraries {} {
     set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 }
 
+# the slow corner for setup and the fast one for hold, macros in both
+proc read_corner_libraries {} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(CELL_LEF)
+    foreach lef $::env(MACRO_LEFS) {
+        read_lef $lef
+    }
+    define_corners slow fast
+    foreach corner {slow fast} lib [list $::env(SLOW_LIB) $::env(FAST_LIB)] {
+        read_liberty -corner $corner $lib
+        foreach macro $::env(MACRO_LIBS) {
+            read_liberty -corner $corner $macro
+        }
+    }
+    set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+}
+
 # SDC read with a check that every name in it matched
 proc read_constraints {sdc} {
     with_output_to_variable text { read_sdc $sdc }
