@@ -40,4 +40,24 @@ package abiu_pca_pkg;
 
   localparam logic [6:0] HOP_SPACING = 7'd64;
 
+  // 32-bit increment whose carries come from 4-bit group terms, so that the
+  // counters do not become a 32-stage ripple chain
+  function automatic logic [31:0] increment(input logic [31:0] value);
+    logic [7:0] group_full;
+    logic [31:0] carry;
+    for (int g = 0; g < 8; g++) begin
+      group_full[g] = &value[4*g +: 4];
+    end
+    for (int i = 0; i < 32; i++) begin
+      carry[i] = 1'b1;
+      for (int g = 0; g < i / 4; g++) begin
+        carry[i] = carry[i] & group_full[g];
+      end
+      for (int j = 4 * (i / 4); j < i; j++) begin
+        carry[i] = carry[i] & value[j];
+      end
+    end
+    return value ^ carry;
+  endfunction
+
 endpackage

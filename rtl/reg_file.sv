@@ -226,19 +226,19 @@ module reg_file
       accesses_refused <= 32'd0;
     end else begin
       if (hop_accepted) begin
-        hops_accepted <= hops_accepted + 32'd1;
+        hops_accepted <= increment(hops_accepted);
       end
       if (hop_ignored) begin
-        hops_ignored <= hops_ignored + 32'd1;
+        hops_ignored <= increment(hops_ignored);
       end
       if (sample_missing) begin
-        missing_samples <= missing_samples + 32'd1;
+        missing_samples <= increment(missing_samples);
       end
       if (record_dropped) begin
-        records_dropped <= records_dropped + 32'd1;
+        records_dropped <= increment(records_dropped);
       end
       if (refuse) begin
-        accesses_refused <= accesses_refused + 32'd1;
+        accesses_refused <= increment(accesses_refused);
       end
     end
   end

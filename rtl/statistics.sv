@@ -1,4 +1,6 @@
-module statistics #(
+module statistics
+  import abiu_pca_pkg::*;
+#(
   parameter int CHANNELS = 4
 ) (
   input  logic         clk,
@@ -93,18 +95,18 @@ module statistics #(
         first_visits <= 32'd0;
       end else begin
         if (counted) begin
-          count <= count + 32'd1;
+          count <= increment(count);
           sum <= sum + {{16{error[31]}}, error};
           sum_squares <= sum_squares + {32'd0, square};
           if (magnitude > worst) begin
             worst <= magnitude;
           end
           if (slip) begin
-            slips <= slips + 32'd1;
+            slips <= increment(slips);
           end
         end
         if (first) begin
-          first_visits <= first_visits + 32'd1;
+          first_visits <= increment(first_visits);
         end
       end
     end
@@ -137,7 +139,7 @@ module statistics #(
   assign hist_en = hist_read || hist_write || hist_ext_en;
   assign hist_we = hist_write || (hist_ext_en && hist_ext_we);
   assign hist_port_addr = (hist_read || hist_write) ? hist_addr : hist_ext_addr;
-  assign hist_wdata = hist_write ? hist_word + 32'd1 : hist_ext_wdata;
+  assign hist_wdata = hist_write ? increment(hist_word) : hist_ext_wdata;
 
   // readout
   always_comb begin

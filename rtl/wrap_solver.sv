@@ -96,6 +96,7 @@ module wrap_solver
   logic seq_hop;
   logic seq_close;
   logic pi_window;
+  logic [27:0] product_multiplier_high;
   logic freq_read;
   logic store_busy;
 
@@ -149,7 +150,7 @@ module wrap_solver
       sample_count <= 32'd0;
     end else begin
       if (running) begin
-        sample_count <= sample_count + 32'd1;
+        sample_count <= increment(sample_count);
       end
 
       if (close_event) begin
@@ -188,7 +189,7 @@ module wrap_solver
       t_open <= sample_count;
       length <= 32'd1;
     end else if (dwell_open) begin
-      length <= length + 32'd1;
+      length <= increment(length);
     end
   end
 
@@ -234,7 +235,8 @@ module wrap_solver
   assign store_old_state = cap_state;
   assign store_new_state = open_state;
   assign product_start = step == STEP_PRODUCT && seq_hop;
-  assign product_multiplier = t_open + 32'd16;
+  assign product_multiplier_high = 28'(increment({4'd0, t_open[31:4]}));
+  assign product_multiplier = {product_multiplier_high, t_open[3:0]};
   assign store_add = step == STEP_ADD && seq_hop;
   assign loop_reload = step == STEP_RELOAD && seq_hop;
   assign loop_resume = step == STEP_RESUME && seq_hop;
