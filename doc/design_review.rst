@@ -58,8 +58,9 @@ Runs named ``test=...`` are runs of the top-level testbench.
      - The resume strobe in *h* + 21, the first stage-5 cycle carrying an
        error from the reloaded phase, starts the settle timer and the gear
        counter. The gear window counts PI updates from that strobe.
-     - ``test=hop_rules``: a same-state hop with a settle count of 3 and a
-       disturbed old phase (no early settle). The gear revision's runs with
+     - ``test=hop_rules,part=settling``: same-state hops with a settle count
+       of 3 (no early settle, settle time 0 without a step and at least 2
+       with one). The gear revision's runs with
        lengths 1 and 31.
    * - A reload at *h* + 48 leaves 12 PI updates in a 64-cycle dwell. The
        captured offset is 0.35 to 1.31 of the true return error, the residual
@@ -72,8 +73,8 @@ Runs named ``test=...`` are runs of the top-level testbench.
        the expected accuracy at the register defaults.
      - ``test=workload``: 64-cycle spacing, coherent tones with known phase
        steps, each record against the model and the error within the stated
-       accuracy; ``test=hop_rules``: unsettled dwells leave the store
-       unchanged.
+       accuracy; ``test=hop_rules,part=settling``: unsettled dwells leave the
+       store unchanged.
    * - Fixed band heights do not fit every core that the sizing rule allows:
        at three channels the core is 1,778 um tall and the stack of fixed
        bands overflows by 55 um.
@@ -109,9 +110,9 @@ Runs named ``test=...`` are runs of the top-level testbench.
      - A first visit writes its store (when settled) and is recorded with
        ``first`` set, but never enters ``COUNT``, ``SUM``, ``SUMSQ``,
        ``WORST`` or ``SLIPS``, and never flags a slip.
-     - ``test=workload`` and ``test=hop_rules``: statistics after first
-       visits with large starting phases against the model and the
-       expected sums.
+     - ``test=workload`` and ``test=hop_rules,part=settling``: first visits
+       with large starting phases stay out of the statistics, checked
+       against the model and the expected sums.
    * - A stop soon after a hop: dwell A settled with 0.1 turn, a hop to B in
        *h*, a stop in *h* + 10. Closing B at once records A's offset as B's
        (its loops have not reloaded yet) and overwrites A's capture while its
@@ -131,8 +132,9 @@ Runs named ``test=...`` are runs of the top-level testbench.
      - serious
      - Every missing sample that reaches the detector clears the settled
        status and the run counter, and marks the dwell.
-     - ``test=hop_rules``: a dwell with missing samples records
-       unsettled and ``missing``, and leaves the store unchanged.
+     - ``test=hop_rules,part=settling``: samples missing from the reload to
+       the next hop give an unsettled record with ``missing`` set and leave
+       the store unchanged.
    * - Settled status latched or live: with a settle count of 8, an
        underdamped loop is in the threshold for updates 10 to 17 and outside
        it at the close. A latched status stores the transient and reports a
@@ -141,8 +143,8 @@ Runs named ``test=...`` are runs of the top-level testbench.
      - Settled is the live status at the close. Any value outside the
        threshold clears the status and the count, and the settle time is
        the start of the final in-threshold run.
-     - ``test=hop_rules``: a phase disturbance late in a dwell after the
-       loop settled; the record is unsettled and the store unchanged.
+     - ``test=hop_rules,part=settling``: a disturbance late in a settled
+       dwell; the record is unsettled and the store unchanged.
    * - The core-in-reset flag is asserted asynchronously into running
        ``clk_reg`` logic: the state flop may see it while the acknowledge
        flop misses it, so the master waits forever for ``reg_ack`` or the

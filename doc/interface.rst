@@ -51,8 +51,8 @@ is registered at its port and each output is driven from a register, except
    * - ``s_axis_tready``
      - out
      - core
-     - Low while the core is in reset, high otherwise. The block never stalls
-       the sample stream.
+     - Low while the core is in reset, high from the first cycle in which the
+       core is out of reset. The block never stalls the sample stream.
    * - ``hop_valid``
      - in
      - core
@@ -244,7 +244,8 @@ Phase and table:
 * Table index ``i = ph[29:22]``, quadrant ``q = ph[31:30]``. The table word
   ``T[i]`` holds ``c`` in bits 31:16 and ``s`` in bits 15:0 (signed 16 bit).
   Software loads ``c = round(32767 cos θ)`` and ``s = round(32767 sin θ)``
-  with θ = 2π(*i* + ½)/1024. The unfolded cosine and sine are:
+  with θ = 2π(*i* + ½)/1024. The unfolded cosine and sine are 17-bit values,
+  so the negation is exact for any loaded word:
 
   ====  =========  =========
   q     cos        sin
@@ -293,7 +294,8 @@ Settling
 --------
 
 In each PI-update cycle the loop judges the detector value that it uses,
-``e(k-4)``, together with the valid bit of sample ``x(k-4)``:
+``e(k-4)``, together with the valid bit of sample ``x(k-4)``, against the
+``SETTLE_THRESHOLD`` and ``SETTLE_COUNT`` of that cycle:
 
 * ``|e| <= SETTLE_THRESHOLD`` with a valid sample: the run counter increments
   (saturating at 63). If it was 0, the update index is stored as the run's
@@ -355,9 +357,20 @@ Run control
   timing as a closing hop and ``stopped`` set in the records. The run is
   stopped from cycle *c_s* + 64, after the last record and statistics update.
 * Writing ``CONTROL.CLEAR`` = 1 while stopped writes zero to every phase-store
-  and histogram word, one address per cycle for 512 cycles. Run starts are
-  ignored while clearing.
-* Other writes to ``CONTROL`` have no effect.
+  word, one address per cycle for 512 cycles, and to every histogram word in
+  the first 256 of them. Run starts and further clears are ignored while
+  clearing. ``RUN`` and ``CLEAR`` written together while stopped start the
+  clear only.
+* Other writes to ``CONTROL`` have no effect. While running, any write with
+  ``RUN`` = 0 requests the stop.
+* ``STATUS`` shows a stop pending from the cycle after the stop write until
+  the run has stopped. A stop with no dwell open closes nothing, and the run
+  still stops 64 cycles after *c_s*.
+* ``SAMPLE_COUNT`` reads the count of the sample acting in the cycle in which
+  the read is performed. It and ``MISSING_SAMPLES`` go on counting through the
+  pending stop and the closing cycles, then hold until the next run start.
+* The 32-bit counters wrap at 2\ :sup:`32`, ``SUM`` at 2\ :sup:`48` and
+  ``SUMSQ`` at 2\ :sup:`64`.
 
 Register port
 -------------
@@ -367,15 +380,19 @@ The register port is a four-phase handshake on ``clk_reg``:
 1. The master drives ``reg_addr``, ``reg_write`` and ``reg_wdata`` and raises
    ``reg_req``. It holds all four until it sees ``reg_ack``.
 2. The block raises ``reg_ack`` when the access has been performed.
-   ``reg_rdata`` is valid while ``reg_ack`` is high (0 for a write).
+   ``reg_rdata`` is valid while ``reg_ack`` is high (0 for a write) and 0
+   while ``reg_ack`` is low.
 3. The master lowers ``reg_req``.
 4. The block lowers ``reg_ack``. The master may raise ``reg_req`` again in the
    cycle after it sees ``reg_ack`` low.
 
-Addresses are word addresses. Core registers and memories are reached through
+The port's inputs pass through port registers on ``clk_reg`` like every
+other input. Addresses are word addresses. Core registers and memories are reached through
 a handshake into the ``clk_core`` domain and take about six ``clk_reg`` cycles.
 ``PORT_STATUS`` is served in the ``clk_reg`` domain in two cycles, also while
-the core is in reset. An unmapped address reads 0 and ignores writes.
+the core is in reset. An unmapped address reads 0 and ignores writes. With
+three channels the fourth store window and the fourth channel's statistics
+are unmapped.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -569,7 +586,12 @@ Resets
        port a transfer that is waiting for the core is ended with
        ``reg_ack``, ``reg_rdata`` = 0 and ``ABORTED`` set, and a new transfer
        to a core address waits without acknowledge until the core is out of
-       reset. ``PORT_STATUS`` stays accessible.
+       reset. ``PORT_STATUS`` stays accessible. The core-in-reset flag reaches
+       the protocol logic two ``clk_reg`` stages after the reset is asserted,
+       so a transfer whose start or acknowledge falls within three ``clk_reg``
+       periods of the assertion ends either normally or aborted; in either
+       case it ends with exactly one acknowledge, and a write is performed at
+       most once.
      - 10 ``clk_core`` cycles (120 ns)
    * - ``rst_reg_n`` alone
      - The register port returns to idle with ``reg_ack`` and ``reg_rdata``

@@ -76,7 +76,9 @@ Units
 The parameter ``CHANNELS`` (3 or 4) sets the number of loops and stores. It is
 chosen after the first synthesis, as the value whose cell count is nearest
 37,000. The tables follow it: one per channel pair, so three channels keep both
-tables and leave port 1 of ``u_table1`` idle.
+tables and leave port 1 of ``u_table1`` idle. Loop 3 and store 3 stand in a
+generate scope named ``channel3``, so their full names are
+``channel3.u_loop3`` and ``channel3.u_phase_store3``.
 
 Tracking loop
 -------------
