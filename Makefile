@@ -36,7 +36,7 @@ export PLATFORM_DIR TOP THREADS CHANNELS BUILD TECH_LEF CELL_LEF SLOW_LIB TYPICA
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 SETUP := flow/abiu_pca/setup.tcl
 
-.PHONY: all synth floorplan place cts equiv ci check check-cases clean FORCE
+.PHONY: all synth floorplan place units cts equiv ci check check-cases clean FORCE
 all: place
 
 # content of the inputs: a stage is redone only when this changes
@@ -67,13 +67,22 @@ $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs $(SYNTH_NETLIST)
 	$(call layout,flow/lib/floorplan.tcl,$(BUILD)/floorplan/layout.log)
 
 # global placement, scan chains, repair and detailed placement
-place: $(BUILD)/place/$(TOP).odb $(BUILD)/place/$(TOP).png
+place: $(BUILD)/place/$(TOP).odb $(BUILD)/place/$(TOP).png $(BUILD)/place/$(TOP)_units.png
 $(BUILD)/place/inputs: FORCE
 	$(call inputs,$(BUILD)/floorplan/$(TOP).odb $(FLOW_LIB) $(SETUP) flow/abiu_pca/place.tcl flow/abiu_pca/scan.tcl $(SDC_FILES),$(THREADS))
 $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs $(BUILD)/floorplan/$(TOP).odb
 	$(call layout,flow/lib/place.tcl,$(BUILD)/place/layout.log)
 $(BUILD)/place/$(TOP).png: $(BUILD)/place/$(TOP).odb scripts/picture.tcl
 	$(call picture,scripts/picture.tcl,$(BUILD)/place/picture.log)
+
+# where each unit's registers and gates were placed, against its region
+units: $(BUILD)/place/$(TOP)_units.png
+$(BUILD)/place/units.txt: $(BUILD)/place/$(TOP).odb scripts/unit_spread.tcl flow/lib/units.tcl
+	UNITS_DB=$(BUILD)/place/$(TOP).odb UNITS_REGIONS=$(BUILD)/floorplan/regions.txt UNITS_OUT=$@ \
+	$(call layout,scripts/unit_spread.tcl,$(BUILD)/place/units.log)
+	grep '^units:' $(BUILD)/place/units.log
+$(BUILD)/place/$(TOP)_units.png: $(BUILD)/place/units.txt scripts/unit_map.py
+	python3 scripts/unit_map.py $< $(BUILD)/place/$(TOP).def $@
 
 # clock trees, with setup and hold repair behind them
 cts: $(BUILD)/cts/$(TOP).odb

@@ -213,29 +213,29 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# regions: each unit's registers are kept in its part of the die, and its logic follows them
-proc add_region {name boxes patterns} {
+# regions: each unit's registers and the gates that feed its registers alone
+# a region is taken from the free room of the cells outside it, so a unit whose gates were left out would have them pushed into the macro channels
+source flow/lib/units.tcl
+set unit_cells [unit_members $unit_registers $table_ports]
+set region_file [open $build/floorplan/regions.txt w]
+proc add_region {name boxes} {
+    global unit_cells region_file
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
     foreach box $boxes {
         lassign $box x0 y0 x1 y1
         odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+        puts $region_file "$name $x0 $y0 $x1 $y1"
     }
     set group [odb::dbGroup_create $region $name]
-    set count 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        set instance [$inst getName]
-        foreach pattern $patterns {
-            if {[string match $pattern $instance]} {
-                $group addInst $inst
-                incr count
-                break
-            }
-        }
+    set registers 0
+    set gates 0
+    foreach inst [dict get $unit_cells $name] {
+        $group addInst $inst
+        if {[is_register $inst]} { incr registers } else { incr gates }
     }
-    puts "floorplan: region $name holds $count registers"
+    puts "floorplan: region $name holds $registers registers and $gates gates"
 }
 
 # tile 0: loop 0 south and west of its table (port 0), loop 1 north and east (port 1) with the south-east corner
@@ -247,11 +247,11 @@ set tile0_x1 [expr {$core_x0 + $tile_width}]
 set corner $odd_loop_corner
 add_region loop0 [list \
     [list $core_x0 $band_y0 [expr {$t0_x1 - $corner}] $t_y0] \
-    [list $core_x0 $t_y0 $t0_x0 $band_y1]] [dict get $unit_registers loop0]
+    [list $core_x0 $t_y0 $t0_x0 $band_y1]]
 add_region loop1 [list \
     [list $t0_x0 $t_y1 $tile0_x1 $band_y1] \
     [list $t0_x1 $band_y0 $tile0_x1 $t_y1] \
-    [list [expr {$t0_x1 - $corner}] $band_y0 $t0_x1 $t_y0]] [dict get $unit_registers loop1]
+    [list [expr {$t0_x1 - $corner}] $band_y0 $t0_x1 $t_y0]]
 
 # tile 1 alike, with loops 2 and 3
 if {$table1 ne ""} {
@@ -260,29 +260,27 @@ if {$table1 ne ""} {
     set tile1_x1 [expr {$tile1_x0 + $tile_width}]
     add_region loop2 [list \
         [list $tile1_x0 $band_y0 [expr {$t1_x1 - $corner}] $t_y0] \
-        [list $tile1_x0 $t_y0 $t1_x0 $band_y1]] [dict get $unit_registers loop2]
+        [list $tile1_x0 $t_y0 $t1_x0 $band_y1]]
     add_region loop3 [list \
         [list $t1_x0 $t_y1 $tile1_x1 $band_y1] \
         [list $t1_x1 $band_y0 $tile1_x1 $t_y1] \
-        [list [expr {$t1_x1 - $corner}] $band_y0 $t1_x1 $t_y0]] [dict get $unit_registers loop3]
+        [list [expr {$t1_x1 - $corner}] $band_y0 $t1_x1 $t_y0]]
 }
 
 # hop logic in the centre, FIFO at the east end beside the result pins
-add_region hop [list [list $tile0_x1 $band_y0 $tile1_x0 $band_y1]] [dict get $unit_registers hop]
-add_region fifo [list [list [expr {$core_x1 - $fifo_width}] $band_y0 $core_x1 $band_y1]] [dict get $unit_registers fifo]
+add_region hop [list [list $tile0_x1 $band_y0 $tile1_x0 $band_y1]]
+add_region fifo [list [list [expr {$core_x1 - $fifo_width}] $band_y0 $core_x1 $band_y1]]
 
 # pass-through stages at either end of the corridor
-add_region pass1 [list [list $core_x0 $corridor_y0 [expr {$core_x0 + $pass_stage_width}] $core_y1]] \
-    [dict get $unit_registers pass1]
-add_region pass2 [list [list [expr {$core_x1 - $pass_stage_width}] $corridor_y0 $core_x1 $core_y1]] \
-    [dict get $unit_registers pass2]
+add_region pass1 [list [list $core_x0 $corridor_y0 [expr {$core_x0 + $pass_stage_width}] $core_y1]]
+add_region pass2 [list [list [expr {$core_x1 - $pass_stage_width}] $corridor_y0 $core_x1 $core_y1]]
 
 # register port and register file under their pins
-add_region registers [list [list $register_gap_x0 $north_y $register_gap_x1 $core_y1]] \
-    [dict get $unit_registers registers]
+add_region registers [list [list $register_gap_x0 $north_y $register_gap_x1 $core_y1]]
 
 # the corridor between the stages takes only the buffers of its long wires
 create_blockage -soft -region [list [expr {$core_x0 + $pass_stage_width}] $corridor_y0 \
     [expr {$core_x1 - $pass_stage_width}] $core_y1]
 
+close $region_file
 set ::floorplan_core [list $core_x0 $core_y0 $core_x1 $core_y1]

@@ -73,3 +73,11 @@ set unit_registers {
     pass2 {u_pass.out_* u_pass.u_second_gate.*}
     registers {u_reg_port.* u_reg_file.*}
 }
+
+# table ports by loop: port 0 of each table serves the even loop, port 1 the odd one
+set table_ports {
+    *u_table0.* 0 loop0
+    *u_table0.* 1 loop1
+    *u_table1.* 0 loop2
+    *u_table1.* 1 loop3
+}
