@@ -71,6 +71,19 @@ module result_fifo (
         assign entry_data[entry] = data;
     end
 
+    // head entry; the pointer never passes STORED - 1, and the last entry stands for every other value so that no
+    // read passes the end of the array
+    logic [127:0] entry_head;
+
+    always_comb begin
+        entry_head = entry_data[STORED-1];
+        for (int entry = 0; entry < STORED - 1; entry++) begin
+            if (read_pointer == 3'(entry)) begin
+                entry_head = entry_data[entry];
+            end
+        end
+    end
+
     // output register
     logic head_clock;
 
@@ -82,7 +95,7 @@ module result_fifo (
     );
 
     always_ff @(posedge head_clock) begin
-        res_data <= read ? entry_data[read_pointer] : push_data;
+        res_data <= read ? entry_head : push_data;
     end
 
 endmodule
