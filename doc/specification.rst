@@ -265,8 +265,10 @@ synchronizer. In the cycle in which the synchronized level is high and the
 responder is armed, the responder performs the access: a register write takes
 effect at the end of that cycle, and a register read is captured into the
 read-data holding register at the same edge. A memory access is performed
-when the solver grants port 0, and its data is captured two cycles later. The
-responder then raises the acknowledge level. The ``clk_reg`` side sees it
+when the solver grants port 0. Its read data is registered beside the memory
+at the end of the next cycle and captured two cycles after the grant, so that
+only a whole cycle crosses the die. In both cases the responder raises the
+acknowledge level at the edge of the capture. The ``clk_reg`` side sees it
 through a two-stage synchronizer, copies the read data to ``reg_rdata``,
 raises ``reg_ack`` and lowers the request level. The responder lowers its
 acknowledge level when it sees the request level low, and ``reg_ack`` falls

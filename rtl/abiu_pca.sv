@@ -124,6 +124,7 @@ module abiu_pca #(
   logic [7:0] hist_port_addr;
   logic [31:0] hist_wdata;
   logic [31:0] hist_rdata;
+  logic [31:0] hist_read_data;
   logic [4:0] stat_select;
   logic [31:0] stat_data;
 
@@ -141,6 +142,9 @@ module abiu_pca #(
   logic [31:0] table_wdata;
   logic [31:0] table0_rdata;
   logic [31:0] table1_rdata;
+  logic [31:0] freq_read_data;
+  logic [31:0] table0_read_data;
+  logic [31:0] table1_read_data;
 
   // reset synchronizers
   reset_sync u_core_reset_sync (
@@ -240,15 +244,15 @@ module abiu_pca #(
     .mem_addr         (mem_addr),
     .mem_wdata        (mem_wdata),
     .mem_grant        (mem_grant),
-    .freq_rdata       (freq_rdata),
+    .freq_rdata       (freq_read_data),
     .store_rdata      (store_rdata),
-    .hist_rdata       (hist_rdata),
+    .hist_rdata       (hist_read_data),
     .table_en         (table_en),
     .table_we         (table_we),
     .table_addr       (table_reg_addr),
     .table_wdata      (table_wdata),
-    .table0_rdata     (table0_rdata),
-    .table1_rdata     (table1_rdata)
+    .table0_rdata     (table0_read_data),
+    .table1_rdata     (table1_read_data)
   );
 
   // run control, hop sequence and records
@@ -328,6 +332,11 @@ module abiu_pca #(
     .rdata1 ()
   );
 
+  // register-port read data of the frequency table, registered beside it
+  always_ff @(posedge clk_core) begin
+    freq_read_data <= freq_rdata;
+  end
+
   phase_predictor u_predictor (
     .clk        (clk_core),
     .rst_n      (rst_core),
@@ -365,6 +374,7 @@ module abiu_pca #(
     .hist_port_addr (hist_port_addr),
     .hist_wdata     (hist_wdata),
     .hist_rdata     (hist_rdata),
+    .hist_read_data (hist_read_data),
     .stat_select    (stat_select),
     .stat_data      (stat_data)
   );
@@ -419,6 +429,11 @@ module abiu_pca #(
     .reg_rdata (table0_rdata)
   );
 
+  // register-port read data of each table, registered beside it
+  always_ff @(posedge clk_core) begin
+    table0_read_data <= table0_rdata;
+  end
+
   sincos_table u_table1 (
     .clk       (clk_core),
     .even_addr (table_addr[2]),
@@ -431,6 +446,10 @@ module abiu_pca #(
     .reg_wdata (table_wdata),
     .reg_rdata (table1_rdata)
   );
+
+  always_ff @(posedge clk_core) begin
+    table1_read_data <= table1_rdata;
+  end
 
   // channels
 

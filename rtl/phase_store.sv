@@ -50,7 +50,10 @@ module phase_store (
     .rdata1 ()
   );
 
-  assign ext_rdata = rdata;
+  // register-port read data, registered beside the macro so that only a whole cycle crosses to the register file
+  always_ff @(posedge clk) begin
+    ext_rdata <= rdata;
+  end
 
   // P(s) of the open dwell, kept for its write-back
   always_ff @(posedge clk or negedge rst_n) begin

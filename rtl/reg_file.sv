@@ -125,10 +125,11 @@ module reg_file
   assign table_access = perform && !running && (is_table || (is_table_both && hold_write));
   assign register_write = perform && hold_write && is_register;
   assign settings_write = register_write && hold_addr[3:0] >= ADDR_GAINS[3:0] && hold_addr[3:0] <= ADDR_SLIP_THRESHOLD[3:0];
-  assign capture = (perform && !memory_path) || (state == DATA && !data_taken);
+  assign capture = (perform && !memory_path) || (state == DATA && data_taken);
 
   // responder
-  // a memory access takes port 0 in the cycle of its grant, and is acknowledged two cycles later
+  // a memory access takes port 0 in the cycle of its grant; its data is registered beside the memory a cycle
+  // later and taken here with the acknowledge two cycles later
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= RELEASE;
@@ -270,7 +271,7 @@ module reg_file
     end
   end
 
-  // memory read data, taken in the cycle after the access
+  // memory read data, from the registers beside the memories
   always_comb begin
     store_value = 32'd0;
     for (int c = 0; c < CHANNELS; c++) begin

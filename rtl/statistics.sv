@@ -29,6 +29,7 @@ module statistics
   output logic [7:0]   hist_port_addr,
   output logic [31:0]  hist_wdata,
   input  logic [31:0]  hist_rdata,
+  output logic [31:0]  hist_read_data,
 
   input  logic [4:0]   stat_select,
   output logic [31:0]  stat_data
@@ -41,7 +42,6 @@ module statistics
 
   logic [31:0] fields [CHANNELS][8];
 
-  logic hist_pending;
   logic [31:0] hist_word;
 
   assign counted = settled && !first;
@@ -122,19 +122,13 @@ module statistics
   end
 
   // histogram port: read-modify-write first, then clear and register port
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hist_pending <= 1'b0;
-    end else begin
-      hist_pending <= hist_read;
-    end
+  // every read of the port is registered here at the end of the cycle after its access, and both the
+  // increment and the register file take the word in the cycle after that, before a later read replaces it
+  always_ff @(posedge clk) begin
+    hist_word <= hist_rdata;
   end
 
-  always_ff @(posedge clk) begin
-    if (hist_pending) begin
-      hist_word <= hist_rdata;
-    end
-  end
+  assign hist_read_data = hist_word;
 
   assign hist_en = hist_read || hist_write || hist_ext_en;
   assign hist_we = hist_write || (hist_ext_en && hist_ext_we);
