@@ -33,6 +33,15 @@ module track_loop (
         return {carry, sum};
     endfunction
 
+    // the same on 34-bit words, for sums that keep their carries out of bit 31
+    function automatic logic [67:0] compress_wide(input logic [33:0] a, input logic [33:0] b, input logic [33:0] c);
+        logic [33:0] sum;
+        logic [33:0] carry;
+        sum = a ^ b ^ c;
+        carry = ((a & b) | (a & c) | (b & c)) << 1;
+        return {carry, sum};
+    endfunction
+
     // radix-4 booth product of a 16-bit sample and a 17-bit table value, as two vectors whose sum is the
     // product modulo 2^32; the row signs are folded into one constant row
     function automatic logic [63:0] booth_product(input logic [15:0] x, input logic [16:0] m);
@@ -237,8 +246,6 @@ module track_loop (
     logic [63:0] phase_level2;
     logic [63:0] phase_level3;
     logic [63:0] phase_level4;
-    logic [31:0] update;
-    logic [39:0] offset_next;
 
     assign integrator_term = pi_enable ? integrator : 32'd0;
     assign integral_term = pi_enable ? integral : 32'd0;
@@ -280,8 +287,45 @@ module track_loop (
         end
     end
 
-    assign update = integrator + integral + proportional;
-    assign offset_next = offset + {{8{update[31]}}, update};
+    // offset accumulator
+    // O + sext(I + i + p) without a second carry-propagate add: the low word is the four-operand sum
+    // O[31:0] + I + i + p, and the high byte moves by -1, 0 or +1, by the carry out of the low word less the sign
+    // of the update. That carry is the difference of bit 32 of the four- and three-operand sums.
+    logic [67:0] update_pair;
+    logic [67:0] offset_half;
+    logic [67:0] offset_pair;
+    logic [33:0] update_total;
+    logic [33:0] offset_total;
+    logic        offset_carry;
+    logic        update_negative;
+    logic [7:0]  offset_high_next;
+    logic [39:0] offset_next;
+
+    assign update_pair = compress_wide({2'd0, integrator}, {2'd0, integral}, {2'd0, proportional});
+    assign offset_half = compress_wide({2'd0, offset[31:0]}, {2'd0, integrator}, {2'd0, integral});
+    assign offset_pair = compress_wide(offset_half[33:0], offset_half[67:34], {2'd0, proportional});
+    assign update_total = update_pair[33:0] + update_pair[67:34];
+    assign offset_total = offset_pair[33:0] + offset_pair[67:34];
+    assign offset_carry = offset_total[32] ^ update_total[32];
+    assign update_negative = update_total[31];
+
+    always_comb begin
+        case ({offset_carry, update_negative})
+            2'b10: offset_high_next = offset[39:32] + 8'd1;
+            2'b01: offset_high_next = offset[39:32] - 8'd1;
+            default: offset_high_next = offset[39:32];
+        endcase
+    end
+
+    assign offset_next = {offset_high_next, offset_total[31:0]};
+
+    // the turn flag lags the accumulator by one update, so it is set from the registered accumulator; the
+    // captured flag adds the accumulator's own state
+    logic outside;
+    logic turn_now;
+
+    assign outside = offset[39:32] != 8'h00 && offset[39:32] != 8'hFF;
+    assign turn_now = turn | outside;
 
     logic filter_clock;
 
@@ -304,7 +348,7 @@ module track_loop (
         end else begin
             integrator <= integrator + integral;
             offset <= offset_next;
-            turn <= turn | (offset_next[39:32] != 8'h00 && offset_next[39:32] != 8'hFF);
+            turn <= turn_now;
         end
     end
 
@@ -382,7 +426,7 @@ module track_loop (
             cap_settle_time <= '0;
         end else begin
             cap_error <= offset[31:0];
-            cap_turn <= turn;
+            cap_turn <= turn_now;
             cap_settled <= settled;
             cap_missing <= missing;
             cap_settle_time <= settled ? run_start : 16'hFFFF;
