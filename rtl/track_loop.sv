@@ -42,17 +42,30 @@ module track_loop (
         return {carry, sum};
     endfunction
 
-    // radix-4 booth product of a 16-bit sample and a 17-bit table value, as two vectors whose sum is the
-    // product modulo 2^32; the row signs are folded into one constant row
-    function automatic logic [63:0] booth_product(input logic [15:0] x, input logic [16:0] m);
+    // radix-4 booth digits of a sample, formed a cycle ahead: one and two select the multiple, the sign is bit 2j+1
+    function automatic logic [15:0] booth_recode(input logic [15:0] x);
         logic [16:0] recode;
+        logic [2:0]  digit;
+        logic [7:0]  one;
+        logic [7:0]  two;
+        recode = {x, 1'b0};
+        for (int j = 0; j < 8; j++) begin
+            digit = recode[2*j +: 3];
+            one[j] = digit[1] ^ digit[0];
+            two[j] = (digit[2] & ~digit[1] & ~digit[0]) | (~digit[2] & digit[1] & digit[0]);
+        end
+        return {two, one};
+    endfunction
+
+    // radix-4 booth product of a 16-bit sample and a 17-bit table value, as two vectors whose sum is the
+    // product (or its negation) modulo 2^32; the row signs are folded into one constant row. Negating every digit
+    // negates the product, also for a zero digit, whose row and correction bit then cancel.
+    function automatic logic [63:0] booth_product(input logic [15:0] x, input logic [15:0] digits, input logic [16:0] m,
+                                                  input logic subtract);
         logic [17:0] single;
         logic [17:0] double;
         logic [31:0] rows [9];
         logic [8:0]  negative;
-        logic [2:0]  digit;
-        logic        one;
-        logic        two;
         logic [17:0] multiple;
         logic [17:0] row;
         logic [63:0] level_a0;
@@ -62,17 +75,13 @@ module track_loop (
         logic [63:0] level_b1;
         logic [63:0] level_c0;
         logic [63:0] level_d0;
-        recode = {x, 1'b0};
         single = {m[16], m};
         double = {m, 1'b0};
         negative = '0;
         for (int j = 0; j < 8; j++) begin
-            digit = recode[2*j +: 3];
-            one = digit[1] ^ digit[0];
-            two = (digit[2] & ~digit[1] & ~digit[0]) | (~digit[2] & digit[1] & digit[0]);
-            negative[j] = digit[2];
-            multiple = ({18{one}} & single) | ({18{two}} & double);
-            row = multiple ^ {18{digit[2]}};
+            negative[j] = x[2*j+1] ^ subtract;
+            multiple = ({18{digits[j]}} & single) | ({18{digits[8+j]}} & double);
+            row = multiple ^ {18{negative[j]}};
             rows[j] = 32'({~row[17], row[16:0]}) << (2 * j);
             if (j > 0) begin
                 rows[j][2*j-2] = negative[j-1];
@@ -88,11 +97,6 @@ module track_loop (
         level_b1 = compress(level_a1[63:32], level_a2[31:0], level_a2[63:32]);
         level_c0 = compress(level_b0[31:0], level_b0[63:32], level_b1[31:0]);
         level_d0 = compress(level_c0[31:0], level_c0[63:32], level_b1[63:32]);
-
-        // the carry vector is zero in bits 3:0 and 5, so a half adder at bit 4 leaves it zero up to bit 4
-        level_d0[37] = level_d0[4] & level_d0[36];
-        level_d0[4] = level_d0[4] ^ level_d0[36];
-        level_d0[36] = 1'b0;
         return level_d0;
     endfunction
 
@@ -134,55 +138,63 @@ module track_loop (
     end
 
     // tile-edge sample register; a missing sample is zero
+    // the booth digits of the samples are formed here, where the sample has a whole cycle, to shorten stage 3
+    logic [15:0] sample_i_kept;
+    logic [15:0] sample_q_kept;
     logic [15:0] edge_i;
     logic [15:0] edge_q;
+    logic [15:0] edge_digits_i;
+    logic [15:0] edge_digits_q;
     logic        edge_valid;
 
+    assign sample_i_kept = sample_valid ? sample_i : 16'd0;
+    assign sample_q_kept = sample_valid ? sample_q : 16'd0;
+
     always_ff @(posedge clk) begin
-        edge_i <= sample_valid ? sample_i : 16'd0;
-        edge_q <= sample_valid ? sample_q : 16'd0;
+        edge_i <= sample_i_kept;
+        edge_q <= sample_q_kept;
+        edge_digits_i <= booth_recode(sample_i_kept);
+        edge_digits_q <= booth_recode(sample_q_kept);
         edge_valid <= sample_valid;
     end
 
-    // stage 3: products in carry-save form
-    logic [63:0] product_ic_next;
-    logic [63:0] product_qs_next;
-    logic [63:0] product_qc_next;
-    logic [63:0] product_is_next;
-    logic [31:0] product_ic_sum;
-    logic [31:5] product_ic_carry;
-    logic [31:0] product_qs_sum;
-    logic [31:5] product_qs_carry;
-    logic [31:0] product_qc_sum;
-    logic [31:5] product_qc_carry;
-    logic [31:0] product_is_sum;
-    logic [31:5] product_is_carry;
+    // stage 3: products, summed to yi and yq in carry-save form
+    // yq takes the negated product xi*sin from negated booth digits, so no correction is left for stage 4
+    logic [63:0] product_ic;
+    logic [63:0] product_qs;
+    logic [63:0] product_qc;
+    logic [63:0] product_is_negated;
+    logic [63:0] inphase_half;
+    logic [63:0] inphase_pair;
+    logic [63:0] quadrature_half;
+    logic [63:0] quadrature_pair;
+    logic [31:0] inphase_sum;
+    logic [31:1] inphase_carry;
+    logic [31:0] quadrature_sum;
+    logic [31:1] quadrature_carry;
     logic        product_valid;
 
-    assign product_ic_next = booth_product(edge_i, cosine);
-    assign product_qs_next = booth_product(edge_q, sine);
-    assign product_qc_next = booth_product(edge_q, cosine);
-    assign product_is_next = booth_product(edge_i, sine);
+    assign product_ic = booth_product(edge_i, edge_digits_i, cosine, 1'b0);
+    assign product_qs = booth_product(edge_q, edge_digits_q, sine, 1'b0);
+    assign product_qc = booth_product(edge_q, edge_digits_q, cosine, 1'b0);
+    assign product_is_negated = booth_product(edge_i, edge_digits_i, sine, 1'b1);
+
+    assign inphase_half = compress(product_ic[31:0], product_ic[63:32], product_qs[31:0]);
+    assign inphase_pair = compress(inphase_half[31:0], inphase_half[63:32], product_qs[63:32]);
+    assign quadrature_half = compress(product_qc[31:0], product_qc[63:32], product_is_negated[31:0]);
+    assign quadrature_pair = compress(quadrature_half[31:0], quadrature_half[63:32], product_is_negated[63:32]);
 
     always_ff @(posedge clk) begin
-        product_ic_sum <= product_ic_next[31:0];
-        product_ic_carry <= product_ic_next[63:37];
-        product_qs_sum <= product_qs_next[31:0];
-        product_qs_carry <= product_qs_next[63:37];
-        product_qc_sum <= product_qc_next[31:0];
-        product_qc_carry <= product_qc_next[63:37];
-        product_is_sum <= product_is_next[31:0];
-        product_is_carry <= product_is_next[63:37];
+        inphase_sum <= inphase_pair[31:0];
+        inphase_carry <= inphase_pair[63:33];
+        quadrature_sum <= quadrature_pair[31:0];
+        quadrature_carry <= quadrature_pair[63:33];
         product_valid <= edge_valid;
     end
 
     // stage 4: detector
     // yq - yi and yq + yi are formed from the vectors beside the signs of yi and yq, so the selection comes
     // after one carry-propagate add; the 33rd bit of each candidate follows from the signs alone
-    logic [63:0] inphase_half;
-    logic [63:0] inphase_pair;
-    logic [63:0] quadrature_half;
-    logic [63:0] quadrature_pair;
     logic [63:0] plus_half;
     logic [63:0] plus_pair;
     logic [63:0] minus_half;
@@ -195,17 +207,13 @@ module track_loop (
     logic [31:0] proportional_next;
     logic [31:0] integral_next;
 
-    assign inphase_half = compress(product_ic_sum, {product_ic_carry, 5'd0}, product_qs_sum);
-    assign inphase_pair = compress(inphase_half[31:0], inphase_half[63:32], {product_qs_carry, 5'd0});
-    assign quadrature_half = compress(product_qc_sum, {product_qc_carry, 5'd0}, ~product_is_sum);
-    assign quadrature_pair = compress(quadrature_half[31:0], quadrature_half[63:32] | 32'd1, ~{product_is_carry, 5'd0});
-    assign plus_half = compress(quadrature_pair[31:0], quadrature_pair[63:32] | 32'd1, inphase_pair[31:0]);
-    assign plus_pair = compress(plus_half[31:0], plus_half[63:32], inphase_pair[63:32]);
-    assign minus_half = compress(quadrature_pair[31:0], quadrature_pair[63:32] | 32'd1, ~inphase_pair[31:0]);
-    assign minus_pair = compress(minus_half[31:0], minus_half[63:32] | 32'd1, ~inphase_pair[63:32]);
+    assign plus_half = compress(quadrature_sum, {quadrature_carry, 1'b0}, inphase_sum);
+    assign plus_pair = compress(plus_half[31:0], plus_half[63:32], {inphase_carry, 1'b0});
+    assign minus_half = compress(quadrature_sum, {quadrature_carry, 1'b0}, ~inphase_sum);
+    assign minus_pair = compress(minus_half[31:0], minus_half[63:32] | 32'd1, ~{inphase_carry, 1'b0});
 
-    assign inphase = inphase_pair[31:0] + inphase_pair[63:32];
-    assign quadrature = quadrature_pair[31:0] + (quadrature_pair[63:32] | 32'd1);
+    assign inphase = inphase_sum + {inphase_carry, 1'b0};
+    assign quadrature = quadrature_sum + {quadrature_carry, 1'b0};
     assign plus = plus_pair[31:0] + plus_pair[63:32];
     assign minus = minus_pair[31:0] + (minus_pair[63:32] | 32'd1);
 
