@@ -277,7 +277,11 @@ once ``reg_req`` and the synchronized acknowledge are both low.
 The request level is held from the load of the holding registers until the
 acknowledge is seen, and the read data from its capture until the request
 level has fallen, so both crossings carry stable data qualified by a
-synchronized level. The responder is armed only after it has seen the request
+synchronized level. The ``clk_core`` side copies the address, write flag and
+write data into registers of its own while the synchronized level is low. The
+last copy is taken at the edge at which the level rises, a core period after
+the first synchronizer stage saw it, and the access is decoded from the copies
+alone. The responder is armed only after it has seen the request
 level low, so a request that was already high when the core's reset ended is
 never performed.
 

@@ -66,6 +66,9 @@ module reg_file
   state_t state;
   logic data_taken;
   logic request_seen;
+  logic access_write;
+  logic [15:0] access_addr;
+  logic [31:0] access_wdata;
   logic ack_level;
   logic [31:0] rdata_hold;
 
@@ -106,25 +109,37 @@ module reg_file
     .q     (request_seen)
   );
 
+  // core copies of the holding registers
+  // they follow the holding registers while the synchronized request is low, so the last copy is taken at the
+  // edge at which it rises, at least a core period after the holding registers were loaded; the access is
+  // decoded from the copies alone, so no decode path starts on clk_reg
+  always_ff @(posedge clk) begin
+    if (!request_seen) begin
+      access_write <= hold_write;
+      access_addr <= hold_addr;
+      access_wdata <= hold_wdata;
+    end
+  end
+
   // address decode
-  assign stat_channel = hold_addr[5:3] - 3'd2;
-  assign is_register = hold_addr[15:4] == 12'd0;
-  assign is_stat = hold_addr[15:6] == 10'd0 && hold_addr[5:4] != 2'b00 && int'(stat_channel) < CHANNELS;
-  assign is_freq = hold_addr[15:9] == 7'b0001_000;
-  assign is_store = hold_addr[15:11] == 5'b0010_0 && int'(hold_addr[10:9]) < CHANNELS;
-  assign is_hist = hold_addr[15:8] == 8'h30;
-  assign is_table = hold_addr[15:9] == 7'b0100_000;
-  assign is_table_both = hold_addr[15:8] == 8'h42;
+  assign stat_channel = access_addr[5:3] - 3'd2;
+  assign is_register = access_addr[15:4] == 12'd0;
+  assign is_stat = access_addr[15:6] == 10'd0 && access_addr[5:4] != 2'b00 && int'(stat_channel) < CHANNELS;
+  assign is_freq = access_addr[15:9] == 7'b0001_000;
+  assign is_store = access_addr[15:11] == 5'b0010_0 && int'(access_addr[10:9]) < CHANNELS;
+  assign is_hist = access_addr[15:8] == 8'h30;
+  assign is_table = access_addr[15:9] == 7'b0100_000;
+  assign is_table_both = access_addr[15:8] == 8'h42;
   assign is_memory = is_freq || is_store || is_hist;
 
   // access decisions
   // memory writes and table accesses are refused during a run, a pending stop included
   assign perform = state == IDLE && request_seen;
-  assign refuse = perform && running && ((is_memory && hold_write) || is_table || is_table_both);
+  assign refuse = perform && running && ((is_memory && access_write) || is_table || is_table_both);
   assign memory_path = (is_memory || is_table || is_table_both) && !refuse;
-  assign table_access = perform && !running && (is_table || (is_table_both && hold_write));
-  assign register_write = perform && hold_write && is_register;
-  assign settings_write = register_write && hold_addr[3:0] >= ADDR_GAINS[3:0] && hold_addr[3:0] <= ADDR_SLIP_THRESHOLD[3:0];
+  assign table_access = perform && !running && (is_table || (is_table_both && access_write));
+  assign register_write = perform && access_write && is_register;
+  assign settings_write = register_write && access_addr[3:0] >= ADDR_GAINS[3:0] && access_addr[3:0] <= ADDR_SLIP_THRESHOLD[3:0];
   assign capture = (perform && !memory_path) || (state == DATA && data_taken);
 
   // responder
@@ -175,8 +190,8 @@ module reg_file
   assign acknowledge = ack_level;
 
   // run control
-  assign control_write = register_write && hold_addr[3:0] == ADDR_CONTROL[3:0];
-  assign control_value = hold_wdata[1:0];
+  assign control_write = register_write && access_addr[3:0] == ADDR_CONTROL[3:0];
+  assign control_value = access_wdata[1:0];
 
   // settings, loaded only through their clock gate
   // the gate is open in reset, so that the flops clear even where the reset never had an edge
@@ -195,18 +210,18 @@ module reg_file
       settle_count <= RESET_SETTLE_COUNT;
       slip_threshold <= RESET_SLIP_THRESHOLD;
     end else begin
-      if (hold_addr[3:0] == ADDR_GAINS[3:0]) begin
-        kp_shift <= hold_wdata[4:0];
-        ki_shift <= hold_wdata[12:8];
+      if (access_addr[3:0] == ADDR_GAINS[3:0]) begin
+        kp_shift <= access_wdata[4:0];
+        ki_shift <= access_wdata[12:8];
       end
-      if (hold_addr[3:0] == ADDR_SETTLE_THRESHOLD[3:0]) begin
-        settle_threshold <= hold_wdata;
+      if (access_addr[3:0] == ADDR_SETTLE_THRESHOLD[3:0]) begin
+        settle_threshold <= access_wdata;
       end
-      if (hold_addr[3:0] == ADDR_SETTLE_COUNT[3:0]) begin
-        settle_count <= hold_wdata[5:0];
+      if (access_addr[3:0] == ADDR_SETTLE_COUNT[3:0]) begin
+        settle_count <= access_wdata[5:0];
       end
-      if (hold_addr[3:0] == ADDR_SLIP_THRESHOLD[3:0]) begin
-        slip_threshold <= hold_wdata;
+      if (access_addr[3:0] == ADDR_SLIP_THRESHOLD[3:0]) begin
+        slip_threshold <= access_wdata;
       end
     end
   end
@@ -245,14 +260,14 @@ module reg_file
   end
 
   // register read
-  assign stat_select = {stat_channel[1:0], hold_addr[2:0]};
+  assign stat_select = {stat_channel[1:0], access_addr[2:0]};
 
   always_comb begin
     register_value = 32'd0;
     if (is_stat) begin
       register_value = stat_data;
     end else if (is_register) begin
-      case (hold_addr[3:0])
+      case (access_addr[3:0])
         ADDR_ID[3:0]: register_value = ID_BASE + 32'(CHANNELS);
         ADDR_CONTROL[3:0]: register_value = {30'd0, clearing, running};
         ADDR_STATUS[3:0]: register_value = {28'd0, dwell_open, clearing, stop_pending, running};
@@ -275,7 +290,7 @@ module reg_file
   always_comb begin
     store_value = 32'd0;
     for (int c = 0; c < CHANNELS; c++) begin
-      if (hold_addr[10:9] == 2'(c)) begin
+      if (access_addr[10:9] == 2'(c)) begin
         store_value = store_rdata[32*c +: 32];
       end
     end
@@ -290,7 +305,7 @@ module reg_file
     end else if (is_hist) begin
       memory_value = hist_rdata;
     end else if (is_table) begin
-      memory_value = hold_addr[8] ? table1_rdata : table0_rdata;
+      memory_value = access_addr[8] ? table1_rdata : table0_rdata;
     end
   end
 
@@ -303,7 +318,7 @@ module reg_file
   );
 
   always_ff @(posedge rdata_clk) begin
-    if (hold_write) begin
+    if (access_write) begin
       rdata_hold <= 32'd0;
     end else if (state == DATA) begin
       rdata_hold <= memory_value;
@@ -317,16 +332,16 @@ module reg_file
   // port-0 request to the solver
   assign mem_request = (perform && is_memory && memory_path) || state == GRANT;
   assign mem_target = is_freq ? TARGET_FREQ : (is_store ? TARGET_STORE : TARGET_HIST);
-  assign mem_store = hold_addr[10:9];
-  assign mem_write = hold_write;
-  assign mem_addr = hold_addr[8:0];
-  assign mem_wdata = hold_wdata;
+  assign mem_store = access_addr[10:9];
+  assign mem_write = access_write;
+  assign mem_addr = access_addr[8:0];
+  assign mem_wdata = access_wdata;
 
   // sine and cosine tables, only while stopped
-  assign table_en[0] = table_access && (is_table_both || !hold_addr[8]);
-  assign table_en[1] = table_access && (is_table_both || hold_addr[8]);
-  assign table_we = hold_write;
-  assign table_addr = hold_addr[7:0];
-  assign table_wdata = hold_wdata;
+  assign table_en[0] = table_access && (is_table_both || !access_addr[8]);
+  assign table_en[1] = table_access && (is_table_both || access_addr[8]);
+  assign table_we = access_write;
+  assign table_addr = access_addr[7:0];
+  assign table_wdata = access_wdata;
 
 endmodule
