@@ -22,7 +22,7 @@ TYPICAL_LIB := $(LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 FAST_LIB := $(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
-MACRO_LEFS := $(SRAMS:%=$(SRAM_DIR)/lef/%.lef)
+MACRO_LEFS := $(SRAMS:%=$(BUILD)/lef/%.lef)
 MACRO_LIBS := $(SRAMS:%=$(BUILD)/lib/%.lib)
 
 comma := ,
@@ -36,7 +36,7 @@ export PLATFORM_DIR TOP THREADS CHANNELS BUILD TECH_LEF CELL_LEF SLOW_LIB TYPICA
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 SETUP := flow/abiu_pca/setup.tcl
 
-.PHONY: all synth floorplan place units cts equiv ci check check-cases clean FORCE
+.PHONY: all synth floorplan place units cts route equiv ci check check-cases clean FORCE
 all: place
 
 # content of the inputs: a stage is redone only when this changes
@@ -51,19 +51,24 @@ $(BUILD)/lib/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(dir $@)
 	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
 
+# SRAM abstracts with a gate area on each input, which the kit's LEF leaves out, so that antenna repair protects the macro pins
+$(BUILD)/lef/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(dir $@)
+	awk '{ print } /^ *DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+
 # synthesis
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 synth: $(SYNTH_NETLIST)
 $(BUILD)/synth/inputs: FORCE $(MACRO_LIBS)
 	$(call inputs,$(RTL) tools/synth.tcl $(SDC_FILES) $(MACRO_LIBS),$(TOP) $(PARAMETERS))
-$(SYNTH_NETLIST): $(BUILD)/synth/inputs $(MACRO_LIBS)
+$(SYNTH_NETLIST): $(BUILD)/synth/inputs $(MACRO_LIBS) $(MACRO_LEFS)
 	$(call synthesize,$@,$(BUILD)/synth/stages)
 
 # floorplan, power grid and scan flops
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 $(BUILD)/floorplan/inputs: FORCE
 	$(call inputs,$(SYNTH_NETLIST) $(FLOW_LIB) $(SETUP) flow/abiu_pca/floorplan.tcl flow/abiu_pca/pdn.tcl flow/abiu_pca/scan.tcl $(SDC_FILES),$(THREADS))
-$(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs $(SYNTH_NETLIST)
+$(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs $(SYNTH_NETLIST) $(MACRO_LEFS)
 	$(call layout,flow/lib/floorplan.tcl,$(BUILD)/floorplan/layout.log)
 
 # global placement, scan chains, repair and detailed placement
@@ -90,6 +95,13 @@ $(BUILD)/cts/inputs: FORCE
 	$(call inputs,$(BUILD)/place/$(TOP).odb $(FLOW_LIB) $(SETUP) flow/abiu_pca/cts.tcl $(SDC_FILES),$(THREADS))
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs $(BUILD)/place/$(TOP).odb
 	$(call layout,flow/lib/cts.tcl,$(BUILD)/cts/layout.log)
+
+# global route, antenna repair, detailed route and fill
+route: $(BUILD)/route/$(TOP).odb
+$(BUILD)/route/inputs: FORCE
+	$(call inputs,$(BUILD)/cts/$(TOP).odb $(FLOW_LIB) $(SETUP) flow/abiu_pca/route.tcl $(SDC_FILES),$(THREADS))
+$(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs $(BUILD)/cts/$(TOP).odb
+	$(call layout,flow/lib/route.tcl,$(BUILD)/route/layout.log)
 
 # floorplan and scan targets
 check: $(BUILD)/place/$(TOP).odb

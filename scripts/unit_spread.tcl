@@ -27,7 +27,7 @@ proc inside {boxes x y} {
     return 0
 }
 
-set members [unit_members $unit_registers $table_ports]
+set members [unit_members $unit_registers $table_ports $shared_unit $gathering_units $apart_units]
 set listing [open $::env(UNITS_OUT) w]
 set outside_all 0
 set count_all 0

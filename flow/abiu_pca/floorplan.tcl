@@ -216,7 +216,7 @@ foreach bterm [$block getBTerms] {
 # regions: each unit's registers and the gates that feed its registers alone
 # a region is taken from the free room of the cells outside it, so a unit whose gates were left out would have them pushed into the macro channels
 source flow/lib/units.tcl
-set unit_cells [unit_members $unit_registers $table_ports]
+set unit_cells [unit_members $unit_registers $table_ports $shared_unit $gathering_units $apart_units]
 set region_file [open $build/floorplan/regions.txt w]
 proc add_region {name boxes} {
     global unit_cells region_file
@@ -281,6 +281,24 @@ add_region registers [list [list $register_gap_x0 $north_y $register_gap_x1 $cor
 # the corridor between the stages takes only the buffers of its long wires
 create_blockage -soft -region [list [expr {$core_x0 + $pass_stage_width}] $corridor_y0 \
     [expr {$core_x1 - $pass_stage_width}] $core_y1]
+
+# channels between a table and the macro row above or below it: both macros have pins along the channel, so it is
+# kept clear of cells during global placement and left to the wires into those pins
+set channel_count 0
+foreach lower [macros] {
+    foreach upper [macros] {
+        set low [$lower getBBox]
+        set high [$upper getBBox]
+        set x0 [expr {max([microns [$low xMin]], [microns [$high xMin]])}]
+        set x1 [expr {min([microns [$low xMax]], [microns [$high xMax]])}]
+        set y0 [expr {[microns [$low yMax]] + $macro_halo}]
+        set y1 [expr {[microns [$high yMin]] - $macro_halo}]
+        if {$x1 - $x0 < $sram_spacing || $y1 <= $y0 || $y1 - $y0 > $channel_height} continue
+        create_blockage -soft -region [list $x0 $y0 $x1 $y1]
+        puts "floorplan: channel between [$lower getName] and [$upper getName], [format %.0f [expr {$x1 - $x0}]] x [format %.0f [expr {$y1 - $y0}]] um, kept clear"
+        incr channel_count
+    }
+}
 
 close $region_file
 set ::floorplan_core [list $core_x0 $core_y0 $core_x1 $core_y1]

@@ -24,6 +24,7 @@ set sram_grid 6.9
 set sram_grid_offset 0.8
 set sram_spacing 60.0
 set macro_halo 10.0
+set channel_height 200.0
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 
@@ -48,7 +49,7 @@ set scan_chains {
 }
 
 # placement
-set place_density 0.60
+set place_density 0.50
 set setup_margin 0.0
 set pass_stage_width 300.0
 
@@ -74,6 +75,12 @@ set unit_registers {
     registers {u_reg_port.* u_reg_file.*}
 }
 
+# gates that feed several units join the hop logic in the centre, as do those that gather from other units into the
+# register file (its read multiplexers), which then reduce beside their sources; the pass-through stays apart
+set shared_unit hop
+set gathering_units {registers}
+set apart_units {pass1 pass2}
+
 # table ports by loop: port 0 of each table serves the even loop, port 1 the odd one
 set table_ports {
     *u_table0.* 0 loop0
@@ -81,3 +88,9 @@ set table_ports {
     *u_table1.* 0 loop2
     *u_table1.* 1 loop3
 }
+
+# routing
+set route_adjustments {met1 0.30 met2 0.30 met3 0.10 met4 0.10}
+set antenna_margin 30
+set route_global_only 0
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
