@@ -392,6 +392,14 @@ vertical layers only. Samples for loops 2 and 3 and the record words to the
 FIFO cross a tile, so they are registered at the tile edge, with the same
 latency for every channel.
 
+The sequence strobes to the loops (reload, resume and the PI-update window)
+are decoded by the solver from its next state and registered once for each
+tile, beside its two loops, so they cross the die a cycle early. A hop acts in
+the cycle in which its port register holds it, so each tile also registers
+whether a hop would close the dwell, and forms the close and the end of the PI
+updates from that register and the hop's port register. Every strobe reaches
+the loops in the cycle that the hop sequence above gives it.
+
 Signals use li1 to met4. met5 carries power only: horizontal met5 straps over
 the whole die, vertical met4 straps between macros, and a macro grid that joins
 each macro's met4 ring from met5. The static drop limit is 3% of each rail at

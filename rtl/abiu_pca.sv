@@ -72,10 +72,18 @@ module abiu_pca #(
   logic [5:0] settle_count;
   logic [31:0] slip_threshold;
 
-  logic loop_close;
-  logic loop_reload;
-  logic loop_resume;
-  logic loop_pi_enable;
+  logic loop_reload_next;
+  logic loop_resume_next;
+  logic loop_hop_close_next;
+  logic loop_stop_close_next;
+  logic loop_window_next;
+  logic [1:0] tile_reload;
+  logic [1:0] tile_resume;
+  logic [1:0] tile_hop_close;
+  logic [1:0] tile_stop_close;
+  logic [1:0] tile_window;
+  logic [1:0] tile_close;
+  logic [1:0] tile_pi_enable;
   logic [7:0] table_addr [4];
   logic [31:0] table_data [4];
   logic [32*CHANNELS-1:0] cap_error;
@@ -274,10 +282,11 @@ module abiu_pca #(
     .hop_ignored        (hop_ignored),
     .sample_missing     (sample_missing),
     .slip_threshold     (slip_threshold),
-    .loop_close         (loop_close),
-    .loop_reload        (loop_reload),
-    .loop_resume        (loop_resume),
-    .loop_pi_enable     (loop_pi_enable),
+    .loop_reload_next     (loop_reload_next),
+    .loop_resume_next     (loop_resume_next),
+    .loop_hop_close_next  (loop_hop_close_next),
+    .loop_stop_close_next (loop_stop_close_next),
+    .loop_window_next     (loop_window_next),
     .cap_error          (cap_error),
     .cap_turn           (cap_turn),
     .cap_settled        (cap_settled),
@@ -451,6 +460,27 @@ module abiu_pca #(
     table1_read_data <= table1_rdata;
   end
 
+  // loop controls, one register set per table tile, so that the solver's strobes cross the die a cycle early
+  // the close and the end of the PI updates take the hop from its port register in the cycle in which it acts
+  always_ff @(posedge clk_core or negedge rst_core) begin
+    if (!rst_core) begin
+      tile_reload <= 2'b00;
+      tile_resume <= 2'b00;
+      tile_hop_close <= 2'b00;
+      tile_stop_close <= 2'b00;
+      tile_window <= 2'b00;
+    end else begin
+      tile_reload <= {2{loop_reload_next}};
+      tile_resume <= {2{loop_resume_next}};
+      tile_hop_close <= {2{loop_hop_close_next}};
+      tile_stop_close <= {2{loop_stop_close_next}};
+      tile_window <= {2{loop_window_next}};
+    end
+  end
+
+  assign tile_close = ({2{hop_event}} & tile_hop_close) | tile_stop_close;
+  assign tile_pi_enable = tile_window & ~({2{hop_event}} & tile_hop_close);
+
   // channels
 
   track_loop u_loop0 (
@@ -466,12 +496,12 @@ module abiu_pca #(
     .ki_shift         (ki_shift),
     .settle_threshold (settle_threshold),
     .settle_count     (settle_count),
-    .reload           (loop_reload),
+    .reload           (tile_reload[0]),
     .prediction       (prediction[0]),
     .freq_word        (freq_word),
-    .pi_enable        (loop_pi_enable),
-    .resume           (loop_resume),
-    .close            (loop_close),
+    .pi_enable        (tile_pi_enable[0]),
+    .resume           (tile_resume[0]),
+    .close            (tile_close[0]),
     .cap_error        (cap_error[32*0 +: 32]),
     .cap_turn         (cap_turn[0]),
     .cap_settled      (cap_settled[0]),
@@ -511,12 +541,12 @@ module abiu_pca #(
     .ki_shift         (ki_shift),
     .settle_threshold (settle_threshold),
     .settle_count     (settle_count),
-    .reload           (loop_reload),
+    .reload           (tile_reload[0]),
     .prediction       (prediction[1]),
     .freq_word        (freq_word),
-    .pi_enable        (loop_pi_enable),
-    .resume           (loop_resume),
-    .close            (loop_close),
+    .pi_enable        (tile_pi_enable[0]),
+    .resume           (tile_resume[0]),
+    .close            (tile_close[0]),
     .cap_error        (cap_error[32*1 +: 32]),
     .cap_turn         (cap_turn[1]),
     .cap_settled      (cap_settled[1]),
@@ -556,12 +586,12 @@ module abiu_pca #(
     .ki_shift         (ki_shift),
     .settle_threshold (settle_threshold),
     .settle_count     (settle_count),
-    .reload           (loop_reload),
+    .reload           (tile_reload[1]),
     .prediction       (prediction[2]),
     .freq_word        (freq_word),
-    .pi_enable        (loop_pi_enable),
-    .resume           (loop_resume),
-    .close            (loop_close),
+    .pi_enable        (tile_pi_enable[1]),
+    .resume           (tile_resume[1]),
+    .close            (tile_close[1]),
     .cap_error        (cap_error[32*2 +: 32]),
     .cap_turn         (cap_turn[2]),
     .cap_settled      (cap_settled[2]),
@@ -603,12 +633,12 @@ module abiu_pca #(
       .ki_shift         (ki_shift),
       .settle_threshold (settle_threshold),
       .settle_count     (settle_count),
-      .reload           (loop_reload),
+      .reload           (tile_reload[1]),
       .prediction       (prediction[3]),
       .freq_word        (freq_word),
-      .pi_enable        (loop_pi_enable),
-      .resume           (loop_resume),
-      .close            (loop_close),
+      .pi_enable        (tile_pi_enable[1]),
+      .resume           (tile_resume[1]),
+      .close            (tile_close[1]),
       .cap_error        (cap_error[32*3 +: 32]),
       .cap_turn         (cap_turn[3]),
       .cap_settled      (cap_settled[3]),

@@ -23,10 +23,11 @@ module wrap_solver
   output logic                   sample_missing,
   input  logic [31:0]            slip_threshold,
 
-  output logic                   loop_close,
-  output logic                   loop_reload,
-  output logic                   loop_resume,
-  output logic                   loop_pi_enable,
+  output logic                   loop_reload_next,
+  output logic                   loop_resume_next,
+  output logic                   loop_hop_close_next,
+  output logic                   loop_stop_close_next,
+  output logic                   loop_window_next,
   input  logic [32*CHANNELS-1:0] cap_error,
   input  logic [CHANNELS-1:0]    cap_turn,
   input  logic [CHANNELS-1:0]    cap_settled,
@@ -78,9 +79,15 @@ module wrap_solver
   logic stop_request;
   logic stop_close;
   logic close_event;
+  logic loop_close;
   logic closing;
   logic spacing_met;
   logic [6:0] spacing;
+  logic running_next;
+  logic stop_pending_next;
+  logic closing_next;
+  logic dwell_open_next;
+  logic [6:0] spacing_next;
 
   logic [8:0] open_state;
   logic [31:0] t_open;
@@ -96,6 +103,10 @@ module wrap_solver
   logic seq_hop;
   logic seq_close;
   logic pi_window;
+  logic [4:0] step_next;
+  logic seq_hop_next;
+  logic seq_close_next;
+  logic pi_window_next;
   logic [27:0] product_multiplier_high;
   logic freq_read;
   logic store_busy;
@@ -133,6 +144,45 @@ module wrap_solver
   assign close_event = hop_accepted || stop_close;
   assign sample_missing = running && !sample_valid;
 
+  // the run state is kept as next state and register, because the loop controls are decoded from the next state
+  always_comb begin
+    running_next = running;
+    stop_pending_next = stop_pending;
+    closing_next = closing;
+    dwell_open_next = dwell_open;
+    spacing_next = spacing;
+    if (run_start) begin
+      running_next = 1'b1;
+      stop_pending_next = 1'b0;
+      closing_next = 1'b0;
+      dwell_open_next = 1'b0;
+      spacing_next = HOP_SPACING;
+    end else begin
+      if (close_event) begin
+        spacing_next = 7'd1;
+      end else if (!spacing_met) begin
+        spacing_next = spacing + 7'd1;
+      end
+
+      if (hop_accepted) begin
+        dwell_open_next = 1'b1;
+      end else if (stop_close) begin
+        dwell_open_next = 1'b0;
+      end
+
+      // the run ends 64 cycles after the closing capture, when its records are out
+      if (closing && spacing == HOP_SPACING - 7'd1) begin
+        running_next = 1'b0;
+        stop_pending_next = 1'b0;
+        closing_next = 1'b0;
+      end else if (stop_close) begin
+        closing_next = 1'b1;
+      end else if (stop_request) begin
+        stop_pending_next = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
@@ -140,41 +190,22 @@ module wrap_solver
       closing <= 1'b0;
       dwell_open <= 1'b0;
       spacing <= HOP_SPACING;
+    end else begin
+      running <= running_next;
+      stop_pending <= stop_pending_next;
+      closing <= closing_next;
+      dwell_open <= dwell_open_next;
+      spacing <= spacing_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       sample_count <= 32'd0;
     end else if (run_start) begin
-      running <= 1'b1;
-      stop_pending <= 1'b0;
-      closing <= 1'b0;
-      dwell_open <= 1'b0;
-      spacing <= HOP_SPACING;
       sample_count <= 32'd0;
-    end else begin
-      if (running) begin
-        sample_count <= increment(sample_count);
-      end
-
-      if (close_event) begin
-        spacing <= 7'd1;
-      end else if (!spacing_met) begin
-        spacing <= spacing + 7'd1;
-      end
-
-      if (hop_accepted) begin
-        dwell_open <= 1'b1;
-      end else if (stop_close) begin
-        dwell_open <= 1'b0;
-      end
-
-      // the run ends 64 cycles after the closing capture, when its records are out
-      if (closing && spacing == HOP_SPACING - 7'd1) begin
-        running <= 1'b0;
-        stop_pending <= 1'b0;
-        closing <= 1'b0;
-      end else if (stop_close) begin
-        closing <= 1'b1;
-      end else if (stop_request) begin
-        stop_pending <= 1'b1;
-      end
+    end else if (running) begin
+      sample_count <= increment(sample_count);
     end
   end
 
@@ -213,19 +244,30 @@ module wrap_solver
   end
 
   // hop sequence
+  always_comb begin
+    step_next = step;
+    seq_hop_next = seq_hop;
+    seq_close_next = seq_close;
+    if (close_event) begin
+      step_next = 5'd1;
+      seq_hop_next = hop_accepted;
+      seq_close_next = dwell_open;
+    end else if (step == STEP_RESUME) begin
+      step_next = 5'd0;
+    end else if (step != 5'd0) begin
+      step_next = step + 5'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= 5'd0;
       seq_hop <= 1'b0;
       seq_close <= 1'b0;
-    end else if (close_event) begin
-      step <= 5'd1;
-      seq_hop <= hop_accepted;
-      seq_close <= dwell_open;
-    end else if (step == STEP_RESUME) begin
-      step <= 5'd0;
-    end else if (step != 5'd0) begin
-      step <= step + 5'd1;
+    end else begin
+      step <= step_next;
+      seq_hop <= seq_hop_next;
+      seq_close <= seq_close_next;
     end
   end
 
@@ -238,25 +280,37 @@ module wrap_solver
   assign product_multiplier_high = 28'(increment({4'd0, t_open[31:4]}));
   assign product_multiplier = {product_multiplier_high, t_open[3:0]};
   assign store_add = step == STEP_ADD && seq_hop;
-  assign loop_reload = step == STEP_RELOAD && seq_hop;
-  assign loop_resume = step == STEP_RESUME && seq_hop;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_write_back
     assign store_write_back[c] = step == STEP_WRITE_BACK && seq_close && cap_settled[c];
   end
 
   // PI updates from the resume cycle up to the cycle before the close
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pi_window <= 1'b0;
-    end else if (loop_close) begin
-      pi_window <= 1'b0;
+  always_comb begin
+    pi_window_next = pi_window;
+    if (loop_close) begin
+      pi_window_next = 1'b0;
     end else if (step == STEP_RESUME - 5'd1 && seq_hop) begin
-      pi_window <= 1'b1;
+      pi_window_next = 1'b1;
     end
   end
 
-  assign loop_pi_enable = pi_window && !loop_close;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pi_window <= 1'b0;
+    end else begin
+      pi_window <= pi_window_next;
+    end
+  end
+
+  // loop controls of the next cycle, registered beside the loops
+  // a hop acts in the cycle in which its port register holds it, so the loops form its close themselves,
+  // from that register and the registered condition that a hop then closes the dwell
+  assign loop_reload_next = step_next == STEP_RELOAD && seq_hop_next;
+  assign loop_resume_next = step_next == STEP_RESUME && seq_hop_next;
+  assign loop_hop_close_next = running_next && !stop_pending_next && spacing_next == HOP_SPACING && dwell_open_next;
+  assign loop_stop_close_next = stop_pending_next && !closing_next && spacing_next == HOP_SPACING && dwell_open_next;
+  assign loop_window_next = pi_window_next && !loop_stop_close_next;
 
   // histogram settle_bins of the closed dwell
   always_ff @(posedge clk or negedge rst_n) begin
