@@ -81,6 +81,7 @@ module reg_file
   logic is_table_both;
   logic is_memory;
   logic [2:0] stat_channel;
+  logic [2:0] hold_channel;
 
   logic perform;
   logic refuse;
@@ -109,27 +110,29 @@ module reg_file
     .q     (request_seen)
   );
 
-  // core copies of the holding registers
+  // core copies of the holding registers, with the address windows decoded on the way in
   // they follow the holding registers while the synchronized request is low, so the last copy is taken at the
   // edge at which it rises, at least a core period after the holding registers were loaded; the access is
-  // decoded from the copies alone, so no decode path starts on clk_reg
+  // decoded from the copies alone, and a run start reaches the statistics clear in a few gates
+  assign hold_channel = hold_addr[5:3] - 3'd2;
+
   always_ff @(posedge clk) begin
     if (!request_seen) begin
       access_write <= hold_write;
       access_addr <= hold_addr;
       access_wdata <= hold_wdata;
+      is_register <= hold_addr[15:4] == 12'd0;
+      is_stat <= hold_addr[15:6] == 10'd0 && hold_addr[5:4] != 2'b00 && int'(hold_channel) < CHANNELS;
+      is_freq <= hold_addr[15:9] == 7'b0001_000;
+      is_store <= hold_addr[15:11] == 5'b0010_0 && int'(hold_addr[10:9]) < CHANNELS;
+      is_hist <= hold_addr[15:8] == 8'h30;
+      is_table <= hold_addr[15:9] == 7'b0100_000;
+      is_table_both <= hold_addr[15:8] == 8'h42;
     end
   end
 
   // address decode
   assign stat_channel = access_addr[5:3] - 3'd2;
-  assign is_register = access_addr[15:4] == 12'd0;
-  assign is_stat = access_addr[15:6] == 10'd0 && access_addr[5:4] != 2'b00 && int'(stat_channel) < CHANNELS;
-  assign is_freq = access_addr[15:9] == 7'b0001_000;
-  assign is_store = access_addr[15:11] == 5'b0010_0 && int'(access_addr[10:9]) < CHANNELS;
-  assign is_hist = access_addr[15:8] == 8'h30;
-  assign is_table = access_addr[15:9] == 7'b0100_000;
-  assign is_table_both = access_addr[15:8] == 8'h42;
   assign is_memory = is_freq || is_store || is_hist;
 
   // access decisions
