@@ -130,7 +130,7 @@ equiv: $(BUILD)/place/$(TOP).odb
 SIGNOFF := signoff run signoff/$(TOP).toml
 ci:
 	@failed=""; \
-	$(SIGNOFF) --only lock,design,bench || failed="$$failed bench"; \
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants || failed="$$failed bench"; \
 	if $(MAKE) place; then \
 	    $(MAKE) equiv || failed="$$failed equiv"; \
 	    $(SIGNOFF) --early $(BUILD)/place/$(TOP).def || failed="$$failed early"; \
