@@ -31,12 +31,12 @@ space := $(empty) $(empty)
 include tools/tools.mk
 
 # settings that the layout scripts read
-export PLATFORM_DIR TOP THREADS CHANNELS BUILD TECH_LEF CELL_LEF SLOW_LIB TYPICAL_LIB FAST_LIB MACRO_LEFS MACRO_LIBS FUNC_SDC SHIFT_SDC
+export PDK_ROOT PLATFORM_DIR TOP THREADS CHANNELS BUILD TECH_LEF CELL_LEF SLOW_LIB TYPICAL_LIB FAST_LIB MACRO_LEFS MACRO_LIBS FUNC_SDC SHIFT_SDC
 
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 SETUP := flow/abiu_pca/setup.tcl
 
-.PHONY: all synth floorplan place units cts route equiv ci check check-cases clean FORCE
+.PHONY: all synth floorplan place units cts route final gds clocks equiv ci check check-cases clean FORCE
 all: place
 
 # content of the inputs: a stage is redone only when this changes
@@ -102,6 +102,32 @@ $(BUILD)/route/inputs: FORCE
 	$(call inputs,$(BUILD)/cts/$(TOP).odb $(FLOW_LIB) $(SETUP) flow/abiu_pca/route.tcl $(SDC_FILES),$(THREADS))
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs $(BUILD)/cts/$(TOP).odb
 	$(call layout,flow/lib/route.tcl,$(BUILD)/route/layout.log)
+
+# repair on the routed database, antenna and rule fixes, fill: the final database
+final: $(BUILD)/final/$(TOP).odb
+$(BUILD)/final/inputs: FORCE
+	$(call inputs,$(BUILD)/route/$(TOP).odb $(FLOW_LIB) $(SETUP) flow/abiu_pca/eco.tcl $(SDC_FILES),$(THREADS))
+$(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs $(BUILD)/route/$(TOP).odb
+	$(call layout,flow/lib/eco.tcl,$(BUILD)/final/layout.log)
+
+# the GDS, streamed from the final DEF with the kit's cell and SRAM layouts
+PYTHON_EXE ?= /opt/eda/bin/python3
+CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
+gds: $(BUILD)/final/$(TOP).gds
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py $(PLATFORM_DIR)/sky130hd.lyt $(BUILD)/final/$(TOP).def $@ \
+	    $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) -- $(CELL_GDS) $(SRAM_GDS) > $(BUILD)/final/gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/final/gds.log; exit 1; }
+	cat $(BUILD)/final/gds.log
+
+# clock trees at each corner: insertion delay and skew, SRAM clock pins against their tile, port registers' spread
+CORNERS := slow typical fast
+clocks: $(CORNERS:%=$(BUILD)/final/clocks_%.log)
+$(BUILD)/final/clocks_%.log: $(BUILD)/final/$(TOP).odb scripts/clock_report.tcl
+	CLOCK_DB=$(BUILD)/final/$(TOP).odb CLOCK_CORNER=$* CLOCK_SPEF_DIR=$(BUILD)/spef \
+	$(call layout,scripts/clock_report.tcl,$@.new)
+	grep '^clocks:' $@.new && mv $@.new $@
 
 # floorplan and scan targets
 check: $(BUILD)/place/$(TOP).odb

@@ -11,9 +11,12 @@ foreach region [[ord::get_db_block] getRegions] {
 }
 
 # port buffers, then slew, load and fan-out, which builds the scan_en tree
+# test_mode is a constant under the functional constraints, so its nets would be left out; sign-off holds them to the slew limit too
 buffer_ports
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

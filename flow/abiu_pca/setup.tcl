@@ -56,6 +56,7 @@ set pass_stage_width 300.0
 # clock tree
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_pin_buffer sky130_fd_sc_hd__clkbuf_8
 set cts_max_skew 0.25
 set cts_cluster_size 20
 set cts_cluster_diameter 60
@@ -94,3 +95,15 @@ set route_adjustments {met1 0.30 met2 0.30 met3 0.10 met4 0.10}
 set antenna_margin 30
 set route_global_only 0
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+
+# routed repair
+set eco_setup_margin 0.05
+
+# clock targets: SRAM clock pins against their tile's flops, port registers against their clock's mean
+set port_register_spread 0.30
+set tile_units {tile0 {loop0 loop1} centre {hop} tile1 {loop2 loop3}}
+set macro_tiles {
+    *u_table0.* tile0 *u_phase_store0.* tile0 *u_phase_store1.* tile0
+    *u_freq_table.* centre *u_histogram.* centre
+    *u_table1.* tile1 *u_phase_store2.* tile1 *u_phase_store3.* tile1
+}
