@@ -55,3 +55,10 @@ define prove_equal
 	    "log_file: eqcheck.log" > $(2)/job.yaml
 	cd $$(realpath $(2)) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -5 eqcheck.out; exit $$status
 endef
+
+# netlist simulation: poppy, in four states from unknown, with the kit's functional cell and SRAM models
+# $(1) is the file list, $(2) the bench top, $(3) the log, $(4) plusargs; a run passes on exit 0
+NETLIST_SIM = poppy sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --timescale 1ns/1ps --seed 1
+define simulate_netlist
+	$(NETLIST_SIM) -f $(1) --top $(2) $(4) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
