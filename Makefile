@@ -12,6 +12,7 @@ RTL ?= $(shell tclsh flow/lib/design_files.tcl design.json)
 FUNC_SDC := constraints/abiu_pca_func.sdc
 SHIFT_SDC := constraints/abiu_pca_shift.sdc
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/abiu_pca_common.sdc
+MODES := func shift
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
@@ -36,7 +37,7 @@ export PDK_ROOT PLATFORM_DIR TOP THREADS CHANNELS BUILD TECH_LEF CELL_LEF SLOW_L
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 SETUP := flow/abiu_pca/setup.tcl
 
-.PHONY: all synth floorplan place units cts route final gds clocks equiv ci check check-cases clean FORCE
+.PHONY: all synth floorplan place units cts route final gds views clocks clock-cases scan-cases pass-cases signoff-scripts equiv ci check check-cases clean FORCE
 all: place
 
 # content of the inputs: a stage is redone only when this changes
@@ -121,13 +122,108 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb scripts/gds_merge.py
 	    || { tail -20 $(BUILD)/final/gds.log; exit 1; }
 	cat $(BUILD)/final/gds.log
 
+# hand-off views of the final layout, each written in a session with one corner alone
+VIEWS := $(BUILD)/views
+CORNER_NAMES := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_FILES := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(MODES:%=$(VIEWS)/$(TOP)_%.sdc) \
+    $(CORNER_NAMES:%=$(VIEWS)/$(TOP)_%.spef) $(CORNER_NAMES:%=$(VIEWS)/$(TOP)_%.lib)
+views: $(BUILD)/final/$(TOP).gds $(VIEW_FILES)
+$(VIEWS)/$(TOP)_ss_100C_1v60.spef: VIEW_CORNER = slow
+$(VIEWS)/$(TOP)_tt_025C_1v80.spef: VIEW_CORNER = typical
+$(VIEWS)/$(TOP)_ff_n40C_1v95.spef: VIEW_CORNER = fast
+$(VIEWS)/$(TOP)_ss_100C_1v60.lib: VIEW_CORNER = slow
+$(VIEWS)/$(TOP)_tt_025C_1v80.lib: VIEW_CORNER = typical
+$(VIEWS)/$(TOP)_ff_n40C_1v95.lib: VIEW_CORNER = fast
+$(VIEWS)/%.spef: $(BUILD)/final/$(TOP).odb flow/lib/views.tcl
+	@mkdir -p $(VIEWS)
+	VIEW=spef VIEW_CORNER=$(VIEW_CORNER) $(call layout,flow/lib/views.tcl,$@.log)
+$(VIEWS)/%.lib: $(VIEWS)/%.spef $(VIEWS)/$(TOP)_func_undriven.sdc
+	VIEW=liberty VIEW_CORNER=$(VIEW_CORNER) $(call layout,flow/lib/views.tcl,$@.log)
+$(VIEWS)/$(TOP).lef: $(BUILD)/final/$(TOP).odb flow/lib/views.tcl
+	@mkdir -p $(VIEWS)
+	VIEW=lef $(call layout,flow/lib/views.tcl,$@.log)
+$(VIEWS)/$(TOP).v: $(BUILD)/final/$(TOP).odb flow/lib/views.tcl
+	@mkdir -p $(VIEWS)
+	VIEW=netlist $(call layout,flow/lib/views.tcl,$@.log)
+$(VIEWS)/$(TOP)_%.sdc: $(BUILD)/final/$(TOP).odb flow/lib/views.tcl $(SDC_FILES)
+	@mkdir -p $(VIEWS)
+	VIEW=sdc VIEW_MODE=$* $(call layout,flow/lib/views.tcl,$@.log)
+
+# the functional constraints without the inputs' driving cells, for the timing models
+$(VIEWS)/$(TOP)_func_undriven.sdc: $(SDC_FILES)
+	@mkdir -p $(VIEWS)
+	sed -e '/set_driving_cell/d' constraints/abiu_pca_common.sdc > $(VIEWS)/$(TOP)_common_undriven.sdc
+	sed -e 's|constraints/abiu_pca_common.sdc|$(VIEWS)/$(TOP)_common_undriven.sdc|' $(FUNC_SDC) > $@
+	! grep -n set_driving_cell $@ $(VIEWS)/$(TOP)_common_undriven.sdc
+
 # clock trees at each corner: insertion delay and skew, SRAM clock pins against their tile, port registers' spread
 CORNERS := slow typical fast
 clocks: $(CORNERS:%=$(BUILD)/final/clocks_%.log)
+$(BUILD)/final/clocks_slow.log: $(VIEWS)/$(TOP)_ss_100C_1v60.spef
+$(BUILD)/final/clocks_typical.log: $(VIEWS)/$(TOP)_tt_025C_1v80.spef
+$(BUILD)/final/clocks_fast.log: $(VIEWS)/$(TOP)_ff_n40C_1v95.spef
 $(BUILD)/final/clocks_%.log: $(BUILD)/final/$(TOP).odb scripts/clock_report.tcl
-	CLOCK_DB=$(BUILD)/final/$(TOP).odb CLOCK_CORNER=$* CLOCK_SPEF_DIR=$(BUILD)/spef \
-	$(call layout,scripts/clock_report.tcl,$@.new)
+	CLOCK_DB=$(BUILD)/final/$(TOP).odb CLOCK_CORNER=$* CLOCK_SPEF=$(filter %.spef,$^) \
+	$(LAYOUT) scripts/clock_report.tcl > $@.new 2>&1 || { grep '^clocks:' $@.new; tail -5 $@.new; exit 1; }
 	grep '^clocks:' $@.new && mv $@.new $@
+
+# the clock report, seen to fail on an SRAM window of 1 ps
+clock-cases: $(BUILD)/final/clocks_slow.log
+	mkdir -p $(BUILD)/cases
+	if CLOCK_DB=$(BUILD)/final/$(TOP).odb CLOCK_CORNER=slow CLOCK_SPEF=$(VIEWS)/$(TOP)_ss_100C_1v60.spef CLOCK_WINDOW=0.001 \
+	    $(LAYOUT) scripts/clock_report.tcl > $(BUILD)/cases/clock_window.log 2>&1; then \
+	    echo "clock window: the report passed"; exit 1; fi
+	grep 'clocks: FAIL' $(BUILD)/cases/clock_window.log | head -3
+
+# sign-off scripts of the project: scan shift and reset state of the routed netlist, and the layout targets
+SIGNOFF_SCRIPTS := $(BUILD)/signoff_scripts
+CELL_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
+netlist_files = printf '%s\n' +incdir+scripts/sim -v $(CELL_VERILOG)/primitives.v -v $(CELL_VERILOG)/sky130_fd_sc_hd.v \
+    $(SRAMS:%=-v $(SRAM_VERILOG)/%.v) $(1) $(2) > $(3)
+chain_lengths = $$(awk '/^chain/ { index_ = $$2 } /^  / { count[index_]++ } END { for (i in count) printf "+length%d=%d ", i, count[i] }' $(1))
+
+# every chain shifts a stream from scan input to scan output
+$(SIGNOFF_SCRIPTS)/scan_shift.log: $(VIEWS)/$(TOP).v scripts/sim/scan_shift_tb.sv scripts/sim/netlist_ports.svh
+	@mkdir -p $(dir $@)
+	$(call netlist_files,$(VIEWS)/$(TOP).v,scripts/sim/scan_shift_tb.sv,$(SIGNOFF_SCRIPTS)/scan_shift.f)
+	$(call simulate_netlist,$(SIGNOFF_SCRIPTS)/scan_shift.f,scan_shift_tb,$@.new,$(call chain_lengths,$(BUILD)/place/scan_chains.txt))
+	grep '^scan:' $@.new && mv $@.new $@
+
+# the shift check, seen to fail on a netlist with one flop taken out of chain 3
+scan-cases: $(SIGNOFF_SCRIPTS)/scan_shift.log
+	mkdir -p $(BUILD)/cases
+	$(call layout,tests/cases/broken_chain.tcl,$(BUILD)/cases/broken_chain.log)
+	$(call netlist_files,$(BUILD)/cases/broken_chain.v,scripts/sim/scan_shift_tb.sv,$(BUILD)/cases/broken_chain.f)
+	if $(NETLIST_SIM) -f $(BUILD)/cases/broken_chain.f --top scan_shift_tb $(call chain_lengths,$(BUILD)/place/scan_chains.txt) \
+	    > $(BUILD)/cases/broken_chain_sim.log 2>&1; then \
+	    echo "broken chain: the shift check passed"; exit 1; fi
+	grep 'scan: FAIL  chain 3' $(BUILD)/cases/broken_chain_sim.log
+
+# no control output is unknown after the resets, from an unknown start
+$(SIGNOFF_SCRIPTS)/reset_state.log: $(VIEWS)/$(TOP).v scripts/sim/reset_state_tb.sv scripts/sim/netlist_ports.svh
+	@mkdir -p $(dir $@)
+	$(call netlist_files,$(VIEWS)/$(TOP).v,scripts/sim/reset_state_tb.sv,$(SIGNOFF_SCRIPTS)/reset_state.f)
+	$(call simulate_netlist,$(SIGNOFF_SCRIPTS)/reset_state.f,reset_state_tb,$@.new,)
+	grep '^reset:' $@.new && mv $@.new $@
+
+# floorplan, pin, layer and scan targets of the final layout, and the pass-through's two register stages
+$(SIGNOFF_SCRIPTS)/targets.log: $(BUILD)/final/$(TOP).odb scripts/check_layout.tcl scripts/pass_through.tcl
+	@mkdir -p $(dir $@)
+	CHECK_DB=$(BUILD)/final/$(TOP).odb CHECK_NETLIST=$(SYNTH_NETLIST) $(LAYOUT) scripts/check_layout.tcl > $@.new 2>&1 \
+	    || { grep '^check:' $@.new; exit 1; }
+	CHECK_DB=$(BUILD)/final/$(TOP).odb $(LAYOUT) scripts/pass_through.tcl >> $@.new 2>&1 || { grep '^pass:' $@.new; exit 1; }
+	grep -E '^(check|pass):' $@.new && mv $@.new $@
+
+# the pass-through count, seen to fail when three stages are asked for
+pass-cases: $(SIGNOFF_SCRIPTS)/targets.log
+	mkdir -p $(BUILD)/cases
+	if CHECK_DB=$(BUILD)/final/$(TOP).odb PASS_STAGES=3 $(LAYOUT) scripts/pass_through.tcl > $(BUILD)/cases/pass_stages.log 2>&1; then \
+	    echo "pass-through: the count passed"; exit 1; fi
+	grep 'pass: FAIL' $(BUILD)/cases/pass_stages.log | head -3
+
+signoff-scripts: $(SIGNOFF_SCRIPTS)/scan_shift.log $(SIGNOFF_SCRIPTS)/reset_state.log $(SIGNOFF_SCRIPTS)/targets.log clocks \
+    scan-cases pass-cases clock-cases
 
 # floorplan and scan targets
 check: $(BUILD)/place/$(TOP).odb

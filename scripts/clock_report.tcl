@@ -1,5 +1,5 @@
-# CLOCK_DB names a database behind the tree, CLOCK_CORNER slow, typical or fast, CLOCK_SPEF_DIR the folder of
-# CORNER.spef where the design is routed; CLOCK_WINDOW and CLOCK_PORT_SPREAD override the targets in ns
+# CLOCK_DB names a database behind the tree, CLOCK_CORNER slow, typical or fast, CLOCK_SPEF the corner's parasitics
+# where the design is routed; CLOCK_WINDOW and CLOCK_PORT_SPREAD override the targets in ns
 source flow/lib/common.tcl
 source flow/abiu_pca/setup.tcl
 
@@ -20,8 +20,8 @@ foreach lib $::env(MACRO_LIBS) {
 read_db $::env(CLOCK_DB)
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
-if {[info exists ::env(CLOCK_SPEF_DIR)]} {
-    read_spef $::env(CLOCK_SPEF_DIR)/$corner.spef
+if {[info exists ::env(CLOCK_SPEF)]} {
+    read_spef $::env(CLOCK_SPEF)
 } else {
     estimate_parasitics -placement
 }

@@ -235,6 +235,14 @@ proc stitch_scan_chains {chains in_bus out_bus enable_port report} {
                 set x_b [lindex $b 0]
                 return [expr {$row_a % 2 ? $x_b - $x_a : $x_a - $x_b}]
             }} $band] $members]
+            # the chain ends on a flop that a reset clears, so that its scan output is known once the reset is applied
+            for {set at [expr {[llength $ordered] - 1}]} {$at >= 0} {incr at -1} {
+                set last [lindex [lindex $ordered $at] 2 end]
+                if {[$last findITerm RESET_B] ne "NULL" || [$last findITerm SET_B] ne "NULL"} break
+            }
+            if {$at >= 0} {
+                set ordered [concat [lreplace $ordered $at $at] [list [lindex $ordered $at]]]
+            }
             set previous [port_net "$in_bus\[$index\]"]
             set length 0
             puts $file "chain $index $clock $in_bus\[$index\] $out_bus\[$index\]"
