@@ -37,10 +37,11 @@ export PDK_ROOT PLATFORM_DIR TOP THREADS CHANNELS BUILD TECH_LEF CELL_LEF SLOW_L
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 SETUP := flow/abiu_pca/setup.tcl
 
-.PHONY: all synth floorplan place units cts route final gds views clocks clock-cases scan-cases pass-cases signoff-scripts equiv ci check check-cases clean FORCE
-all: place
+.PHONY: signoff all synth floorplan place units cts route final gds views clocks clock-cases scan-cases pass-cases signoff-scripts equiv ci check check-cases clean FORCE
+all: views
 
-# content of the inputs: a stage is redone only when this changes
+# content of the inputs: a stage is redone only when this changes; each stage's inputs are taken after the stage before
+# it is brought up to date
 define inputs
 	@mkdir -p $(dir $@)
 	@{ md5sum $(1); echo '$(2)'; } > $@.new
@@ -67,14 +68,14 @@ $(SYNTH_NETLIST): $(BUILD)/synth/inputs $(MACRO_LIBS) $(MACRO_LEFS)
 
 # floorplan, power grid and scan flops
 floorplan: $(BUILD)/floorplan/$(TOP).odb
-$(BUILD)/floorplan/inputs: FORCE
+$(BUILD)/floorplan/inputs: FORCE $(SYNTH_NETLIST)
 	$(call inputs,$(SYNTH_NETLIST) $(FLOW_LIB) $(SETUP) flow/abiu_pca/floorplan.tcl flow/abiu_pca/pdn.tcl flow/abiu_pca/scan.tcl $(SDC_FILES),$(THREADS))
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs $(SYNTH_NETLIST) $(MACRO_LEFS)
 	$(call layout,flow/lib/floorplan.tcl,$(BUILD)/floorplan/layout.log)
 
 # global placement, scan chains, repair and detailed placement
 place: $(BUILD)/place/$(TOP).odb $(BUILD)/place/$(TOP).png $(BUILD)/place/$(TOP)_units.png
-$(BUILD)/place/inputs: FORCE
+$(BUILD)/place/inputs: FORCE $(BUILD)/floorplan/$(TOP).odb
 	$(call inputs,$(BUILD)/floorplan/$(TOP).odb $(FLOW_LIB) $(SETUP) flow/abiu_pca/place.tcl flow/abiu_pca/scan.tcl $(SDC_FILES),$(THREADS))
 $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs $(BUILD)/floorplan/$(TOP).odb
 	$(call layout,flow/lib/place.tcl,$(BUILD)/place/layout.log)
@@ -92,21 +93,21 @@ $(BUILD)/place/$(TOP)_units.png: $(BUILD)/place/units.txt scripts/unit_map.py
 
 # clock trees, with setup and hold repair behind them
 cts: $(BUILD)/cts/$(TOP).odb
-$(BUILD)/cts/inputs: FORCE
+$(BUILD)/cts/inputs: FORCE $(BUILD)/place/$(TOP).odb
 	$(call inputs,$(BUILD)/place/$(TOP).odb $(FLOW_LIB) $(SETUP) flow/abiu_pca/cts.tcl $(SDC_FILES),$(THREADS))
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs $(BUILD)/place/$(TOP).odb
 	$(call layout,flow/lib/cts.tcl,$(BUILD)/cts/layout.log)
 
 # global route, antenna repair, detailed route and fill
 route: $(BUILD)/route/$(TOP).odb
-$(BUILD)/route/inputs: FORCE
+$(BUILD)/route/inputs: FORCE $(BUILD)/cts/$(TOP).odb
 	$(call inputs,$(BUILD)/cts/$(TOP).odb $(FLOW_LIB) $(SETUP) flow/abiu_pca/route.tcl $(SDC_FILES),$(THREADS))
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs $(BUILD)/cts/$(TOP).odb
 	$(call layout,flow/lib/route.tcl,$(BUILD)/route/layout.log)
 
 # repair on the routed database, antenna and rule fixes, fill: the final database
 final: $(BUILD)/final/$(TOP).odb
-$(BUILD)/final/inputs: FORCE
+$(BUILD)/final/inputs: FORCE $(BUILD)/route/$(TOP).odb
 	$(call inputs,$(BUILD)/route/$(TOP).odb $(FLOW_LIB) $(SETUP) flow/abiu_pca/eco.tcl $(SDC_FILES),$(THREADS))
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs $(BUILD)/route/$(TOP).odb
 	$(call layout,flow/lib/eco.tcl,$(BUILD)/final/layout.log)
@@ -224,6 +225,10 @@ pass-cases: $(SIGNOFF_SCRIPTS)/targets.log
 
 signoff-scripts: $(SIGNOFF_SCRIPTS)/scan_shift.log $(SIGNOFF_SCRIPTS)/reset_state.log $(SIGNOFF_SCRIPTS)/targets.log clocks \
     scan-cases pass-cases clock-cases
+
+# the whole sign-off, from a rebuild of every result, and the project's own scripts
+signoff: views signoff-scripts
+	$(SIGNOFF) --out build/signoff_full
 
 # floorplan and scan targets
 check: $(BUILD)/place/$(TOP).odb

@@ -170,19 +170,31 @@ set tech [ord::get_db_tech]
 set max_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
 check [expr {$max_layer eq "met4"}] "highest signal routing layer $max_layer"
 check [string match *-met4 $signal_layers] "flow setting for signal layers $signal_layers"
+# routed wires are read from the DEF written beside the database, which lists each segment's layer
 set met5_nets {}
+set routed 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] && [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[$shape isVia]} continue
-            if {[[$shape getTechLayer] getName] eq "met5"} {
-                lappend met5_nets [$net getName]
-                break
-            }
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    set def_file [file rootname $::env(CHECK_DB)].def
+    set file [open $def_file]
+    set in_nets 0
+    set name ""
+    while {[gets $file line] >= 0} {
+        if {[regexp {^NETS } $line]} { set in_nets 1 }
+        if {[regexp {^END NETS} $line]} break
+        if {!$in_nets} continue
+        regexp {^\s*- (\S+)} $line -> name
+        if {[regexp {(NEW|ROUTED|FIXED)\s+met5\s} $line] && [lindex $met5_nets end] ne $name} {
+            lappend met5_nets $name
         }
     }
+    close $file
+    puts "check: signal wires read from $def_file"
 }
 check [expr {[llength $met5_nets] == 0}] "no signal wire on met5 [lrange $met5_nets 0 5]"
 set supply_layers {}

@@ -15,7 +15,7 @@ proc next_registers {net} {
         set further {}
         foreach net $nets {
             foreach bterm [$net getBTerms] {
-                if {[$bterm getIoType] eq "OUTPUT"} { lappend ports [$bterm getName] }
+                if {[$bterm getIoType] eq "OUTPUT" && [string match raw_out_* [$bterm getName]]} { lappend ports [$bterm getName] }
             }
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue

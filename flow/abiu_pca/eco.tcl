@@ -31,8 +31,14 @@ report_stage "routed" $build/eco/timing_routed.rpt
 
 # the fill cells make way for what the repair adds, and return behind it
 remove_fillers
+
+# routing adds skew to the long branches that the SRAM clock pins do not share, so the routed tree is evened out
+repair_clock_tree -max_skew $eco_max_skew -judge_by skew \
+    -extract_args "-ext_model_file $rc_rules.max.calibre" \
+    -route_args "-bottom_routing_layer met1 -top_routing_layer met4"
 repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $hold_margin \
     -extract_args "-ext_model_file $rc_rules.max.calibre" \
+    -design_args "-slew_margin $limit_margin -cap_margin $limit_margin" \
     -route_args "-bottom_routing_layer met1 -top_routing_layer met4"
 
 # antennas that rerouted nets broke again, and what the router's checker still finds

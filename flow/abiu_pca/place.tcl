@@ -15,7 +15,7 @@ foreach region [[ord::get_db_block] getRegions] {
 buffer_ports
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 set_case_analysis 0 [get_ports test_mode]
 
 # conb_1 beside some cells breaks npc.2

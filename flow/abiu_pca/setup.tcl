@@ -51,6 +51,8 @@ set scan_chains {
 # placement
 set place_density 0.50
 set setup_margin 0.0
+# slew and load are repaired this far, in percent, inside their limits, which sign-off judges on its own extraction
+set limit_margin 10
 set pass_stage_width 300.0
 
 # clock tree
@@ -98,6 +100,7 @@ set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd_
 
 # routed repair
 set eco_setup_margin 0.05
+set eco_max_skew 0.15
 
 # clock targets: SRAM clock pins against their tile's flops, port registers against their clock's mean
 set port_register_spread 0.30
