@@ -1,0 +1,9 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
+r01,2026-12-23,8c40a2b,place,-0.649,-22.140,,,,,
+r02,2026-12-23,d37ee5f,place,0.614,0.000,0.304,,,2587754,
+r03,2026-12-23,d37ee5f,route,-1.274,-9.419,0.102,24429,7512,,
+r04,2026-12-23,0cce8b7,route,0.067,0.000,0.053,6217,,,
+r05,2026-12-23,0cce8b7,final,0.073,0.000,0.087,1225,0,,
+r06,2026-12-23,c78611d,signoff_slack,-10.665,,0.090,,,,
+r07,2026-12-23,c78611d,cts,0.666,0.000,0.069,,,,
+r08,2026-12-23,4fcadcb,final,0.234,0.000,0.053,706,0,2580246,57550
