@@ -38,7 +38,7 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl)
 SETUP := flow/abiu_pca/setup.tcl
 
 .PHONY: signoff all synth floorplan place units cts route final gds views clocks clock-cases scan-cases pass-cases signoff-scripts equiv ci check check-cases clean FORCE
-all: views
+all: place route views
 
 # content of the inputs: a stage is redone only when this changes; each stage's inputs are taken after the stage before
 # it is brought up to date
@@ -99,11 +99,13 @@ $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs $(BUILD)/place/$(TOP).odb
 	$(call layout,flow/lib/cts.tcl,$(BUILD)/cts/layout.log)
 
 # global route, antenna repair, detailed route and fill
-route: $(BUILD)/route/$(TOP).odb
+route: $(BUILD)/route/$(TOP).odb $(BUILD)/route/congestion.png
 $(BUILD)/route/inputs: FORCE $(BUILD)/cts/$(TOP).odb
 	$(call inputs,$(BUILD)/cts/$(TOP).odb $(FLOW_LIB) $(SETUP) flow/abiu_pca/route.tcl $(SDC_FILES),$(THREADS))
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs $(BUILD)/cts/$(TOP).odb
 	$(call layout,flow/lib/route.tcl,$(BUILD)/route/layout.log)
+$(BUILD)/route/congestion.png: $(BUILD)/route/$(TOP).odb scripts/congestion_map.py
+	python3 scripts/congestion_map.py $(BUILD)/route/congestion.rpt $(BUILD)/cts/$(TOP).def $@
 
 # repair on the routed database, antenna and rule fixes, fill: the final database
 final: $(BUILD)/final/$(TOP).odb

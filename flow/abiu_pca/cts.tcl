@@ -16,21 +16,6 @@ proc port_location {name} {
     return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# every net that a clock gate behind the root drives, so that the tree builder takes it in
-proc gated_nets {root_net} {
-    set nets {}
-    foreach iterm [$root_net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match sky130_fd_sc_hd__sdlclkp* [[$inst getMaster] getName]]} {
-            set gated [[$inst findITerm GCLK] getNet]
-            if {$gated ne "NULL"} {
-                lappend nets [$gated getName]
-            }
-        }
-    }
-    return $nets
-}
-
 # a clock enters at its pin in the south gap, is buffered beside the pin and driven to its root, from which the tree
 # is built; the SRAM clock pins stay on the root net and so are sinks of the same tree
 proc plant_clock {clock x y} {
