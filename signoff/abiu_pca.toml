@@ -39,3 +39,31 @@ output_pct = [0, 50]
 [[timing.macro_pin]]
 name = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
 reason = "the SRAM Liberty limits address and mask slew to 0.04 ns, which no cell meets; these pins are held to the SDC's 0.75 ns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_reg_file.ack_level"]
+reason = "the register port's four-phase request and acknowledge levels, each into a two-stage synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_addr", "u_reg_port.hold_write", "u_reg_port.hold_wdata"]
+reason = "held from before the request level rises until the acknowledge is seen; the core loads its copies under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.rdata_hold"]
+to = ["u_reg_port.reg_rdata"]
+reason = "held from the acknowledge until the request level falls; reg_rdata loads under the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "the core reset enters only the core's reset synchronizer, the ready synchronizer and the core-in-reset flag's release chain on clk_reg"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+modes = ["func"]
+reason = "the register-port reset enters only its own reset synchronizer"
