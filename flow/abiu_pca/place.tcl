@@ -3,7 +3,7 @@ global_placement -density $place_density
 source flow/abiu_pca/scan.tcl
 
 # timing-driven placement of the stitched netlist
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven {*}[expr {$place_routability ? "-routability_driven" : ""}] -density $place_density
 
 # the regions have steered global placement; legalization would treat them as fences and push the units' logic out
 foreach region [[ord::get_db_block] getRegions] {

@@ -50,6 +50,7 @@ set scan_chains {
 
 # placement
 set place_density 0.50
+set place_routability 0
 set setup_margin 0.0
 # slew and load are repaired this far, in percent, inside their limits, which sign-off judges on its own extraction
 set limit_margin 10
@@ -65,13 +66,15 @@ set cts_cluster_diameter 60
 set hold_margin 0.05
 set sram_clock_window 0.15
 
-# register names of the units that get a region
+# register names of the units that get a region; the register file's counters of hop, sample and record events sit
+# with the hop logic that counts them, so that only their read data enters the register gap
 set unit_registers {
     loop0 {u_loop0.*}
     loop1 {u_loop1.*}
     loop2 {u_loop2.*}
     loop3 {*u_loop3.*}
-    hop {u_predictor.* u_solver.* u_stats.*}
+    hop {u_predictor.* u_solver.* u_stats.* u_reg_file.hops_accepted* u_reg_file.hops_ignored*
+        u_reg_file.missing_samples* u_reg_file.records_dropped*}
     fifo {u_fifo.*}
     pass1 {u_pass.first_* u_pass.u_first_gate.*}
     pass2 {u_pass.out_* u_pass.u_second_gate.*}

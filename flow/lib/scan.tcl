@@ -153,6 +153,20 @@ proc sole_follower {inst source} {
     return $follower
 }
 
+# positions in a list of segments of those whose last flop a reset clears
+proc reset_segments {segments} {
+    set found {}
+    set at 0
+    foreach segment $segments {
+        set last [lindex $segment 2 end]
+        if {[$last findITerm RESET_B] ne "NULL" || [$last findITerm SET_B] ne "NULL"} {
+            lappend found $at
+        }
+        incr at
+    }
+    return $found
+}
+
 # chains by location; pairs of a flop and its sole follower stay adjacent, so that no chain ends on a synchronizer's first stage
 proc stitch_scan_chains {chains in_bus out_bus enable_port report} {
     set block [ord::get_db_block]
@@ -226,6 +240,21 @@ proc stitch_scan_chains {chains in_bus out_bus enable_port report} {
             lset slice_members $slice [concat [lindex $slice_members $slice] [list $segment]]
             incr counted [llength [lindex $segment 2]]
         }
+        # a slice without a flop that a reset clears, such as one of FIFO words alone, takes the nearest such segment
+        # of its neighbours, so that every chain can end on one
+        for {set slice 0} {$slice < $slices} {incr slice} {
+            if {[reset_segments [lindex $slice_members $slice]] ne ""} continue
+            foreach {neighbour pick} [list [expr {$slice - 1}] end [expr {$slice + 1}] 0] {
+                if {$neighbour < 0 || $neighbour >= $slices} continue
+                set found [reset_segments [lindex $slice_members $neighbour]]
+                if {[llength $found] < 2} continue
+                set at [lindex $found $pick]
+                set members [lindex $slice_members $neighbour]
+                lset slice_members $slice [concat [lindex $slice_members $slice] [list [lindex $members $at]]]
+                lset slice_members $neighbour [lreplace $members $at $at]
+                break
+            }
+        }
         foreach index $indexes members $slice_members {
             set ordered [lsort -command [list apply {{band a b} {
                 set row_a [expr {[lindex $a 1] / $band}]
@@ -236,11 +265,8 @@ proc stitch_scan_chains {chains in_bus out_bus enable_port report} {
                 return [expr {$row_a % 2 ? $x_b - $x_a : $x_a - $x_b}]
             }} $band] $members]
             # the chain ends on a flop that a reset clears, so that its scan output is known once the reset is applied
-            for {set at [expr {[llength $ordered] - 1}]} {$at >= 0} {incr at -1} {
-                set last [lindex [lindex $ordered $at] 2 end]
-                if {[$last findITerm RESET_B] ne "NULL" || [$last findITerm SET_B] ne "NULL"} break
-            }
-            if {$at >= 0} {
+            set at [lindex [reset_segments $ordered] end]
+            if {$at ne ""} {
                 set ordered [concat [lreplace $ordered $at $at] [list [lindex $ordered $at]]]
             }
             set previous [port_net "$in_bus\[$index\]"]
