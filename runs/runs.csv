@@ -10,3 +10,4 @@ r08,2026-12-23,4fcadcb,final,0.234,0.000,0.053,706,0,2580246,57550
 r09,2026-12-23,4054ab0,final,0.161,0.000,0.084,,0,,
 r10,2026-12-23,f868f61,final,0.558,0.000,0.060,1148,0,2579746,57584
 r11,2026-12-23,f868f61,signoff_slack,0.694,0.000,0.060,,,,
+r12,2026-12-23,f868f61,route,0.697,0.000,0.051,201,,,
