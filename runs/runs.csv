@@ -11,3 +11,5 @@ r09,2026-12-23,4054ab0,final,0.161,0.000,0.084,,0,,
 r10,2026-12-23,f868f61,final,0.558,0.000,0.060,1148,0,2579746,57584
 r11,2026-12-23,f868f61,signoff_slack,0.694,0.000,0.060,,,,
 r12,2026-12-23,f868f61,route,0.697,0.000,0.051,201,,,
+r13,2026-12-23,f07735f,signoff_full,0.694,0.000,0.060,1148,0,2579746,57584
+r14,2026-12-23,fe82bea,final,0.502,0.000,0.105,175,0,2580204,57206
