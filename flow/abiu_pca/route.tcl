@@ -1,7 +1,7 @@
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# capacity: met1 loses most to the rails and pin access, met4 to the straps
+# capacity held back for the detailed router, most on met1 and met2, where the cells' pins are reached
 foreach {layer share} $route_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }
