@@ -355,6 +355,34 @@ macros take 1.995 mm\ :sup:`2` (three 479.78 x 397.5 um and five 683.1 x
 about 5.36 mm\ :sup:`2`, 2,835 x 1,890 um. The outline is computed from the
 synthesis at the chosen ``CHANNELS`` and frozen at RTL freeze.
 
+The frozen outline follows from the synthesis of the freeze candidate at
+``CHANNELS`` = 4, which has 390,274 um\ :sup:`2` of cells beside the
+1,994,830 um\ :sup:`2` of the eight macros:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Core
+     - Die
+   * - area needed at 46%: 2,385,104 / 0.46
+     - 5,184,574 um\ :sup:`2`
+     -
+   * - height: sqrt(area / 1.5), rounded up to 684 rows of 2.72 um
+     - 1,860.48 um
+     - 1,882.24 um
+   * - width: 1.5 x height, rounded up to the 0.46 um site
+     - 2,790.82 um
+     - 2,811.06 um
+   * - area
+     - 5,192,265 um\ :sup:`2`
+     - 5,291,090 um\ :sup:`2`
+
+The die adds a margin of about 10 um on each side, rounded to rows and sites.
+With this core the bands take 249.7 um for the corridor and leave 708.2 um for
+the loop band, against 517.5 um that the table and its loop rows need.
+
 From south to north the core has five bands:
 
 1. A south macro row, 30 um above the core edge, in orientation FS so that
