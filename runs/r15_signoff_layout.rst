@@ -1,0 +1,19 @@
+Sign-off of the r14 layout by groups (r15)
+==========================================
+
+The whole sign-off (r13) was made on r10. The r14 layout that the committed flow
+builds was checked by the groups that a new layout can move, one run after
+another and never beside a whole run:
+
+.. code-block:: text
+
+   signoff run signoff/abiu_pca.toml --only slack,electrical --out build/signoff_slack
+   signoff run signoff/abiu_pca.toml --only crossings,equiv,rtl,placement,macros,grid,antenna,routing,clocks,ir,lvs,drc \
+       --out build/signoff_layout
+
+Both passed: slack 42 of 42 items (setup +0.721 ns, hold +0.105 ns),
+electrical 19 of 19, and the twelve layout groups, drc in 24 minutes and lvs in
+15. The crossings group, which failed in r13, passed with the configuration's
+new crossing list. The RTL groups (bench, coverage, mutants) passed in CI on
+the same commit. Power, the sdc and exception groups, gatesim and the record
+were not run again on r14.
