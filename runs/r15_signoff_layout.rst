@@ -15,5 +15,9 @@ Both passed: slack 42 of 42 items (setup +0.721 ns, hold +0.105 ns),
 electrical 19 of 19, and the twelve layout groups, drc in 24 minutes and lvs in
 15. The crossings group, which failed in r13, passed with the configuration's
 new crossing list. The RTL groups (bench, coverage, mutants) passed in CI on
-the same commit. Power, the sdc and exception groups, gatesim and the record
-were not run again on r14.
+the same commit.
+
+A third run took size, structure, parasitics, corners, gatesim, power (117.6 mW),
+exceptions, sdc and constrained, and all passed. Its goals group ended in an
+error, because the goals are figures of the bench, which that run left out;
+they passed in r13. The record and lock groups were not run again on r14.
