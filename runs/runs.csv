@@ -14,3 +14,4 @@ r12,2026-12-23,f868f61,route,0.697,0.000,0.051,201,,,
 r13,2026-12-23,f07735f,signoff_full,0.694,0.000,0.060,1148,0,2579746,57584
 r14,2026-12-23,fe82bea,final,0.502,0.000,0.105,175,0,2580204,57206
 r15,2026-12-23,445d2ab,signoff_layout,0.721,0.000,0.105,175,0,2580204,57206
+r16,2026-12-23,eaed8d4,signoff_full,0.721,0.000,0.105,175,0,2580204,57198
