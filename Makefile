@@ -270,3 +270,4 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+include eco/gear/gear.mk
