@@ -472,8 +472,12 @@ Change order: gear-shifted acquisition
 The gear revision multiplies the proportional term by four for the first
 ``GEAR_LENGTH`` PI updates after each resume strobe (1 to 31, 0 switches it
 off). ``GEAR_LENGTH`` is ``GAINS`` bits 20:16, which read 0 in the base
-revision. A 5-bit down-counter shared by all loops is loaded by the resume
-strobe, and each loop's stage 5 selects ``p << 2`` while the counter is not
-zero. It is an ECO on the routed base database: room for its cells is kept
-beside each loop's stage 5 and beside the register file, and its flops join
-existing clock leaves and chains.
+revision and as written in the gear revision. A 5-bit down-counter shared by
+all loops is loaded by the resume strobe, and each loop's stage 5 selects
+``p << 2`` while the counter is not zero. The counter takes the
+``GEAR_LENGTH`` of cycle *h* + 20, as the first update takes the
+``KP_SHIFT`` of that cycle, and counts down in every PI update, so updates 0
+to ``GEAR_LENGTH`` − 1 of the dwell are boosted and a later write acts from
+the next hop. It is an ECO on the routed base database: room for its cells is
+kept beside each loop's stage 5 and beside the register file, and its flops
+join existing clock leaves and chains.
