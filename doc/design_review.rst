@@ -187,3 +187,16 @@ Runs named ``test=...`` are runs of the top-level testbench.
      - The testbench offsets ``clk_reg`` so that no edges coincide, and the
        Interface states that a coincident edge may go either way.
      - Every testbench run.
+   * - The gear window multiplies the proportional gain by four. At the
+       default ``KP_SHIFT`` of 2 the gain per update becomes 0.39 to 0.78 for
+       amplitudes between half and full scale, above the 0.28 at which the
+       five-cycle loop stays stable, so the loop can ring or slip during the
+       window instead of settling faster. One simulation of the gear revision
+       at length 31 and the defaults recorded errors near half a turn with
+       slips on every channel; it was not repeated.
+     - serious (gear revision)
+     - Open. The change order fixes the factor of four, so the gear revision
+       needs a ``KP_SHIFT`` of at least 4 while the window is used; the
+       Specification does not yet say so.
+     - The gear revision's ``test=gear`` runs at ``KP_SHIFT`` = 4 and does not
+       judge accuracy.

@@ -423,7 +423,8 @@ are unmapped.
      - ``GAINS``
      - RW
      - 0x0000_0C02
-     - bits 4:0 ``KP_SHIFT`` (2), bits 12:8 ``KI_SHIFT`` (12)
+     - bits 4:0 ``KP_SHIFT`` (2), bits 12:8 ``KI_SHIFT`` (12); bits 20:16
+       ``GEAR_LENGTH`` in the gear revision only, 0 in the base
    * - 0x0004
      - ``SETTLE_THRESHOLD``
      - RW
