@@ -69,7 +69,8 @@ the limits hold from RTL freeze on.
 
 The test command is `bash .ci/run`, which installs what it needs and runs
 `make ci`: the bench, coverage and mutants through `signoff run --only
-lock,design,bench,coverage,mutants`, the flow through placement, the proof of
+lock,design,bench,coverage,mutants`, the gear revision's bench on its patched
+sources, the flow through placement, the proof of
 the placed netlist against the RTL, `signoff run --early` on the placed DEF,
 and the floorplan and scan target check with its failing cases.
 
@@ -107,4 +108,9 @@ the synthesis, layout, simulation and equivalence tools named in
 - The locked limits plan 74,000 cells where the statement of work estimates
   about 37,000; the item is listed in `signoff/pending`.
 - There is one level, so no flat timing across a hierarchy is needed.
-- The gear-shift change order is not yet implemented.
+- The gear-shift change order stands as patches on the frozen RTL, model and
+  testbench in `eco/gear/`, applied by `make gear-sources` to a copy, with
+  its own configuration `signoff/abiu_pca_gear.toml`; its bench passes. The
+  ECO on the routed database, its proof against the changed RTL and its
+  sign-off are not done yet. At the default `KP_SHIFT` the four-times gain
+  exceeds the five-cycle loop's stability bound (see the design review).
