@@ -12,3 +12,16 @@ gear-sources:
 	    patch -d $(GEAR_SOURCES) -p1 --batch --forward --fuzz=0 --reject-file=- --no-backup-if-mismatch -s < $$patch_file \
 	    || { echo "gear-sources: $$patch_file does not apply"; exit 1; }; \
 	done
+
+# gear revision netlist, by the base's synthesis script and settings
+GEAR := build/gear
+GEAR_RTL = $(shell tclsh flow/lib/design_files.tcl designs/$(TOP)_gear.json)
+GEAR_NETLIST := $(GEAR)/synth/$(TOP).v
+
+.PHONY: gear-synth gear-eco gear-equiv
+gear-synth: $(GEAR_NETLIST)
+$(GEAR_NETLIST): RTL = $(GEAR_RTL)
+$(GEAR_NETLIST): $(MACRO_LIBS) $(MACRO_LEFS) tools/synth.tcl $(SDC_FILES)
+	@test -f $(GEAR_SOURCES)/rtl/$(TOP).sv || { echo "gear-synth: run make gear-sources first"; exit 1; }
+	@mkdir -p $(dir $@)
+	$(call synthesize,$@,$(GEAR)/synth/stages)
