@@ -25,3 +25,24 @@ $(GEAR_NETLIST): $(MACRO_LIBS) $(MACRO_LEFS) tools/synth.tcl $(SDC_FILES)
 	@test -f $(GEAR_SOURCES)/rtl/$(TOP).sv || { echo "gear-synth: run make gear-sources first"; exit 1; }
 	@mkdir -p $(dir $@)
 	$(call synthesize,$@,$(GEAR)/synth/stages)
+
+# the change on the routed base database: copied cones, the loops' gear select, new flops on existing leaves and chains
+GEAR_PATCH := $(GEAR)/eco/patch.tcl
+gear-eco: $(GEAR)/final/$(TOP).odb
+$(GEAR_PATCH): $(GEAR_NETLIST) eco/gear/cone_patch.py
+	@mkdir -p $(dir $@)
+	python3 eco/gear/cone_patch.py $(GEAR_NETLIST) --lef $(CELL_LEF) $(MACRO_LEFS) \
+	    --seed '(gear_count|u_reg_file\.gear_length)\[' --keep u_loop channel3.u_loop -o $@
+# the base database is taken as it stands, never rebuilt from here
+$(GEAR)/final/$(TOP).odb: $(GEAR_PATCH) flow/abiu_pca/gear_eco.tcl $(SETUP) $(FLOW_LIB)
+	@test -f $(BUILD)/final/$(TOP).odb || { echo "gear-eco: no base database $(BUILD)/final/$(TOP).odb"; exit 1; }
+	@mkdir -p $(GEAR)/final
+	GEAR_BUILD=$(GEAR) GEAR_PATCH=$(GEAR_PATCH) $(call layout,flow/abiu_pca/gear_eco.tcl,$(GEAR)/final/layout.log)
+	grep '^gear eco:' $(GEAR)/final/layout.log
+
+# the ECO netlist against the patched RTL
+GEAR_EQUIV_NETLIST ?= $(GEAR)/final/$(TOP).v
+gear-equiv: RTL = $(GEAR_RTL)
+gear-equiv:
+	@test -f $(GEAR_EQUIV_NETLIST) || { echo "gear-equiv: run make gear-eco first"; exit 1; }
+	$(call prove_equal,$(GEAR_EQUIV_NETLIST),$(GEAR)/equiv)
