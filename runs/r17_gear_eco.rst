@@ -61,7 +61,9 @@ about the change.
 The equivalence check proved the netlist after placement, and then the
 routed netlist, equal to the patched RTL, each in under 5 seconds. As a
 check of the check, the unchanged base netlist against the patched RTL ended
-INCONCLUSIVE (exit 2) after 16 minutes, which is a failure. No GDS was
+INCONCLUSIVE (exit 2) after 16 minutes, which is a failure. A further round on the ECO database, with the wires of the ten shorted nets
+destroyed and 10 router passes, ended with 27 violations, so it was not kept.
+No GDS was
 written and no sign-off ran on the ECO layout. The shorts, the antenna
 violations and the timing are still open. The scan chain list that the shift
 check reads (``scan_chains.txt``) was not updated for the ten new flops.
