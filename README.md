@@ -111,6 +111,8 @@ the synthesis, layout, simulation and equivalence tools named in
 - The gear-shift change order stands as patches on the frozen RTL, model and
   testbench in `eco/gear/`, applied by `make gear-sources` to a copy, with
   its own configuration `signoff/abiu_pca_gear.toml`; its bench passes. The
-  ECO on the routed database, its proof against the changed RTL and its
-  sign-off are not done yet. At the default `KP_SHIFT` the four-times gain
+  ECO on the routed base database (`make gear-synth gear-eco gear-equiv`,
+  run r17) adds 573 cells, moves no existing instance, and its netlist is
+  proved equal to the patched RTL, but its reroute still ends with 6 shorts
+  and 7 antenna faults, so it has no extracted timing, GDS or sign-off yet. At the default `KP_SHIFT` the four-times gain
   exceeds the five-cycle loop's stability bound (see the design review).
