@@ -37,7 +37,7 @@ export PDK_ROOT PLATFORM_DIR TOP THREADS CHANNELS BUILD TECH_LEF CELL_LEF SLOW_L
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 SETUP := flow/abiu_pca/setup.tcl
 
-.PHONY: signoff all synth floorplan place units cts route final gds views clocks clock-cases scan-cases pass-cases signoff-scripts equiv ci check check-cases clean FORCE
+.PHONY: sram-slew slew-cases signoff all synth floorplan place units cts route final gds views clocks clock-cases scan-cases pass-cases signoff-scripts equiv ci check check-cases clean FORCE
 all: place route views
 
 # content of the inputs: a stage is redone only when this changes; each stage's inputs are taken after the stage before
@@ -48,10 +48,12 @@ define inputs
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 endef
 
-# SRAM views without the 0.04 ns pin slew limit, which no cell meets; the SDC sets the limit instead
+# SRAM views with the library's own default slew limit of 0.5 ns on every input, in place of the 0.04 ns that no cell
+# meets on address and mask; the setup and hold tables are flat in slew, so nothing grows beyond their range
 $(BUILD)/lib/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(dir $@)
-	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+	sed -e '/max_transition *: *0\.04 *;/d' -e 's/^\( *\)direction *: *input *; *$$/&\n\1max_transition : 0.5 ;/' $< > $@
+	test $$(grep -c 'max_transition : 0.5 ;' $@) -eq $$(grep -c 'direction *: *input' $<)
 
 # SRAM abstracts with a gate area on each input, which the kit's LEF leaves out, so that antenna repair protects the macro pins
 $(BUILD)/lef/%.lef: $(SRAM_DIR)/lef/%.lef
@@ -170,6 +172,25 @@ $(BUILD)/final/clocks_%.log: $(BUILD)/final/$(TOP).odb scripts/clock_report.tcl
 	$(LAYOUT) scripts/clock_report.tcl > $@.new 2>&1 || { grep '^clocks:' $@.new; tail -5 $@.new; exit 1; }
 	grep '^clocks:' $@.new && mv $@.new $@
 
+# slew at every SRAM input at each corner, against the 0.5 ns up to which the flow drives them
+SRAM_SLEW_LIMIT := 0.5
+sram-slew: $(CORNERS:%=$(BUILD)/final/sram_slew_%.log)
+$(BUILD)/final/sram_slew_slow.log: $(VIEWS)/$(TOP)_ss_100C_1v60.spef
+$(BUILD)/final/sram_slew_typical.log: $(VIEWS)/$(TOP)_tt_025C_1v80.spef
+$(BUILD)/final/sram_slew_fast.log: $(VIEWS)/$(TOP)_ff_n40C_1v95.spef
+$(BUILD)/final/sram_slew_%.log: $(BUILD)/final/$(TOP).odb scripts/sram_slew.tcl
+	SLEW_DB=$(BUILD)/final/$(TOP).odb SLEW_CORNER=$* SLEW_SPEF=$(filter %.spef,$^) SLEW_LIMIT=$(SRAM_SLEW_LIMIT) \
+	$(LAYOUT) scripts/sram_slew.tcl > $@.new 2>&1 || { grep '^slew:' $@.new; tail -5 $@.new; exit 1; }
+	grep '^slew:' $@.new && mv $@.new $@
+
+# the slew report, seen to fail on a limit of 0.01 ns
+slew-cases: $(BUILD)/final/sram_slew_slow.log
+	mkdir -p $(BUILD)/cases
+	if SLEW_DB=$(BUILD)/final/$(TOP).odb SLEW_CORNER=slow SLEW_SPEF=$(VIEWS)/$(TOP)_ss_100C_1v60.spef SLEW_LIMIT=0.01 \
+	    $(LAYOUT) scripts/sram_slew.tcl > $(BUILD)/cases/sram_slew.log 2>&1; then \
+	    echo "sram slew: the report passed"; exit 1; fi
+	grep 'slew: FAIL' $(BUILD)/cases/sram_slew.log | head -3
+
 # the clock report, seen to fail on an SRAM window of 1 ps
 clock-cases: $(BUILD)/final/clocks_slow.log
 	mkdir -p $(BUILD)/cases
@@ -226,7 +247,7 @@ pass-cases: $(SIGNOFF_SCRIPTS)/targets.log
 	grep 'pass: FAIL' $(BUILD)/cases/pass_stages.log | head -3
 
 signoff-scripts: $(SIGNOFF_SCRIPTS)/scan_shift.log $(SIGNOFF_SCRIPTS)/reset_state.log $(SIGNOFF_SCRIPTS)/targets.log clocks \
-    scan-cases pass-cases clock-cases
+    sram-slew scan-cases pass-cases clock-cases slew-cases
 
 # the whole sign-off, from a rebuild of every result, and the project's own scripts
 signoff: views signoff-scripts
@@ -269,6 +290,16 @@ ci:
 	else failed="$$failed place"; fi; \
 	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; \
 	echo "ci passed"
+
+# the loop's stability bounds, and the check seen to fail when KP_SHIFT 2 is claimed stable in the gear window
+.PHONY: loop-stability
+loop-stability:
+	@mkdir -p build/loop_stability
+	python3 scripts/loop_stability.py > build/loop_stability/bounds.txt || { grep -m 5 FAIL build/loop_stability/bounds.txt; exit 1; }
+	tail -1 build/loop_stability/bounds.txt
+	if python3 scripts/loop_stability.py --gear-kp 2 > build/loop_stability/gear_kp2.txt; then \
+	    echo "loop stability: KP_SHIFT 2 passed as stable in the gear window"; exit 1; fi
+	grep -m 3 FAIL build/loop_stability/gear_kp2.txt
 
 clean:
 	rm -rf $(BUILD)
