@@ -50,7 +50,14 @@ foreach inst [macros] {
 set used [expr {($cell_area + $macro_area) / $core_area}]
 check [expr {abs($used - $target_utilization) <= 0.005}] \
     "utilization at the floorplan [format %.1f [expr {100 * $used}]]%, target [format %.0f [expr {100 * $target_utilization}]]%"
-check [expr {$utilization == $target_utilization && $aspect == $target_aspect}] "flow settings: utilization $utilization, aspect $aspect"
+set die [$block getDieArea]
+set outline [list [microns [$core dx]] [microns [$core dy]] [microns [$die dx]] [microns [$die dy]]]
+set frozen [list $frozen_core_width $frozen_core_height $frozen_die_width $frozen_die_height]
+set same 1
+foreach measured $outline figure $frozen {
+    set same [expr {$same && abs($measured - $figure) < 0.005}]
+}
+check $same "outline: core and die [join $outline { x }] um, frozen [join $frozen { x }] um"
 set ratio [expr {[microns [$core dx]] / [microns [$core dy]]}]
 check [expr {abs($ratio - $target_aspect) <= 0.01}] "core [format %.1f [microns [$core dx]]] x [format %.1f [microns [$core dy]]] um, ratio [format %.3f $ratio]"
 set counts [dict create]
@@ -298,11 +305,26 @@ foreach inst [$block getInsts] {
     if {[is_scan_flop $inst]} { incr flops }
 }
 check [expr {[dict size $in_chain] == $flops}] "[dict size $in_chain] of $flops scan flops in the eight chains"
+# spare flops stand outside the chains
 set plain 0
+set spares 0
+set loose 0
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        if {![[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} { incr loose }
+        continue
+    }
     if {[scan_twin [[$inst getMaster] getName]] ne ""} { incr plain }
 }
 check [expr {$plain == 0}] "$plain flops without scan"
+set planned 0
+foreach {unit clusters} $spare_clusters {
+    set per_cluster 1
+    foreach {master count} $spare_set { incr per_cluster $count }
+    incr planned [expr {$clusters * $per_cluster}]
+}
+check [expr {$spares == $planned && $loose == 0}] "$spares spare cells with their tie cells, $planned planned, $loose gates without dont_touch"
 set enable [[$block findBTerm scan_en] getNet]
 set enable_loads [llength [$enable getITerms]]
 check [expr {$enable_loads < 100}] "scan_en drives $enable_loads pins, the rest through its buffer tree"

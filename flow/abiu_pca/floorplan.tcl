@@ -1,6 +1,6 @@
 set block [ord::get_db_block]
 
-# core size from the synthesized cells and the macros
+# frozen outline; the utilization that it gives is reported, and the bands below must still fit
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -14,13 +14,17 @@ foreach inst [$block getInsts] {
 }
 set site_width 0.46
 set row_height 2.72
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {ceil($aspect * $core_height / $site_width) * $site_width}]
-set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
-set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
+set core_width $frozen_core_width
+set core_height $frozen_core_height
+set margin_x [expr {($frozen_die_width - $core_width) / 2}]
+set margin_y [expr {($frozen_die_height - $core_height) / 2}]
+set core_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts "floorplan: cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2 in [llength [macros]] instances"
-puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um"
+puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um, die [format %.2f $frozen_die_width] x [format %.2f $frozen_die_height] um, utilization [format %.1f [expr {100 * $core_utilization}]]%"
+set free_area [expr {$core_width * $core_height - $macro_area}]
+if {$cell_area > $place_density * $free_area} {
+    fail "the cells take [format %.1f [expr {100 * $cell_area / $free_area}]]% of the core beside the macros, above the placement density of [format %.0f [expr {100 * $place_density}]]%"
+}
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \

@@ -1,10 +1,11 @@
 set top $::env(TOP)
 set build $::env(BUILD)
 
-# floorplan
-set utilization 0.46
-set aspect 1.5
-set core_margin 10.0
+# floorplan: the outline frozen at RTL freeze, 46% of its core at the freeze candidate's synthesis
+set frozen_core_width 2790.82
+set frozen_core_height 1860.48
+set frozen_die_width 2811.06
+set frozen_die_height 1882.24
 set site unithd
 set sram_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
 
@@ -50,6 +51,15 @@ set scan_chains {
 
 # placement
 set place_density 0.50
+set last_stage_registers {*u_loop?.phase_sum* *u_loop?.phase_carry* *u_loop?.integrator* *u_loop?.offset*}
+set last_stage_padding 1
+# the mouth of the register gap, where the register file's reads of every unit converge, at 30% cell density at most
+set density_limits {1000.0 950.0 1250.0 1250.0 30}
+set spare_set {
+    sky130_fd_sc_hd__nand2_2 3 sky130_fd_sc_hd__nor2_2 3 sky130_fd_sc_hd__inv_2 3 sky130_fd_sc_hd__mux2_1 2
+    sky130_fd_sc_hd__dfxtp_1 2
+}
+set spare_clusters {loop0 4 loop1 4 loop2 4 loop3 4 hop 4 registers 2}
 set place_routability 0
 set setup_margin 0.0
 # slew and load are repaired this far, in percent, inside their limits, which sign-off judges on its own extraction
@@ -96,10 +106,11 @@ set table_ports {
 }
 
 # routing
-set route_adjustments {met1 0.30 met2 0.30 met3 0.10 met4 0.10}
+set route_adjustments {met1 0.15 met2 0.10 met3 0.10 met4 0.10}
 set antenna_margin 30
 set route_global_only 0
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
 
 # routed repair
 set eco_setup_margin 0.05
