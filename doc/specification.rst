@@ -352,8 +352,11 @@ The core is sized for 46% utilization, counting standard cells and macros,
 with a 1.5:1 outline whose long side runs west to east. With four channels the
 macros take 1.995 mm\ :sup:`2` (three 479.78 x 397.5 um and five 683.1 x
 416.54 um macros). With an estimated 0.47 mm\ :sup:`2` of cells the core is
-about 5.36 mm\ :sup:`2`, 2,835 x 1,890 um. The outline is computed from the
-synthesis at the chosen ``CHANNELS`` and frozen at RTL freeze.
+about 5.36 mm\ :sup:`2`, 2,835 x 1,890 um. The outline was computed from the
+synthesis at the chosen ``CHANNELS`` and is frozen since RTL freeze. The flow
+takes the core and die below as fixed figures, reports the utilization that
+the netlist gives in them, and stops when the bands no longer fit or the cells
+exceed the placement density beside the macros.
 
 The frozen outline follows from the synthesis of the freeze candidate at
 ``CHANNELS`` = 4, which has 390,274 um\ :sup:`2` of cells beside the
@@ -436,6 +439,37 @@ the typical corner, taking 4 mW for each SRAM on top of its own Liberty power
 centre of the loop band, fed from the south pin gap. SRAM clock pins are sinks
 of the same tree and are held within 150 ps of their tile's mean flop arrival.
 
+Spare cells, decoupling and routing room
+----------------------------------------
+
+Changes after tapeout are made in metal only, so spare cells are placed after
+global placement in 22 clusters: four over each loop's widest region box,
+four over the hop logic and two over the register file. Each cluster holds
+three ``nand2_2``, three ``nor2_2``, three ``inv_2``, two ``mux2_1`` and two
+``dfxtp_1``, 286 cells in all, with every input tied low through the
+cluster's own ``conb_1``. The gates are ``dont_touch`` so that repair neither
+sizes nor removes them. The spare flops are clocked by ``clk_core`` so that
+they can take a data input by a metal change, and they are left free of
+``dont_touch`` because the clock tree builder must connect them. Their
+instance names begin with ``spare_``, and they stand outside the scan chains.
+
+After routing every gap of three sites or more is filled with
+``sky130_fd_sc_hd`` decap cells (12, 8, 6, 4 and 3 sites), and the rest with
+plain fill, so that the SRAMs and the clock tree's drivers have decoupling
+capacitance beside them.
+
+The loops' last stage (the phase and offset registers and their adder trees)
+keeps one free site on each side of every gate, so that a change there finds
+sites and tracks nearby. Where the register gap opens into the loop band, the
+register file's reads of every unit converge, so the cell density there is
+held to 30% by a partial placement blockage. The global router holds back 15%
+of met1 and 10% of met2 to met4 for pin access.
+
+Every SRAM input is driven with a transition of at most 0.5 ns, the
+library's default limit. The SRAM Liberty characterizes its inputs only up to
+0.04 ns, but its setup and hold tables are flat over that range, so the
+constraint that is read beyond it does not grow.
+
 Budgets
 -------
 
@@ -459,6 +493,11 @@ Budgets
        channel per hop
    * - static IR drop
      - 3% per rail
+
+The cell count has two figures. About 37,000 is the estimate, and it is the
+project's own target, which the choice of ``CHANNELS`` meets most nearly. The
+sign-off's limit of 74,000 is the planned ceiling, twice the estimate,
+because synthesis settings alone move the count by up to half.
 
 Port budgets count from the mean clock arrival at the port registers: inputs
 4.8 ns (samples), 5.4 ns (hops), 6.0 ns (capture bus), 20 ns (register port);

@@ -1,4 +1,6 @@
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source flow/lib/room.tcl
+pad_last_stage $build/place/last_stage.txt
 set block [ord::get_db_block]
 
 # region boxes of the floorplan, for the places of the roots

@@ -1,5 +1,7 @@
 set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source flow/lib/room.tcl
+pad_last_stage $build/place/last_stage.txt
 
 # each corner timed on its own extraction: the slow one on maximum RC, the fast one on minimum
 proc extract_corners {folder} {
@@ -49,10 +51,12 @@ if {$antennas} {
     detailed_route -output_drc $build/eco/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
     set antennas [check_antennas -report_file $build/eco/antenna.rpt]
 }
-detailed_route -check_only -output_drc $build/eco/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
-filler_placement $fill_cells
+
+# decoupling capacitance in every gap wide enough, plain fill in the rest
+filler_placement [concat $decap_cells $fill_cells]
 global_connect
 check_placement -verbose
+detailed_route -check_only -output_drc $build/eco/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 puts "eco: $antennas nets break the antenna rules"
 
 extract_corners $build/eco

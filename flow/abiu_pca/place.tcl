@@ -1,3 +1,14 @@
+source flow/lib/room.tcl
+file delete -force $build/place/last_stage.txt
+pad_last_stage $build/place/last_stage.txt
+
+# partial blockages where the placement would pack cells tighter than their wires can be routed
+foreach {x0 y0 x1 y1 density} $density_limits {
+    set blockage [odb::dbBlockage_create [ord::get_db_block] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+    $blockage setSoft
+    $blockage setMaxDensity $density
+}
+
 # first global placement, for the chains to follow the cells
 global_placement -density $place_density
 source flow/abiu_pca/scan.tcl
@@ -25,6 +36,25 @@ detailed_placement
 # setup repair on the legal placement; pins keep their logic for the proof against the RTL
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+detailed_placement
+
+# spare gates over the loop tiles, the hop logic and the register file, in each unit's widest box
+set region_boxes [dict create]
+set file [open $build/floorplan/regions.txt]
+while {[gets $file line] >= 0} {
+    lassign $line name x0 y0 x1 y1
+    dict lappend region_boxes $name [list $x0 $y0 $x1 $y1]
+}
+close $file
+set spares 0
+set clock_net [[[ord::get_db_block] findBTerm clk_core] getNet]
+foreach {unit clusters} $spare_clusters {
+    set widest [lindex [lsort -real -decreasing -index 0 [lmap box [dict get $region_boxes $unit] {
+        list [expr {([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1])}] $box
+    }]] 0 1]
+    incr spares [place_spares $unit $widest $clusters $clock_net]
+}
+puts "place: $spares spare cells in [tcl::mathop::+ {*}[dict values $spare_clusters]] clusters"
 detailed_placement
 check_placement -verbose
 global_connect

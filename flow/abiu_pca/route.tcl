@@ -1,4 +1,6 @@
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source flow/lib/room.tcl
+pad_last_stage $build/place/last_stage.txt
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # capacity held back for the detailed router, most on met1 and met2, where the cells' pins are reached
