@@ -53,7 +53,9 @@ if {$antennas} {
 }
 
 # decoupling capacitance in every gap wide enough, plain fill in the rest
-filler_placement [concat $decap_cells $fill_cells]
+filler_placement -prefix DECAP_ [concat $decap_cells $fill_cells]
+clear_padded_decaps $build/place/last_stage.txt
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 detailed_route -check_only -output_drc $build/eco/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4

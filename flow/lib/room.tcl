@@ -95,3 +95,41 @@ proc place_spares {unit box clusters clock_net} {
     }
     return $created
 }
+
+# decap cells count as cells in the padding check, so those that abut a padded cell give way to plain fill
+proc clear_padded_decaps {list_file} {
+    set block [ord::get_db_block]
+    set by_left [dict create]
+    set by_right [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match *__decap_* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        dict set by_left [list [$box yMin] [$box xMin]] $inst
+        dict set by_right [list [$box yMin] [$box xMax]] $inst
+    }
+    set file [open $list_file]
+    set names [split [string trim [read $file]] \n]
+    close $file
+    set padded {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} { lappend padded $inst }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} { lappend padded $inst }
+    }
+    set removed 0
+    foreach inst $padded {
+        set box [$inst getBBox]
+        foreach key [list [list [$box yMin] [$box xMax]] [list [$box yMin] [$box xMin]]] lookup {by_left by_right} {
+            if {[dict exists [set $lookup] $key]} {
+                set decap [dict get [set $lookup] $key]
+                dict unset by_left [list [$box yMin] [[$decap getBBox] xMin]]
+                dict unset by_right [list [$box yMin] [[$decap getBBox] xMax]]
+                odb::dbInst_destroy $decap
+                incr removed
+            }
+        }
+    }
+    puts "room: $removed decap cells beside padded cells replaced by fill"
+}
