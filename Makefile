@@ -3,7 +3,9 @@ CHANNELS ?= 4
 THREADS ?= 8
 PARAMETERS := CHANNELS=$(CHANNELS)
 
-BUILD := build/flow
+# the flow's own build folder; another one (BUILD=build/gear) holds a layout made by its own rules
+FLOW_BUILD := build/flow
+BUILD := $(FLOW_BUILD)
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 SIGNOFF_SDC_DIR := /opt/signoff
@@ -23,8 +25,8 @@ TYPICAL_LIB := $(LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 FAST_LIB := $(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
-MACRO_LEFS := $(SRAMS:%=$(BUILD)/lef/%.lef)
-MACRO_LIBS := $(SRAMS:%=$(BUILD)/lib/%.lib)
+MACRO_LEFS := $(SRAMS:%=$(FLOW_BUILD)/lef/%.lef)
+MACRO_LIBS := $(SRAMS:%=$(FLOW_BUILD)/lib/%.lib)
 
 comma := ,
 space := $(empty) $(empty)
@@ -37,7 +39,7 @@ export PDK_ROOT PLATFORM_DIR TOP THREADS CHANNELS BUILD TECH_LEF CELL_LEF SLOW_L
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 SETUP := flow/abiu_pca/setup.tcl
 
-.PHONY: sram-slew slew-cases signoff all synth floorplan place units cts route final gds views clocks clock-cases scan-cases pass-cases signoff-scripts equiv ci check check-cases clean FORCE
+.PHONY: sram-slew slew-cases signoff all synth floorplan place units cts route final gds views views-commit clocks clock-cases scan-cases pass-cases signoff-scripts equiv ci check check-cases clean FORCE
 all: place route views
 
 # content of the inputs: a stage is redone only when this changes; each stage's inputs are taken after the stage before
@@ -50,13 +52,13 @@ endef
 
 # SRAM views with the library's own default slew limit of 0.5 ns on every input, in place of the 0.04 ns that no cell
 # meets on address and mask; the setup and hold tables are flat in slew, so nothing grows beyond their range
-$(BUILD)/lib/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+$(FLOW_BUILD)/lib/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(dir $@)
 	sed -e '/max_transition *: *0\.04 *;/d' -e 's/^\( *\)direction *: *input *; *$$/&\n\1max_transition : 0.5 ;/' $< > $@
 	test $$(grep -c 'max_transition : 0.5 ;' $@) -eq $$(grep -c 'direction *: *input' $<)
 
 # SRAM abstracts with a gate area on each input, which the kit's LEF leaves out, so that antenna repair protects the macro pins
-$(BUILD)/lef/%.lef: $(SRAM_DIR)/lef/%.lef
+$(FLOW_BUILD)/lef/%.lef: $(SRAM_DIR)/lef/%.lef
 	@mkdir -p $(dir $@)
 	awk '{ print } /^ *DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
@@ -116,12 +118,24 @@ $(BUILD)/final/inputs: FORCE $(BUILD)/route/$(TOP).odb
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs $(BUILD)/route/$(TOP).odb
 	$(call layout,flow/lib/eco.tcl,$(BUILD)/final/layout.log)
 
+# the database behind the GDS, views and clock reports: this flow's final stage, or in another build folder the layout
+# as it stands there, followed by its content, so that its own rules are never run from here
+ifeq ($(BUILD),$(FLOW_BUILD))
+FINAL_DB := $(BUILD)/final/$(TOP).odb
+else
+FINAL_DB := $(BUILD)/final/database
+$(FINAL_DB): FORCE
+	@test -f $(BUILD)/final/$(TOP).odb -a -f $(BUILD)/final/$(TOP).def \
+	    || { echo "no layout $(BUILD)/final/$(TOP).odb and .def"; exit 1; }
+	$(call inputs,$(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).def,)
+endif
+
 # the GDS, streamed from the final DEF with the kit's cell and SRAM layouts
 PYTHON_EXE ?= /opt/eda/bin/python3
 CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
 gds: $(BUILD)/final/$(TOP).gds
-$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb scripts/gds_merge.py
+$(BUILD)/final/$(TOP).gds: $(FINAL_DB) scripts/gds_merge.py
 	$(PYTHON_EXE) scripts/gds_merge.py $(PLATFORM_DIR)/sky130hd.lyt $(BUILD)/final/$(TOP).def $@ \
 	    $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) -- $(CELL_GDS) $(SRAM_GDS) > $(BUILD)/final/gds.log 2>&1 \
 	    || { tail -20 $(BUILD)/final/gds.log; exit 1; }
@@ -139,20 +153,27 @@ $(VIEWS)/$(TOP)_ff_n40C_1v95.spef: VIEW_CORNER = fast
 $(VIEWS)/$(TOP)_ss_100C_1v60.lib: VIEW_CORNER = slow
 $(VIEWS)/$(TOP)_tt_025C_1v80.lib: VIEW_CORNER = typical
 $(VIEWS)/$(TOP)_ff_n40C_1v95.lib: VIEW_CORNER = fast
-$(VIEWS)/%.spef: $(BUILD)/final/$(TOP).odb flow/lib/views.tcl
+$(VIEWS)/%.spef: $(FINAL_DB) flow/lib/views.tcl
 	@mkdir -p $(VIEWS)
 	VIEW=spef VIEW_CORNER=$(VIEW_CORNER) $(call layout,flow/lib/views.tcl,$@.log)
 $(VIEWS)/%.lib: $(VIEWS)/%.spef $(VIEWS)/$(TOP)_func_undriven.sdc
 	VIEW=liberty VIEW_CORNER=$(VIEW_CORNER) $(call layout,flow/lib/views.tcl,$@.log)
-$(VIEWS)/$(TOP).lef: $(BUILD)/final/$(TOP).odb flow/lib/views.tcl
+$(VIEWS)/$(TOP).lef: $(FINAL_DB) flow/lib/views.tcl
 	@mkdir -p $(VIEWS)
 	VIEW=lef $(call layout,flow/lib/views.tcl,$@.log)
-$(VIEWS)/$(TOP).v: $(BUILD)/final/$(TOP).odb flow/lib/views.tcl
+$(VIEWS)/$(TOP).v: $(FINAL_DB) flow/lib/views.tcl
 	@mkdir -p $(VIEWS)
 	VIEW=netlist $(call layout,flow/lib/views.tcl,$@.log)
-$(VIEWS)/$(TOP)_%.sdc: $(BUILD)/final/$(TOP).odb flow/lib/views.tcl $(SDC_FILES)
+$(VIEWS)/$(TOP)_%.sdc: $(FINAL_DB) flow/lib/views.tcl $(SDC_FILES)
 	@mkdir -p $(VIEWS)
 	VIEW=sdc VIEW_MODE=$* $(call layout,flow/lib/views.tcl,$@.log)
+
+# the abstract and the timing models kept in the repository, which the sign-off compares with a rebuild; each build
+# folder has its own (views/abiu_pca from build/flow, views/abiu_pca_gear with BUILD=build/gear)
+COMMITTED_VIEWS ?= views/$(TOP)$(if $(filter $(FLOW_BUILD),$(BUILD)),,_$(notdir $(BUILD)))
+views-commit: $(VIEWS)/$(TOP).lef $(CORNER_NAMES:%=$(VIEWS)/$(TOP)_%.lib)
+	@mkdir -p $(COMMITTED_VIEWS)
+	cp $^ $(COMMITTED_VIEWS)/
 
 # the functional constraints without the inputs' driving cells, for the timing models
 $(VIEWS)/$(TOP)_func_undriven.sdc: $(SDC_FILES)
@@ -167,7 +188,7 @@ clocks: $(CORNERS:%=$(BUILD)/final/clocks_%.log)
 $(BUILD)/final/clocks_slow.log: $(VIEWS)/$(TOP)_ss_100C_1v60.spef
 $(BUILD)/final/clocks_typical.log: $(VIEWS)/$(TOP)_tt_025C_1v80.spef
 $(BUILD)/final/clocks_fast.log: $(VIEWS)/$(TOP)_ff_n40C_1v95.spef
-$(BUILD)/final/clocks_%.log: $(BUILD)/final/$(TOP).odb scripts/clock_report.tcl
+$(BUILD)/final/clocks_%.log: $(FINAL_DB) scripts/clock_report.tcl
 	CLOCK_DB=$(BUILD)/final/$(TOP).odb CLOCK_CORNER=$* CLOCK_SPEF=$(filter %.spef,$^) \
 	$(LAYOUT) scripts/clock_report.tcl > $@.new 2>&1 || { grep '^clocks:' $@.new; tail -5 $@.new; exit 1; }
 	grep '^clocks:' $@.new && mv $@.new $@
@@ -178,7 +199,7 @@ sram-slew: $(CORNERS:%=$(BUILD)/final/sram_slew_%.log)
 $(BUILD)/final/sram_slew_slow.log: $(VIEWS)/$(TOP)_ss_100C_1v60.spef
 $(BUILD)/final/sram_slew_typical.log: $(VIEWS)/$(TOP)_tt_025C_1v80.spef
 $(BUILD)/final/sram_slew_fast.log: $(VIEWS)/$(TOP)_ff_n40C_1v95.spef
-$(BUILD)/final/sram_slew_%.log: $(BUILD)/final/$(TOP).odb scripts/sram_slew.tcl
+$(BUILD)/final/sram_slew_%.log: $(FINAL_DB) scripts/sram_slew.tcl
 	SLEW_DB=$(BUILD)/final/$(TOP).odb SLEW_CORNER=$* SLEW_SPEF=$(filter %.spef,$^) SLEW_LIMIT=$(SRAM_SLEW_LIMIT) \
 	$(LAYOUT) scripts/sram_slew.tcl > $@.new 2>&1 || { grep '^slew:' $@.new; tail -5 $@.new; exit 1; }
 	grep '^slew:' $@.new && mv $@.new $@
