@@ -23,6 +23,23 @@ lef = "build/flow/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
+# the committed abstract and timing models, against the ones that make views has just built
+[[rebuilt]]
+committed = "views/abiu_pca/abiu_pca.lef"
+built = "build/flow/views/abiu_pca.lef"
+
+[[rebuilt]]
+committed = "views/abiu_pca/abiu_pca_ss_100C_1v60.lib"
+built = "build/flow/views/abiu_pca_ss_100C_1v60.lib"
+
+[[rebuilt]]
+committed = "views/abiu_pca/abiu_pca_tt_025C_1v80.lib"
+built = "build/flow/views/abiu_pca_tt_025C_1v80.lib"
+
+[[rebuilt]]
+committed = "views/abiu_pca/abiu_pca_ff_n40C_1v95.lib"
+built = "build/flow/views/abiu_pca_ff_n40C_1v95.lib"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
