@@ -39,7 +39,7 @@ export PDK_ROOT PLATFORM_DIR TOP THREADS CHANNELS BUILD TECH_LEF CELL_LEF SLOW_L
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 SETUP := flow/abiu_pca/setup.tcl
 
-.PHONY: sram-slew slew-cases signoff all synth floorplan place units cts route final gds views views-commit clocks clock-cases scan-cases pass-cases signoff-scripts equiv ci check check-cases clean FORCE
+.PHONY: sram-slew slew-cases signoff all synth floorplan place units cts route final gds views views-commit clocks integration-tables integration-tables-cases clock-cases scan-cases pass-cases signoff-scripts equiv ci check check-cases clean FORCE
 all: place route views
 
 # content of the inputs: a stage is redone only when this changes; each stage's inputs are taken after the stage before
@@ -192,6 +192,35 @@ $(BUILD)/final/clocks_%.log: $(FINAL_DB) scripts/clock_report.tcl
 	CLOCK_DB=$(BUILD)/final/$(TOP).odb CLOCK_CORNER=$* CLOCK_SPEF=$(filter %.spef,$^) \
 	$(LAYOUT) scripts/clock_report.tcl > $@.new 2>&1 || { grep '^clocks:' $@.new; tail -5 $@.new; exit 1; }
 	grep '^clocks:' $@.new && mv $@.new $@
+
+# tables of the integration notes: pins from the abstract, port timing from the timing models and insertion delays from
+# the clock reports; TABLE_VIEWS and TABLE_CLOCKS may name other folders
+TABLE_VIEWS ?= $(VIEWS)
+TABLE_CLOCKS ?= $(BUILD)/final
+table_corners = $(foreach index,1 2 3,--corner $(word $(index),$(CORNERS)) \
+    $(1)/$(TOP)_$(word $(index),$(CORNER_NAMES)).lib $(2)/clocks_$(word $(index),$(CORNERS)).log)
+TABLE_INPUTS = $(TABLE_VIEWS)/$(TOP).lef $(CORNER_NAMES:%=$(TABLE_VIEWS)/$(TOP)_%.lib) $(CORNERS:%=$(TABLE_CLOCKS)/clocks_%.log)
+integration-tables: $(TABLE_INPUTS) scripts/integration_tables.py
+	python3 scripts/integration_tables.py --lef $(TABLE_VIEWS)/$(TOP).lef $(call table_corners,$(TABLE_VIEWS),$(TABLE_CLOCKS)) \
+	    -o doc/integration_tables.rst
+
+# the table generator, seen to fail on a pin shape without its end and on a table value that is not a number
+TABLE_CASES := $(BUILD)/cases/tables
+integration-tables-cases: $(TABLE_INPUTS) scripts/integration_tables.py
+	mkdir -p $(TABLE_CASES)
+	awk '/PIN hop_valid/ { inside = 1 } inside && /^ *RECT / { sub(/ ;$$/, ""); inside = 0 } { print }' \
+	    $(TABLE_VIEWS)/$(TOP).lef > $(TABLE_CASES)/$(TOP).lef
+	if python3 scripts/integration_tables.py --lef $(TABLE_CASES)/$(TOP).lef $(call table_corners,$(TABLE_VIEWS),$(TABLE_CLOCKS)) \
+	    -o $(TABLE_CASES)/tables.rst > $(TABLE_CASES)/lef.log 2>&1; then \
+	    echo "broken pin shape: the tables were written"; exit 1; fi
+	grep 'integration tables: FAIL .*unread RECT of hop_valid' $(TABLE_CASES)/lef.log
+	cp $(CORNER_NAMES:%=$(TABLE_VIEWS)/$(TOP)_%.lib) $(TABLE_CASES)/
+	awk '/pin\("hop_valid"\)/ { inside = 1 } inside && /values\("/ { sub(/values\("[-0-9.]+/, "values(\"4.19.8"); inside = 0 } { print }' \
+	    $(TABLE_VIEWS)/$(TOP)_ss_100C_1v60.lib > $(TABLE_CASES)/$(TOP)_ss_100C_1v60.lib
+	if python3 scripts/integration_tables.py --lef $(TABLE_VIEWS)/$(TOP).lef $(call table_corners,$(TABLE_CASES),$(TABLE_CLOCKS)) \
+	    -o $(TABLE_CASES)/tables.rst > $(TABLE_CASES)/liberty.log 2>&1; then \
+	    echo "broken table value: the tables were written"; exit 1; fi
+	grep 'integration tables: FAIL .*unread numbers' $(TABLE_CASES)/liberty.log
 
 # slew at every SRAM input at each corner, against the 0.5 ns up to which the flow drives them
 SRAM_SLEW_LIMIT := 0.5
