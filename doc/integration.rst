@@ -4,7 +4,12 @@ Integration notes
 ``abiu_pca`` is delivered as one hard block with its GDS, LEF abstract,
 Liberty views for the three corners, the routed netlist, SPEF for each corner
 and the SDC of each mode. ``make views`` builds them from the routed database.
-This page lists what the chip level must provide and what it can rely on.
+The abstract and the Liberty views are also kept in the repository, in
+``views/abiu_pca`` for the base revision and ``views/abiu_pca_gear`` for the
+gear revision, and the sign-off checks them against the views just built.
+This page lists what the chip level must provide and what it can rely on. Its
+tables are written by ``make integration-tables`` from the abstract, the
+Liberty views and the clock reports of the base revision.
 
 Placement at the chip level
 ---------------------------
@@ -19,16 +24,32 @@ north of the block's macro rows carries the bus from neighbour to neighbour.
 
 Signals use li1 to met4 inside the block. met5 carries only the block's power
 straps, so the chip grid joins the block on met5 and must not route signals
-over it on met5.
+over it on met5. The abstract blocks every layer from nwell to met5 over the
+whole outline.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
+
+Pins sit on the routing tracks of their layer, so the step between
+neighbouring bits is a whole number of tracks and varies along a bus. The
+mean pitch is the span divided by the number of steps.
 
 Power
 -----
 
-The block has one supply pair, ``vccd1`` and ``vssd1``, for the cells and the
-SRAMs. Its static drop limit of 3% per rail at the typical corner is the share
-of the block in the chip's budget, and counts from the block's met5 straps.
-The chip grid's own drop to those straps adds to it and must be budgeted at the
-chip level.
+The block has one supply pair, ``VDD`` and ``VSS``, which feed the cells'
+rails and the SRAMs' ``vccd1`` and ``vssd1``. Both are horizontal met5
+straps across the full width of the block.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin supplies
+   :end-before: .. end supplies
+
+The static drop limit of 3% per rail at the typical corner is the share of the
+block in the chip's budget, and counts from the block's met5 straps. The chip
+grid's own drop to those straps adds to it and must be budgeted at the chip
+level.
 
 Clocks and resets
 -----------------
@@ -41,7 +62,7 @@ Clocks and resets
      - Requirement
    * - ``clk_core``
      - 83.33 MHz in operation, 25 MHz in scan shift. Its tree inside the block
-       starts at the pin; the Liberty views give the insertion delay.
+       starts at the pin.
    * - ``clk_reg``
      - 25 MHz, asynchronous to ``clk_core``. Both clocks must run while
        either reset is released.
@@ -58,6 +79,16 @@ Clocks and resets
 Either reset may be applied alone. The Interface states what each does to
 the ports, in particular to a register-port transfer in progress.
 
+The insertion delay below runs from the clock pin to the clock pins of the
+block's flops, from the routed layout with the parasitics of each corner. The
+Liberty views carry this delay as clock-tree path arcs of ``clk_core``
+and ``clk_reg``, so that the chip's clock tree can be balanced against the
+block's registers.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
+
 Timing budgets at the boundary
 ------------------------------
 
@@ -65,11 +96,23 @@ Every budget counts from the mean clock arrival at the block's port
 registers, as the Specification's budgets state. An input delay is the time
 that the chip level takes outside the block (4.8 ns from the clock to a sample
 at the block's pin, for example), and the block uses the rest of the period.
-An output delay is the time left to the chip level after the block's pin. Inputs are assumed to be
-driven by a ``sky130_fd_sc_hd__buf_2`` and each output to drive 20 fF.
+An output delay is the time left to the chip level after the block's pin.
+Inputs are assumed to be driven by a ``sky130_fd_sc_hd__buf_2`` and each
+output to drive 20 fF.
 
 The capture bus crosses the block in exactly two register stages on
 ``clk_core``, so ``raw_out_*`` is ``raw_in_*`` two cycles late.
+
+The tables below give what the Liberty views ask of each port. The figures
+are taken against the clock at the block's clock pin, so they contain the
+insertion delay: setup times are negative and hold times are long. A chip
+clock tree that is balanced against the block's registers cancels both. The resets and ``scan_en`` have a setup (recovery)
+check only, because their assertion is asynchronous, and ``test_mode`` has no
+timing arc, because it is held at 0 in operation.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin ports
+   :end-before: .. end ports
 
 Software
 --------
@@ -78,3 +121,33 @@ Before the first run, software loads the sine/cosine table (the broadcast
 window writes both tables), the frequency words of the states in use, and
 clears the phase stores and the histogram with ``CONTROL.CLEAR``. The register
 map is in the Interface.
+
+Gear revision
+-------------
+
+The gear revision adds gear-shifted acquisition, which the Specification
+describes under its change order. For the first ``GEAR_LENGTH`` PI updates
+of each dwell, every loop's proportional term is multiplied by four.
+``GEAR_LENGTH`` is ``GAINS`` bits 20:16, from 1 to 31, and 0 switches the
+window off. It resets to 0, so the gear revision behaves as the base until
+software writes the field. In the base revision the field reads 0 and writes
+to it have no effect.
+
+The five-cycle loop is stable up to a proportional gain of
+2 sin(π/18) = 0.347 per update. At full-scale amplitude the gain is
+0.785 / 2\ :sup:`KP_SHIFT`, and four times that inside the window, which is
+0.39 at ``KP_SHIFT`` = 3 and 0.196 at ``KP_SHIFT`` = 4. ``KP_SHIFT`` must
+therefore be at least 4 while ``GEAR_LENGTH`` is not 0. Both fields are in
+``GAINS``, so one write sets them together. The counter takes
+``GEAR_LENGTH`` once per hop and a window that has started runs to its end,
+so ``KP_SHIFT`` is lowered below 4 only while the run is stopped.
+
+At the chip level the two revisions are interchangeable. They have the same
+ports, outline, pin shapes, layers and obstructions, the same clocks, resets,
+port budgets and SDC, and the same supply pins and straps, because the change
+order freezes the clock tree, the macros and the pins. Only the Liberty
+views, the netlist, the SPEF and the GDS differ, and in the abstract the
+antenna figures of pins whose nets the ECO reroutes. The tables on this page
+are those of the base revision. The gear revision's abstract and Liberty
+views are in ``views/abiu_pca_gear``, and a chip that takes the gear revision
+uses them for its timing and its antenna check.
