@@ -156,11 +156,15 @@ $(VIEWS)/$(TOP)_ff_n40C_1v95.lib: VIEW_CORNER = fast
 $(VIEWS)/%.spef: $(FINAL_DB) flow/lib/views.tcl
 	@mkdir -p $(VIEWS)
 	VIEW=spef VIEW_CORNER=$(VIEW_CORNER) $(call layout,flow/lib/views.tcl,$@.log)
+# the writer's stamp on the first line of the abstract and the timing models is dropped, so that their committed copies
+# change with the layout alone, never with the router's version
 $(VIEWS)/%.lib: $(VIEWS)/%.spef $(VIEWS)/$(TOP)_func_undriven.sdc
 	VIEW=liberty VIEW_CORNER=$(VIEW_CORNER) $(call layout,flow/lib/views.tcl,$@.log)
+	sed -i '1{/generated-by/d}' $@
 $(VIEWS)/$(TOP).lef: $(FINAL_DB) flow/lib/views.tcl
 	@mkdir -p $(VIEWS)
 	VIEW=lef $(call layout,flow/lib/views.tcl,$@.log)
+	sed -i '1{/generated-by/d}' $@
 $(VIEWS)/$(TOP).v: $(FINAL_DB) flow/lib/views.tcl
 	@mkdir -p $(VIEWS)
 	VIEW=netlist $(call layout,flow/lib/views.tcl,$@.log)
