@@ -21,6 +21,13 @@ foreach region [[ord::get_db_block] getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# the density limits have steered it too, and DEF cannot hold a blockage that is both soft and partial
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # port buffers, then slew, load and fan-out, which builds the scan_en tree
 # test_mode is a constant under the functional constraints, so its nets would be left out; sign-off holds them to the slew limit too
 buffer_ports
