@@ -55,7 +55,7 @@ output_pct = [0, 50]
 
 [[timing.macro_pin]]
 name = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
-reason = "the SRAM Liberty limits address and mask slew to 0.04 ns, which no cell meets; the flow drives every SRAM input to 0.5 ns at most, the library's default limit, over which its setup and hold tables are flat (worst 0.370 ns at ss in r18, make sram-slew), and sign-off holds them to the SDC's 0.75 ns"
+reason = "the SRAM Liberty limits address and mask slew to 0.04 ns, which no cell meets; the flow drives every SRAM input to 0.5 ns at most, the library's default limit, over which its setup and hold tables are flat (worst 0.370 ns at ss in r20, make sram-slew), and sign-off holds them to the SDC's 0.75 ns"
 
 [[crossing]]
 scheme = "synchroniser"
