@@ -133,10 +133,10 @@ def main():
     print()
     print(f"residual of a phase step after {DWELL_UPDATES} updates, KI_SHIFT 12, worst of amplitudes 0.5 to 1")
     lengths = [0, 1, 4, 8, 12, 16, 20, 24, 31]
-    print("KP_SHIFT " + " ".join(f"{f'L={length}':>7}" for length in lengths))
+    print("KP_SHIFT " + " ".join(f"{f'L={length}':>7}" for length in lengths) + "  L=8-31")
     for kp_shift in range(2, 7):
-        worst = [max(abs(residual(kp_shift, 12, length, a / 100.0)) for a in range(50, 101)) for length in lengths]
-        print(f"{kp_shift:8d} " + " ".join(f"{value:7.3f}" for value in worst))
+        worst = [max(abs(residual(kp_shift, 12, length, a / 100.0)) for a in range(50, 101)) for length in range(32)]
+        print(f"{kp_shift:8d} " + " ".join(f"{worst[length]:7.3f}" for length in lengths) + f" {max(worst[8:]):7.3f}")
 
     # the rule: every claimed setting is stable at every checked amplitude
     claims = [(kp, ki, 1) for kp in SHIFTS for ki in SHIFTS if kp >= args.base_kp and ki >= kp + args.ki_step]
