@@ -49,7 +49,8 @@
       "+test=resets +seed=1",
       "+test=resets +sweep=core +seed=2",
       "+test=resets +sweep=reg +seed=3",
-      "+test=resets +sweep=both +seed=4"
+      "+test=resets +sweep=both +seed=4",
+      "+test=acquisition"
     ]
   },
   "spec": "doc/specification.rst",
