@@ -50,7 +50,9 @@
       "+test=resets +sweep=core +seed=2",
       "+test=resets +sweep=reg +seed=3",
       "+test=resets +sweep=both +seed=4",
-      "+test=gear"
+      "+test=gear",
+      "+test=gear +part=ringing",
+      "+test=acquisition"
     ]
   },
   "spec": "doc/specification.rst",

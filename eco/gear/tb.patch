@@ -56,7 +56,106 @@
    // core cycle count, advanced at every rising edge of clk_core
    int unsigned cycle;
    logic [31:0] slip_threshold;
-@@ -726,6 +768,18 @@
+@@ -354,7 +396,7 @@
+     logic missing;
+     int settled;
+     int accuracy;
+-    bit turn;
++    logic turn;
+     int settle_rule;
+     bit dropped;
+   } expect_t;
+@@ -371,7 +413,7 @@
+   logic [31:0] dwell_phase [CHANNELS];
+   int dwell_settled;
+   int dwell_accuracy;
+-  bit dwell_turn;
++  logic dwell_turn;
+   int dwell_settle_rule;
+   bit first_hop_done;
+   int unsigned last_hop_cycle;
+@@ -478,9 +520,9 @@
+   // a hop event at the pins in cycle p; an accepted hop starts the tone of its state.
+   // The first dwell of a run gets its phase once the run's time origin is known from the
+   // first record, before its first PI update; failing that it is not judged. The error is judged
+-  // never (accuracy 0), when settled (1), always (2) or only measured (3).
++  // never (accuracy 0), when settled (1), always (2), only measured (3) or against the loop equations (4).
+   task automatic hop_at(int unsigned p, int state, int code [CHANNELS], int settled = 1, int accuracy = 1,
+-                        bit turn = 1'b0, bit while_running = 1'b0);
++                        logic turn = 1'b0, bit while_running = 1'b0);
+     bit accepted;
+     @(negedge clk_core);
+     while (cycle + 1 < p)
+@@ -586,11 +628,40 @@
+   real deviation_squares;
+   logic [31:0] deviation_worst;
+ 
++  // error left of a phase step after the given PI updates, by the loop equations without quantization; the
++  // detector's slope is pi/4 per unit amplitude
++  logic [31:0] linear_gains;
++  int rings_checked;
++  int rings_grown;
++
++  function automatic real real_magnitude(real value);
++    return value < 0.0 ? -value : value;
++  endfunction
++
++  function automatic real linear_residual(logic [31:0] gains, real amplitude, int updates);
++    real error [$];
++    real detector_gain;
++    real integrator;
++    real gain;
++    real term;
++    detector_gain = amplitude * 3.14159265358979 / 4.0 * 32767.0 * 32767.0 / 1073741824.0;
++    error = '{1.0, 1.0, 1.0, 1.0, 1.0};
++    integrator = 0.0;
++    for (int k = 0; k < updates; k++) begin
++      gain = detector_gain / real'(64'd1 << gains[4:0]) * (k < int'(gains[20:16]) ? 4.0 : 1.0);
++      term = detector_gain / real'(64'd1 << gains[12:8]) * error[k];
++      integrator += term;
++      error.push_back(error[k + 4] - integrator - gain * error[k]);
++    end
++    return error[updates + 4];
++  endfunction
++
+   task automatic check_record(record_t r);
+     expect_t e;
+     string where;
+     logic [31:0] truth;
+     logic [31:0] difference;
++    real predicted;
+     bit first_expected;
+     while (expect_head < expect_next && expected.exists(expect_head) && expected[expect_head].dropped) begin
+       store_known[expected[expect_head].channel][expected[expect_head].state] = 1'b0;
+@@ -642,9 +713,9 @@
+       check(!r.slip, $sformatf("%s: slip on a first visit or an unsettled dwell", where));
+     else if (magnitude(r.error) > slip_threshold)
+       check(r.slip, $sformatf("%s: error %0.5f turn over the slip threshold without slip", where, turns(r.error)));
+-    else if (e.turn)
++    else if (e.turn === 1'b1)
+       check(r.slip, $sformatf("%s: no slip after the offset accumulator passed a whole turn", where));
+-    else
++    else if (e.turn === 1'b0)
+       check(!r.slip, $sformatf("%s: slip with error %0.5f turn", where, turns(r.error)));
+ 
+     if (store_known[e.channel][e.state]) begin
+@@ -656,6 +727,15 @@
+       if (e.accuracy == 2 || (e.accuracy == 1 && r.settled))
+         check(real'(magnitude(difference)) <= accuracy_fraction * real'(magnitude(truth)) + 2097152.0,
+               $sformatf("%s: error %0.5f turn, true return error %0.5f turn", where, turns(r.error), turns(truth)));
++      // a loop that rings leaves the error that its equations give, within a quarter and 2^-9 turn
++      if (e.accuracy == 4) begin
++        predicted = -turns(truth) * linear_residual(linear_gains, tone_amplitude[e.channel], int'(r.length) - RESUME_DELAY);
++        check(real_magnitude(turns(difference) - predicted) <= 0.25 * real_magnitude(predicted) + 0.001953125,
++              $sformatf("%s: error %0.5f turn off the true %0.5f, the loop equations give %0.5f", where,
++                        turns(difference), turns(truth), predicted));
++        rings_checked++;
++        rings_grown += magnitude(difference) > magnitude(truth);
++      end
+       if (e.accuracy != 0 && r.settled) begin
+         deviation_count++;
+         deviation_squares += turns(difference) * turns(difference);
+@@ -738,6 +818,18 @@
      end
    end
  
@@ -75,17 +174,32 @@
    // register port
    int unsigned transfer_id;
    int unsigned acks_of_transfer;
-@@ -1214,6 +1268,7 @@
-       end
+@@ -1110,6 +1202,9 @@
+     seen_slip_turn = 0;
+     seen_unsettled_missing = 0;
+     accuracy_fraction = 0.02;
++    linear_gains = GAINS_RESET;
++    rings_checked = 0;
++    rings_grown = 0;
+     deviation_count = 0;
+     deviation_squares = 0.0;
+     deviation_worst = 32'd0;
+@@ -1231,6 +1326,12 @@
        "memories": run_memories();
        "pass_through": run_pass_through();
-+      "gear": run_gear();
+       "acquisition": run_acquisition();
++      "gear": begin
++        if ($value$plusargs("part=%s", part) && part == "ringing")
++          run_gear_ringing();
++        else
++          run_gear();
++      end
        "resets": begin
          if ($value$plusargs("sweep=%s", sweep))
            run_reset_sweep(sweep);
 --- a/tb/abiu_pca_tb_tests.svh
 +++ b/tb/abiu_pca_tb_tests.svh
-@@ -285,6 +285,52 @@
+@@ -285,6 +285,53 @@
            "the settling run produced too few slips or unsettled missing-sample dwells to judge");
    endtask
  
@@ -131,6 +245,7 @@
 +            $sformatf("gear length %0d: %0d of %0d records differ from a window one update shorter",
 +                      lengths[n], shorter_differ, shorter_records));
 +    end
++    check(model.gear_updates_below_rule == 0, "the model counted boosted updates below the rule at KP_SHIFT 4");
 +    reg_write_word(ADDR_GAINS, GAINS_RESET);
 +    expect_read(ADDR_GAINS, GAINS_RESET, "GAINS after the gear runs");
 +  endtask
@@ -138,7 +253,7 @@
    // memories while stopped, while clearing and while running
    task automatic run_memories();
      int code [CHANNELS];
-@@ -338,9 +384,10 @@
+@@ -338,9 +385,10 @@
      end
      reg_write_word(ADDR_SETTLE_COUNT, SETTLE_COUNT_RESET);
  
@@ -151,3 +266,61 @@
      reg_write_word(ADDR_SLIP_THRESHOLD, 32'h0800_0000);
      expect_read(ADDR_SLIP_THRESHOLD, 32'h0800_0000, "SLIP_THRESHOLD");
      reg_write_word(ADDR_SETTLE_THRESHOLD, 32'h0030_0000);
+@@ -949,3 +997,57 @@
+     end
+     reg_write_word(ADDR_GAINS, GAINS_RESET);
+   endtask
++
++  // the default KP_SHIFT of 2 with a window of 31 updates, below the rule: records as the model gives them, minimum
++  // dwells that end with the error that the loop equations give for the ringing window, long dwells that settle
++  // at the normal gain after it, and slips counted as in any dwell
++  task automatic run_gear_ringing();
++    int code [CHANNELS];
++    int unsigned p;
++    int states [$] = '{16, 40, 41, 42, 43, 44, 45};
++    logic [31:0] gains = 32'h001F_0C02;
++
++    watchdog_us = 800.0;
++    bring_up(states);
++    ready_mode = 0;
++    reg_write_word(ADDR_GAINS, gains);
++    expect_read(ADDR_GAINS, gains, "GAINS with the window below the rule");
++    linear_gains = gains;
++    start_run();
++    p = cycle + 10;
++    set_codes(code, 0, 0, 0, 0);
++    hop_at(p, 16, code, -1, 0);
++    p += HOP_SPACING;
++
++    // first visits of minimum dwells with steps of 6 to 18 / 4096 turn: the whole dwell rings
++    for (int i = 0; i < 6; i++) begin
++      set_codes(code, 8 + 2 * i, -8 - 2 * i, 16 - 2 * i, -16 + 2 * i);
++      hop_at(p, states[1 + i], code, -1, 4, 1'bx);
++      p += HOP_SPACING;
++    end
++
++    // dwells of 1,024 cycles: the loop settles at the normal gain, and the records are accurate
++    for (int i = 0; i < 6; i++) begin
++      set_codes(code, 4 + i, -4 - i, 8 + i, -8 - i);
++      hop_at(p, states[1 + i], code, 1, 1, 1'bx);
++      p += 16 * HOP_SPACING;
++    end
++
++    // a return error of 0.07 turn, over the slip threshold, settles after the window and is counted as a slip
++    set_codes(code, 4 + 300, -4 - 300, 8 + 300, -8 - 300);
++    hop_at(p, states[1], code, 1, 1, 1'bx);
++    p += 16 * HOP_SPACING;
++    set_codes(code, 0, 0, 0, 0);
++    hop_at(p, 16, code, -1, 0);
++    wait_cycles(HOP_SPACING);
++    stop_run();
++    wait_records();
++    check_counters();
++    check_statistics();
++    check_stores(states);
++    check(rings_checked == 6 * CHANNELS && rings_grown >= 2 * 6,
++          $sformatf("%0d ringing dwells against the loop equations, %0d grown beyond their step", rings_checked, rings_grown));
++    check(seen_slip_error >= CHANNELS, $sformatf("%0d slips by error, expected one on every channel", seen_slip_error));
++    check(model.gear_updates_below_rule > 0, "the model counted no boosted update below the rule");
++    reg_write_word(ADDR_GAINS, GAINS_RESET);
++  endtask
