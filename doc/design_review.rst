@@ -188,15 +188,26 @@ Runs named ``test=...`` are runs of the top-level testbench.
        Interface states that a coincident edge may go either way.
      - Every testbench run.
    * - The gear window multiplies the proportional gain by four. At the
-       default ``KP_SHIFT`` of 2 the gain per update becomes 0.39 to 0.78 for
-       amplitudes between half and full scale, above the 0.28 at which the
-       five-cycle loop stays stable, so the loop can ring or slip during the
-       window instead of settling faster. One simulation of the gear revision
-       at length 31 and the defaults recorded errors near half a turn with
-       slips on every channel; it was not repeated.
+       default ``KP_SHIFT`` of 2 the gain per update becomes 0.39 to 0.79 for
+       amplitudes between half and full scale, above the 0.347 (2 sin(π/18))
+       at which the five-cycle loop stays stable, so the loop rings during the
+       window instead of settling faster: at full scale its error grows by
+       1.14 per update, and a minimum dwell with a window of 31 updates ends
+       with up to 7.8 times its phase step.
      - serious (gear revision)
-     - Open. The change order fixes the factor of four, so the gear revision
-       needs a ``KP_SHIFT`` of at least 4 while the window is used; the
-       Specification does not yet say so.
-     - The gear revision's ``test=gear`` runs at ``KP_SHIFT`` = 4 and does not
-       judge accuracy.
+     - Answered by a programming rule, without a change to the gear RTL:
+       ``KP_SHIFT`` of at least 4 while ``GEAR_LENGTH`` is not 0, and
+       ``KI_SHIFT`` at least ``KP_SHIFT`` + 3, which
+       ``scripts/loop_stability.py`` finds stable at 32 amplitudes up to full
+       scale, while ``KP_SHIFT`` 3 is unstable above 0.88 of full scale. The Specification states the rule, the accuracy at
+       ``KP_SHIFT`` 4 (7% of the true error plus 2\ :sup:`-11` turn) and what
+       the block does below the rule, and the gear model counts boosted
+       updates below it.
+     - ``make loop-stability`` (seen to fail when ``KP_SHIFT`` 2 is claimed
+       stable in the window). The gear revision's ``test=gear`` at
+       ``KP_SHIFT`` 4, ``test=gear,part=ringing`` at ``KP_SHIFT`` 2 with a
+       window of 31 (every record against the model, each ringing dwell's
+       error against the loop equations, long dwells settled and accurate,
+       slips counted) and ``test=acquisition`` (``KP_SHIFT`` 4 with windows
+       of 8 and 31 held to the stated accuracy). The document Settling of
+       the gear revision compares both revisions on one workload.

@@ -166,15 +166,20 @@ and the reload.
 A dwell of the minimum 64 cycles thus has 43 PI updates. The detector gives
 about 0.78 of the phase error, in turn units, times the input amplitude, so
 with ``KP_SHIFT`` = 2 the proportional gain per update lies between 0.098 and
-0.195 for amplitudes between half and full scale. The five-cycle delay keeps
-the loop stable below a gain of 0.28. The default ``KI_SHIFT`` of 12 keeps the
-integral path slow, because the source is coherent and the frequency word is
-exact. With a larger integral gain the delayed loop overshoots: at
-``KI_SHIFT`` = 8 a phase step still carries about 11% of its size after 43
-updates at half scale. At the defaults the residual after 43 updates is about
-1% at half scale, so the recorded error lies within 2% of the true return
-error plus the table's quantization of about 2\ :sup:`-11` turn. The workload
-run of the testbench checks every settled record against this bound.
+0.195 for amplitudes between half and full scale. With *kp* and *ki* the
+proportional and integral gains per update, the loop's characteristic
+polynomial is z\ :sup:`4` (z − 1)\ :sup:`2` + *kp* (z − 1) + *ki* z, and the
+five-cycle delay keeps it stable below a proportional gain of 2 sin(π/18) =
+0.347. The integral gain must stay well below a quarter of the proportional
+one, so ``KI_SHIFT`` must be at least ``KP_SHIFT`` + 3. The default
+``KI_SHIFT`` of 12 keeps the integral path slow, because the source is
+coherent and the frequency word is exact. With a larger integral gain the
+delayed loop overshoots: at ``KI_SHIFT`` = 8 a phase step still carries about
+11% of its size after 43 updates at half scale. At the defaults the residual
+after 43 updates is about 1% at half scale, so the recorded error lies within
+2% of the true return error plus the table's quantization of about
+2\ :sup:`-11` turn. The workload run of the testbench checks every settled
+record against this bound.
 
 Return error and slips
 ----------------------
@@ -520,3 +525,38 @@ to ``GEAR_LENGTH`` − 1 of the dwell are boosted and a later write acts from
 the next hop. It is an ECO on the routed base database: room for its cells is
 kept beside each loop's stage 5 and beside the register file, and its flops
 join existing clock leaves and chains.
+
+Inside the window the proportional gain per update is four times the one
+given above, 0.39 to 0.79 at the default ``KP_SHIFT`` of 2 for amplitudes
+between half and full scale, which is above the bound of 0.347. The gear
+revision therefore requires ``KP_SHIFT`` of at least 4 while ``GEAR_LENGTH``
+is not 0, with ``KI_SHIFT`` at least ``KP_SHIFT`` + 3 as in any setting. The
+boosted gain is then 0.098 to 0.196, the base revision's default, and the gain
+after the window a quarter of it. ``KP_SHIFT`` = 3 is stable in the window
+only below 0.88 of full scale. The script ``scripts/loop_stability.py`` gives
+the bound, the spectral radius of every setting of ``KP_SHIFT`` and
+``KI_SHIFT`` with and without the factor of four, and the residuals below, and
+``make loop-stability`` checks the rule with it.
+
+At ``KP_SHIFT`` = 4 and ``KI_SHIFT`` = 12, a window of 8 to 31 updates leaves
+at most 6.6% of a phase step after the 43 updates of a minimum dwell, for
+amplitudes between half and full scale, so the recorded error lies within 7%
+of the true return error plus 2\ :sup:`-11` turn. Without a window,
+``KP_SHIFT`` = 4 leaves up to 25%.
+
+The block does not enforce the rule. Below it every loop still follows the
+equations of the Interface exactly, with the boosted term ``p << 2`` taken
+modulo 2\ :sup:`32`, and the reference model does the same. The loop is then
+unstable for the length of the window: at full scale the phase error grows by
+a factor of up to 1.14 per update at ``KP_SHIFT`` = 2, and 1.02 at
+``KP_SHIFT`` = 3, instead of decaying. At ``KP_SHIFT`` = 2 with a window of 31
+updates, a minimum dwell ends with up to 7.8 times the phase step that it
+started with, so the loop is not settled at the close. After the window the
+normal gain is stable and the loop settles again, although the integral term
+charged by the ringing can keep the detector outside the settle threshold for
+several hundred updates. A dwell that has not settled at its close is recorded
+as unsettled and neither advances its store nor enters the statistics. The
+next visit of its state is then measured against an older visit, and a return
+error above ``SLIP_THRESHOLD`` is flagged and counted in ``SLIPS`` as in any
+dwell. The settling of both revisions on one workload is compared in the
+document Settling of the gear revision.

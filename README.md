@@ -114,5 +114,6 @@ the synthesis, layout, simulation and equivalence tools named in
   ECO on the routed base database (`make gear-synth gear-eco gear-equiv`,
   run r17) adds 573 cells, moves no existing instance, and its netlist is
   proved equal to the patched RTL, but its reroute still ends with 6 shorts
-  and 7 antenna faults, so it has no extracted timing, GDS or sign-off yet. At the default `KP_SHIFT` the four-times gain
-  exceeds the five-cycle loop's stability bound (see the design review).
+  and 7 antenna faults, so it has no extracted timing, GDS or sign-off yet. The four-times gain exceeds the
+  five-cycle loop's stability bound at the default `KP_SHIFT`, so the gear revision requires `KP_SHIFT` of at least 4
+  while the window is used (`make loop-stability`); `doc/gear_settling.rst` compares the settling of both revisions.
