@@ -79,5 +79,8 @@ for layer_name, layer_number in (("li1", 67), ("met1", 68), ("met2", 69), ("met3
         top.shapes(drawing).insert(shape)
         copied += 1
 
-layout.write(gds_file)
+# no time stamps, so that the same layout gives the same file
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print(f"gds_merge: {top.name} with {len(placed)} cell kinds, {via_count} vias, {copied} pin shapes copied to drawing")
