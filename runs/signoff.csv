@@ -4,17 +4,17 @@ abiu_pca,bench_channels,4
 abiu_pca,bench_cycles,32036
 abiu_pca,bench_hop_interval_cycles,64
 abiu_pca,bench_record_ratio,1
-abiu_pca,cell_area_um2,561207
+abiu_pca,cell_area_um2,567175
 abiu_pca,channel_msps,83.3333
 abiu_pca,core_area_um2,5.19226e+06
 abiu_pca,die_area_um2,5.29109e+06
-abiu_pca,excepted_endpoints,13284
+abiu_pca,excepted_endpoints,13276
 abiu_pca,exceptions,12
-abiu_pca,hold_slack_ns,0.104586
+abiu_pca,hold_slack_ns,0.048883
 abiu_pca,max_delays_ns,12
 abiu_pca,period_ns,12
-abiu_pca,power_mw,117.622
-abiu_pca,setup_slack_ns,0.720531
+abiu_pca,power_mw,118.21
+abiu_pca,setup_slack_ns,0.776454
 abiu_pca,synth_cells,39059
-abiu_pca,timed_endpoints,36318
-abiu_pca,wire_length_um,5.50355e+06
+abiu_pca,timed_endpoints,36314
+abiu_pca,wire_length_um,5.55002e+06
