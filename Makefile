@@ -197,6 +197,39 @@ $(BUILD)/final/clocks_%.log: $(FINAL_DB) scripts/clock_report.tcl
 	$(LAYOUT) scripts/clock_report.tcl > $@.new 2>&1 || { grep '^clocks:' $@.new; tail -5 $@.new; exit 1; }
 	grep '^clocks:' $@.new && mv $@.new $@
 
+# the ten worst setup paths at the slow corner and hold paths at the fast corner in func, each with its class, and the
+# worst setup slack of each loop stage; TIMING_DB, TIMING_SLOW_SPEF, TIMING_FAST_SPEF and TIMING_OUT may name another
+# layout, and BUILD=build/gear names the gear revision's
+.PHONY: timing-paths timing-cases
+TIMING_DB ?= $(BUILD)/final/$(TOP).odb
+TIMING_SLOW_SPEF ?= $(VIEWS)/$(TOP)_ss_100C_1v60.spef
+TIMING_FAST_SPEF ?= $(VIEWS)/$(TOP)_ff_n40C_1v95.spef
+TIMING_OUT ?= $(BUILD)/final
+TIMING_INPUT := $(if $(filter $(BUILD)/final/$(TOP).odb,$(TIMING_DB)),$(FINAL_DB),$(TIMING_DB))
+timing-paths: $(TIMING_OUT)/timing_paths_setup.txt $(TIMING_OUT)/timing_paths_hold.txt
+$(TIMING_OUT)/timing_paths_setup.txt $(TIMING_OUT)/stage_slack.txt &: $(TIMING_INPUT) $(TIMING_SLOW_SPEF) scripts/timing_paths.tcl
+	@mkdir -p $(TIMING_OUT)
+	TIMING_DB=$(TIMING_DB) TIMING_CORNER=slow TIMING_SPEF=$(TIMING_SLOW_SPEF) TIMING_OUT=$(TIMING_OUT) \
+	$(LAYOUT) scripts/timing_paths.tcl > $(TIMING_OUT)/timing_paths_slow.log 2>&1 \
+	    || { grep -E '^timing paths:|ERROR' $(TIMING_OUT)/timing_paths_slow.log; exit 1; }
+	grep '^timing paths:' $(TIMING_OUT)/timing_paths_slow.log
+$(TIMING_OUT)/timing_paths_hold.txt: $(TIMING_INPUT) $(TIMING_FAST_SPEF) scripts/timing_paths.tcl
+	@mkdir -p $(TIMING_OUT)
+	TIMING_DB=$(TIMING_DB) TIMING_CORNER=fast TIMING_SPEF=$(TIMING_FAST_SPEF) TIMING_OUT=$(TIMING_OUT) \
+	$(LAYOUT) scripts/timing_paths.tcl > $(TIMING_OUT)/timing_paths_fast.log 2>&1 \
+	    || { grep -E '^timing paths:|ERROR' $(TIMING_OUT)/timing_paths_fast.log; exit 1; }
+	grep '^timing paths:' $(TIMING_OUT)/timing_paths_fast.log
+
+# the classes, seen to fail when the class of the worst hold path is taken out of the rules
+timing-cases: $(TIMING_OUT)/timing_paths_hold.txt
+	mkdir -p $(BUILD)/cases/timing
+	class="$$(sed -n 's/^ 1  \(.*\), slack .*/\1/p' $<)"; \
+	if TIMING_DROP_CLASS="$$class" TIMING_DB=$(TIMING_DB) TIMING_CORNER=fast TIMING_SPEF=$(TIMING_FAST_SPEF) \
+	    TIMING_OUT=$(BUILD)/cases/timing $(LAYOUT) scripts/timing_paths.tcl > $(BUILD)/cases/timing_classes.log 2>&1; then \
+	    echo "timing classes: the paths passed without the class $$class"; exit 1; fi
+	grep 'timing paths: FAIL' $(BUILD)/cases/timing_classes.log | head -3
+	grep -q 'timing paths: FAIL  no class' $(BUILD)/cases/timing_classes.log
+
 # tables of the integration notes: pins from the abstract, port timing from the timing models and insertion delays from
 # the clock reports; TABLE_VIEWS and TABLE_CLOCKS may name other folders
 TABLE_VIEWS ?= $(VIEWS)
