@@ -230,6 +230,16 @@ timing-cases: $(TIMING_OUT)/timing_paths_hold.txt
 	grep 'timing paths: FAIL' $(BUILD)/cases/timing_classes.log | head -3
 	grep -q 'timing paths: FAIL  no class' $(BUILD)/cases/timing_classes.log
 
+# pictures of the final layout: the routed die, and the overfull gcell edges of the global route over it
+.PHONY: die-picture congestion-picture
+die-picture: $(BUILD)/final/$(TOP)_die.png
+congestion-picture: $(BUILD)/final/$(TOP)_congestion.png
+$(BUILD)/final/$(TOP)_die.png: $(FINAL_DB) scripts/die_view.py scripts/die_picture.py
+	$(PYTHON_EXE) scripts/die_view.py --def $(BUILD)/final/$(TOP).def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) -o $@
+$(BUILD)/final/$(TOP)_congestion.png: $(FINAL_DB) $(BUILD)/route/congestion.rpt scripts/die_view.py scripts/die_picture.py
+	$(PYTHON_EXE) scripts/die_view.py --def $(BUILD)/final/$(TOP).def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	    --congestion $(BUILD)/route/congestion.rpt -o $@
+
 # tables of the integration notes: pins from the abstract, port timing from the timing models and insertion delays from
 # the clock reports; TABLE_VIEWS and TABLE_CLOCKS may name other folders
 TABLE_VIEWS ?= $(VIEWS)
