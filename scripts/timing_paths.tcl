@@ -318,6 +318,7 @@ if {$check eq "setup"} {
     foreach loop $loops {
         set pins [dict create]
         set phase {}
+        set proportional {}
         foreach cell [get_cells $loop.*] {
             set name [get_full_name $cell]
             regsub {\$_[A-Za-z0-9_]+$} [string range $name [string length $loop.] end] {} register
@@ -332,6 +333,9 @@ if {$check eq "setup"} {
             if {$register in {phase_sum phase_carry}} {
                 lappend phase $cell
                 dict lappend pins phase $data
+            }
+            if {$register eq "proportional"} {
+                lappend proportional $cell
             }
         }
 
@@ -374,8 +378,10 @@ if {$check eq "setup"} {
             dict set table $stage $loop $worst
         }
 
-        # the phase registers alone, which the three-operand phase add and the reload reach
+        # the phase registers alone, which the three-operand phase add and the reload reach, and the proportional
+        # term's own way into stage 5, where the gear revision puts its select
         dict set table phase $loop [worst_path -to [dict get $pins phase]]
+        dict set table proportional $loop [worst_path -from $proportional -to [dict get $pins 5]]
     }
 
     set report [generated $out/stage_slack.txt]
@@ -386,7 +392,7 @@ if {$check eq "setup"} {
         append header [format " %8s" [regsub {^.*u_} $loop {}]]
     }
     puts $report "$header  worst path of the stage"
-    foreach {stage name registers} [concat $loop_stages {address {1 table address} {} phase {5 phase only} {}}] {
+    foreach {stage name registers} [concat $loop_stages {address {1 table address} {} phase {5 phase only} {} proportional {5 from p} {}}] {
         set line [format "%-16s" [expr {[string is integer $stage] ? "$stage $name" : $name}]]
         set worst ""
         foreach loop $loops {
