@@ -18,3 +18,4 @@ r16,2026-12-23,eaed8d4,signoff_full,0.721,0.000,0.105,175,0,2580204,57198
 r19,2026-12-23,32b6061,global_route,0.560,0.000,0.055,12,,,
 r20,2026-12-23,26b8bd9,final,0.593,0.000,0.053,16,0,2562005,57804
 r21,2026-12-23,dc4395f,signoff_full,0.776,0.000,0.049,16,0,2562005,57804
+r22,2026-12-23,8a1aa6b,signoff_release,0.776,0.000,0.049,16,0,2562005,57804
