@@ -378,6 +378,7 @@ SIGNOFF := signoff run signoff/$(TOP).toml
 ci:
 	@failed=""; \
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants || failed="$$failed bench"; \
+	$(MAKE) loop-stability || failed="$$failed stability"; \
 	{ $(MAKE) gear-sources && signoff run signoff/$(TOP)_gear.toml --only lock,design,bench --out build/signoff/$(TOP)_gear_bench; } \
 	    || failed="$$failed gear"; \
 	if $(MAKE) place; then \
