@@ -26,18 +26,14 @@ $(GEAR_NETLIST): $(MACRO_LIBS) $(MACRO_LEFS) tools/synth.tcl $(SDC_FILES)
 	@mkdir -p $(dir $@)
 	$(call synthesize,$@,$(GEAR)/synth/stages)
 
-# the change on the routed base database: copied cones, the loops' gear select, new flops on existing leaves and chains
-GEAR_PATCH := $(GEAR)/eco/patch.tcl
+# the change on the routed base database: the new field, counter and selects wired by hand into its netlist, new flops
+# on existing leaves and chains, routed and repaired in place; the base database is taken as it stands, never rebuilt
+# from here
 gear-eco: $(GEAR)/final/$(TOP).odb
-$(GEAR_PATCH): $(GEAR_NETLIST) eco/gear/cone_patch.py
-	@mkdir -p $(dir $@)
-	python3 eco/gear/cone_patch.py $(GEAR_NETLIST) --lef $(CELL_LEF) $(MACRO_LEFS) \
-	    --seed '(gear_count|u_reg_file\.gear_length)\[' --keep u_loop channel3.u_loop -o $@
-# the base database is taken as it stands, never rebuilt from here
-$(GEAR)/final/$(TOP).odb: $(GEAR_PATCH) flow/abiu_pca/gear_eco.tcl $(SETUP) $(FLOW_LIB)
-	@test -f $(BUILD)/final/$(TOP).odb || { echo "gear-eco: no base database $(BUILD)/final/$(TOP).odb"; exit 1; }
+$(GEAR)/final/$(TOP).odb: eco/gear/gear_patch.tcl flow/abiu_pca/gear_eco.tcl $(SETUP) $(FLOW_LIB)
+	@test -f $(FLOW_BUILD)/final/$(TOP).odb || { echo "gear-eco: no base database $(FLOW_BUILD)/final/$(TOP).odb"; exit 1; }
 	@mkdir -p $(GEAR)/final
-	GEAR_BUILD=$(GEAR) GEAR_PATCH=$(GEAR_PATCH) $(call layout,flow/abiu_pca/gear_eco.tcl,$(GEAR)/final/layout.log)
+	GEAR_BASE=$(FLOW_BUILD)/final GEAR_BUILD=$(GEAR) $(call layout,flow/abiu_pca/gear_eco.tcl,$(GEAR)/final/layout.log)
 	grep '^gear eco:' $(GEAR)/final/layout.log
 
 # the ECO netlist against the patched RTL
