@@ -304,11 +304,14 @@ netlist_files = printf '%s\n' +incdir+scripts/sim -v $(CELL_VERILOG)/primitives.
     $(SRAMS:%=-v $(SRAM_VERILOG)/%.v) $(1) $(2) > $(3)
 chain_lengths = $$(awk '/^chain/ { index_ = $$2 } /^  / { count[index_]++ } END { for (i in count) printf "+length%d=%d ", i, count[i] }' $(1))
 
+# the chain list of the final layout where an ECO has rewritten the chains, else the one that placement stitched
+SCAN_CHAINS = $(firstword $(wildcard $(BUILD)/final/scan_chains.txt) $(BUILD)/place/scan_chains.txt)
+
 # every chain shifts a stream from scan input to scan output
 $(SIGNOFF_SCRIPTS)/scan_shift.log: $(VIEWS)/$(TOP).v scripts/sim/scan_shift_tb.sv scripts/sim/netlist_ports.svh
 	@mkdir -p $(dir $@)
 	$(call netlist_files,$(VIEWS)/$(TOP).v,scripts/sim/scan_shift_tb.sv,$(SIGNOFF_SCRIPTS)/scan_shift.f)
-	$(call simulate_netlist,$(SIGNOFF_SCRIPTS)/scan_shift.f,scan_shift_tb,$@.new,$(call chain_lengths,$(BUILD)/place/scan_chains.txt))
+	$(call simulate_netlist,$(SIGNOFF_SCRIPTS)/scan_shift.f,scan_shift_tb,$@.new,$(call chain_lengths,$(SCAN_CHAINS)))
 	grep '^scan:' $@.new && mv $@.new $@
 
 # the shift check, seen to fail on a netlist with one flop taken out of chain 3
@@ -316,7 +319,7 @@ scan-cases: $(SIGNOFF_SCRIPTS)/scan_shift.log
 	mkdir -p $(BUILD)/cases
 	$(call layout,tests/cases/broken_chain.tcl,$(BUILD)/cases/broken_chain.log)
 	$(call netlist_files,$(BUILD)/cases/broken_chain.v,scripts/sim/scan_shift_tb.sv,$(BUILD)/cases/broken_chain.f)
-	if $(NETLIST_SIM) -f $(BUILD)/cases/broken_chain.f --top scan_shift_tb $(call chain_lengths,$(BUILD)/place/scan_chains.txt) \
+	if $(NETLIST_SIM) -f $(BUILD)/cases/broken_chain.f --top scan_shift_tb $(call chain_lengths,$(SCAN_CHAINS)) \
 	    > $(BUILD)/cases/broken_chain_sim.log 2>&1; then \
 	    echo "broken chain: the shift check passed"; exit 1; fi
 	grep 'scan: FAIL  chain 3' $(BUILD)/cases/broken_chain_sim.log

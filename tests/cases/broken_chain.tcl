@@ -5,7 +5,11 @@ read_libraries
 read_db $build/final/$top.odb
 set block [ord::get_db_block]
 
-set file [open $build/place/scan_chains.txt]
+set chains $build/final/scan_chains.txt
+if {![file exists $chains]} {
+    set chains $build/place/scan_chains.txt
+}
+set file [open $chains]
 set chain ""
 set members {}
 while {[gets $file line] >= 0} {
