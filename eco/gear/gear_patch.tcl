@@ -308,10 +308,29 @@ lassign $template write_gate data_pin hold_pin
 set write_master [[$write_gate getMaster] getName]
 puts "gear patch: GAINS read select [$read_select getName], write leg as [$write_gate getName] ($write_master)"
 
+# the settings registers share one clock gate, whose leaves carry 3 to 11 sinks: each new bit joins the lightest leaf,
+# since five on one leaf took its clock slew over the limit at the typical corner
+proc lightest_leaf_neighbour {fields} {
+    set best ""
+    foreach inst [$::block getInsts] {
+        if {![regexp "^u_reg_file\\.([join $fields |])\\\\?\\\[" [$inst getName]]} continue
+        set count [llength [[pin_net $inst CLK] getITerms]]
+        if {$best eq "" || $count < $best_count} {
+            set best $inst
+            set best_count $count
+        }
+    }
+    if {$best eq ""} {
+        fail "gear patch: no settings register found"
+    }
+    return $best
+}
+
 set length_reference [find_register {u_reg_file.ki_shift\[0\]}]
 set length_flops {}
 for {set bit 0} {$bit < 5} {incr bit} {
-    set flop [add_flop [format {u_reg_file.gear_length\[%d\]$_DFFE_PP0P_} $bit] $length_reference]
+    set neighbour [lightest_leaf_neighbour {kp_shift ki_shift settle_threshold settle_count slip_threshold}]
+    set flop [add_flop [format {u_reg_file.gear_length\[%d\]$_DFFE_PP0P_} $bit] $neighbour $length_reference]
     lappend length_flops $flop
     set length_q($bit) [pin_net $flop Q]
 

@@ -211,11 +211,14 @@ puts [format "gear eco: routed, worst setup slack %.3f ns, worst hold slack %.3f
 
 # what the change costs in setup or hold is repaired, in rounds while the extracted slack falls short; cells of the
 # base may be sized, and then move, but are not moved for their own sake
-for {set round 0} {$round < 3 && ($setup < $eco_setup_margin || $hold < $hold_margin)} {incr round} {
+for {set round 0} {$round == 0 || ($round < 3 && ($setup < $eco_setup_margin || $hold < $hold_margin))} {incr round} {
     clear_fill
     set before [places]
     set before_pins [net_pins]
     global_route -start_incremental
+
+    # slew and load of the new nets first, while the base's cells may still make room for the buffers
+    repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 
     # the repairs make room for their cells by moving others, so the base's cells are locked through them
     set locked [lmap inst [$block getInsts] {
