@@ -12,7 +12,6 @@ gds = "build/gear/final/abiu_pca.gds"
 start = "build/flow/final/abiu_pca.def"
 keep = ["clock_tree", "pins", "pin_order", "outline", "ports", "placement"]
 except = [
-    "DECAP_*",
     "_48919_",
     "_49064_",
     "rebuffer15271",
@@ -36,7 +35,7 @@ except = [
     "u_loop2.gear_window$_DFF_PP0_",
     "channel3.u_loop3.gear_window$_DFF_PP0_",
 ]
-reason = "the decap fill is taken out and put back around the new cells; the ECO sweeps the gates that its patch leaves without loads and the hold buffers of rerouted nets; the fourteen new flops (GEAR_LENGTH, the gear counter and each loop's window flag) join existing clock leaves"
+reason = "the ECO sweeps the gates that its patch leaves without loads and the hold buffers of rerouted nets; the fourteen new flops (GEAR_LENGTH, the gear counter and each loop's window flag) join existing clock leaves"
 
 [[goal]]
 figure = "cells_moved"
