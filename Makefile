@@ -352,6 +352,10 @@ signoff-scripts: $(SIGNOFF_SCRIPTS)/scan_shift.log $(SIGNOFF_SCRIPTS)/reset_stat
 # the whole sign-off, from a rebuild of every result, and the project's own scripts
 signoff: views signoff-scripts
 	$(SIGNOFF) --out build/signoff_full
+	$(MAKE) gear-sources
+	$(MAKE) gear-synth gear-eco gear-equiv
+	$(MAKE) gds views signoff-scripts BUILD=$(GEAR)
+	signoff run signoff/$(TOP)_gear.toml --out build/signoff_gear
 
 # floorplan and scan targets
 check: $(BUILD)/place/$(TOP).odb

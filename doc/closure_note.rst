@@ -132,7 +132,8 @@ sign-off's own extraction. They come from ``make timing-paths`` with
 ``TIMING_SLOW_SPEF`` and ``TIMING_FAST_SPEF`` naming that extraction, which
 reproduces the sign-off's worst setup slack (+0.776 ns) and hold slack (+0.049
 ns). On the flow's own extraction, the default of the target, every figure is
-0.07 to 0.27 ns lower.
+0.07 to 0.27 ns lower. The gear figures are those of the ECO layout r23, whose
+whole sign-off is run r24, timed the same way on that run's extraction.
 
 .. list-table::
    :header-rows: 1
@@ -143,55 +144,55 @@ ns). On the flow's own extraction, the default of the target, every figure is
      - Loop 1, r21
      - Loop 2, r21
      - Loop 3, r21
-     - Gear revision
+     - Gear revision, r24, worst loop
    * - 1 address
      - +1.004
      - +1.304
      - +1.141
      - +1.269
-     - not measured
+     - +0.992 (loop 0)
    * - 2 table
      - +1.723
      - +1.545
      - +1.447
      - +1.460
-     - not measured
+     - +1.449 (loop 2)
    * - 3 multiply
      - +1.013
      - +1.052
      - +1.232
      - +1.027
-     - not measured
+     - +1.012 (loop 3)
    * - 4 detect
      - +1.065
      - +1.034
      - +1.006
      - +0.944
-     - not measured
+     - +0.962 (loop 3)
    * - 5 filter
      - +1.091
      - +1.039
      - +0.966
      - +0.841
-     - not measured
+     - +0.373 (loop 2)
    * - 1, table address pins only
      - +1.448
      - +1.392
      - +1.569
      - +1.405
-     - not measured
+     - +1.391 (loop 1)
    * - 5, phase registers only
      - +1.748
      - +2.230
      - +2.938
      - +1.667
-     - not measured
+     - +1.646 (loop 0)
    * - 5, from ``p``
      - +1.694
      - +1.511
      - +1.560
      - +1.699
-     - not measured
+     - +0.896 (loop 1)
 
 The worst stage-5 figures end at the integrator (loops 0 and 3), into which
 ``i`` enters through one carry-propagate add, at the offset accumulator (loop
@@ -212,6 +213,14 @@ write-backs of loop 0's captured offset into ``u_phase_store0``, the worst at
 +0.776 ns, and one path of the solver at +0.820 ns. The ten worst hold
 endpoints at the fast corner are all register-port inputs (``reg_addr``,
 ``reg_wdata``), from +0.049 ns.
+
+In the gear revision stage 5 binds. Its worst paths start at a loop's window
+flag (``gear_window``), which selects ``4p`` or ``p`` and so reaches the
+offset accumulator and the phase registers through the select, one more gate
+than the term itself. Nine of the ten worst setup endpoints are in stage 5,
+from +0.373 ns (loop 2's ``offset[39]``), and one is a window flag itself at
++0.405 ns, fed from the counter 1.9 mm away. The ten worst hold endpoints are
+register-port inputs again, from +0.060 ns.
 
 Tried and not kept
 ------------------

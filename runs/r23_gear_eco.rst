@@ -29,16 +29,23 @@ change and put back after it, since it is not removed as fill.
    gear eco: base, worst setup slack 0.593 ns, worst hold slack 0.053 ns
    gear eco: 194 cells added, 8 removed, 0 existing cells moved
    gear eco: 384 nets to route
-   gear eco: routed, worst setup slack -3.119 ns, worst hold slack 0.053 ns
-   gear eco: repair round 1, worst setup slack 0.320 ns, worst hold slack 0.067 ns
-   gear eco: 426 cells added, 8 removed, 0 moved, 0 resized
-   gear eco: 763 nets routed anew, 1443 nets with other wires than the base
+   gear eco: routed, worst setup slack -3.050 ns, worst hold slack 0.053 ns
+   gear eco: repair round 1, worst setup slack 0.009 ns, worst hold slack 0.067 ns
+   gear eco: repair round 2, worst setup slack 0.108 ns, worst hold slack 0.067 ns
+   gear eco: 379 cells added, 8 removed, 0 moved, 5 resized
+   gear eco: 701 nets routed anew, 1239 nets with other wires than the base
    gear eco: 0 routing violations, 0 nets break the antenna rules
 
 The first route missed setup by 3.1 ns, on the long nets from the counter and
-the window flags to the selects before they were buffered. One repair round
-on the routed database (setup with the base cells locked, then hold) added
-103 repeaters and 128 hold buffers and closed it. ``make gear-equiv`` proved
+the window flags to the selects before they were buffered. Two repair rounds
+on the routed database (slew and load, then setup with the base cells locked,
+then hold) closed it. The first whole sign-off of an earlier form of this ECO
+failed three checks, each fixed at its cause: the counter's decrement drove a
+long net with a 3.16 ns slew (the repair round had run timing repair only),
+the five GAINS flops on one leaf of the settings clock gate took its clock
+slew to 160 ps at the typical corner (they now join the gate's lightest
+leaves), and the frozen table listed the decap cells, which the ECO puts back
+exactly where they were. ``make gear-equiv`` proved
 the ECO netlist equal to the patched RTL (EQUIVALENT, exit 0). The scan shift,
 four-state reset, target, pass-through, clock and SRAM slew scripts all
 passed on the gear layout (``make signoff-scripts BUILD=build/gear``), with
@@ -54,11 +61,11 @@ Figure                          r17             r23
 ==============================  ==============  ==============
 cells of the patch              573             194
 flops added                     10              14
-cells added with the repair     573             426
-existing cells moved            0               0
-nets routed anew                1,175           763
+cells added with the repair     573             379
+existing cells moved            0               0 (5 resized)
+nets routed anew                1,175           701
 router violations               6 shorts        0
 antenna violations              7               0
-setup, flow's extraction        not measured    +0.320 ns
+setup, flow's extraction        not measured    +0.108 ns
 hold, flow's extraction         not measured    +0.067 ns
 ==============================  ==============  ==============

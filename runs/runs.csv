@@ -19,4 +19,4 @@ r19,2026-12-23,32b6061,global_route,0.560,0.000,0.055,12,,,
 r20,2026-12-23,26b8bd9,final,0.593,0.000,0.053,16,0,2562005,57804
 r21,2026-12-23,dc4395f,signoff_full,0.776,0.000,0.049,16,0,2562005,57804
 r22,2026-12-23,8a1aa6b,signoff_release,0.776,0.000,0.049,16,0,2562005,57804
-r23,2026-12-23,9f5f238,gear_eco,0.320,0.000,0.067,,0,,
+r23,2026-12-23,441a9bf,gear_eco,0.108,0.000,0.067,,0,,

@@ -90,7 +90,7 @@ lappend rules {*}{
     {register file}                   */* {u_reg_file.*/D}
     {register port}                   */* {u_reg_port.*/D}
     {pass-through}                    */* {u_pass.*/D}
-    {gear counter}                    */* {gear_count/D}
+    {gear counter and window flags}   */* {gear_count/D *u_loop?.gear_window/D}
     {loop strobes}                    */* {tile_*/D}
     {memory read data}                */* {freq_read_data/D table?_read_data/D}
     {port register}                   */* {sample_data/D sample_valid/D hop_event/D hop_event_state/D}

@@ -10,60 +10,57 @@ settling, and at the end of the dwell reports each channel's return error in a
 257-bit capture bus passes through in two register stages. The block holds
 eight SRAM macros and about 39,000 cells.
 
-![Placed units over the macros](doc/abiu_pca_units.png)
+![Routed die](doc/abiu_pca_die.png)
 
-The picture shows each unit's cells over the eight SRAMs (grey): loop 0 red,
-loop 1 orange, loop 2 blue, loop 3 cyan, the hop logic green, the register
-file white, the result FIFO magenta and the two pass-through stages yellow. It
-is drawn by `make units` (`scripts/unit_map.py`) from the placed database of
-run r14 and committed as a generated file.
+The picture shows the routed die of layout r20: the eight SRAMs (grey), the
+placed cells, and each signal layer shaded by its wire cover. It is drawn by
+`make die-picture` (`scripts/die_view.py`) and committed as a generated file,
+as are the congestion map of the final global route
+(`doc/abiu_pca_congestion.png`, `make congestion-picture`) and the placed unit
+map (`doc/abiu_pca_units.png`, run r14).
 
 ## Results
 
-Figures from the whole sign-off run r16 (commit eaed8d4, layout r14), which
-ended in **SIGNOFF PASS**. The run records are in [runs/](runs/).
+Release 1.0 holds two revisions of the block, built from the same frozen RTL
+and outline. The base revision is rebuilt by `make`; the gear revision is an
+ECO on the base's routed database (`make gear-sources gear-synth gear-eco`).
+Run records are in [runs/](runs/).
 
-| Target | Specification | Measured |
-|---|---|---|
-| core clock, ss 100 C 1.60 V, 5% OCV, 0.36 ns uncertainty | setup slack at least 0 at 12.0 ns | +0.721 ns (func); +8.570 ns (shift, 40 ns) |
-| hold, every mode and corner, 50 ps uncertainty | at least 0 | +0.105 ns (ff, both modes) |
-| port budgets, skew at port registers | as the limits | pass; port skew 128 ps |
-| slew, capacitance, fanout | Liberty and SDC limits | pass |
-| clock slew at typical | at most 150 ps | 113 ps |
-| SRAM clock pins against their tile's mean flop arrival | within 150 ps | worst 87 ps (`make clocks`, slow corner) |
-| static IR drop, typical, 4 mW extra per SRAM | 3% per rail | 0.065% (1.16 mV), fed at the block's met5 straps; an estimate, as the SRAMs have a typical-only Liberty |
-| utilization at the floorplan | 46% | 45.9% (cells and macros), 1.5:1 |
-| cells | nearest 37,000 with `CHANNELS` set | 39,059 synthesized at `CHANNELS` = 4 (32,037 at 3) |
-| throughput per channel | 83.33 Msps | 83.333 Msps (333.333 aggregate, 4 channels) |
-| hop interval | 64 cycles | 64 |
-| records per channel per hop | 1.0 | 1.0 |
-| DRC, LVS, routing, antennas | clean | 0 DRC, LVS clean, 0 router violations, 0 antenna violations |
-| equivalence, routed netlist against synthesis and RTL | proved | against synthesis proved; against the RTL proved but for 41 of 20,152 points (the predictor's accumulator), which rest on 20,000 random cycles |
-| coverage | 90% lines and branches | 99.3% lines, 99.0% branches |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (two equivalent survivors, below) |
-| power at the workload, typical | reported | 117.6 mW, an estimate (SRAM power from Liberty plus 4 mW each) |
-| scan shift through all eight chains | passes | pass, 96 bits through each chain (`make signoff-scripts`) |
-| no control output unknown after reset, four-state | passes | pass (`make signoff-scripts`) |
-| pass-through register stages | exactly two | 2 for all 257 bits (`make signoff-scripts`) |
+| Target | Specification | Base: r21 / r22 (commit dc4395f / 8a1aa6b) | Gear: GEAR_RUN |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS (`--record` r21, `--release` r22) | GEAR_VERDICT |
+| core clock, ss 100 C 1.60 V, 5% OCV, 0.36 ns uncertainty | setup slack at least 0 at 12.0 ns | +0.776 ns (func); +8.620 ns (shift, 40 ns) | GEAR_SETUP |
+| hold, every mode and corner, 50 ps uncertainty | at least 0 | +0.049 ns (ff) | GEAR_HOLD |
+| port budgets, skew at port registers | as the limits | pass; port skew 128 ps | GEAR_PORT |
+| slew, capacitance, fanout | Liberty and SDC limits | pass | GEAR_ELEC |
+| SRAM input slew (project's own, `make sram-slew`) | at most 0.5 ns | 0.370 ns at ss | GEAR_SLEW |
+| clock slew at typical | at most 150 ps | 118 ps | GEAR_CSLEW |
+| SRAM clock pins against their tile's mean flop arrival | within 150 ps | pass at every corner (`make clocks`) | pass (`make clocks BUILD=build/gear`) |
+| static IR drop, typical, 4 mW extra per SRAM | 3% per rail | 0.065% (1.16 mV), an estimate (typical-only SRAM Liberty) | GEAR_IR |
+| outline | die 5,291,000 to 5,291,200 um2 | 2,811.06 x 1,882.24 um (5,291,090 um2), 45.9% utilization at the floorplan | the same |
+| cells | nearest 37,000 with `CHANNELS` set; at most 74,000 | 39,059 synthesized at `CHANNELS` = 4 | 39,103 synthesized |
+| global-route overflow before detailed routing | 0 | 16 tracks, all on edges with free tracks (missed, below) | not rerouted globally |
+| throughput per channel, hop interval, records per hop | 83.33 Msps, 64 cycles, 1.0 | 83.333 Msps, 64, 1.0 | the same |
+| DRC, LVS, routing, antennas | clean | 0 DRC, LVS clean, 0 router and antenna violations | GEAR_DRC |
+| equivalence | proved | against synthesis proved; against the RTL proved but for 41 of 20,152 points (the predictor's accumulator), which rest on 20,000 random cycles | GEAR_EQUIV |
+| ECO bounds | clock tree, macros, pins frozen; at most 300 moved | | GEAR_FROZEN |
+| coverage | 90% lines and branches | 99.3% lines, 99.0% branches | GEAR_COV |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (two equivalent survivors) | GEAR_MUT |
+| power at the workload, typical | reported | 118.2 mW, an estimate | GEAR_POWER |
+| scan shift, four-state reset, pass-through, clocks (`make signoff-scripts`) | pass | pass | pass (`BUILD=build/gear`) |
 
-Status: the whole sign-off passes (run r16). The project's own open item,
-the planned cell count of the locked limits, stands in
-[signoff/pending](signoff/pending). Global routing still ends with 175 tracks
-of overflow, which detailed routing resolves without violations.
+Release 1.0 is the commit that carries this table. Both revisions' GDS,
+routed netlist and SPEF are built by `make` and `make gear-eco views
+BUILD=build/gear`; their checksums are in runs r22 and GEAR_RUN. Two builds of
+the base from clean checkouts at 8 threads gave the same DEF and GDS.
 
-## Frozen outline (freeze candidate)
+## Frozen outline
 
-The freeze candidate is commit eaed8d4 (RTL last changed in f868f61): 39,059
-synthesized cells at `CHANNELS` = 4, sign-off verdict SIGNOFF PASS (run r16),
-with one own open item (`planned_cells`) in `signoff/pending`. Its outline
-comes from the synthesis at `CHANNELS` = 4:
-390,274 um2 of cells and 1,994,830 um2 of macros, 2,385,104 um2 in total. At
-46% utilization the core needs 5,184,574 um2, which at 1.5:1 gives a height of
-1,859.1 um, rounded up to 684 rows of 2.72 um (1,860.48 um), and a width of
-1.5 times that rounded up to the 0.46 um site, 2,790.82 um. The core is
-2,790.82 x 1,860.48 um (5.192 mm2) and the die, with a 10 um margin rounded
-to rows and sites, 2,811.06 x 1,882.24 um (5.291 mm2). This outline is what
-the limits hold from RTL freeze on.
+The outline was frozen at RTL freeze from the synthesis of the freeze
+candidate at `CHANNELS` = 4 (390,274 um2 of cells and 1,994,830 um2 of
+macros at 46% and 1.5:1): core 2,790.82 x 1,860.48 um, die 2,811.06 x
+1,882.24 um. The flow takes these as fixed figures (doc/specification.rst,
+Floorplan).
 
 ## Use
 
@@ -74,10 +71,16 @@ sources, the flow through placement, the proof of
 the placed netlist against the RTL, `signoff run --early` on the placed DEF,
 and the floorplan and scan target check with its failing cases.
 
-`make` builds the layout to the routed database and the hand-off views (GDS,
-LEF, Liberty and SPEF for each corner, netlist, SDC of each mode) under
-`build/flow`. `make signoff` also runs the project's own scripts (scan shift,
-four-state reset state, clock report, targets) and then the whole sign-off.
+`make` builds the base layout to the routed database and the hand-off views
+(GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of each mode) under
+`build/flow`. `make gear-sources gear-synth gear-eco gear-equiv` applies the
+gear change order to a copy of the sources, synthesizes it, patches the
+routed base database into `build/gear` and proves the result equal to the
+patched RTL; `make views BUILD=build/gear` writes its views. `make signoff`
+does all of this, runs the project's own scripts on both layouts (scan shift,
+four-state reset state, clock report, SRAM slew, targets) and the whole
+sign-off of both configurations (`signoff/abiu_pca.toml`,
+`signoff/abiu_pca_gear.toml`).
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools named in
@@ -100,20 +103,22 @@ the synthesis, layout, simulation and equivalence tools named in
 
 ## Open points
 
-- The mutants check leaves two survivors that no test can catch, because
-  they change no output: `u_loop0.run_length` never reset (the resume strobe
-  clears the run counter before its first use) and `step == STEP_ADD` stuck at
-  1 in the prediction add's enable (the prediction is only read at the reload,
-  by when the repeated adds have settled on the same value).
-- The locked limits plan 74,000 cells where the statement of work estimates
-  about 37,000; the item is listed in `signoff/pending`.
+- Global routing ends with 16 tracks over the adjusted capacity (r19, r20),
+  on gcell edges that all have free tracks, where the target is 0. The router
+  ends its rounds once no edge is short of real tracks, and below about 20
+  tracks the figure moves with the layout rather than with any setting that
+  was tried. Detailed routing ends with no violation.
+- The gear ECO adds 194 cells with 14 flops where the change order estimates
+  about 100 gates and ten flops: the 128 selects are one gate per bit, and a
+  window flag in each loop keeps the 1.9 mm from the counter to loop 0 off
+  the selects' path.
+- The gear revision is stable only with `KP_SHIFT` of at least 4 (and
+  `KI_SHIFT` at least `KP_SHIFT` + 3) while `GEAR_LENGTH` is not 0
+  (`make loop-stability`, bound 2 sin(pi/18) = 0.347). Below it the loop rings
+  as the specification states. `doc/gear_settling.rst` compares the settling
+  of both revisions on RTL, without noise and at one `KI_SHIFT`.
+- Two mutants survive and are equivalent: `u_loop0.run_length` never reset
+  and `step == STEP_ADD` stuck at 1 in the prediction add's enable.
+- Power and IR drop rest on the SRAMs' typical-only Liberty and are
+  estimates; the drop is fed at the block's met5 straps.
 - There is one level, so no flat timing across a hierarchy is needed.
-- The gear-shift change order stands as patches on the frozen RTL, model and
-  testbench in `eco/gear/`, applied by `make gear-sources` to a copy, with
-  its own configuration `signoff/abiu_pca_gear.toml`; its bench passes. The
-  ECO on the routed base database (`make gear-synth gear-eco gear-equiv`,
-  run r17) adds 573 cells, moves no existing instance, and its netlist is
-  proved equal to the patched RTL, but its reroute still ends with 6 shorts
-  and 7 antenna faults, so it has no extracted timing, GDS or sign-off yet. The four-times gain exceeds the
-  five-cycle loop's stability bound at the default `KP_SHIFT`, so the gear revision requires `KP_SHIFT` of at least 4
-  while the window is used (`make loop-stability`); `doc/gear_settling.rst` compares the settling of both revisions.
