@@ -18,3 +18,22 @@ abiu_pca,setup_slack_ns,0.776454
 abiu_pca,synth_cells,39059
 abiu_pca,timed_endpoints,36314
 abiu_pca,wire_length_um,5.55002e+06
+abiu_pca_gear,bench_aggregate_msps,333.333
+abiu_pca_gear,bench_channels,4
+abiu_pca_gear,bench_cycles,32036
+abiu_pca_gear,bench_hop_interval_cycles,64
+abiu_pca_gear,bench_record_ratio,1
+abiu_pca_gear,cell_area_um2,570435
+abiu_pca_gear,channel_msps,83.3333
+abiu_pca_gear,core_area_um2,5.19226e+06
+abiu_pca_gear,die_area_um2,5.29109e+06
+abiu_pca_gear,excepted_endpoints,13304
+abiu_pca_gear,exceptions,12
+abiu_pca_gear,hold_slack_ns,0.05961
+abiu_pca_gear,max_delays_ns,12
+abiu_pca_gear,period_ns,12
+abiu_pca_gear,power_mw,118.491
+abiu_pca_gear,setup_slack_ns,0.373547
+abiu_pca_gear,synth_cells,39095
+abiu_pca_gear,timed_endpoints,36398
+abiu_pca_gear,wire_length_um,5.58385e+06

@@ -119,3 +119,4 @@ scheme = "reset"
 from = ["rst_reg_n"]
 modes = ["func"]
 reason = "the register-port reset enters only its own reset synchronizer"
+

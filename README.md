@@ -26,32 +26,32 @@ and outline. The base revision is rebuilt by `make`; the gear revision is an
 ECO on the base's routed database (`make gear-sources gear-synth gear-eco`).
 Run records are in [runs/](runs/).
 
-| Target | Specification | Base: r21 / r22 (commit dc4395f / 8a1aa6b) | Gear: GEAR_RUN |
+| Target | Specification | Base: r21 / r22 (commit dc4395f / 8a1aa6b) | Gear: r24 (commit 441a9bf, layout r23) |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (`--record` r21, `--release` r22) | GEAR_VERDICT |
-| core clock, ss 100 C 1.60 V, 5% OCV, 0.36 ns uncertainty | setup slack at least 0 at 12.0 ns | +0.776 ns (func); +8.620 ns (shift, 40 ns) | GEAR_SETUP |
-| hold, every mode and corner, 50 ps uncertainty | at least 0 | +0.049 ns (ff) | GEAR_HOLD |
-| port budgets, skew at port registers | as the limits | pass; port skew 128 ps | GEAR_PORT |
-| slew, capacitance, fanout | Liberty and SDC limits | pass | GEAR_ELEC |
-| SRAM input slew (project's own, `make sram-slew`) | at most 0.5 ns | 0.370 ns at ss | GEAR_SLEW |
-| clock slew at typical | at most 150 ps | 118 ps | GEAR_CSLEW |
+| sign-off verdict | SIGNOFF PASS | PASS (`--record` r21, `--release` r22) | FAIL: 29 passed, equiv and rtl failed (open, below) |
+| core clock, ss 100 C 1.60 V, 5% OCV, 0.36 ns uncertainty | setup slack at least 0 at 12.0 ns | +0.776 ns (func); +8.620 ns (shift, 40 ns) | +0.374 ns (func); +8.620 ns (shift) |
+| hold, every mode and corner, 50 ps uncertainty | at least 0 | +0.049 ns (ff) | +0.060 ns (ff) |
+| port budgets, skew at port registers | as the limits | pass; port skew 128 ps | pass; port skew 128 ps |
+| slew, capacitance, fanout | Liberty and SDC limits | pass | pass |
+| SRAM input slew (project's own, `make sram-slew`) | at most 0.5 ns | 0.370 ns at ss | 0.370 ns at ss |
+| clock slew at typical | at most 150 ps | 118 ps | 119 ps |
 | SRAM clock pins against their tile's mean flop arrival | within 150 ps | pass at every corner (`make clocks`) | pass (`make clocks BUILD=build/gear`) |
-| static IR drop, typical, 4 mW extra per SRAM | 3% per rail | 0.065% (1.16 mV), an estimate (typical-only SRAM Liberty) | GEAR_IR |
+| static IR drop, typical, 4 mW extra per SRAM | 3% per rail | 0.065% (1.16 mV), an estimate (typical-only SRAM Liberty) | 0.065%, an estimate |
 | outline | die 5,291,000 to 5,291,200 um2 | 2,811.06 x 1,882.24 um (5,291,090 um2), 45.9% utilization at the floorplan | the same |
 | cells | nearest 37,000 with `CHANNELS` set; at most 74,000 | 39,059 synthesized at `CHANNELS` = 4 | 39,103 synthesized |
 | global-route overflow before detailed routing | 0 | 16 tracks, all on edges with free tracks (missed, below) | not rerouted globally |
 | throughput per channel, hop interval, records per hop | 83.33 Msps, 64 cycles, 1.0 | 83.333 Msps, 64, 1.0 | the same |
-| DRC, LVS, routing, antennas | clean | 0 DRC, LVS clean, 0 router and antenna violations | GEAR_DRC |
-| equivalence | proved | against synthesis proved; against the RTL proved but for 41 of 20,152 points (the predictor's accumulator), which rest on 20,000 random cycles | GEAR_EQUIV |
-| ECO bounds | clock tree, macros, pins frozen; at most 300 moved | | GEAR_FROZEN |
-| coverage | 90% lines and branches | 99.3% lines, 99.0% branches | GEAR_COV |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (two equivalent survivors) | GEAR_MUT |
-| power at the workload, typical | reported | 118.2 mW, an estimate | GEAR_POWER |
+| DRC, LVS, routing, antennas | clean | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations |
+| equivalence | proved | against synthesis proved; against the RTL proved but for 41 of 20,152 points (the predictor's accumulator), which rest on 20,000 random cycles | proved equal to the patched RTL by `make gear-equiv` (registers free); the sign-off's register-by-register comparison fails on 412 stage-5 registers behind the four window flags that the RTL lacks |
+| ECO bounds | clock tree, macros, pins frozen; at most 300 moved | | pass: 375 cells added, 8 removed, 5 resized, 0 moved, 1,421 nets rerouted |
+| coverage | 90% lines and branches | 99.3% lines, 99.0% branches | 99.3% lines, 99.0% branches |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (two equivalent survivors) | 28 of 30, 18 of 20 |
+| power at the workload, typical | reported | 118.2 mW, an estimate | 118.5 mW, an estimate |
 | scan shift, four-state reset, pass-through, clocks (`make signoff-scripts`) | pass | pass | pass (`BUILD=build/gear`) |
 
-Release 1.0 is the commit that carries this table. Both revisions' GDS,
+Release 1.0 is not yet made: the gear revision is not signed off (below). Both revisions' GDS,
 routed netlist and SPEF are built by `make` and `make gear-eco views
-BUILD=build/gear`; their checksums are in runs r22 and GEAR_RUN. Two builds of
+BUILD=build/gear`; their checksums are in runs r22 and r24 (commit 441a9bf, layout r23). Two builds of
 the base from clean checkouts at 8 threads gave the same DEF and GDS.
 
 ## Frozen outline
@@ -108,6 +108,15 @@ the synthesis, layout, simulation and equivalence tools named in
   ends its rounds once no edge is short of real tracks, and below about 20
   tracks the figure moves with the layout rather than with any setting that
   was tried. Detailed routing ends with no violation.
+- The gear revision is not signed off. Its whole sign-off r24 passed 29
+  checks and failed equiv and rtl: the ECO registers the gear window in a
+  flag beside each loop's selects (one cycle ahead, from the counter's next
+  state), which the patched RTL decodes from the counter, so the sign-off's
+  register-by-register comparison finds no partner for the four flags and
+  fails the 412 stage-5 registers behind them. eqcheck, with registers free,
+  proves the ECO netlist equal to the patched RTL. The fix is to describe the
+  flags in the gear revision's RTL patch, so that both sides have them.
+  `signoff run signoff/abiu_pca_gear.toml --release` has not been run.
 - The gear ECO adds 194 cells with 14 flops where the change order estimates
   about 100 gates and ten flops: the 128 selects are one gate per bit, and a
   window flag in each loop keeps the 1.9 mm from the counter to loop 0 off
