@@ -18,7 +18,7 @@ GEAR := build/gear
 GEAR_RTL = $(shell tclsh flow/lib/design_files.tcl designs/$(TOP)_gear.json)
 GEAR_NETLIST := $(GEAR)/synth/$(TOP).v
 
-.PHONY: gear-synth gear-eco gear-equiv
+.PHONY: gear-synth gear-eco gear-equiv gear-signoff
 gear-synth: $(GEAR_NETLIST)
 $(GEAR_NETLIST): RTL = $(GEAR_RTL)
 $(GEAR_NETLIST): $(MACRO_LIBS) $(MACRO_LEFS) tools/synth.tcl $(SDC_FILES)
@@ -26,14 +26,17 @@ $(GEAR_NETLIST): $(MACRO_LIBS) $(MACRO_LEFS) tools/synth.tcl $(SDC_FILES)
 	@mkdir -p $(dir $@)
 	$(call synthesize,$@,$(GEAR)/synth/stages)
 
+# GEAR_BASE may name a copy of the base's final folder, so that the ECO can be worked on while the base is rebuilt
+GEAR_BASE ?= $(FLOW_BUILD)/final
+
 # the change on the routed base database: the new field, counter and selects wired by hand into its netlist, new flops
 # on existing leaves and chains, routed and repaired in place; the base database is taken as it stands, never rebuilt
 # from here
 gear-eco: $(GEAR)/final/$(TOP).odb
 $(GEAR)/final/$(TOP).odb: eco/gear/gear_patch.tcl flow/abiu_pca/gear_eco.tcl $(SETUP) $(FLOW_LIB)
-	@test -f $(FLOW_BUILD)/final/$(TOP).odb || { echo "gear-eco: no base database $(FLOW_BUILD)/final/$(TOP).odb"; exit 1; }
+	@test -f $(GEAR_BASE)/$(TOP).odb || { echo "gear-eco: no base database $(GEAR_BASE)/$(TOP).odb"; exit 1; }
 	@mkdir -p $(GEAR)/final
-	GEAR_BASE=$(FLOW_BUILD)/final GEAR_BUILD=$(GEAR) $(call layout,flow/abiu_pca/gear_eco.tcl,$(GEAR)/final/layout.log)
+	GEAR_BASE=$(GEAR_BASE) GEAR_BUILD=$(GEAR) $(call layout,flow/abiu_pca/gear_eco.tcl,$(GEAR)/final/layout.log)
 	grep '^gear eco:' $(GEAR)/final/layout.log
 
 # the ECO netlist against the patched RTL
@@ -42,3 +45,11 @@ gear-equiv: RTL = $(GEAR_RTL)
 gear-equiv:
 	@test -f $(GEAR_EQUIV_NETLIST) || { echo "gear-equiv: run make gear-eco first"; exit 1; }
 	$(call prove_equal,$(GEAR_EQUIV_NETLIST),$(GEAR)/equiv)
+
+# the gear revision's sign-off: the ECO and its proof, its GDS and views, the project's own scripts on its netlist and
+# chain list, and the sign-off command
+gear-signoff:
+	$(MAKE) gear-sources
+	$(MAKE) gear-synth gear-eco gear-equiv
+	$(MAKE) gds views signoff-scripts BUILD=$(GEAR)
+	signoff run signoff/$(TOP)_gear.toml --out build/signoff_gear
