@@ -30,6 +30,11 @@ cycle, and eqcheck proves the ECO netlist equal to the patched RTL with
 registers free (``make gear-equiv``). The sign-off pairs registers by name,
 finds no partner for the four flags and fails every register that they feed.
 A ``[[retimed]]`` entry cannot name them, since they are not registers of the
-RTL. The fix is to state the flags in the gear revision's RTL patch.
+RTL. The fix states the flags in the gear revision's RTL patch: the top
+forms the counter's next state, each loop registers ``gear_window`` from it,
+and the selects read the flag. The gear bench passed on it (12 runs), its
+synthesis has the four flags under the ECO's names (39,095 cells, 6,436
+registers), and ``make gear-equiv`` proved the unchanged ECO netlist equal to
+it (EQUIVALENT, exit 0). The whole sign-off was not run again on it.
 
 Not run: ``--release`` on the gear revision.

@@ -1,16 +1,17 @@
 --- a/rtl/abiu_pca.sv
 +++ b/rtl/abiu_pca.sv
-@@ -68,6 +68,9 @@
+@@ -68,6 +68,10 @@
  
    logic [4:0] kp_shift;
    logic [4:0] ki_shift;
 +  logic [4:0] gear_length;
 +  logic [4:0] gear_count;
-+  logic gear;
++  logic [4:0] gear_count_next;
++  logic gear_next;
    logic [31:0] settle_threshold;
    logic [5:0] settle_count;
    logic [31:0] slip_threshold;
-@@ -240,6 +243,7 @@
+@@ -240,6 +244,7 @@
      .record_dropped   (record_dropped),
      .kp_shift         (kp_shift),
      .ki_shift         (ki_shift),
@@ -18,55 +19,63 @@
      .settle_threshold (settle_threshold),
      .settle_count     (settle_count),
      .slip_threshold   (slip_threshold),
-@@ -481,6 +485,19 @@
+@@ -481,6 +486,27 @@
    assign tile_close = ({2{hop_event}} & tile_hop_close) | tile_stop_close;
    assign tile_pi_enable = tile_window & ~({2{hop_event}} & tile_hop_close);
  
 +  // gear window, loaded by the solver's early resume strobe so that it holds the length in the resume cycle
-+  always_ff @(posedge clk_core or negedge rst_core) begin
-+    if (!rst_core) begin
-+      gear_count <= 5'd0;
-+    end else if (loop_resume_next) begin
-+      gear_count <= gear_length;
++  always_comb begin
++    gear_count_next = gear_count;
++    if (loop_resume_next) begin
++      gear_count_next = gear_length;
 +    end else if (tile_pi_enable[0] && gear_count != 5'd0) begin
-+      gear_count <= gear_count - 5'd1;
++      gear_count_next = gear_count - 5'd1;
 +    end
 +  end
 +
-+  assign gear = gear_count != 5'd0;
++  always_ff @(posedge clk_core or negedge rst_core) begin
++    if (!rst_core) begin
++      gear_count <= 5'd0;
++    end else begin
++      gear_count <= gear_count_next;
++    end
++  end
++
++  // each loop registers the window beside its selects, from the counter's next state
++  assign gear_next = gear_count_next != 5'd0;
 +
    // channels
  
    track_loop u_loop0 (
-@@ -494,6 +511,7 @@
+@@ -494,6 +520,7 @@
      .table_data       (table_data[0]),
      .kp_shift         (kp_shift),
      .ki_shift         (ki_shift),
-+    .gear             (gear),
++    .gear_next        (gear_next),
      .settle_threshold (settle_threshold),
      .settle_count     (settle_count),
      .reload           (tile_reload[0]),
-@@ -539,6 +557,7 @@
+@@ -539,6 +566,7 @@
      .table_data       (table_data[1]),
      .kp_shift         (kp_shift),
      .ki_shift         (ki_shift),
-+    .gear             (gear),
++    .gear_next        (gear_next),
      .settle_threshold (settle_threshold),
      .settle_count     (settle_count),
      .reload           (tile_reload[0]),
-@@ -584,6 +603,7 @@
+@@ -584,6 +612,7 @@
      .table_data       (table_data[2]),
      .kp_shift         (kp_shift),
      .ki_shift         (ki_shift),
-+    .gear             (gear),
++    .gear_next        (gear_next),
      .settle_threshold (settle_threshold),
      .settle_count     (settle_count),
      .reload           (tile_reload[1]),
-@@ -631,6 +651,7 @@
+@@ -631,6 +660,7 @@
        .table_data       (table_data[3]),
        .kp_shift         (kp_shift),
        .ki_shift         (ki_shift),
-+      .gear             (gear),
++      .gear_next        (gear_next),
        .settle_threshold (settle_threshold),
        .settle_count     (settle_count),
        .reload           (tile_reload[1]),
@@ -111,7 +120,7 @@
      input  logic [31:0] table_data,
      input  logic [4:0]  kp_shift,
      input  logic [4:0]  ki_shift,
-+    input  logic        gear,
++    input  logic        gear_next,
      input  logic [31:0] settle_threshold,
      input  logic [5:0]  settle_count,
      input  logic        reload,
@@ -123,17 +132,28 @@
      logic [31:0] proportional_term;
      logic [63:0] phase_level1;
      logic [63:0] phase_level2;
-@@ -257,7 +259,8 @@
+@@ -257,7 +259,19 @@
  
      assign integrator_term = pi_enable ? integrator : 32'd0;
      assign integral_term = pi_enable ? integral : 32'd0;
 -    assign proportional_term = pi_enable ? proportional : 32'd0;
-+    assign proportional_gear = gear ? {proportional[29:0], 2'b00} : proportional;
++    // the window flag sits beside the selects, since the counter is up to 1.9 mm away
++    logic        gear_window;
++
++    always_ff @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            gear_window <= 1'b0;
++        end else begin
++            gear_window <= gear_next;
++        end
++    end
++
++    assign proportional_gear = gear_window ? {proportional[29:0], 2'b00} : proportional;
 +    assign proportional_term = pi_enable ? proportional_gear : 32'd0;
  
      // the proportional term enters last, leaving its own path free for a gain select
      assign phase_level1 = compress(phase_sum, {phase_carry, 1'b0}, frequency);
-@@ -309,9 +312,9 @@
+@@ -309,9 +323,9 @@
      logic [7:0]  offset_high_next;
      logic [39:0] offset_next;
  

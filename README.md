@@ -113,10 +113,12 @@ the synthesis, layout, simulation and equivalence tools named in
   flag beside each loop's selects (one cycle ahead, from the counter's next
   state), which the patched RTL decodes from the counter, so the sign-off's
   register-by-register comparison finds no partner for the four flags and
-  fails the 412 stage-5 registers behind them. eqcheck, with registers free,
-  proves the ECO netlist equal to the patched RTL. The fix is to describe the
-  flags in the gear revision's RTL patch, so that both sides have them.
-  `signoff run signoff/abiu_pca_gear.toml --release` has not been run.
+  fails the 412 stage-5 registers behind them. The gear revision's RTL patch
+  now describes the flags (`gear_window` in each loop, set from the
+  counter's next state); its bench passes, its synthesis has the same four
+  registers, and eqcheck proves the unchanged ECO netlist equal to it
+  (`make gear-equiv`). The whole gear sign-off has not been run again on it,
+  and `--release` has not been run on the gear revision.
 - The gear ECO adds 194 cells with 14 flops where the change order estimates
   about 100 gates and ten flops: the 128 selects are one gate per bit, and a
   window flag in each loop keeps the 1.9 mm from the counter to loop 0 off
