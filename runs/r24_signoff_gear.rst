@@ -35,6 +35,8 @@ forms the counter's next state, each loop registers ``gear_window`` from it,
 and the selects read the flag. The gear bench passed on it (12 runs), its
 synthesis has the four flags under the ECO's names (39,095 cells, 6,436
 registers), and ``make gear-equiv`` proved the unchanged ECO netlist equal to
-it (EQUIVALENT, exit 0). The whole sign-off was not run again on it.
+it (EQUIVALENT, exit 0). ``signoff run signoff/abiu_pca_gear.toml --only
+equiv,rtl`` then passed at commit 5a3a463 (r25: equiv 6 of 6, rtl 7 of 7).
+The whole sign-off was not run again.
 
 Not run: ``--release`` on the gear revision.

@@ -28,7 +28,7 @@ Run records are in [runs/](runs/).
 
 | Target | Specification | Base: r21 / r22 (commit dc4395f / 8a1aa6b) | Gear: r24 (commit 441a9bf, layout r23) |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (`--record` r21, `--release` r22) | FAIL: 29 passed, equiv and rtl failed (open, below) |
+| sign-off verdict | SIGNOFF PASS | PASS (`--record` r21, `--release` r22) | r24 FAIL: 29 passed, equiv and rtl failed; both pass in r25 after the RTL patch's fix (`--only`); no whole run since (open, below) |
 | core clock, ss 100 C 1.60 V, 5% OCV, 0.36 ns uncertainty | setup slack at least 0 at 12.0 ns | +0.776 ns (func); +8.620 ns (shift, 40 ns) | +0.374 ns (func); +8.620 ns (shift) |
 | hold, every mode and corner, 50 ps uncertainty | at least 0 | +0.049 ns (ff) | +0.060 ns (ff) |
 | port budgets, skew at port registers | as the limits | pass; port skew 128 ps | pass; port skew 128 ps |
@@ -117,8 +117,10 @@ the synthesis, layout, simulation and equivalence tools named in
   now describes the flags (`gear_window` in each loop, set from the
   counter's next state); its bench passes, its synthesis has the same four
   registers, and eqcheck proves the unchanged ECO netlist equal to it
-  (`make gear-equiv`). The whole gear sign-off has not been run again on it,
-  and `--release` has not been run on the gear revision.
+  (`make gear-equiv`). On it, `signoff run signoff/abiu_pca_gear.toml
+  --only equiv,rtl` passes (run r25: equiv 6 of 6, rtl 7 of 7). A whole gear
+  sign-off has not been run again since, so the gear revision is not signed
+  off, `--release` has not been run on it, and release 1.0 is not made.
 - The gear ECO adds 194 cells with 14 flops where the change order estimates
   about 100 gates and ten flops: the 128 selects are one gate per bit, and a
   window flag in each loop keeps the 1.9 mm from the counter to loop 0 off
