@@ -211,3 +211,21 @@ Runs named ``test=...`` are runs of the top-level testbench.
        slips counted) and ``test=acquisition`` (``KP_SHIFT`` 4 with windows
        of 8 and 31 held to the stated accuracy). The document Settling of
        the gear revision compares both revisions on one workload.
+   * - The gear window of the change order is the counter's nonzero decode,
+       and the change order's RTL patch gives each loop's 128 selects that
+       decode. The ECO instead registers the window in a flag beside each
+       loop's selects, set from the counter's next state. The sign-off's
+       register-by-register comparison of the ECO netlist with that RTL finds
+       no partner for the four flags and fails the 412 stage-5 registers
+       behind them (whole gear sign-off r24).
+     - serious (gear revision)
+     - The gear RTL patch registers ``gear_window`` in each loop from the
+       counter's next state, as the ECO does, so the window is open in the
+       same cycles as the Specification's "while the counter is not zero".
+       The flag stays in the ECO because the decode in front of the selects
+       would add the counter's logic and a 1.9 mm wire to loop 0's stage 5,
+       which binds the gear revision at +0.373 ns at the slow corner (r24);
+       this is reasoned from r24's paths, and the decoded form was not run.
+     - The gear bench (``test=gear`` and its ringing part), ``make
+       gear-equiv``, ``signoff run signoff/abiu_pca_gear.toml --only
+       equiv,rtl`` (r25) and the whole gear sign-off r26.

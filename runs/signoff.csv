@@ -34,6 +34,6 @@ abiu_pca_gear,max_delays_ns,12
 abiu_pca_gear,period_ns,12
 abiu_pca_gear,power_mw,118.491
 abiu_pca_gear,setup_slack_ns,0.373547
-abiu_pca_gear,synth_cells,39095
+abiu_pca_gear,synth_cells,39087
 abiu_pca_gear,timed_endpoints,36398
 abiu_pca_gear,wire_length_um,5.58385e+06

@@ -26,9 +26,9 @@ and outline. The base revision is rebuilt by `make`; the gear revision is an
 ECO on the base's routed database (`make gear-sources gear-synth gear-eco`).
 Run records are in [runs/](runs/).
 
-| Target | Specification | Base: r21 / r22 (commit dc4395f / 8a1aa6b) | Gear: r24 (commit 441a9bf, layout r23) |
+| Target | Specification | Base: r21 / r22 (commit dc4395f / 8a1aa6b) | Gear: r26 (commit ac491d9, layout r23) |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (`--record` r21, `--release` r22) | r24 FAIL: 29 passed, equiv and rtl failed; both pass in r25 after the RTL patch's fix (`--only`); no whole run since (open, below) |
+| sign-off verdict | SIGNOFF PASS | PASS (`--record` r21, `--release` r22) | PASS (`--record` r26, 31 passed); `--release` not yet run |
 | core clock, ss 100 C 1.60 V, 5% OCV, 0.36 ns uncertainty | setup slack at least 0 at 12.0 ns | +0.776 ns (func); +8.620 ns (shift, 40 ns) | +0.374 ns (func); +8.620 ns (shift) |
 | hold, every mode and corner, 50 ps uncertainty | at least 0 | +0.049 ns (ff) | +0.060 ns (ff) |
 | port budgets, skew at port registers | as the limits | pass; port skew 128 ps | pass; port skew 128 ps |
@@ -42,16 +42,16 @@ Run records are in [runs/](runs/).
 | global-route overflow before detailed routing | 0 | 16 tracks, all on edges with free tracks (missed, below) | not rerouted globally |
 | throughput per channel, hop interval, records per hop | 83.33 Msps, 64 cycles, 1.0 | 83.333 Msps, 64, 1.0 | the same |
 | DRC, LVS, routing, antennas | clean | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations |
-| equivalence | proved | against synthesis proved; against the RTL proved but for 41 of 20,152 points (the predictor's accumulator), which rest on 20,000 random cycles | proved equal to the patched RTL by `make gear-equiv` (registers free); the sign-off's register-by-register comparison fails on 412 stage-5 registers behind the four window flags that the RTL lacks |
+| equivalence | proved | against synthesis proved; against the RTL proved but for 41 of 20,152 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the patched RTL proved but for 40 of 20,194 points (the predictor's accumulator), which rest on 20,000 random cycles |
 | ECO bounds | clock tree, macros, pins frozen; at most 300 moved | | pass: 375 cells added, 8 removed, 5 resized, 0 moved, 1,421 nets rerouted |
 | coverage | 90% lines and branches | 99.3% lines, 99.0% branches | 99.3% lines, 99.0% branches |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (two equivalent survivors) | 28 of 30, 18 of 20 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (four survivors, below) | 28 of 30, 18 of 20 (the same four) |
 | power at the workload, typical | reported | 118.2 mW, an estimate | 118.5 mW, an estimate |
 | scan shift, four-state reset, pass-through, clocks (`make signoff-scripts`) | pass | pass | pass (`BUILD=build/gear`) |
 
-Release 1.0 is not yet made: the gear revision is not signed off (below). Both revisions' GDS,
+Release 1.0 is not yet made: `--release` has not been run on the gear revision (below). Both revisions' GDS,
 routed netlist and SPEF are built by `make` and `make gear-eco views
-BUILD=build/gear`; their checksums are in runs r22 and r24 (commit 441a9bf, layout r23). Two builds of
+BUILD=build/gear`; their checksums are in runs r22 and r26 (commit ac491d9, layout r23); two runs of the gear ECO stage on the same base database gave the same database, DEF, netlist and GDS (r26). Two builds of
 the base from clean checkouts at 8 threads gave the same DEF and GDS.
 
 ## Frozen outline
@@ -59,7 +59,7 @@ the base from clean checkouts at 8 threads gave the same DEF and GDS.
 The outline was frozen at RTL freeze from the synthesis of the freeze
 candidate at `CHANNELS` = 4 (390,274 um2 of cells and 1,994,830 um2 of
 macros at 46% and 1.5:1): core 2,790.82 x 1,860.48 um, die 2,811.06 x
-1,882.24 um. The flow takes these as fixed figures (doc/specification.rst,
+1,882.24 um. The flow takes these as fixed figures (Specification,
 Floorplan).
 
 ## Use
@@ -108,19 +108,13 @@ the synthesis, layout, simulation and equivalence tools named in
   ends its rounds once no edge is short of real tracks, and below about 20
   tracks the figure moves with the layout rather than with any setting that
   was tried. Detailed routing ends with no violation.
-- The gear revision is not signed off. Its whole sign-off r24 passed 29
-  checks and failed equiv and rtl: the ECO registers the gear window in a
-  flag beside each loop's selects (one cycle ahead, from the counter's next
-  state), which the patched RTL decodes from the counter, so the sign-off's
-  register-by-register comparison finds no partner for the four flags and
-  fails the 412 stage-5 registers behind them. The gear revision's RTL patch
-  now describes the flags (`gear_window` in each loop, set from the
-  counter's next state); its bench passes, its synthesis has the same four
-  registers, and eqcheck proves the unchanged ECO netlist equal to it
-  (`make gear-equiv`). On it, `signoff run signoff/abiu_pca_gear.toml
-  --only equiv,rtl` passes (run r25: equiv 6 of 6, rtl 7 of 7). A whole gear
-  sign-off has not been run again since, so the gear revision is not signed
-  off, `--release` has not been run on it, and release 1.0 is not made.
+- The gear revision is signed off by `--record` (r26, SIGNOFF PASS, 31
+  passed). The ECO registers the gear window in a flag beside each loop's
+  selects, and the gear RTL patch describes the same flags (`gear_window`
+  in each loop, set from the counter's next state), so that the sign-off's
+  register comparison pairs them; r24 failed equiv and rtl before the patch
+  had them. `--release` has not yet been run on the gear revision, so
+  release 1.0 is not made.
 - The gear ECO adds 194 cells with 14 flops where the change order estimates
   about 100 gates and ten flops: the 128 selects are one gate per bit, and a
   window flag in each loop keeps the 1.9 mm from the counter to loop 0 off
@@ -128,10 +122,13 @@ the synthesis, layout, simulation and equivalence tools named in
 - The gear revision is stable only with `KP_SHIFT` of at least 4 (and
   `KI_SHIFT` at least `KP_SHIFT` + 3) while `GEAR_LENGTH` is not 0
   (`make loop-stability`, bound 2 sin(pi/18) = 0.347). Below it the loop rings
-  as the specification states. `doc/gear_settling.rst` compares the settling
+  as the Specification states. The document Settling of the gear revision compares the settling
   of both revisions on RTL, without noise and at one `KI_SHIFT`.
-- Two mutants survive and are equivalent: `u_loop0.run_length` never reset
-  and `step == STEP_ADD` stuck at 1 in the prediction add's enable.
+- Four mutants survive in both revisions (r21, r22, r26): 22
+  (`u_loop0.run_length` never reset), 104 (`step == STEP_ADD` stuck at 1 in
+  the prediction add's enable), 108 (`u_solver.spacing` never reset) and 18
+  (loop 2's top Booth digit of -2 dropped, which only a channel 2 sample
+  below -0.75 of full scale selects). 18 is a gap in the bench and is open.
 - Power and IR drop rest on the SRAMs' typical-only Liberty and are
   estimates; the drop is fed at the block's met5 straps.
 - There is one level, so no flat timing across a hierarchy is needed.
