@@ -133,7 +133,8 @@ sign-off's own extraction. They come from ``make timing-paths`` with
 reproduces the sign-off's worst setup slack (+0.776 ns) and hold slack (+0.049
 ns). On the flow's own extraction, the default of the target, every figure is
 0.07 to 0.27 ns lower. The gear figures are those of the ECO layout r23, whose
-whole sign-off is run r24, timed the same way on that run's extraction.
+whole sign-off is run r26, timed the same way on that run's extraction (r24's
+extraction of the same layout gave the same figures).
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +145,7 @@ whole sign-off is run r24, timed the same way on that run's extraction.
      - Loop 1, r21
      - Loop 2, r21
      - Loop 3, r21
-     - Gear revision, r24, worst loop
+     - Gear revision, r26, worst loop
    * - 1 address
      - +1.004
      - +1.304

@@ -65,3 +65,8 @@ File                                  MD5
 Four mutants survive, as in the base revision's r21 and r22: 18 and 22 of
 the full draw, 104 and 108 of the control draw. The mutant figures pass their
 limits. Not run here: ``--release``.
+
+``r26_worst_setup_paths.txt``, ``r26_worst_hold_paths.txt`` and
+``r26_stage_slack.txt`` are written by ``make timing-paths BUILD=build/gear``
+with ``TIMING_SLOW_SPEF`` and ``TIMING_FAST_SPEF`` naming this run's
+extraction. They give the same paths and slacks as r24's files.
