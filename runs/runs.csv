@@ -23,3 +23,4 @@ r23,2026-12-23,441a9bf,gear_eco,0.108,0.000,0.067,,0,,
 r24,2026-12-23,441a9bf,signoff_gear,0.374,0.000,0.060,,0,2565260,58175
 r25,2026-12-23,5a3a463,signoff_gear_equiv,,,,,,,
 r26,2026-12-23,ac491d9,signoff_gear,0.374,0.000,0.060,,0,2565260,58175
+r27,2026-12-23,18f3584,signoff_gear_release,0.374,0.000,0.060,,0,2565260,58175
