@@ -50,7 +50,8 @@
       "+test=resets +sweep=core +seed=2",
       "+test=resets +sweep=reg +seed=3",
       "+test=resets +sweep=both +seed=4",
-      "+test=acquisition"
+      "+test=acquisition",
+      "+test=full_scale"
     ]
   },
   "spec": "doc/specification.rst",

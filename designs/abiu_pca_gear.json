@@ -45,7 +45,7 @@
       "+test=hop_rules",
       "+test=hop_rules +part=settling",
       "+test=memories",
-      "+test=pass_through",
+      "+test=pass_through +full_scale",
       "+test=resets +seed=1",
       "+test=resets +sweep=core +seed=2",
       "+test=resets +sweep=reg +seed=3",
