@@ -1,5 +1,5 @@
-Full-scale bench run and the surviving mutants
-==============================================
+Full-scale bench run and the surviving mutants (r28, r29)
+=========================================================
 
 Each loop forms the radix-4 Booth digits of its I and Q samples in the
 tile-edge register (``booth_recode`` in ``rtl/track_loop.sv``). The -2
@@ -63,9 +63,9 @@ sample reaches -32768 and the sample count fails on every channel:
 Mutants check
 -------------
 
-Both revisions were run with ``--only lock,design,bench,mutants``, the base
-with ``--out build/mut_h1`` and the gear revision after ``make gear-sources``
-with ``--out build/mut_h2``.
+Both revisions were run with ``--only lock,design,bench,mutants`` at commit
+1e1516e, the base with ``--out build/mut_h1`` (r28) and the gear revision
+after ``make gear-sources`` with ``--out build/mut_h2`` (r29).
 
 ==============  ==================  ==================
 Revision        before              after

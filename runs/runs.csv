@@ -24,3 +24,7 @@ r24,2026-12-23,441a9bf,signoff_gear,0.374,0.000,0.060,,0,2565260,58175
 r25,2026-12-23,5a3a463,signoff_gear_equiv,,,,,,,
 r26,2026-12-23,ac491d9,signoff_gear,0.374,0.000,0.060,,0,2565260,58175
 r27,2026-12-23,18f3584,signoff_gear_release,0.374,0.000,0.060,,0,2565260,58175
+r28,2026-12-23,1e1516e,signoff_mutants,,,,,,,
+r29,2026-12-23,1e1516e,signoff_gear_mutants,,,,,,,
+r30,2026-12-23,1e1516e,signoff_release,0.776,0.000,0.049,16,0,2562005,57804
+r31,2026-12-23,1e1516e,signoff_gear_release,0.374,0.000,0.060,,0,2565260,58175
