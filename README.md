@@ -56,7 +56,9 @@ Both revisions' GDS, routed netlist and SPEF are built by `make` and by
 in runs r22 (base) and r27 (gear). Two builds of the base from clean
 checkouts at 8 threads gave the same DEF and GDS, and two runs of the gear
 ECO stage on the same base database gave the same database, DEF, netlist and
-GDS (r26). The abstract LEF and the Liberty views of the three corners of
+GDS (r26). A rebuild of both revisions from an empty build folder at commit
+9454e45 gave every one of these checksums again, the SPEF files included
+(r32). The abstract LEF and the Liberty views of the three corners of
 each revision are committed under `views/` and proved equal to the rebuilt
 ones by each sign-off.
 
@@ -132,7 +134,9 @@ the synthesis, layout, simulation and equivalence tools named in
   on gcell edges that all have free tracks, where the target is 0. The router
   ends its rounds once no edge is short of real tracks, and below about 20
   tracks the figure moves with the layout rather than with any setting that
-  was tried. Detailed routing ends with no violation.
+  was tried; a full global route after the repair, in place of the
+  incremental update, ended at 10 tracks in the same place, the mouth of the
+  register gap (r33). Detailed routing ends with no violation.
 - The gear ECO registers the gear window in a flag beside each loop's
   selects, and the gear RTL patch describes the same flags (`gear_window` in
   each loop, set from the counter's next state), so that the sign-off's
