@@ -62,7 +62,35 @@ full route after repair (trial)            10        9
 Setup slack on the global routes was +0.673 ns in both, and hold +0.052 ns
 against +0.053 ns. All ten tracks of the trial lie on edges with free tracks,
 between 1,145 and 1,297 um east and 925 and 1,194 um north: the mouth of the
-register gap that r19 found, where the register file's reads converge. As in
-r19, the router ends its rounds once no edge is short of real tracks, so a
-second route moves the figure without reaching 0. The flow was not changed,
-and zero overflow stays a listed miss.
+register gap that r19 found, where the register file's reads converge.
+
+The column of overfull edges at 1,262 to 1,297 um east lies just outside the
+east edge (1,250 um) of the 30% density limit that the flow sets over the
+gap's mouth, and it follows that edge: in a trial with a ring of 45% around it
+(1,250 to 1,350 um east, and 900 to 950 um north), the column moved to
+1,352 um, the ring's east edge. The cells that the
+limit pushes out pile up along its border, and the reads from the east cross
+them there. Further trials, each from the frozen-outline netlist through
+placement, tree and global route at 4 threads (the unchanged flow gives the
+same figures at 4 threads as at 8). Setup is the worst slack on the global
+routes after the full route:
+
+==============================================  =====  ============  ===========  ==========
+Trial                                           First  After repair  Full route   Setup (GR)
+==============================================  =====  ============  ===========  ==========
+flow as built (control)                         5      16            10           +0.673 ns
+limit extended east to 1,340 um                 2      8             1            +0.531 ns
+the same, histogram SRAM 0.69 um higher         3      6             5            +0.623 ns
+limit as built, histogram SRAM 0.69 um higher   10     10            11           +0.475 ns
+==============================================  =====  ============  ===========  ==========
+
+The extended limit, with a full route after the repair, came nearest: one
+track, on the edge at the histogram SRAM's south-west corner (1,159 to 1,166
+um east, 1,187 to 1,194 um north), where the gcell row that holds the
+SRAM's port-0 pins keeps only the 3.5 um below the macro. Lifting the SRAM
+so that more of that row lies free did not remove it and moved the overflow
+elsewhere, so below about ten tracks the figure again moves with the layout.
+As in r19, the router ends its rounds once no edge is short of real tracks.
+None of these reached 0, and the best costs 0.14 ns of setup at global
+route, so the flow was not changed and zero overflow stays a listed miss;
+its best figure is one track (this trial), against 16 in the built layout.

@@ -134,9 +134,12 @@ the synthesis, layout, simulation and equivalence tools named in
   on gcell edges that all have free tracks, where the target is 0. The router
   ends its rounds once no edge is short of real tracks, and below about 20
   tracks the figure moves with the layout rather than with any setting that
-  was tried; a full global route after the repair, in place of the
-  incremental update, ended at 10 tracks in the same place, the mouth of the
-  register gap (r33). Detailed routing ends with no violation.
+  was tried. In trials on the same netlist (r33) the cells that the density
+  limit at the register gap's mouth pushes out pile up along its east edge;
+  extending it east and routing every net again after the repair came
+  nearest, at one track beside the histogram SRAM's corner, for 0.14 ns of
+  setup at global route, and no trial reached 0, so the flow is unchanged.
+  Detailed routing ends with no violation.
 - The gear ECO registers the gear window in a flag beside each loop's
   selects, and the gear RTL patch describes the same flags (`gear_window` in
   each loop, set from the counter's next state), so that the sign-off's
