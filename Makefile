@@ -409,3 +409,4 @@ loop-stability:
 clean:
 	rm -rf $(BUILD)
 include eco/gear/gear.mk
+include eco/metal/metal.mk

@@ -366,6 +366,13 @@ Run control
 * ``STATUS`` shows a stop pending from the cycle after the stop write until
   the run has stopped. A stop with no dwell open closes nothing, and the run
   still stops 64 cycles after *c_s*.
+* In the metal revision ``STATUS.SLIP_SEEN`` is set at the end of every
+  cycle in which a record is produced with its slip flag, so that a channel's
+  ``SLIPS`` counter advances. It is cleared at the end of every cycle in which
+  the core is in reset, a run start is performed, or ``CLEAR`` runs
+  (``STATUS`` bit 2 is 1), and it holds otherwise. The clear wins over a slip
+  in the same cycle. A read returns the bit as it stands in the cycle in
+  which the read is performed.
 * ``SAMPLE_COUNT`` reads the count of the sample acting in the cycle in which
   the read is performed. It and ``MISSING_SAMPLES`` go on counting through the
   pending stop and the closing cycles, then hold until the next run start.
@@ -418,7 +425,9 @@ are unmapped.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 running, bit 1 stop pending, bit 2 clearing, bit 3 dwell open
+     - bit 0 running, bit 1 stop pending, bit 2 clearing, bit 3 dwell open;
+       bit 4 ``SLIP_SEEN`` in the metal revision only, 0 in the base and gear
+       revisions (see `Run control`_)
    * - 0x0003
      - ``GAINS``
      - RW
@@ -568,6 +577,9 @@ Concurrent events
      - zero sample, counted; clears settling; marks the dwell
    * - run start written during a pending stop
      - no effect (the run is still active)
+   * - slip counted in a cycle of core reset, of a run start or of ``CLEAR``
+       running (metal revision)
+     - the clear wins: ``SLIP_SEEN`` reads 0 afterwards
 
 Resets
 ------
@@ -592,7 +604,8 @@ Resets
        so a transfer whose start or acknowledge falls within three ``clk_reg``
        periods of the assertion ends either normally or aborted; in either
        case it ends with exactly one acknowledge, and a write is performed at
-       most once.
+       most once. ``clk_core`` must run during the minimum length, because
+       the metal revision's ``SLIP_SEEN`` is cleared by clock edges in reset.
      - 10 ``clk_core`` cycles (120 ns)
    * - ``rst_reg_n`` alone
      - The register port returns to idle with ``reg_ack`` and ``reg_rdata``
