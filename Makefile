@@ -39,7 +39,7 @@ export PDK_ROOT PLATFORM_DIR TOP THREADS CHANNELS BUILD TECH_LEF CELL_LEF SLOW_L
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 SETUP := flow/abiu_pca/setup.tcl
 
-.PHONY: sram-slew slew-cases signoff all synth floorplan place units cts route final gds views views-commit clocks integration-tables integration-tables-cases clock-cases scan-cases pass-cases signoff-scripts equiv ci check check-cases clean FORCE
+.PHONY: sram-slew slew-cases signoff all synth floorplan place units cts route final gds views views-commit clocks integration-tables integration-tables-cases clock-cases clock-tree clock-tree-cases scan-cases pass-cases signoff-scripts equiv ci check check-cases clean FORCE
 all: place route views
 
 # content of the inputs: a stage is redone only when this changes; each stage's inputs are taken after the stage before
@@ -196,6 +196,25 @@ $(BUILD)/final/clocks_%.log: $(FINAL_DB) scripts/clock_report.tcl
 	CLOCK_DB=$(BUILD)/final/$(TOP).odb CLOCK_CORNER=$* CLOCK_SPEF=$(filter %.spef,$^) \
 	$(LAYOUT) scripts/clock_report.tcl > $@.new 2>&1 || { grep '^clocks:' $@.new; tail -5 $@.new; exit 1; }
 	grep '^clocks:' $@.new && mv $@.new $@
+
+# how each clock tree is built, and what its insertion delay is made of, at the corners that the chip balances against
+TREE_CORNERS := slow typical
+clock-tree: $(TREE_CORNERS:%=$(BUILD)/final/clock_tree_%.log)
+$(BUILD)/final/clock_tree_slow.log: $(VIEWS)/$(TOP)_ss_100C_1v60.spef
+$(BUILD)/final/clock_tree_typical.log: $(VIEWS)/$(TOP)_tt_025C_1v80.spef
+$(BUILD)/final/clock_tree_fast.log: $(VIEWS)/$(TOP)_ff_n40C_1v95.spef
+$(BUILD)/final/clock_tree_%.log: $(FINAL_DB) scripts/clock_tree.tcl
+	TREE_DB=$(BUILD)/final/$(TOP).odb TREE_CORNER=$* TREE_SPEF=$(filter %.spef,$^) \
+	$(LAYOUT) scripts/clock_tree.tcl > $@.new 2>&1 || { grep '^clock tree:' $@.new; tail -5 $@.new; exit 1; }
+	grep '^clock tree:' $@.new && mv $@.new $@
+
+# the tree report, seen to fail on a clock that the layout does not have
+clock-tree-cases: $(BUILD)/final/clock_tree_slow.log
+	mkdir -p $(BUILD)/cases
+	if TREE_DB=$(BUILD)/final/$(TOP).odb TREE_CORNER=slow TREE_SPEF=$(VIEWS)/$(TOP)_ss_100C_1v60.spef TREE_CLOCKS=clk_scan \
+	    $(LAYOUT) scripts/clock_tree.tcl > $(BUILD)/cases/clock_tree_name.log 2>&1; then \
+	    echo "clock tree: the report passed on clk_scan"; exit 1; fi
+	grep 'clock tree: FAIL  no clock port clk_scan' $(BUILD)/cases/clock_tree_name.log
 
 # the ten worst setup paths at the slow corner and hold paths at the fast corner in func, each with its class, and the
 # worst setup slack of each loop stage; TIMING_DB, TIMING_SLOW_SPEF, TIMING_FAST_SPEF and TIMING_OUT may name another
