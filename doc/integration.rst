@@ -89,6 +89,87 @@ block's registers.
    :start-after: .. begin clocks
    :end-before: .. end clocks
 
+Clock tree
+----------
+
+``clk_core`` enters at its pin in the south pin gap (723, 0 um) and runs as
+a single trunk to its root, a ``sky130_fd_sc_hd__clkbuf_16`` placed in the
+centre of the loop band at (1335, 817 um). Three cells come ahead of the
+root: a ``clkbuf_16`` beside the pin, the ``clkbuf_8`` pin buffer, and a
+``clkbuf_16`` at (958, 78 um) that drives the last 1,144 um of the trunk's
+1,452 um. Below the root, 1,751 buffers (``clkbuf_4``, ``clkbuf_8`` and
+``clkbuf_16``) form a balanced tree over the whole die, and the tree has
+168 mm of wire in all. Its first seven levels fan out by two or less, with
+branches of up to 970 um, and its 1,432 leaf buffers drive 4.4 flops each. The
+16 SRAM clock pins are sinks of the same tree. Every one of the 6,324 flops
+is 13 to 15 cells below the pin.
+
+The 33 clock gates (``sky130_fd_sc_hd__sdlclkp_1``, ``_2`` and ``_4``) are
+10 to 13 cells below the pin, beside the registers that they drive. There
+are four in each loop, four in the statistics unit, eight in the result
+FIFO, two in the pass-through, two in the register file and one on the
+predictor's product register. Each gate drives a subtree of its own with 5
+to 92 buffers in two to four levels, and together the gates clock 3,488
+flops. The tree is balanced by delay, with the gate counted as one of the
+cells on its path (0.27 to 0.44 ns at slow), so gated and free-running flops
+are both 13 to 15 cells below the pin (14.4 and 13.8 on average).
+
+The insertion delay is set by that depth. At the slow corner the cells
+average 0.35 ns each (0.21 to 0.46 ns by level), and the wire's own delay
+adds only 0.19 ns on the way to a flop. Of that, 0.07 ns is the
+``sky130_fd_sc_hd__buf_2`` that the constraints assume drives the pin. Wire
+capacitance appears in the cells' delay instead. The cell that drives the
+long run of the trunk takes 0.43 ns, and the buffers six and seven cells
+below the pin, which drive the longest branches, take 0.43 to 0.46 ns,
+against 0.33 to 0.37 ns at the leaves. Because the delay is almost all cell delay, it scales between
+corners as the cells do, and the slow corner's 5.15 ns is 1.83 times the
+typical corner's 2.82 ns. ``clk_reg`` is built in the same way, with 7 cells
+to each of its 142 flops and its root in the register gap at
+(1004, 1383 um), which gives 2.29 ns at slow and 1.27 ns at typical.
+
+The table splits the insertion delay of ``clk_core`` into its parts. The
+figures come from ``scripts/clock_tree.tcl`` (``make clock-tree``) on the
+released base layout of run r30 (commit 1e1516e), timed with the SPEF of
+each corner. The latest flop is ``u_loop2.cap_error[19]`` at slow and
+``u_loop2.inphase_carry[11]`` at typical. The wire's length from the root
+to a flop is 2,971 um on average, and the longest is 4,783 um, to the
+pass-through's first valid flop.
+
+.. list-table:: Insertion delay of ``clk_core`` in ns, from the pin to the flops
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Part
+     - Slow, mean
+     - Slow, latest flop
+     - Typical, mean
+     - Typical, latest flop
+   * - Pin to the root's input (three cells and the trunk)
+     - 1.019
+     - 1.019
+     - 0.570
+     - 0.570
+   * - Buffers from the root down
+     - 3.859
+     - 3.795
+     - 2.096
+     - 2.234
+   * - Clock gates
+     - 0.191
+     - 0.356
+     - 0.097
+     - 0.000
+   * - Wire below the root
+     - 0.081
+     - 0.108
+     - 0.058
+     - 0.081
+   * - Insertion delay
+     - 5.150
+     - 5.279
+     - 2.821
+     - 2.885
+
 Timing budgets at the boundary
 ------------------------------
 
