@@ -62,8 +62,13 @@ $(FLOW_BUILD)/lef/%.lef: $(SRAM_DIR)/lef/%.lef
 	@mkdir -p $(dir $@)
 	awk '{ print } /^ *DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
-# synthesis
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+
+# the flow's stages exist in its own build folder only; the gear and metal revisions build their netlist and layout
+# by their own rules, which must not gain these stages' inputs as prerequisites
+ifeq ($(BUILD),$(FLOW_BUILD))
+
+# synthesis
 synth: $(SYNTH_NETLIST)
 $(BUILD)/synth/inputs: FORCE $(MACRO_LIBS)
 	$(call inputs,$(RTL) tools/synth.tcl $(SDC_FILES) $(MACRO_LIBS),$(TOP) $(PARAMETERS))
@@ -117,6 +122,8 @@ $(BUILD)/final/inputs: FORCE $(BUILD)/route/$(TOP).odb
 	$(call inputs,$(BUILD)/route/$(TOP).odb $(FLOW_LIB) $(SETUP) flow/abiu_pca/eco.tcl $(SDC_FILES),$(THREADS))
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs $(BUILD)/route/$(TOP).odb
 	$(call layout,flow/lib/eco.tcl,$(BUILD)/final/layout.log)
+
+endif
 
 # the database behind the GDS, views and clock reports: this flow's final stage, or in another build folder the layout
 # as it stands there, followed by its content, so that its own rules are never run from here
@@ -368,13 +375,17 @@ pass-cases: $(SIGNOFF_SCRIPTS)/targets.log
 signoff-scripts: $(SIGNOFF_SCRIPTS)/scan_shift.log $(SIGNOFF_SCRIPTS)/reset_state.log $(SIGNOFF_SCRIPTS)/targets.log clocks \
     sram-slew scan-cases pass-cases clock-cases slew-cases
 
-# the whole sign-off, from a rebuild of every result, and the project's own scripts
+# the whole sign-off of the three revisions, from a rebuild of every result, and the project's own scripts
 signoff: views signoff-scripts
 	$(SIGNOFF) --out build/signoff_full
 	$(MAKE) gear-sources
 	$(MAKE) gear-synth gear-eco gear-equiv
 	$(MAKE) gds views signoff-scripts BUILD=$(GEAR)
 	signoff run signoff/$(TOP)_gear.toml --out build/signoff_gear
+	$(MAKE) metal-sources
+	$(MAKE) metal-synth metal-eco metal-equiv
+	$(MAKE) gds views signoff-scripts metal-layers metal-layers-cases BUILD=$(METAL)
+	signoff run signoff/$(TOP)_metal.toml --out build/signoff_metal
 
 # floorplan and scan targets
 check: $(BUILD)/place/$(TOP).odb

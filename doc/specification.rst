@@ -458,6 +458,19 @@ they can take a data input by a metal change, and they are left free of
 ``dont_touch`` because the clock tree builder must connect them. Their
 instance names begin with ``spare_``, and they stand outside the scan chains.
 
+The metal revision uses 13 of them (see `Metal change: slip seen`_). What it
+met shows what the set lacks for a change that needs state. The spare flops
+have neither reset nor scan, so a flop taken from them must be cleared
+through gates from the synchronized reset, which needs ``clk_core`` to run in
+reset, and it stays outside the chains and untested by them. Every spare
+drives as a size 2 cell at most, and no cluster stands in the register gap,
+where the register file's read data and address decode run, so a change to a
+read needs a term that the read logic already qualifies and inverter chains
+over the 180 to 190 um between hop clusters. The next full-layer revision
+should add a scan flop with asynchronous reset (``sdfrtp_1``), a size 4
+buffer and a second ``mux2`` to each cluster, and place two clusters in the
+register gap beside the read data register.
+
 After routing every gap of three sites or more is filled with
 ``sky130_fd_sc_hd`` decap cells (12, 8, 6, 4 and 3 sites), and the rest with
 plain fill, so that the SRAMs and the clock tree's drivers have decoupling
@@ -560,3 +573,28 @@ next visit of its state is then measured against an older visit, and a return
 error above ``SLIP_THRESHOLD`` is flagged and counted in ``SLIPS`` as in any
 dwell. The settling of both revisions on one workload is compared in the
 document Settling of the gear revision.
+
+Metal change: slip seen
+-----------------------
+
+The metal revision adds ``STATUS.SLIP_SEEN`` (bit 4), which the Interface
+specifies, to the base revision in metal only. The gear revision does not
+have it. The change is a patch on a copy of the frozen sources
+(``eco/metal``), and the layout is the base's routed database with 13 spare
+cells reconnected. No cell is added, removed, moved or resized, and met4,
+via3, via4 and met5 keep every wire and via.
+
+The bit is a spare ``dfxtp_1`` in the hop cluster beside the solver's record
+register. Its next state is ``!(clear) & (q | record_valid & record[45])``,
+with ``clear`` set by the synchronized core reset, a run start or ``CLEAR``
+running, built from two ``nand2``, two ``nor2`` and one ``mux2`` of the same
+cluster. The flop has no reset of its own and is cleared by a clock edge in
+reset, so ``clk_core`` must run during the core reset's minimum length of 10
+cycles. It is the only functional flop of this revision outside the scan
+chains, because the spare flops have no scan input, and its capture is
+therefore not tested by scan. Two inverters carry the bit over the hop
+clusters to the register read. There a ``nand2`` and a ``nor2`` form the
+read of the ``STATUS`` address with the bit set, and a ``mux2`` clears one
+existing term of read data bit 4 with it. That term is already qualified by a
+register read outside the statistics window and outside the data state, so
+the new gates only need the address and the bit.

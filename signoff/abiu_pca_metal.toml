@@ -8,11 +8,13 @@ def = "build/metal/final/abiu_pca.def"
 gds = "build/metal/final/abiu_pca.gds"
 
 # a change in metal only on the routed base: spare cells and their tie cells are reconnected and no cell is added,
-# removed, moved or resized; met4 and met5 keep every wire and via
+# removed, moved or resized; the change is routed on met1 to met3, so via3, met4, via4 and met5 keep every shape (li1
+# keeps its mask too, as the GDS comparison of make metal-layers shows, but the new met1 contacts on spare pins are
+# vias that touch li1)
 [frozen]
 start = "build/flow/final/abiu_pca.def"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
-layers = ["met4", "via4", "met5"]
+layers = ["via3", "met4", "via4", "met5"]
 
 [[goal]]
 figure = "cells_added"

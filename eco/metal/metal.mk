@@ -17,10 +17,51 @@ METAL := build/metal
 METAL_RTL = $(shell tclsh flow/lib/design_files.tcl designs/$(TOP)_metal.json)
 METAL_NETLIST := $(METAL)/synth/$(TOP).v
 
-.PHONY: metal-synth
+.PHONY: metal-synth metal-eco metal-equiv
 metal-synth: $(METAL_NETLIST)
 $(METAL_NETLIST): RTL = $(METAL_RTL)
 $(METAL_NETLIST): $(MACRO_LIBS) $(MACRO_LEFS) tools/synth.tcl $(SDC_FILES)
 	@test -f $(METAL_SOURCES)/rtl/$(TOP).sv || { echo "metal-synth: run make metal-sources first"; exit 1; }
 	@mkdir -p $(dir $@)
 	$(call synthesize,$@,$(METAL)/synth/stages)
+
+# METAL_BASE may name a copy of the base's final folder
+METAL_BASE ?= $(FLOW_BUILD)/final
+
+# the change on the routed base: spare cells reconnected by the patch, the changed nets routed on met1 to met3 with
+# every other wire held, and their routes spliced into the base's DEF; no cell is placed, moved or sized
+metal-eco: $(METAL)/final/$(TOP).odb
+$(METAL)/final/$(TOP).odb: eco/metal/metal_patch.tcl flow/abiu_pca/metal_route.tcl flow/abiu_pca/metal_final.tcl \
+    flow/lib/def_splice.py $(SETUP) $(FLOW_LIB)
+	@test -f $(METAL_BASE)/$(TOP).def || { echo "metal-eco: no base layout $(METAL_BASE)/$(TOP).def"; exit 1; }
+	@mkdir -p $(METAL)/eco $(METAL)/final
+	METAL_BASE=$(METAL_BASE) METAL_BUILD=$(METAL) $(call layout,flow/abiu_pca/metal_route.tcl,$(METAL)/eco/route.log)
+	python3 flow/lib/def_splice.py $(METAL)/eco/patched.def $(METAL)/eco/change.def $(METAL)/eco/changed_nets.txt \
+	    -o $(METAL)/eco/spliced.def
+	METAL_BUILD=$(METAL) $(call layout,flow/abiu_pca/metal_final.tcl,$(METAL)/eco/final.log)
+	cp $(FLOW_BUILD)/place/scan_chains.txt $(METAL)/final/scan_chains.txt
+	grep -E '^metal (patch|route|eco):' $(METAL)/eco/route.log $(METAL)/eco/final.log
+
+# the ECO netlist against the patched RTL
+metal-equiv: RTL = $(METAL_RTL)
+metal-equiv:
+	@test -f $(METAL)/final/$(TOP).v || { echo "metal-equiv: run make metal-eco first"; exit 1; }
+	$(call prove_equal,$(METAL)/final/$(TOP).v,$(METAL)/equiv)
+
+# the masks that the change touches, from the two GDS files; every other layer and every cell placement must be equal
+METAL_MASKS := mcon,met1,via,met2,via2,met3
+.PHONY: metal-layers metal-layers-cases
+metal-layers: $(METAL)/final/layers.txt
+$(METAL)/final/layers.txt: $(FLOW_BUILD)/final/$(TOP).gds $(METAL)/final/$(TOP).gds scripts/gds_layers.py
+	$(PYTHON_EXE) scripts/gds_layers.py $(FLOW_BUILD)/final/$(TOP).gds $(METAL)/final/$(TOP).gds --allow $(METAL_MASKS) \
+	    > $@.new 2>&1 || { tail -30 $@.new; exit 1; }
+	grep -E '^gds layers:|changed' $@.new && mv $@.new $@
+
+# the comparison, seen to fail on a copy of the metal GDS with one cell moved by a site
+metal-layers-cases: $(METAL)/final/layers.txt tests/cases/move_cell.py
+	@mkdir -p $(METAL)/cases
+	$(PYTHON_EXE) tests/cases/move_cell.py $(METAL)/final/$(TOP).gds $(METAL)/cases/moved_cell.gds
+	if $(PYTHON_EXE) scripts/gds_layers.py $(FLOW_BUILD)/final/$(TOP).gds $(METAL)/cases/moved_cell.gds \
+	    --allow $(METAL_MASKS) > $(METAL)/cases/moved_cell.log 2>&1; then \
+	    echo "moved cell: the comparison passed"; exit 1; fi
+	grep -E 'CHANGED|gds layers: FAIL' $(METAL)/cases/moved_cell.log

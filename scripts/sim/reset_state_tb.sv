@@ -17,6 +17,17 @@ module reset_state_tb;
   end
   always #20 clk_reg = ~clk_reg;
 
+  logic [31:0] status;
+
+  task automatic wait_ack(logic level);
+    for (int cycle = 0; cycle < 64; cycle++) begin
+      @(posedge clk_reg);
+      if (reg_ack === level) return;
+    end
+    unknown++;
+    $display("reset: reg_ack never went %b on a STATUS read", level);
+  endtask
+
   task automatic watch(string name, logic value);
     if ($isunknown(value)) begin
       unknown++;
@@ -45,8 +56,25 @@ module reset_state_tb;
         watch($sformatf("scan_out[%0d]", chain), scan_out[chain]);
       end
     end
+
+    // STATUS read over the register port: every bit is known, the metal revision's SLIP_SEEN flop included, which
+    // only a clock edge in reset clears
+    @(negedge clk_reg);
+    reg_addr = 16'h0002;
+    reg_write = 1'b0;
+    reg_req = 1'b1;
+    wait_ack(1'b1);
+    status = reg_rdata;
+    @(negedge clk_reg);
+    reg_req = 1'b0;
+    wait_ack(1'b0);
+    if ($isunknown(status) || status !== 32'd0) begin
+      unknown++;
+      $display("reset: STATUS reads %b after the resets", status);
+    end
+
     if (unknown == 0) begin
-      $display("reset: pass  reg_ack, res_valid, s_axis_tready, raw_out_valid and scan_out known for %0d core cycles after the resets",
+      $display("reset: pass  reg_ack, res_valid, s_axis_tready, raw_out_valid and scan_out known for %0d core cycles after the resets, STATUS reads 0",
                WATCHED_CYCLES);
     end else begin
       $display("reset: FAIL  %0d unknown samples of the control outputs after the resets", unknown);
