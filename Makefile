@@ -266,6 +266,16 @@ $(BUILD)/final/$(TOP)_congestion.png: $(FINAL_DB) $(BUILD)/route/congestion.rpt 
 	$(PYTHON_EXE) scripts/die_view.py --def $(BUILD)/final/$(TOP).def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
 	    --congestion $(BUILD)/route/congestion.rpt -o $@
 
+# the unit map of the final layout, against the regions of its floorplan
+.PHONY: unit-map
+unit-map: $(BUILD)/final/$(TOP)_units.png
+$(BUILD)/final/units.txt: $(FINAL_DB) scripts/unit_spread.tcl flow/lib/units.tcl
+	UNITS_DB=$(BUILD)/final/$(TOP).odb UNITS_REGIONS=$(FLOW_BUILD)/floorplan/regions.txt UNITS_OUT=$@ \
+	$(call layout,scripts/unit_spread.tcl,$(BUILD)/final/units.log)
+	grep '^units:' $(BUILD)/final/units.log
+$(BUILD)/final/$(TOP)_units.png: $(BUILD)/final/units.txt scripts/unit_map.py
+	python3 scripts/unit_map.py $< $(BUILD)/final/$(TOP).def $@
+
 # tables of the integration notes: pins from the abstract, port timing from the timing models and insertion delays from
 # the clock reports; TABLE_VIEWS and TABLE_CLOCKS may name other folders
 TABLE_VIEWS ?= $(VIEWS)
@@ -384,7 +394,7 @@ signoff: views signoff-scripts
 	signoff run signoff/$(TOP)_gear.toml --out build/signoff_gear
 	$(MAKE) metal-sources
 	$(MAKE) metal-synth metal-eco metal-equiv
-	$(MAKE) gds views signoff-scripts metal-layers metal-layers-cases BUILD=$(METAL)
+	$(MAKE) gds views signoff-scripts metal-layers metal-layers-cases metal-reset-cases BUILD=$(METAL)
 	signoff run signoff/$(TOP)_metal.toml --out build/signoff_metal
 
 # floorplan and scan targets

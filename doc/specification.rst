@@ -458,7 +458,7 @@ they can take a data input by a metal change, and they are left free of
 ``dont_touch`` because the clock tree builder must connect them. Their
 instance names begin with ``spare_``, and they stand outside the scan chains.
 
-The metal revision uses 13 of them (see `Metal change: slip seen`_). What it
+The metal revision uses 11 of them (see `Metal change: slip seen`_). What it
 met shows what the set lacks for a change that needs state. The spare flops
 have neither reset nor scan, so a flop taken from them must be cleared
 through gates from the synchronized reset, which needs ``clk_core`` to run in
@@ -580,7 +580,7 @@ Metal change: slip seen
 The metal revision adds ``STATUS.SLIP_SEEN`` (bit 4), which the Interface
 specifies, to the base revision in metal only. The gear revision does not
 have it. The change is a patch on a copy of the frozen sources
-(``eco/metal``), and the layout is the base's routed database with 13 spare
+(``eco/metal``), and the layout is the base's routed database with 11 spare
 cells reconnected. No cell is added, removed, moved or resized, and met4,
 via3, via4 and met5 keep every wire and via.
 

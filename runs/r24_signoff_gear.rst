@@ -26,7 +26,7 @@ inputs); ``r24_worst_setup_paths.txt``, ``r24_worst_hold_paths.txt`` and
 Cause of the failure: the ECO holds the gear window in a register beside each
 loop's selects, set from the counter's next state, where the patched RTL
 decodes the counter in the same cycle. Both give the same select in every
-cycle, and eqcheck proves the ECO netlist equal to the patched RTL with
+cycle, and the equivalence checker proves the ECO netlist equal to the patched RTL with
 registers free (``make gear-equiv``). The sign-off pairs registers by name,
 finds no partner for the four flags and fails every register that they feed.
 A ``[[retimed]]`` entry cannot name them, since they are not registers of the

@@ -45,7 +45,7 @@ def dot(image, x, y, colour):
     image[min(height - 1, height - 1 - int(y * scale)), min(width - 1, int(x * scale))] = colour
 
 
-def write_png(image, path):
+def write_png(image, path, comment=None):
     height, width = image.shape[:2]
     rows = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
 
@@ -56,5 +56,7 @@ def write_png(image, path):
     with open(path, "wb") as file:
         file.write(b"\x89PNG\r\n\x1a\n")
         file.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        if comment:
+            file.write(chunk(b"tEXt", b"Comment\x00" + comment.encode()))
         file.write(chunk(b"IDAT", zlib.compress(rows, 6)))
         file.write(chunk(b"IEND", b""))

@@ -1,9 +1,11 @@
 """Pictures of a routed die from its DEF: placed cells, macros and the signal routing of each layer.
 
-die_view.py --def DEF --lef LEF.. -o PNG [--congestion REPORT] [--width PIXELS]
+die_view.py --def DEF --lef LEF.. -o PNG [--congestion REPORT] [--width PIXELS] [--window X0 Y0 X1 Y1]
+    [--nets FILE] [--cells FILE]
 
 With --congestion, the die is dimmed and every gcell edge that the global-route report lists over capacity is marked
-on it, orange to red by the tracks short.
+on it, orange to red by the tracks short. --window draws a part of the die (um). With --nets and --cells, the picture
+is dimmed and the wires of the listed nets and the outlines of the listed cells are drawn over it.
 """
 import argparse
 import os
@@ -38,7 +40,13 @@ parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("-o", dest="png", required=True)
 parser.add_argument("--congestion")
 parser.add_argument("--width", type=int, default=1000)
+parser.add_argument("--window", type=float, nargs=4)
+parser.add_argument("--nets")
+parser.add_argument("--cells")
 arguments = parser.parse_args()
+# names as the DEF reader gives them, without the escapes of the database's names
+net_names = set(line.strip().replace("\\", "") for line in open(arguments.nets) if line.strip()) if arguments.nets else set()
+cell_names = set(line.strip().replace("\\", "") for line in open(arguments.cells) if line.strip()) if arguments.cells else set()
 
 # the DEF's instances and signal wires, without the power grid, vias, pins and labels
 config = db.LEFDEFReaderConfiguration()
@@ -54,6 +62,9 @@ config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE"
 # the cells' LEF names a foreign layout, which the reader would otherwise leave as empty ghost cells
 config.macro_resolution_mode = 1
+config.produce_net_names = True
+config.net_property_name = 1
+config.instance_property_name = 2
 options = db.LoadLayoutOptions()
 options.lefdef_config = config
 options.warn_level = 0
@@ -68,6 +79,11 @@ top = top_cells[0]
 die = top.bbox()
 if die.empty():
     sys.exit("die_view: the DEF has an empty die")
+if arguments.window:
+    x0, y0, x1, y1 = (int(round(value / layout.dbu)) for value in arguments.window)
+    die = die & db.Box(x0, y0, x1, y1)
+    if die.empty():
+        sys.exit("die_view: the window lies outside the die")
 pixel = (die.width() + arguments.width - 1) // arguments.width
 width = (die.width() + pixel - 1) // pixel
 height = (die.height() + pixel - 1) // pixel
@@ -88,9 +104,12 @@ def blend(image, share, colour):
 # placed cells and macros by their outlines, which give the instances their extent
 cells = db.Region()
 macros = db.Region()
+marked_cells = db.Region()
 counts = {"cells": 0, "macros": 0}
 for instance in top.each_inst():
     master = instance.cell
+    if cell_names and instance.property(2) in cell_names:
+        marked_cells += db.Region(instance.bbox())
     if master.name.startswith("VIA_") or filler.match(master.name):
         continue
     box = db.Region(instance.bbox())
@@ -100,7 +119,7 @@ for instance in top.each_inst():
     else:
         cells += box
         counts["cells"] += 1
-if counts["macros"] == 0 or counts["cells"] == 0:
+if not arguments.window and (counts["macros"] == 0 or counts["cells"] == 0):
     sys.exit(f"die_view: {counts['cells']} cells and {counts['macros']} macros in the DEF")
 
 image = numpy.empty((height, width, 3))
@@ -118,6 +137,31 @@ for name, colour, opacity in routing_layers:
     wire_counts[name] = wires.count()
     # a pixel of 2 to 3 um holds a few tracks, so half of its area counts as full
     blend(image, (cover(wires.merged()) * 2.0).clip(0.0, 1.0) * opacity, colour)
+
+# the listed nets and cells over the dimmed picture
+found_nets = set()
+if net_names or cell_names:
+    image = background + 0.35 * (image - background)
+    for name, colour, opacity in routing_layers:
+        index = layout.find_layer(name)
+        wires = db.Region()
+        iterator = top.begin_shapes_rec(index)
+        while not iterator.at_end():
+            shape = iterator.shape()
+            net = shape.property(1)
+            if net in net_names:
+                found_nets.add(net)
+                wires.insert(shape.polygon.transformed(iterator.trans()))
+            iterator.next()
+        # a wire is drawn at least two pixels wide
+        blend(image, (cover(wires.merged().sized(pixel)) * 3.0).clip(0.0, 1.0), colour)
+    outline = marked_cells.merged().sized(int(1.0 / layout.dbu)) - marked_cells.merged()
+    blend(image, (cover(outline) * 3.0).clip(0.0, 1.0), (255, 255, 255))
+    missing = net_names - found_nets
+    if missing:
+        sys.exit(f"die_view: no wires of {sorted(missing)[:5]} in the DEF")
+    if marked_cells.is_empty():
+        sys.exit("die_view: none of the listed cells is in the DEF")
 
 # the die edge
 image[0, :] = image[-1, :] = image[:, 0] = image[:, -1] = (200, 200, 200)

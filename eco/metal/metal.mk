@@ -65,3 +65,22 @@ metal-layers-cases: $(METAL)/final/layers.txt tests/cases/move_cell.py
 	    --allow $(METAL_MASKS) > $(METAL)/cases/moved_cell.log 2>&1; then \
 	    echo "moved cell: the comparison passed"; exit 1; fi
 	grep -E 'CHANGED|gds layers: FAIL' $(METAL)/cases/moved_cell.log
+
+# the four-state reset script, seen to fail on the metal netlist with the slip seen flop's clear cut from the reset
+.PHONY: metal-reset-cases
+metal-reset-cases: $(METAL)/signoff_scripts/reset_state.log
+	@mkdir -p $(METAL)/cases
+	awk '/ spare_hop_3_nand2_2_1 / { inside = 1 } inside && /\.B\(/ { sub(/\.B\([^)]*\)/, ".B(1'"'"'b1)"); inside = 0 } { print }' \
+	    $(METAL)/views/$(TOP).v > $(METAL)/cases/uncleared.v
+	! cmp -s $(METAL)/views/$(TOP).v $(METAL)/cases/uncleared.v
+	$(call netlist_files,$(METAL)/cases/uncleared.v,scripts/sim/reset_state_tb.sv,$(METAL)/cases/uncleared.f)
+	if $(NETLIST_SIM) -f $(METAL)/cases/uncleared.f --top reset_state_tb > $(METAL)/cases/uncleared.log 2>&1; then \
+	    echo "uncleared flop: the reset script passed"; exit 1; fi
+	grep 'reset: ' $(METAL)/cases/uncleared.log | head -3
+
+# the change's neighbourhood: the rerouted nets and the spare cells used, over the routed layout
+.PHONY: metal-picture
+metal-picture: $(METAL)/final/$(TOP)_change.png
+$(METAL)/final/$(TOP)_change.png: $(METAL)/final/$(TOP).odb scripts/die_view.py scripts/die_picture.py
+	$(PYTHON_EXE) scripts/die_view.py --def $(METAL)/final/$(TOP).def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	    --window 950 640 1750 1300 --nets $(METAL)/eco/changed_nets.txt --cells $(METAL)/eco/spare_cells.txt -o $@

@@ -40,6 +40,9 @@ dict for {name pins} $after {
         }
     }
 }
+set file [open $folder/spare_cells.txt w]
+puts $file [join [lmap inst $used {$inst getName}] \n]
+close $file
 set file [open $folder/changed_nets.txt w]
 puts $file [join $changed \n]
 close $file

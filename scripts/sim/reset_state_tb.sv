@@ -77,8 +77,8 @@ module reset_state_tb;
       $display("reset: pass  reg_ack, res_valid, s_axis_tready, raw_out_valid and scan_out known for %0d core cycles after the resets, STATUS reads 0",
                WATCHED_CYCLES);
     end else begin
-      $display("reset: FAIL  %0d unknown samples of the control outputs after the resets", unknown);
-      $error("reset: control outputs unknown after reset");
+      $display("reset: FAIL  %0d unknown samples of the control outputs or STATUS after the resets", unknown);
+      $error("reset: control outputs or STATUS unknown after reset");
     end
     $finish;
   end

@@ -17,7 +17,7 @@ placed cells, and each signal layer shaded by its wire cover. It is drawn by
 `make die-picture` (`scripts/die_view.py`) and committed as a generated file,
 as are the congestion map of the final global route
 (`doc/abiu_pca_congestion.png`, `make congestion-picture`) and the placed unit
-map (`doc/abiu_pca_units.png`, run r14).
+map of the released layout (`doc/abiu_pca_units.png`, `make unit-map` on the final database of release 1.0).
 
 ## Results
 
