@@ -20,7 +20,7 @@ METAL_NETLIST := $(METAL)/synth/$(TOP).v
 .PHONY: metal-synth metal-eco metal-equiv
 metal-synth: $(METAL_NETLIST)
 $(METAL_NETLIST): RTL = $(METAL_RTL)
-$(METAL_NETLIST): $(MACRO_LIBS) $(MACRO_LEFS) tools/synth.tcl $(SDC_FILES)
+$(METAL_NETLIST): eco/metal/rtl.patch $(MACRO_LIBS) $(MACRO_LEFS) tools/synth.tcl $(SDC_FILES)
 	@test -f $(METAL_SOURCES)/rtl/$(TOP).sv || { echo "metal-synth: run make metal-sources first"; exit 1; }
 	@mkdir -p $(dir $@)
 	$(call synthesize,$@,$(METAL)/synth/stages)

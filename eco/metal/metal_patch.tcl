@@ -52,7 +52,7 @@ proc connect {inst pin net} {
 # taps: copies of each signal in the base netlist, taken where they run close to the clusters and below met4
 set record_valid [existing_net net26515]
 set record_slip [existing_net {u_solver.record\[45\]}]
-set run_start [existing_net net9518]
+set run_start [existing_net net20438]
 set clearing [existing_net _00742_]
 set core_reset_n [existing_net net30204]
 set register_read [existing_net net9545]

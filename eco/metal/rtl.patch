@@ -4,37 +4,11 @@
    input  logic                  hop_ignored,
    input  logic                  sample_missing,
    input  logic                  record_dropped,
-+  input  logic                  slip_counted,
++  input  logic                  slip_seen,
  
    output logic [4:0]            kp_shift,
    output logic [4:0]            ki_shift,
-@@ -101,6 +102,7 @@
-   logic [31:0] missing_samples;
-   logic [31:0] records_dropped;
-   logic [31:0] accesses_refused;
-+  logic slip_seen;
- 
-   // request level, held high in reset so that the responder arms only on a real low
-   sync_2ff #(.RESET_VALUE(1'b1)) u_request_sync (
-@@ -262,6 +264,17 @@
-     end
-   end
- 
-+  // slip seen: set at the end of a cycle in which a record counts a slip, cleared at the end of a cycle of reset,
-+  // of a run start or of CLEAR running, the clear winning over a slip in the same cycle; a plain flop without reset
-+  // or scan, cleared synchronously by the synchronized core reset, since the metal-only change takes a spare flop
-+  always_ff @(posedge clk) begin
-+    if (!rst_n || run_start || clearing) begin
-+      slip_seen <= 1'b0;
-+    end else if (slip_counted) begin
-+      slip_seen <= 1'b1;
-+    end
-+  end
-+
-   // register read
-   assign stat_select = {stat_channel[1:0], access_addr[2:0]};
- 
-@@ -273,7 +286,7 @@
+@@ -273,7 +274,7 @@
        case (access_addr[3:0])
          ADDR_ID[3:0]: register_value = ID_BASE + 32'(CHANNELS);
          ADDR_CONTROL[3:0]: register_value = {30'd0, clearing, running};
@@ -45,11 +19,37 @@
          ADDR_SETTLE_COUNT[3:0]: register_value = {26'd0, settle_count};
 --- a/rtl/abiu_pca.sv
 +++ b/rtl/abiu_pca.sv
-@@ -238,6 +238,7 @@
+@@ -153,6 +153,7 @@
+   logic [31:0] freq_read_data;
+   logic [31:0] table0_read_data;
+   logic [31:0] table1_read_data;
++  logic spare_hop_3_dfxtp_1_0;
+ 
+   // reset synchronizers
+   reset_sync u_core_reset_sync (
+@@ -216,6 +217,17 @@
+     .core_rdata  (core_rdata)
+   );
+ 
++  // slip seen: set by a record that counts a slip, cleared in a cycle of reset, of a run start or of CLEAR running,
++  // the clear winning; a metal-only change builds it from a spare flop without reset or scan, cleared by the
++  // synchronized reset, and the register takes the spare's instance name so that the layout's flop pairs with it
++  always_ff @(posedge clk_core) begin
++    if (!rst_core || run_start || clearing) begin
++      spare_hop_3_dfxtp_1_0 <= 1'b0;
++    end else if (record_valid && record[45]) begin
++      spare_hop_3_dfxtp_1_0 <= 1'b1;
++    end
++  end
++
+   reg_file #(.CHANNELS(CHANNELS)) u_reg_file (
+     .clk              (clk_core),
+     .rst_n            (rst_core),
+@@ -238,6 +250,7 @@
      .hop_ignored      (hop_ignored),
      .sample_missing   (sample_missing),
      .record_dropped   (record_dropped),
-+    .slip_counted     (record_valid && record[45]),
++    .slip_seen        (spare_hop_3_dfxtp_1_0),
      .kp_shift         (kp_shift),
      .ki_shift         (ki_shift),
      .settle_threshold (settle_threshold),
