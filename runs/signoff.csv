@@ -37,3 +37,22 @@ abiu_pca_gear,setup_slack_ns,0.373547
 abiu_pca_gear,synth_cells,39087
 abiu_pca_gear,timed_endpoints,36398
 abiu_pca_gear,wire_length_um,5.58385e+06
+abiu_pca_metal,bench_aggregate_msps,333.333
+abiu_pca_metal,bench_channels,4
+abiu_pca_metal,bench_cycles,32036
+abiu_pca_metal,bench_hop_interval_cycles,64
+abiu_pca_metal,bench_record_ratio,1
+abiu_pca_metal,cell_area_um2,567175
+abiu_pca_metal,channel_msps,83.3333
+abiu_pca_metal,core_area_um2,5.19226e+06
+abiu_pca_metal,die_area_um2,5.29109e+06
+abiu_pca_metal,excepted_endpoints,13276
+abiu_pca_metal,exceptions,12
+abiu_pca_metal,hold_slack_ns,0.048883
+abiu_pca_metal,max_delays_ns,12
+abiu_pca_metal,period_ns,12
+abiu_pca_metal,power_mw,117.86
+abiu_pca_metal,setup_slack_ns,0.776456
+abiu_pca_metal,synth_cells,38942
+abiu_pca_metal,timed_endpoints,36316
+abiu_pca_metal,wire_length_um,5.55222e+06
