@@ -420,7 +420,7 @@ check-cases: $(BUILD)/place/$(TOP).odb
 equiv: $(BUILD)/place/$(TOP).odb
 	$(call prove_equal,$(BUILD)/place/$(TOP).v,$(BUILD)/equiv)
 
-# continuous integration: bench, flow through placement, equivalence, early sign-off, targets
+# continuous integration: bench of the three revisions, flow through placement, equivalence, early sign-off, targets
 SIGNOFF := signoff run signoff/$(TOP).toml
 ci:
 	@failed=""; \
@@ -428,6 +428,8 @@ ci:
 	$(MAKE) loop-stability || failed="$$failed stability"; \
 	{ $(MAKE) gear-sources && signoff run signoff/$(TOP)_gear.toml --only lock,design,bench --out build/signoff/$(TOP)_gear_bench; } \
 	    || failed="$$failed gear"; \
+	{ $(MAKE) metal-sources && signoff run signoff/$(TOP)_metal.toml --only lock,design,bench --out build/signoff/$(TOP)_metal_bench; } \
+	    || failed="$$failed metal"; \
 	if $(MAKE) place; then \
 	    $(MAKE) equiv || failed="$$failed equiv"; \
 	    $(SIGNOFF) --early $(BUILD)/place/$(TOP).def || failed="$$failed early"; \
