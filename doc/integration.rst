@@ -5,8 +5,9 @@ Integration notes
 Liberty views for the three corners, the routed netlist, SPEF for each corner
 and the SDC of each mode. ``make views`` builds them from the routed database.
 The abstract and the Liberty views are also kept in the repository, in
-``views/abiu_pca`` for the base revision and ``views/abiu_pca_gear`` for the
-gear revision, and the sign-off checks them against the views just built.
+``views/abiu_pca`` for the base revision, ``views/abiu_pca_gear`` for the
+gear revision and ``views/abiu_pca_metal`` for the metal revision, and the
+sign-off checks them against the views just built.
 This page lists what the chip level must provide and what it can rely on. Its
 tables are written by ``make integration-tables`` from the abstract, the
 Liberty views and the clock reports of the base revision.
@@ -232,3 +233,18 @@ antenna figures of pins whose nets the ECO reroutes. The tables on this page
 are those of the base revision. The gear revision's abstract and Liberty
 views are in ``views/abiu_pca_gear``, and a chip that takes the gear revision
 uses them for its timing and its antenna check.
+
+Metal revision
+--------------
+
+The metal revision adds ``STATUS.SLIP_SEEN`` (bit 4) to the base revision in
+metal only, and the Interface specifies it. Its cells, their places, the
+clock tree, the pins and met4 and met5 are those of the base, and the masks
+that differ are mcon, met1, via, met2, via2 and met3. A chip that moves from
+the base to the metal revision exchanges those masks, the netlist, the SPEF
+and the Liberty views (``views/abiu_pca_metal``). The abstract has the same
+pins, shapes and antenna figures as the base's and lists the two supply pins
+first, since the metal layout is read back from its DEF. The bit's flop is cleared
+by clock edges while the core reset is asserted, so ``clk_core`` must run
+during the core reset's minimum length of 10 cycles. The flop is outside the
+scan chains, which are otherwise unchanged.

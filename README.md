@@ -21,39 +21,42 @@ map of the released layout (`doc/abiu_pca_units.png`, `make unit-map` on the fin
 
 ## Results
 
-Release 1.0 is commit 1e1516e (tag `release-1.0`). It holds two revisions
-of the block, built from the same frozen RTL and outline, and both pass
-`signoff run --release` on that commit: the base revision in r30, the gear
-revision in r31. The base revision is rebuilt by `make`; the gear revision is
-an ECO on the base's routed database (`make gear-sources gear-synth
-gear-eco`). Run records are in [runs/](runs/).
+Release 1.1 adds a third revision, the metal revision, to the two of
+release 1.0 (commit 1e1516e, tag `release-1.0`), which stand as released. All
+three are built from the same frozen outline. The base revision is rebuilt by
+`make`; the gear revision is an ECO on the base's routed database (`make
+gear-sources gear-synth gear-eco`), and the metal revision is a change in
+metal only on the same database, made with 11 of its spare cells (`make
+metal-sources metal-synth metal-eco`). It adds `STATUS.SLIP_SEEN`, which the
+gear revision does not have. Run records are in [runs/](runs/).
 
-| Target | Specification | Base: layout r20, r21 / r30 (commit dc4395f / 1e1516e) | Gear: layout r23, r26 / r31 (commit ac491d9 / 1e1516e) |
-|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (`--record` r21, 30 passed; `--release` r30, 31 passed) | PASS (`--record` r26, 31 passed; `--release` r31, 32 passed) |
-| core clock, ss 100 C 1.60 V, 5% OCV, 0.36 ns uncertainty | setup slack at least 0 at 12.0 ns | +0.776 ns (func); +8.620 ns (shift, 40 ns) | +0.374 ns (func); +8.620 ns (shift) |
-| hold, every mode and corner, 50 ps uncertainty | at least 0 | +0.049 ns (ff) | +0.060 ns (ff) |
-| port budgets, skew at port registers | as the limits | pass; port skew 128 ps | pass; port skew 128 ps |
-| slew, capacitance, fanout | Liberty and SDC limits | pass | pass |
-| SRAM input slew (project's own, `make sram-slew`) | at most 0.5 ns | 0.370 ns at ss | 0.370 ns at ss |
-| clock slew at typical | at most 150 ps | 118 ps | 119 ps |
-| SRAM clock pins against their tile's mean flop arrival | within 150 ps | pass at every corner (`make clocks`) | pass (`make clocks BUILD=build/gear`) |
-| static IR drop, typical, 4 mW extra per SRAM | 3% per rail | 0.065% (1.16 mV), an estimate (typical-only SRAM Liberty) | 0.065%, an estimate |
-| outline | die 5,291,000 to 5,291,200 um2 | 2,811.06 x 1,882.24 um (5,291,090 um2), 45.9% utilization at the floorplan | the same |
-| cells | nearest 37,000 with `CHANNELS` set; at most 74,000 | 39,059 synthesized at `CHANNELS` = 4 | 39,087 synthesized (r26) |
-| global-route overflow before detailed routing | 0 | 16 tracks, all on edges with free tracks (missed, below) | not rerouted globally |
-| throughput per channel, hop interval, records per hop | 83.33 Msps, 64 cycles, 1.0 | 83.333 Msps, 64, 1.0 | the same |
-| DRC, LVS, routing, antennas | clean | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations |
-| equivalence | proved | against synthesis proved; against the RTL proved but for 41 of 20,152 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the patched RTL proved but for 40 of 20,194 points (the predictor's accumulator), which rest on 20,000 random cycles |
-| ECO bounds | clock tree, macros, pins frozen; at most 300 moved | | pass: 375 cells added, 8 removed, 5 resized, 0 moved, 1,421 nets rerouted |
-| coverage | 90% lines and branches | 99.3% lines, 99.0% branches | 99.3% lines, 99.1% branches |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (r30; three equivalent survivors, below) | 29 of 30, 18 of 20 (r29, r31; the same three) |
-| power at the workload, typical | reported | 117.9 mW (r30), an estimate | 118.1 mW (r31), an estimate |
-| scan shift, four-state reset, pass-through, clocks (`make signoff-scripts`) | pass | pass | pass (`BUILD=build/gear`) |
+| Target | Specification | Base: layout r20, r21 / r30 (commit dc4395f / 1e1516e) | Gear: layout r23, r26 / r31 (commit ac491d9 / 1e1516e) | Metal: layout and `--record` r34 (commit e82f26e), `--release` r35 |
+|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS (`--record` r21, 30 passed; `--release` r30, 31 passed) | PASS (`--record` r26, 31 passed; `--release` r31, 32 passed) | PASS (`--record` r34, 31 passed; `--release` r35, RELEASE35) |
+| core clock, ss 100 C 1.60 V, 5% OCV, 0.36 ns uncertainty | setup slack at least 0 at 12.0 ns | +0.776 ns (func); +8.620 ns (shift, 40 ns) | +0.374 ns (func); +8.620 ns (shift) | +0.776 ns (func); +8.620 ns (shift) |
+| hold, every mode and corner, 50 ps uncertainty | at least 0 | +0.049 ns (ff) | +0.060 ns (ff) | +0.049 ns (ff) |
+| port budgets, skew at port registers | as the limits | pass; port skew 128 ps | pass; port skew 128 ps | pass; port skew 128 ps |
+| slew, capacitance, fanout | Liberty and SDC limits | pass | pass | pass |
+| SRAM input slew (project's own, `make sram-slew`) | at most 0.5 ns | 0.370 ns at ss | 0.370 ns at ss | 0.370 ns at ss |
+| clock slew at typical | at most 150 ps | 118 ps | 119 ps | 118 ps |
+| SRAM clock pins against their tile's mean flop arrival | within 150 ps | pass at every corner (`make clocks`) | pass (`make clocks BUILD=build/gear`) | pass (`make clocks BUILD=build/metal`) |
+| static IR drop, typical, 4 mW extra per SRAM | 3% per rail | 0.065% (1.16 mV), an estimate (typical-only SRAM Liberty) | 0.065%, an estimate | 0.065%, an estimate |
+| outline | die 5,291,000 to 5,291,200 um2 | 2,811.06 x 1,882.24 um (5,291,090 um2), 45.9% utilization at the floorplan | the same | the same |
+| cells | nearest 37,000 with `CHANNELS` set; at most 74,000 | 39,059 synthesized at `CHANNELS` = 4 | 39,087 synthesized (r26) | 38,942 synthesized (r34); layout cells as the base |
+| global-route overflow before detailed routing | 0 | 16 tracks, all on edges with free tracks (missed, below) | not rerouted globally | not rerouted globally |
+| throughput per channel, hop interval, records per hop | 83.33 Msps, 64 cycles, 1.0 | 83.333 Msps, 64, 1.0 | the same | the same |
+| DRC, LVS, routing, antennas | clean | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations |
+| equivalence | proved | against synthesis proved; against the RTL proved but for 41 of 20,152 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the patched RTL proved but for 40 of 20,194 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the patched RTL proved but for 40 of 20,155 points (the predictor's accumulator), which rest on 20,000 random cycles |
+| ECO bounds | clock tree, macros, pins frozen; at most 300 moved | | pass: 375 cells added, 8 removed, 5 resized, 0 moved, 1,421 nets rerouted | pass: 0 cells added, removed, resized or moved; 23 nets rerouted; via3, met4, via4 and met5 unchanged; masks changed: mcon, met1, via, met2, via2, met3 (`make metal-layers`) |
+| coverage | 90% lines and branches | 99.3% lines, 99.0% branches | 99.3% lines, 99.1% branches | 99.3% lines, 99.0% branches |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (r30; three equivalent survivors, below) | 29 of 30, 18 of 20 (r29, r31; the same three) | 29 of 30, 18 of 20 (r34; the same three) |
+| power at the workload, typical | reported | 117.9 mW (r30), an estimate | 118.1 mW (r31), an estimate | 117.9 mW (r34), an estimate |
+| scan shift, four-state reset, pass-through, clocks (`make signoff-scripts`) | pass | pass | pass (`BUILD=build/gear`) | pass (`BUILD=build/metal`); the slip seen flop is the one functional flop outside the chains |
 
-Both revisions' GDS, routed netlist and SPEF are built by `make` and by
-`make gear-eco` with `make gds views BUILD=build/gear`; their checksums are
-in runs r22 (base) and r27 (gear). Two builds of the base from clean
+The GDS, routed netlist and SPEF of the base and gear revisions are built by
+`make` and by `make gear-eco` with `make gds views BUILD=build/gear`; their
+checksums are in runs r22 (base) and r27 (gear), and those of the metal
+revision (`make metal-eco` with `make gds views BUILD=build/metal`) in r34. Two builds of the base from clean
 checkouts at 8 threads gave the same DEF and GDS, and two runs of the gear
 ECO stage on the same base database gave the same database, DEF, netlist and
 GDS (r26). A rebuild of both revisions from an empty build folder at commit
@@ -61,6 +64,32 @@ GDS (r26). A rebuild of both revisions from an empty build folder at commit
 (r32). The abstract LEF and the Liberty views of the three corners of
 each revision are committed under `views/` and proved equal to the rebuilt
 ones by each sign-off.
+
+![Metal change](doc/abiu_pca_metal_change.png)
+
+The metal change's neighbourhood in r34: the 23 rerouted nets over the dimmed
+layout between the hop clusters and the register gap, and the 11 spare cells
+used, outlined (`make metal-picture`, a generated file).
+
+## Closed in release 1.1
+
+- The metal revision (run record r34): `STATUS.SLIP_SEEN` specified in the
+  Interface, modelled and tested by the bench's run `slip_seen`, built from
+  11 spare cells of the hop clusters with no cell added, moved or resized,
+  routed on met1 to met3 with every other wire held, proved equal to the
+  resynthesized patched RTL and to the patched RTL, and signed off under
+  `--record` and `--release`. The masks that change are mcon, met1, via,
+  met2, via2 and met3, from a layer-by-layer comparison of the two GDS files
+  (`make metal-layers`, seen to fail on a copy with one cell moved).
+- The integration notes say how the `clk_core` tree is built and what sets
+  its 5.15 ns of insertion delay at ss (`make clock-tree` on the base release
+  layout): 13 to 15 cells from the pin to every flop at about 0.35 ns each,
+  with 0.19 ns of wire delay.
+- The unit map is drawn again from the released layout (`make unit-map`).
+- `make signoff` runs each revision's stages once: the flow's own stages are
+  defined for its build folder only, so the gear and metal builds no longer
+  gain them as prerequisites and no longer resynthesize or patch a second time.
+- Run record r24 speaks of the equivalence checker rather than naming it.
 
 ## Closed in release 1.0
 
@@ -93,8 +122,8 @@ Floorplan).
 
 The test command is `bash .ci/run`, which installs what it needs and runs
 `make ci`: the bench, coverage and mutants through `signoff run --only
-lock,design,bench,coverage,mutants`, the gear revision's bench on its patched
-sources, the flow through placement, the proof of
+lock,design,bench,coverage,mutants`, the gear and metal revisions' benches
+on their patched sources, the flow through placement, the proof of
 the placed netlist against the RTL, `signoff run --early` on the placed DEF,
 and the floorplan and scan target check with its failing cases.
 
@@ -103,11 +132,15 @@ and the floorplan and scan target check with its failing cases.
 `build/flow`. `make gear-sources gear-synth gear-eco gear-equiv` applies the
 gear change order to a copy of the sources, synthesizes it, patches the
 routed base database into `build/gear` and proves the result equal to the
-patched RTL; `make views BUILD=build/gear` writes its views. `make signoff`
-does all of this, runs the project's own scripts on both layouts (scan shift,
+patched RTL; `make views BUILD=build/gear` writes its views. `make
+metal-sources metal-synth metal-eco metal-equiv` does the same for the metal
+change, whose layout is the base's routed database with spare cells
+reconnected, and `make metal-layers metal-picture BUILD=build/metal` compares
+its GDS with the base's and draws the change. `make signoff` does all of
+this, runs the project's own scripts on the three layouts (scan shift,
 four-state reset state, clock report, SRAM slew, targets) and the whole
-sign-off of both configurations (`signoff/abiu_pca.toml`,
-`signoff/abiu_pca_gear.toml`).
+sign-off of the three configurations (`signoff/abiu_pca.toml`,
+`signoff/abiu_pca_gear.toml`, `signoff/abiu_pca_metal.toml`).
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools named in
@@ -121,10 +154,12 @@ the synthesis, layout, simulation and equivalence tools named in
 | `model/` | cycle-exact reference model and its helper package |
 | `tb/`, `tests/cases/` | self-checking top-level testbench and its inputs |
 | `constraints/` | SDC of the `func` and `shift` modes |
+| `eco/`, `designs/` | the gear and metal revisions' patches on the frozen sources, make rules and design descriptions |
+| `views/` | committed LEF and Liberty views of each revision |
 | `flow/` | the project's Tcl flow: setup, floorplan, power grid, scan, placement, clock tree, routing, ECO |
 | `scripts/` | the project's own checks and pictures |
 | `tools/` | everything that names the tools: make macros, synthesis script, notes |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configurations of the three revisions, locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and records |
 
@@ -169,4 +204,18 @@ the synthesis, layout, simulation and equivalence tools named in
   predictor's accumulator.
 - Power and IR drop rest on the SRAMs' typical-only Liberty and are
   estimates; the drop is fed at the block's met5 straps.
+- The metal revision's slip seen flop is a spare `dfxtp_1` without reset or
+  scan. It is cleared through gates from the synchronized reset, so
+  `clk_core` must run during the core reset, and it is the one functional flop
+  outside the scan chains, so its capture is not tested by scan.
+- The metal revision's sign-off keeps via3, met4, via4 and met5 frozen, not
+  li1: the new met1 contacts on spare pins count there as vias on li1,
+  although the GDS comparison finds the li1 mask unchanged.
+- The metal change's taps on existing nets were chosen by simulating the
+  base netlist and checking each tap exhaustively over its support, with
+  scripts kept outside the repository; the proofs of the sign-off (equiv and
+  rtl) stand for the result. A first run-start tap was wrong and was found by
+  those proofs (r34).
+- The clock tree's leaves drive about four flops each where the flow asks for
+  clusters of 20; the cause was not traced.
 - There is one level, so no flat timing across a hierarchy is needed.
