@@ -10,7 +10,7 @@
  
 --- a/tb/abiu_pca_tb_tests.svh
 +++ b/tb/abiu_pca_tb_tests.svh
-@@ -1019,3 +1019,187 @@
+@@ -1019,3 +1019,215 @@
      end
      reg_write_word(ADDR_GAINS, GAINS_RESET);
    endtask
@@ -158,6 +158,34 @@
 +    wait_records();
 +    check_statistics();
 +    check(statistics_slips[2] == 1, $sformatf("%0d slips on channel 2 in the stopped dwell", statistics_slips[2]));
++
++    // a slip whose record is dropped at a full FIFO still advances SLIPS and sets it. res_ready goes low only after
++    // the lead's records have left, because the first record gives the bench the run's time origin.
++    start_run();
++    expect_read(ADDR_STATUS, 32'h0000_0001, "STATUS after a run start");
++    level[1] += 40;
++    p = cycle + 10;
++    hop_at(p, lead++, zero, -1, 0);
++    p += HOP_SPACING;
++    hop_at(p, 71, code);
++    wait_cycle(p + 12);
++    ready_mode = 2;
++    p += 2 * HOP_SPACING;
++    hop_at(p, 71, code);
++    p += 2 * HOP_SPACING;
++    hop_at(p, 70, level);
++    p += 2 * HOP_SPACING;
++    hop_at(p, 71, code);
++    wait_cycles(20);
++    expect_read(ADDR_RECORDS_DROPPED, 32'd4, "RECORDS_DROPPED with res_ready low");
++    expect_read(ADDR_STATUS, 32'h0000_0019, "STATUS after a slip in a dropped record");
++    for (int c = 0; c < CHANNELS; c++)
++      expect_read(ADDR_STATISTICS + 16'(8 * c + 6), 32'(c == 1), $sformatf("SLIPS of channel %0d after a dropped slip on channel 1", c));
++    ready_mode = 0;
++    stop_run();
++    wait_records();
++    check_counters();
++    expect_read(ADDR_STATUS, 32'h0000_0010, "STATUS after the run has stopped");
 +
 +    // while stopped, a register-port reset and writes that have no effect leave it set
 +    to_half_ns();
