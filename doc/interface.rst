@@ -370,8 +370,11 @@ Run control
   cycle in which a record is produced with its slip flag, so that a channel's
   ``SLIPS`` counter advances. It is cleared at the end of every cycle in which
   the core is in reset, a run start is performed, or ``CLEAR`` runs
-  (``STATUS`` bit 2 is 1), and it holds otherwise. The clear wins over a slip
-  in the same cycle. A read returns the bit as it stands in the cycle in
+  (``STATUS`` bit 2 is 1), and it holds otherwise. A record dropped at a full
+  FIFO still counts, since its slip advances ``SLIPS``. The clear wins over a
+  slip in the same cycle, although records come only while a run is active or
+  closing, so a slip cannot meet a run start, ``CLEAR`` or a core reset in
+  operation. A read returns the bit as it stands in the cycle in
   which the read is performed.
 * ``SAMPLE_COUNT`` reads the count of the sample acting in the cycle in which
   the read is performed. It and ``MISSING_SAMPLES`` go on counting through the

@@ -217,6 +217,14 @@ the synthesis, layout, simulation and equivalence tools named in
   scripts kept outside the repository; the proofs of the sign-off (equiv and
   rtl) stand for the result. A first run-start tap was wrong and was found by
   those proofs (r34).
+- `SLIP_SEEN`'s rule that a clear wins over a slip in the same cycle cannot
+  be exercised, since slips come only while a run is active or closing, when
+  no run start, `CLEAR` or core reset meets them; a mutant that reversed it
+  would be equivalent. Whether a clear acts in its own cycle or the next one
+  cannot be seen at the register port either; the set cycle is checked
+  exactly. A second mutant draw on the metal sources (seed 2, outside the
+  sign-off) left base-logic survivors 4 and 21 (counter carries that a short
+  run cannot reach) and 32 (bit 1 of loop 3's integral term, not decided).
 - The clock tree's leaves drive about four flops each where the flow asks for
   clusters of 20; the cause was not traced.
 - There is one level, so no flat timing across a hierarchy is needed.
