@@ -33,3 +33,4 @@ r33,2026-12-23,9454e45,global_route_trial,0.531,0.000,0.058,1,,,
 r34,2026-12-24,e82f26e,signoff_metal,0.776,0.000,0.049,,0,2562005,57804
 r35,2026-12-24,3996a14,signoff_metal_release,0.776,0.000,0.049,,0,2562005,57804
 r36,2026-12-24,c47f97a,make_signoff,,,,,,,
+r37,2026-12-24,fd555a6,signoff_metal_release,0.776,0.000,0.049,,0,2562005,57804

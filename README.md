@@ -21,8 +21,9 @@ map of the released layout (`doc/abiu_pca_units.png`, `make unit-map` on the fin
 
 ## Results
 
-Release 1.1 is commit 3996a14 (tag `release-1.1`), on which the metal
-revision passes `signoff run --release` (r35). It adds a third revision, the metal revision, to the two of
+Release 1.1 is commit fd555a6 (tag `release-1.1`), on which the metal
+revision passes `signoff run --release` (r37), and `make signoff` signs off
+all three revisions from a clean checkout (r36). It adds a third revision, the metal revision, to the two of
 release 1.0 (commit 1e1516e, tag `release-1.0`), which stand as released. All
 three are built from the same frozen outline. The base revision is rebuilt by
 `make`; the gear revision is an ECO on the base's routed database (`make
@@ -31,9 +32,9 @@ metal only on the same database, made with 11 of its spare cells (`make
 metal-sources metal-synth metal-eco`). It adds `STATUS.SLIP_SEEN`, which the
 gear revision does not have. Run records are in [runs/](runs/).
 
-| Target | Specification | Base: layout r20, r21 / r30 (commit dc4395f / 1e1516e) | Gear: layout r23, r26 / r31 (commit ac491d9 / 1e1516e) | Metal: layout and `--record` r34 (commit e82f26e), `--release` r35 |
+| Target | Specification | Base: layout r20, r21 / r30 (commit dc4395f / 1e1516e) | Gear: layout r23, r26 / r31 (commit ac491d9 / 1e1516e) | Metal: layout and `--record` r34 (commit e82f26e), `--release` r35 / r37 (3996a14 / fd555a6) |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (`--record` r21, 30 passed; `--release` r30, 31 passed) | PASS (`--record` r26, 31 passed; `--release` r31, 32 passed) | PASS (`--record` r34, 31 passed; `--release` r35, 32 passed) |
+| sign-off verdict | SIGNOFF PASS | PASS (`--record` r21, 30 passed; `--release` r30, 31 passed) | PASS (`--record` r26, 31 passed; `--release` r31, 32 passed) | PASS (`--record` r34, 31 passed; `--release` r35 and r37, 32 passed) |
 | core clock, ss 100 C 1.60 V, 5% OCV, 0.36 ns uncertainty | setup slack at least 0 at 12.0 ns | +0.776 ns (func); +8.620 ns (shift, 40 ns) | +0.374 ns (func); +8.620 ns (shift) | +0.776 ns (func); +8.620 ns (shift) |
 | hold, every mode and corner, 50 ps uncertainty | at least 0 | +0.049 ns (ff) | +0.060 ns (ff) | +0.049 ns (ff) |
 | port budgets, skew at port registers | as the limits | pass; port skew 128 ps | pass; port skew 128 ps | pass; port skew 128 ps |
