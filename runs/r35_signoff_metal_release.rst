@@ -16,8 +16,8 @@ continuous integration run and changes no input of the sign-off.
 
 Every figure equals r34's: setup +0.776 ns at ss, hold +0.049 ns at ff, 23
 nets rerouted, no cell added, removed, resized or moved, 29 of 30 and 18 of 20
-mutants, 117.9 mW at the workload (an estimate). Release 1.1 is this commit
-(tag ``release-1.1``). The base and gear revisions keep their release 1.0
+mutants, 117.9 mW at the workload (an estimate). Release 1.1 was first set on this
+commit; it moved to fd555a6 with the final bench (r37). The base and gear revisions keep their release 1.0
 verdicts (r30 and r31 at 1e1516e); their sign-off inputs did not change.
 
 The continuous integration run on a clean clone of commit 3996a14, with an
