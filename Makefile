@@ -276,6 +276,38 @@ $(BUILD)/final/units.txt: $(FINAL_DB) scripts/unit_spread.tcl flow/lib/units.tcl
 $(BUILD)/final/$(TOP)_units.png: $(BUILD)/final/units.txt scripts/unit_map.py
 	python3 scripts/unit_map.py $< $(BUILD)/final/$(TOP).def $@
 
+# the clock tree of clk_core over the die of the final layout: a listing of its cells and sinks from the database (LEFs
+# and database alone), and the picture drawn from it; CLOCK_PICTURE_CLOCK names another clock port, whose files then
+# carry its name, and CLOCK_PICTURE_NAME the layout in the title (the block and database by default)
+.PHONY: clock-picture clock-picture-cases
+CLOCK_PICTURE_CLOCK ?= clk_core
+CLOCK_PICTURE_NAME ?=
+CLOCK_PICTURE := $(BUILD)/final/$(TOP)_$(if $(filter clk_core,$(CLOCK_PICTURE_CLOCK)),clock,$(CLOCK_PICTURE_CLOCK))_tree
+# the listing only reads the database, on one thread whatever THREADS is: the flow's stages count THREADS among their
+# inputs, so a lower THREADS on the command line would run them all again in build/flow
+CLOCK_DUMP = $(subst -threads $(THREADS),-threads 1,$(LAYOUT))
+clock-picture: $(CLOCK_PICTURE).png
+$(CLOCK_PICTURE).txt: $(FINAL_DB) scripts/clock_dump.tcl
+	DUMP_DB=$(BUILD)/final/$(TOP).odb DUMP_CLOCK=$(CLOCK_PICTURE_CLOCK) DUMP_OUT=$@.new \
+	$(CLOCK_DUMP) scripts/clock_dump.tcl > $(CLOCK_PICTURE).log 2>&1 \
+	    || { grep '^clock picture:' $(CLOCK_PICTURE).log || tail -5 $(CLOCK_PICTURE).log; exit 1; }
+	grep '^clock picture:' $(CLOCK_PICTURE).log && mv $@.new $@
+$(CLOCK_PICTURE).png: $(CLOCK_PICTURE).txt scripts/clock_picture.py scripts/die_picture.py
+	$(PYTHON_EXE) scripts/clock_picture.py $< -o $@ $(if $(CLOCK_PICTURE_NAME),--name '$(CLOCK_PICTURE_NAME)')
+
+# the listing, seen to fail on a clock that the layout does not have, and the picture on a listing cut short
+clock-picture-cases: $(CLOCK_PICTURE).txt
+	mkdir -p $(BUILD)/cases
+	if DUMP_DB=$(BUILD)/final/$(TOP).odb DUMP_CLOCK=clk_scan DUMP_OUT=$(BUILD)/cases/clock_picture_name.txt \
+	    $(CLOCK_DUMP) scripts/clock_dump.tcl > $(BUILD)/cases/clock_picture_name.log 2>&1; then \
+	    echo "clock picture: the listing was written for clk_scan"; exit 1; fi
+	grep 'clock picture: FAIL  no clock port clk_scan' $(BUILD)/cases/clock_picture_name.log
+	head -n -1 $< > $(BUILD)/cases/clock_picture_cut.txt
+	if $(PYTHON_EXE) scripts/clock_picture.py $(BUILD)/cases/clock_picture_cut.txt -o $(BUILD)/cases/clock_picture_cut.png \
+	    > $(BUILD)/cases/clock_picture_cut.log 2>&1; then \
+	    echo "clock picture: drawn from a cut listing"; exit 1; fi
+	grep 'clock picture: FAIL  .* has no end line' $(BUILD)/cases/clock_picture_cut.log
+
 # tables of the integration notes: pins from the abstract, port timing from the timing models and insertion delays from
 # the clock reports; TABLE_VIEWS and TABLE_CLOCKS may name other folders
 TABLE_VIEWS ?= $(VIEWS)
