@@ -48,6 +48,35 @@ metal-equiv:
 	@test -f $(METAL)/final/$(TOP).v || { echo "metal-equiv: run make metal-eco first"; exit 1; }
 	$(call prove_equal,$(METAL)/final/$(TOP).v,$(METAL)/equiv)
 
+# the patch's taps, each against its intended function from the patched RTL over every assignment of its support
+# (its fan-in cone back to flops, ports, tie cells and macros) in the base's routed netlist, from which the ECO starts
+METAL_TAP_NETLIST ?= $(METAL_BASE)/$(TOP).v
+METAL_TAP_CHECK = $(PYTHON_EXE) scripts/tap_check.py --netlist $(METAL_TAP_NETLIST) --liberty $(TYPICAL_LIB) \
+    --patch eco/metal/metal_patch.tcl --rtl rtl
+.PHONY: metal-taps metal-taps-cases
+metal-taps: $(METAL)/taps/taps.txt
+$(METAL)/taps/taps.txt: $(wildcard $(METAL_TAP_NETLIST)) scripts/tap_check.py eco/metal/metal_patch.tcl \
+    rtl/abiu_pca_pkg.sv rtl/reg_file.sv
+	@test -f $(METAL_TAP_NETLIST) || { echo "metal-taps: no base netlist $(METAL_TAP_NETLIST)"; exit 1; }
+	@mkdir -p $(dir $@)
+	$(METAL_TAP_CHECK) > $@.new 2>&1 || { cat $@.new; exit 1; }
+	grep '^metal taps:' $@.new && mv $@.new $@
+
+# the check, seen to fail with the first run start tap, net9518, which lacks the write data and running terms, and
+# with a bound on the support below the largest support, which it must not enumerate
+metal-taps-cases: $(METAL)/taps/taps.txt
+	@mkdir -p $(METAL)/cases
+	if $(METAL_TAP_CHECK) --tap run_start=net9518 > $(METAL)/cases/run_start_net9518.log 2>&1; then \
+	    echo "run start tap net9518: the check passed"; exit 1; fi
+	grep -q '^metal taps: FAIL  run_start  *net9518  *differs from run_start' $(METAL)/cases/run_start_net9518.log \
+	    || { echo "run start tap net9518: no FAIL line for the tap"; cat $(METAL)/cases/run_start_net9518.log; exit 1; }
+	grep -E '^metal taps: (FAIL|      run_start:)' $(METAL)/cases/run_start_net9518.log
+	if $(METAL_TAP_CHECK) --max-support 24 > $(METAL)/cases/tap_bound.log 2>&1; then \
+	    echo "support bound 24: the check passed"; exit 1; fi
+	grep -q '^metal taps: FAIL  register_bit4 .* exceeds 24; not enumerated' $(METAL)/cases/tap_bound.log \
+	    || { echo "support bound 24: no FAIL line for register_bit4"; cat $(METAL)/cases/tap_bound.log; exit 1; }
+	grep '^metal taps: FAIL' $(METAL)/cases/tap_bound.log
+
 # the masks that the change touches, from the two GDS files; every other layer and every cell placement must be equal
 METAL_MASKS := mcon,met1,via,met2,via2,met3
 .PHONY: metal-layers metal-layers-cases
