@@ -484,3 +484,4 @@ clean:
 	rm -rf $(BUILD)
 include eco/gear/gear.mk
 include eco/metal/metal.mk
+include flow/abiu_pca_b/revision_b.mk

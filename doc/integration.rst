@@ -171,6 +171,99 @@ pass-through's first valid flop.
      - 2.821
      - 2.885
 
+Clock tree, revision B
+----------------------
+
+Revision B is the base revision laid out again from the same placed database
+with a ``clk_core`` tree built to the plan below rather than by the tree
+builder's own choice of topology. The function, pins, ports, macros and
+placement of the logic are those of the base revision (revision A). The
+tree is built by ``flow/abiu_pca_b/tree.tcl`` with the settings of
+``flow/abiu_pca_b/settings.tcl``.
+
+The plan starts from what limits the base tree. Its top levels fan out by two,
+so reaching 6,324 flops from one root takes 13 to 15 cells at about 0.35 ns
+each. A ``clkbuf_16`` at the slow corner takes about 0.45 ns with 100 fF on
+its output and about 0.75 ns with 400 fF, while the wire of the clock nets is
+almost free of delay (1 mm of met3 adds about 70 ps). A shallow tree of well
+loaded buffers is therefore faster than a deep tree of lightly loaded ones,
+and it has fewer cells to switch.
+
+Every register is the same number of cells below the pin, so the tree is
+balanced by its structure, with loads matched within each level:
+
+.. list-table:: Planned levels of ``clk_core``, from the pin to the registers
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Level
+     - Cell
+     - Plan
+   * - Pin buffer
+     - ``clkbuf_16``
+     - Beside the pin in the south pin gap, driving the 1.4 mm trunk to the
+       centre of the loop band.
+   * - Root
+     - ``clkbuf_16``
+     - The root at the centre of the loop band and one copy beside it, both
+       on the trunk, each driving at most 400 fF.
+   * - Upper branches
+     - ``clkbuf_16``
+     - One or two levels, each buffer at the centre of its inputs, driving at
+       most eight inputs on at most 400 fF.
+   * - Branch or gate
+     - ``clkbuf_16`` or ``sdlclkp_4``
+     - Over the free-running leaves, a buffer drives at most eight leaves on
+       250 fF. Over a gate's leaves stands the gate itself, at the centre of
+       its leaves, so that the gate's branch carries its own buffers. Where a
+       gate's leaves need more than 90 fF or six leaf buffers, the gate is
+       copied, each copy on the same enable and test enable.
+   * - Leaf
+     - ``clkbuf_8``
+     - At most 32 registers or SRAM clock pins of one domain on at most
+       120 fF, placed at their centre.
+
+The leaf's load follows from the 150 ps clock slew allowed at the register
+pins at the typical corner. A ``clkbuf_8`` reaches 150 ps at about 120 fF
+there, which is 32 flops (1.7 to 2.4 fF each) on about 300 um of wire. The
+loads are estimated from a minimum spanning tree over each group's pins at
+0.2 fF/um. The 16 SRAM clock pins join the leaves of the flops around them
+and so arrive with their tile. The spare flops of the spare clusters remain
+sinks, so that a later metal change can use them.
+
+A trial of the plan on the base's placed database, timed with placement
+parasitics at the slow corner, gave the estimate that the layout is judged
+against:
+
+.. list-table:: Estimate of ``clk_core`` against revision A
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Revision A (released)
+     - Revision B, estimate
+   * - Cells from the pin to a register
+     - 13 to 15
+     - 7, one of them a gate where there is one
+   * - Buffers under the root
+     - 1,751
+     - about 490
+   * - Registers per leaf buffer
+     - 4.4
+     - about 14.5
+   * - Clock gates
+     - 33
+     - about 80, with their copies
+   * - Insertion delay at slow, median
+     - 5.15 ns (routed)
+     - about 3.6 ns (placement parasitics)
+   * - Clock power at the workload, typical
+     - 10.13 mW
+     - about 25% lower
+
+The skew is bounded by the routed repair of the base flow (0.15 ns), which
+evens the routed tree out as it does in the base.
+
 Timing budgets at the boundary
 ------------------------------
 
