@@ -340,6 +340,41 @@ foreach clock $clocks {
     say [format "%s at %s, insertion delay %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" $clock $corner \
         [lindex $sorted 0] [lindex $sorted end] [mean $times] [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
 
+    # leaves: how many flops each drives, and how far apart they lie (half perimeter of their box)
+    set leaf_flops [dict create]
+    foreach sink $flop_totals {
+        lassign [split [lindex $sink 0] /] flop
+        dict lappend leaf_flops [lindex $sink 2] [centre [$block findInst $flop]]
+    }
+    set bins {1 5 10 15 20 25}
+    set counts [dict create]
+    set spans {}
+    set gated 0
+    dict for {leaf places} $leaf_flops {
+        set size [llength $places]
+        set bin [lindex $bins 0]
+        foreach edge $bins {
+            if {$size >= $edge} { set bin $edge }
+        }
+        dict incr counts $bin
+        set xs [lmap place $places {lindex $place 0}]
+        set ys [lmap place $places {lindex $place 1}]
+        lappend spans [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[is_gate [dict get $cells $leaf master]]} { incr gated }
+        set parent [dict get $cells $leaf parent]
+        while {$parent ne "" && ![is_gate [dict get $cells $parent master]]} {
+            set parent [dict get $cells $parent parent]
+        }
+        if {$parent ne ""} { incr gated }
+    }
+    set spans [lsort -real $spans]
+    say [format "%s leaves: %s; flops of a leaf span %.0f um at the median, %.0f um at the 90th percentile; %d leaves behind a clock gate" \
+        $clock [join [lmap edge $bins {
+            set next [lindex $bins [expr {[lsearch $bins $edge] + 1}]]
+            format "%d drive %s" [expr {[dict exists $counts $edge] ? [dict get $counts $edge] : 0}] \
+                [expr {$next eq "" ? "$edge or more" : ($next - 1 == $edge ? $edge : "$edge to [expr {$next - 1}]")}]
+        }] ", "] [lindex $spans [expr {[llength $spans] / 2}]] [lindex $spans [expr {[llength $spans] * 9 / 10}]] $gated]
+
     # levels: what each holds, and what each adds on the way down
     set fanout [dict create]
     foreach name $order {
