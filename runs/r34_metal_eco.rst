@@ -61,7 +61,8 @@ reset tree), ``net26989`` (the inverted ``STATUS`` address decode),
 ``net9545`` (register read outside the statistics window and the data state)
 and ``_02913_`` (a term of read data bit 4). Each was found by simulating the
 base netlist against its intended function, chosen near the clusters and
-without met4 wiring, and checked exhaustively over its support. The first
+without met4 wiring, and checked exhaustively over its support (the check
+is committed since as ``make metal-taps``, run record r39). The first
 run start tap, ``net9518``, lay before the write data and running terms
 (random patterns had missed that), and the sign-off's register comparison
 found it. The register-read term was first taken at ``net18781``, which
