@@ -417,7 +417,7 @@ pass-cases: $(SIGNOFF_SCRIPTS)/targets.log
 signoff-scripts: $(SIGNOFF_SCRIPTS)/scan_shift.log $(SIGNOFF_SCRIPTS)/reset_state.log $(SIGNOFF_SCRIPTS)/targets.log clocks \
     sram-slew scan-cases pass-cases clock-cases slew-cases
 
-# the whole sign-off of the three revisions, from a rebuild of every result, and the project's own scripts
+# the whole sign-off of the four revisions, from a rebuild of every result, and the project's own scripts
 signoff: views signoff-scripts
 	$(SIGNOFF) --out build/signoff_full
 	$(MAKE) gear-sources
@@ -428,6 +428,9 @@ signoff: views signoff-scripts
 	$(MAKE) metal-synth metal-eco metal-equiv
 	$(MAKE) gds views signoff-scripts metal-layers metal-layers-cases metal-reset-cases BUILD=$(METAL)
 	signoff run signoff/$(TOP)_metal.toml --out build/signoff_metal
+	$(MAKE) b-layout
+	$(MAKE) gds views signoff-scripts clock-tree BUILD=$(REVISION_B)
+	signoff run signoff/$(TOP)_b.toml --out build/signoff_b
 
 # floorplan and scan targets
 check: $(BUILD)/place/$(TOP).odb

@@ -229,3 +229,24 @@ Runs named ``test=...`` are runs of the top-level testbench.
      - The gear bench (``test=gear`` and its ringing part), ``make
        gear-equiv``, ``signoff run signoff/abiu_pca_gear.toml --only
        equiv,rtl`` (r25) and the whole gear sign-off r26.
+   * - The base revision's ``clk_core`` tree, built by the tree builder's own
+       choice, has 1,751 buffers for 6,324 flops. Its 1,432 leaf buffers
+       drive 4.4 flops each where the flow asks for clusters of 20, every flop
+       is 13 to 15 cells below the pin, and the insertion delay is 5.15 ns at
+       the slow corner, 43% of the period (run record r38).
+     - moderate (clock power and the chip's clock balance, no fault of
+       function)
+     - A leaf may gather only the flops of its own domain within the cluster
+       diameter of 60 um, where a gated domain's flops lie 4 or 5 together,
+       and the builder joins the top of the tree in twos and pads the gated
+       branches to the free-running ones (r38). Revision B builds the tree to
+       the plan in the integration notes (Clock tree, revision B): leaves of
+       up to 32 registers bounded by their load rather than a diameter, each
+       gate over its own leaves and copied where needed, branches of up to
+       eight on up to 400 fF, six cells from the pin to every register,
+       balanced by sizing on the placement's and the global routes'
+       parasitics. The base revision keeps its tree, since the gear and
+       metal revisions are ECOs on it.
+     - ``make clock-tree BUILD=build/b`` (14.7 registers per leaf, six cells
+       from the pin, run record r40) and the whole sign-off of revision B
+       (``signoff/abiu_pca_b.toml``, run record r41).

@@ -18,6 +18,6 @@ run again at commit fd555a6, from a clean worktree on the layout of r34:
 Every figure equals r34's: setup +0.776 ns at ss, hold +0.049 ns at ff, 23
 nets rerouted, coverage 99.3% of lines and 99.0% of branches, 29 of 30 and 18
 of 20 mutants (the survivors 22, 104 and 108), 117.9 mW at the workload (an
-estimate). Release 1.1 is this commit (tag ``release-1.1``), in place of
+estimate). Release 1.1 is this commit, in place of
 3996a14 (r35). The continuous integration run on a clean clone of fd555a6,
 with an empty home folder, passed in about 20 minutes.

@@ -75,9 +75,32 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 
-# the gates' enables reach their copies; then setup and hold as in the base
+estimate_parasitics -placement
+report_arrivals clk_core
+report_arrivals clk_reg
+balance_tree clk_core
+balance_tree clk_reg
+trim_macro_leaves clk_core
+report_arrivals clk_core
+report_arrivals clk_reg
+
+# the gates' enables reach their copies; the trees are held meanwhile, since their loads are set by the plan
+set held_cells {}
+set held_nets {}
+foreach clock {clk_core clk_reg} {
+    lassign [tree_objects $clock] cells nets
+    lappend held_cells {*}[lmap inst $cells {$inst getName}]
+    lappend held_nets {*}[lmap net $nets {$net getName}]
+}
+set_dont_touch [get_cells $held_cells]
+set_dont_touch [get_nets $held_nets]
 estimate_parasitics -placement
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+unset_dont_touch [get_cells $held_cells]
+unset_dont_touch [get_nets $held_nets]
+foreach clock {clk_core clk_reg} {
+    set_dont_touch [get_cells [list ${clock}_pin* ${clock}_root*]]
+}
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap

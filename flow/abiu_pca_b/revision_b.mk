@@ -23,17 +23,18 @@ $(REVISION_B)/cts/$(TOP).odb: $(REVISION_B)/cts/inputs
 	BUILD=$(REVISION_B) $(call layout,flow/abiu_pca_b/cts.tcl,$(REVISION_B)/cts/layout.log)
 	grep -E '^(tree|cts):' $(REVISION_B)/cts/layout.log
 
-# global and detailed routing, and the routed repair, by the base's own stage scripts
+# global routing, the trees balanced again on it, detailed routing
 b-route: $(REVISION_B)/route/$(TOP).odb
 $(REVISION_B)/route/inputs: FORCE $(REVISION_B)/cts/$(TOP).odb
-	$(call inputs,$(REVISION_B)/cts/$(TOP).odb $(FLOW_LIB) $(SETUP) flow/abiu_pca/route.tcl $(REVISION_B_SETTINGS) $(SDC_FILES),$(THREADS))
+	$(call inputs,$(REVISION_B)/cts/$(TOP).odb $(FLOW_LIB) $(SETUP) flow/abiu_pca_b/route.tcl $(REVISION_B_FILES) $(SDC_FILES),$(THREADS))
 $(REVISION_B)/route/$(TOP).odb: $(REVISION_B)/route/inputs
-	BUILD=$(REVISION_B) FLOW_SETTINGS=$(REVISION_B_SETTINGS) $(call layout,flow/lib/route.tcl,$(REVISION_B)/route/layout.log)
-	grep -E '^route:' $(REVISION_B)/route/layout.log
+	BUILD=$(REVISION_B) $(call layout,flow/abiu_pca_b/route.tcl,$(REVISION_B)/route/layout.log)
+	grep -E '^(tree|route):' $(REVISION_B)/route/layout.log
 
+# the base's routed repair, with the SRAM clock pins trimmed on the routed extraction ahead of it
 b-final: $(REVISION_B)/final/$(TOP).odb
 $(REVISION_B)/final/inputs: FORCE $(REVISION_B)/route/$(TOP).odb
-	$(call inputs,$(REVISION_B)/route/$(TOP).odb $(FLOW_LIB) $(SETUP) flow/abiu_pca/eco.tcl $(REVISION_B_SETTINGS) $(SDC_FILES),$(THREADS))
+	$(call inputs,$(REVISION_B)/route/$(TOP).odb $(FLOW_LIB) $(SETUP) flow/abiu_pca/eco.tcl flow/abiu_pca_b/final.tcl $(REVISION_B_FILES) $(SDC_FILES),$(THREADS))
 $(REVISION_B)/final/$(TOP).odb: $(REVISION_B)/final/inputs
-	BUILD=$(REVISION_B) FLOW_SETTINGS=$(REVISION_B_SETTINGS) $(call layout,flow/lib/eco.tcl,$(REVISION_B)/final/layout.log)
-	grep -E '^eco:' $(REVISION_B)/final/layout.log
+	BUILD=$(REVISION_B) $(call layout,flow/abiu_pca_b/final.tcl,$(REVISION_B)/final/layout.log)
+	grep -E '^(tree|eco):' $(REVISION_B)/final/layout.log

@@ -31,14 +31,23 @@ proc is_clock_gate {inst} {
     return [string match *dlclkp* [[$inst getMaster] getName]]
 }
 
+proc is_tree_cell {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match *clkbuf* $master] || [string match *clkdlybuf* $master] || [is_clock_gate $inst]}]
+}
+
 proc span {points} {
     set xs [lmap point $points {lindex $point 1}]
     set ys [lmap point $points {lindex $point 2}]
     return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
 }
 
-# length of a minimum spanning tree over the points and their centre (dbu), as an estimate of a net's wire
+# length of a minimum spanning tree over the points and their centre (dbu), or the driver's place where it is fixed,
+# as an estimate of a net's wire
+set tree_anchor {}
+
 proc spanning_length {points} {
+    global tree_anchor
     set sum_x 0
     set sum_y 0
     foreach point $points {
@@ -46,6 +55,9 @@ proc spanning_length {points} {
         set sum_y [expr {$sum_y + [lindex $point 2]}]
     }
     set nodes [list [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]]
+    if {[llength $tree_anchor]} {
+        set nodes [list $tree_anchor]
+    }
     foreach point $points {
         lappend nodes [lrange $point 1 2]
     }
@@ -117,7 +129,7 @@ proc drive_group {block group master name} {
     set height [[$inst getMaster] getHeight]
     $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
     foreach sink $group {
         set iterm [lindex $sink 0]
@@ -128,6 +140,40 @@ proc drive_group {block group master name} {
     return [list [$inst findITerm A] $x $y [pin_load [$inst findITerm A]]]
 }
 
+# groups of the top level, each driven from the root's place
+proc root_groups {root inputs} {
+    global tree_anchor tree_root_size tree_root_load
+    set tree_anchor [centre_of $root]
+    set groups [split_groups $inputs $tree_root_size $tree_root_load]
+    set tree_anchor {}
+    return $groups
+}
+
+# the cells and nets of a clock's tree, from its port through buffers and gates
+proc tree_objects {clock} {
+    set cells {}
+    set nets {}
+    set queue [list [[[ord::get_db_block] findBTerm $clock] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![is_tree_cell $inst]} continue
+            lappend cells $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return [list $cells $nets]
+}
+
 # a copy of a clock gate on the same enables, placed at x y, with an output net of its own
 proc clone_gate {gate name x y} {
     set block [ord::get_db_block]
@@ -135,7 +181,7 @@ proc clone_gate {gate name x y} {
     foreach pin {GATE SCE} {
         [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
     [$clone findITerm GCLK] connect $net
     return $clone
@@ -156,21 +202,25 @@ proc place_at_centre {inst group} {
 }
 
 # the tree of one clock under its root net: leaf buffers over clusters of registers and SRAM pins in each domain (the
-# root's own and each gate's); over the root's leaves a level of branch buffers, and over each gate's leaves the gate
-# itself, copied where its leaves are more than one gate can drive; then levels of branch buffers up to the root, so
-# that every register is the same number of cells below the root
+# root's own and each gate's) and a level of branch buffers over them; over the root's branches one more level, and
+# over each gate's branches the gate itself, copied where its branches are more than one gate can drive, so that the
+# gate's branch carries its buffers; then levels of branch buffers up to the root, so that every register is the same
+# number of cells below the root
 proc build_planned_tree {clock root_net} {
     global tree_leaf_size tree_leaf_load tree_branch_size tree_branch_load tree_upper_load tree_root_size tree_root_load tree_roots tree_gate_size tree_gate_load
-    global tree_leaf_buffer tree_small_leaf_buffer tree_small_leaf_size tree_branch_buffer tree_gate_cell
+    global tree_leaf_buffer tree_branch_buffer tree_gate_cell
     set block [ord::get_db_block]
 
     # domains: the root's registers, and behind each gate its own
     set gates {}
     set root_sinks {}
+    set macro_sinks {}
     foreach sink [net_sinks $root_net] {
         set inst [[lindex $sink 0] getInst]
         if {[is_clock_gate $inst]} {
             lappend gates $inst
+        } elseif {[[$inst getMaster] isBlock]} {
+            lappend macro_sinks $sink
         } else {
             lappend root_sinks $sink
         }
@@ -188,22 +238,38 @@ proc build_planned_tree {clock root_net} {
     set clones 0
     dict for {net sinks} $domains {
         set inputs {}
-        foreach group [split_groups $sinks $tree_leaf_size $tree_leaf_load] {
-            set master [expr {[llength $group] <= $tree_small_leaf_size ? $tree_small_leaf_buffer : $tree_leaf_buffer}]
-            set input [drive_group $block $group $master ${clock}_leaf_[incr index]]
+        set groups [split_groups $sinks $tree_leaf_size $tree_leaf_load]
+
+        # each SRAM clock pin on a leaf of its own, which is then trimmed to the registers' arrival
+        if {$net eq $root_net} {
+            foreach sink $macro_sinks {
+                lappend groups [list $sink]
+            }
+        }
+        foreach group $groups {
+            set input [drive_group $block $group $tree_leaf_buffer ${clock}_leaf_[incr index]]
             [lindex $input 0] connect $net
             lappend inputs $input
             incr leaves
             incr registers [llength $group]
         }
+        # a level of branch buffers over the leaves of each domain
+        set branches {}
+        foreach group [split_groups $inputs $tree_branch_size $tree_branch_load] {
+            set input [drive_group $block $group $tree_branch_buffer ${clock}_branch2_[incr index]]
+            [lindex $input 0] connect $net
+            lappend branches $input
+        }
+
+        # the root's branches under one more level, to stand as deep as the gates' branches
         if {$net eq $root_net} {
-            foreach group [split_groups $inputs $tree_branch_size $tree_branch_load] {
-                lappend branch_inputs [drive_group $block $group $tree_branch_buffer ${clock}_branch2_[incr index]]
+            foreach group [split_groups $branches $tree_branch_size $tree_upper_load] {
+                lappend branch_inputs [drive_group $block $group $tree_branch_buffer ${clock}_branch3_[incr index]]
             }
             continue
         }
 
-        # the gate and its copies, each at the centre of its leaves
+        # the gate and its copies, each at the centre of its branches
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set gate [$iterm getInst]
@@ -211,7 +277,7 @@ proc build_planned_tree {clock root_net} {
         }
         $gate swapMaster [[ord::get_db] findMaster $tree_gate_cell]
         set copy 0
-        foreach group [split_groups $inputs $tree_gate_size $tree_gate_load] {
+        foreach group [split_groups $branches $tree_gate_size $tree_gate_load] {
             if {$copy == 0} {
                 set driver $gate
             } else {
@@ -233,8 +299,9 @@ proc build_planned_tree {clock root_net} {
 
     # branch levels up to the root, each over the level below; where the level below lies too far apart for the load
     # that a buffer may drive, the limit is raised until the level has fewer inputs than the one below
-    set level 2
-    while {[llength [split_groups $branch_inputs $tree_root_size $tree_root_load]] > $tree_roots} {
+    set level 3
+    set root [[lindex [lmap iterm [$root_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+    while {[llength [root_groups $root $branch_inputs]] > $tree_roots} {
         incr level
         set inputs {}
         set load $tree_upper_load
@@ -252,10 +319,9 @@ proc build_planned_tree {clock root_net} {
     }
 
     # the root and its copies beside it on the trunk, one for each group of the top level
-    set root [[lindex [lmap iterm [$root_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
     set trunk [[$root findITerm A] getNet]
     set copy 0
-    foreach group [split_groups $branch_inputs $tree_root_size $tree_root_load] {
+    foreach group [root_groups $root $branch_inputs] {
         if {$copy == 0} {
             set net $root_net
         } else {
@@ -263,7 +329,7 @@ proc build_planned_tree {clock root_net} {
             $twin setLocation {*}[$root getLocation]
             $twin setPlacementStatus PLACED
             [$twin findITerm A] connect $trunk
-            set net [odb::dbNet_create $block [$root getName]_copy$copy]
+            set net [odb::dbNet_create $block [$root getName]_copy${copy}_clock]
             $net setSigType CLOCK
             [$twin findITerm X] connect $net
         }
@@ -275,4 +341,297 @@ proc build_planned_tree {clock root_net} {
         incr copy
     }
     puts "tree: $clock has $copy root buffers on its trunk, [expr {$level + 1}] cells from the trunk to a register"
+}
+
+# spread of a clock's arrival at its registers and SRAM clock pins, latest corner, rising edge
+proc report_arrivals {clock} {
+    set values {}
+    lassign [tree_objects $clock] cells nets
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_tree_cell $inst]} continue
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            if {$pin eq ""} continue
+            lappend values [get_property $pin arrival_max_rise]
+        }
+    }
+    set values [lsort -real $values]
+    set count [llength $values]
+    puts [format "tree: %s arrives at %d pins from %.3f to %.3f ns, median %.3f, middle 90%% from %.3f to %.3f ns" $clock \
+        $count [lindex $values 0] [lindex $values end] [lindex $values [expr {$count / 2}]] \
+        [lindex $values [expr {$count / 20}]] [lindex $values [expr {$count * 19 / 20}]]]
+}
+
+# cells of a clock's tree by their depth below the pin buffer
+proc tree_levels {clock} {
+    set levels [dict create]
+    set block [ord::get_db_block]
+    set pin_net [[$block findBTerm $clock] getNet]
+    set queue [list [list $pin_net 0]]
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] net depth
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![is_tree_cell $inst]} continue
+            dict lappend levels $depth $inst
+            set output [$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "X"}]]
+            lappend queue [list [$output getNet] [expr {$depth + 1}]]
+        }
+    }
+    return $levels
+}
+
+proc cell_input {inst} {
+    return [get_pins [$inst getName]/[expr {[is_clock_gate $inst] ? "CLK" : "A"}]]
+}
+
+# the register and SRAM clock pins below a tree cell
+proc cell_sinks {inst} {
+    set sinks {}
+    set queue [list [[$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "X"}]] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set sink [$iterm getInst]
+            if {[is_tree_cell $sink]} {
+                lappend queue [[$sink findITerm [expr {[is_clock_gate $sink] ? "GCLK" : "X"}]] getNet]
+            } else {
+                lappend sinks [get_pins [$sink getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $sinks
+}
+
+# mean delay from a tree cell's input to the registers below it
+proc subtree_delay {inst sinks} {
+    set sum 0.0
+    foreach pin $sinks {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $sinks] - [get_property [cell_input $inst] arrival_max_rise]}]
+}
+
+proc cell_sizes {inst leaf_level} {
+    global tree_buffer_sizes tree_leaf_sizes tree_gate_sizes
+    if {[is_clock_gate $inst]} {
+        return $tree_gate_sizes
+    }
+    return [expr {$leaf_level ? $tree_leaf_sizes : $tree_buffer_sizes}]
+}
+
+proc output_slew {inst} {
+    set output [expr {[is_clock_gate $inst] ? "GCLK" : "X"}]
+    return [get_property [get_pins [$inst getName]/$output] slew_max_rise]
+}
+
+# the tree cells that a tree cell drives
+proc tree_children {inst} {
+    set children {}
+    foreach iterm [[$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "X"}]] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [is_tree_cell [$iterm getInst]]} {
+            lappend children [$iterm getInst]
+        }
+    }
+    return $children
+}
+
+# slows the cells below a tree cell by up to the given delay, each to the slowest size that stays within it, and
+# passes what a cell still lacks further down; returns the number of cells resized
+proc absorb_delay {inst lack} {
+    global tree_balance_tolerance tree_leaf_slew tree_branch_slew
+    set resized 0
+    foreach child [tree_children $inst] {
+        if {[$child isDoNotTouch]} continue
+        set sinks [cell_sinks $child]
+        set leaf [expr {![llength [tree_children $child]]}]
+        set sizes [cell_sizes $child $leaf]
+        set slew_limit [expr {$leaf ? $tree_leaf_slew : $tree_branch_slew}]
+        set before [subtree_delay $child $sinks]
+        set original [[$child getMaster] getName]
+        foreach size $sizes {
+            if {$size eq $original} break
+            $child swapMaster [[ord::get_db] findMaster $size]
+            if {[subtree_delay $child $sinks] <= $before + $lack && [output_slew $child] <= $slew_limit} {
+                incr resized
+                break
+            }
+            $child swapMaster [[ord::get_db] findMaster $original]
+        }
+        set still [expr {$before + $lack - [subtree_delay $child $sinks]}]
+        if {$still > $tree_balance_tolerance} {
+            incr resized [absorb_delay $child $still]
+        }
+    }
+    return $resized
+}
+
+# each level's cells are sized, from the leaves up, to the slowest size whose delay to the registers below stays within
+# the level's target: the delay that the strongest size reaches at the level's given share, so that branches lighter
+# than the level's heavier ones stop arriving early; leaves also keep their slew at the registers
+proc balance_tree {clock} {
+    global tree_balance_share tree_balance_tolerance tree_leaf_slew tree_branch_slew tree_buffer_sizes tree_leaf_sizes \
+        tree_gate_sizes
+    set levels [tree_levels $clock]
+    set resized 0
+    foreach depth [lsort -integer -decreasing [dict keys $levels]] {
+        if {$depth == 0} continue
+        set cells [lmap inst [dict get $levels $depth] {
+            expr {[$inst isDoNotTouch] ? [continue] : $inst}
+        }]
+        if {![llength $cells]} continue
+        set leaf_level [expr {$depth == [lindex [lsort -integer -decreasing [dict keys $levels]] 0]}]
+
+        # fastest delay of each cell, at its strongest size
+        set fastest {}
+        set sink_lists {}
+        foreach inst $cells {
+            set sizes [cell_sizes $inst $leaf_level]
+            $inst swapMaster [[ord::get_db] findMaster [lindex $sizes end]]
+            lappend sink_lists [cell_sinks $inst]
+        }
+        foreach inst $cells sinks $sink_lists {
+            lappend fastest [subtree_delay $inst $sinks]
+        }
+        set sorted [lsort -real $fastest]
+        set target [lindex $sorted [expr {min([llength $sorted] - 1, int($tree_balance_share * [llength $sorted]))}]]
+
+        foreach inst $cells fast $fastest sinks $sink_lists {
+            if {$fast >= $target} continue
+            set sizes [cell_sizes $inst $leaf_level]
+            set strongest [lindex $sizes end]
+            foreach size [lrange $sizes 0 end-1] {
+                $inst swapMaster [[ord::get_db] findMaster $size]
+                set slew_limit [expr {$leaf_level ? $tree_leaf_slew : $tree_branch_slew}]
+                if {[subtree_delay $inst $sinks] <= $target && [output_slew $inst] <= $slew_limit} {
+                    incr resized
+                    break
+                }
+                $inst swapMaster [[ord::get_db] findMaster $strongest]
+            }
+        }
+
+        # a cell still early at its slowest size passes what it lacks down to the cells below it
+        foreach inst $cells sinks $sink_lists {
+            set lack [expr {$target - [subtree_delay $inst $sinks]}]
+            if {$lack > $tree_balance_tolerance} {
+                incr resized [absorb_delay $inst $lack]
+            }
+        }
+        puts [format "tree: %s level %d, %d cells, target delay %.3f ns" $clock $depth [llength $cells] $target]
+    }
+    puts "tree: $clock balanced, $resized cells made smaller"
+}
+
+# late arrival of a rising edge at the slow corner; the clock report takes the middle of early and late at one corner,
+# which differs from it by the derate's share alone
+proc middle_arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+
+proc tile_mean {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [middle_arrival $pin]}]
+    }
+    return [expr {$sum / max(1, [llength $pins])}]
+}
+
+# each SRAM clock pin's leaf sized to bring the pin nearest to the mean arrival at the flops of its tile, as the clock
+# report takes it
+proc trim_macro_leaves {clock} {
+    global tree_leaf_sizes tree_leaf_slew tree_macro_window tree_macro_delays tile_units unit_registers macro_tiles
+    lassign [tree_objects $clock] cells nets
+    set leaves {}
+    set flops {}
+    foreach inst $cells {
+        if {[is_clock_gate $inst]} continue
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set sink [$iterm getInst]
+            if {[[$sink getMaster] isBlock]} {
+                lappend leaves [list $inst $sink [get_pins [$sink getName]/[[$iterm getMTerm] getName]]]
+            } elseif {![is_tree_cell $sink]} {
+                lappend flops [list [$sink getName] [get_pins [$sink getName]/[[$iterm getMTerm] getName]]]
+            }
+        }
+    }
+
+    # the flops of each tile, by the registers of its units
+    set tile_flops [dict create]
+    foreach {tile units} $tile_units {
+        set pins {}
+        foreach flop $flops {
+            lassign $flop name pin
+            foreach unit $units {
+                foreach pattern [dict get $unit_registers $unit] {
+                    if {[string match $pattern $name]} {
+                        lappend pins $pin
+                    }
+                }
+            }
+        }
+        dict set tile_flops $tile $pins
+    }
+    foreach leaf $leaves {
+        lassign $leaf inst macro pin
+        foreach {pattern name} $macro_tiles {
+            if {[string match $pattern [$macro getName]]} {
+                set tile $name
+            }
+        }
+        set target [tile_mean [dict get $tile_flops $tile]]
+        set delay ""
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match *_ahead [[$iterm getInst] getName]]} {
+                set delay [$iterm getInst]
+            }
+        }
+        while {1} {
+            set best ""
+            set best_gap 0
+            foreach ahead [expr {$delay eq "" ? {{}} : $tree_macro_delays}] {
+                if {$delay ne ""} {
+                    $delay swapMaster [[ord::get_db] findMaster $ahead]
+                }
+                foreach size $tree_leaf_sizes {
+                    $inst swapMaster [[ord::get_db] findMaster $size]
+                    set gap [expr {[middle_arrival $pin] - $target}]
+                    if {[output_slew $inst] <= $tree_leaf_slew && ($best eq "" || abs($gap) < abs($best_gap))} {
+                        set best [list $size $ahead]
+                        set best_gap $gap
+                    }
+                }
+            }
+            $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+            if {$delay ne ""} {
+                $delay swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+            }
+
+            # a pin still early gets a delay cell ahead of its leaf
+            if {$best_gap > -$tree_macro_window || $delay ne ""} break
+            set block [ord::get_db_block]
+            set input [$inst findITerm A]
+            set parent [$input getNet]
+            set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tree_macro_delays 0]] [$inst getName]_ahead]
+            $delay setLocation {*}[$inst getLocation]
+            $delay setPlacementStatus PLACED
+            set net [odb::dbNet_create $block [$delay getName]_clock]
+            $net setSigType CLOCK
+            $input disconnect
+            [$delay findITerm A] connect $parent
+            [$delay findITerm X] connect $net
+            $input connect $net
+        }
+        puts [format "tree: %s reaches %s at %+.3f ns from the mean %.3f ns of %s by %s" $clock \
+            [get_full_name $pin] $best_gap $target $tile [join [lmap cell [lreverse $best] {
+                expr {$cell eq "" ? [continue] : [regsub {sky130_fd_sc_hd__} $cell {}]}
+            }] " behind "]]
+    }
 }
