@@ -315,9 +315,11 @@ TABLE_CLOCKS ?= $(BUILD)/final
 table_corners = $(foreach index,1 2 3,--corner $(word $(index),$(CORNERS)) \
     $(1)/$(TOP)_$(word $(index),$(CORNER_NAMES)).lib $(2)/clocks_$(word $(index),$(CORNERS)).log)
 TABLE_INPUTS = $(TABLE_VIEWS)/$(TOP).lef $(CORNER_NAMES:%=$(TABLE_VIEWS)/$(TOP)_%.lib) $(CORNERS:%=$(TABLE_CLOCKS)/clocks_%.log)
+# the tables of another build folder go to a file of their own (TABLE_OUT=doc/integration_tables_b.rst for revision B)
+TABLE_OUT ?= doc/integration_tables.rst
 integration-tables: $(TABLE_INPUTS) scripts/integration_tables.py
 	python3 scripts/integration_tables.py --lef $(TABLE_VIEWS)/$(TOP).lef $(call table_corners,$(TABLE_VIEWS),$(TABLE_CLOCKS)) \
-	    -o doc/integration_tables.rst
+	    -o $(TABLE_OUT)
 
 # the table generator, seen to fail on a pin shape without its end and on a table value that is not a number
 TABLE_CASES := $(BUILD)/cases/tables

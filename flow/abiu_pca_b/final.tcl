@@ -45,8 +45,12 @@ report_stage "routed" $build/eco/timing_routed.rpt
 # the fill cells make way for what the repair adds, and return behind it
 remove_fillers
 
-# the SRAM clock pins trimmed again on the routed extraction, since routing moves them by up to 0.2 ns
+# routing moves arrivals by up to 0.2 ns, so on the routed extraction the SRAM clock pins are trimmed to their tiles
+# and the leaves of port registers to the port registers' mean
+report_arrivals clk_core
 trim_macro_leaves clk_core
+trim_port_leaves clk_core $tree_port_window
+report_arrivals clk_core
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -1,10 +1,10 @@
 # clock trees of revision B, built to the plan in the integration notes (Clock tree, revision B)
 set cts_pin_buffer sky130_fd_sc_hd__clkbuf_16
 
-# leaves: up to 32 registers on at most 100 fF, for 150 ps at the register pins at typical from a clkbuf_8
+# leaves: up to 32 registers on at most 120 fF, for 150 ps at the register pins at typical
 set tree_leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set tree_leaf_size 32
-set tree_leaf_load 100
+set tree_leaf_load 120
 
 # each gate and its copies drive at most 4 branches on 120 fF
 set tree_gate_cell sky130_fd_sc_hd__sdlclkp_4
@@ -26,8 +26,7 @@ set tree_root_load 400
 set tree_wire_cap 0.2
 
 # balance: each level's cells sized down to the delay that the strongest size reaches at this share of the level,
-# leaves within 0.24 ns of slew at slow (150 ps at typical), branches within 0.5 ns; a cell that stays over 30 ps early
-# at its slowest size passes the rest to the cells below it
+# leaves within 0.24 ns of slew at slow (150 ps at typical), branches within 0.5 ns
 set tree_buffer_sizes {
     sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
     sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
@@ -35,10 +34,10 @@ set tree_buffer_sizes {
 set tree_leaf_sizes {
     sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1
     sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_16
 }
 set tree_gate_sizes {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
 set tree_balance_share 0.9
-set tree_balance_tolerance 0.03
 set tree_leaf_slew 0.24
 set tree_branch_slew 0.5
 
@@ -48,3 +47,6 @@ set tree_macro_window 0.075
 set tree_macro_delays {
     sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s15_1
 }
+
+# port registers: leaves over 150 ps from the port registers' mean are trimmed after routing
+set tree_port_window 0.15

@@ -431,53 +431,11 @@ proc output_slew {inst} {
     return [get_property [get_pins [$inst getName]/$output] slew_max_rise]
 }
 
-# the tree cells that a tree cell drives
-proc tree_children {inst} {
-    set children {}
-    foreach iterm [[$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "X"}]] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [is_tree_cell [$iterm getInst]]} {
-            lappend children [$iterm getInst]
-        }
-    }
-    return $children
-}
-
-# slows the cells below a tree cell by up to the given delay, each to the slowest size that stays within it, and
-# passes what a cell still lacks further down; returns the number of cells resized
-proc absorb_delay {inst lack} {
-    global tree_balance_tolerance tree_leaf_slew tree_branch_slew
-    set resized 0
-    foreach child [tree_children $inst] {
-        if {[$child isDoNotTouch]} continue
-        set sinks [cell_sinks $child]
-        set leaf [expr {![llength [tree_children $child]]}]
-        set sizes [cell_sizes $child $leaf]
-        set slew_limit [expr {$leaf ? $tree_leaf_slew : $tree_branch_slew}]
-        set before [subtree_delay $child $sinks]
-        set original [[$child getMaster] getName]
-        foreach size $sizes {
-            if {$size eq $original} break
-            $child swapMaster [[ord::get_db] findMaster $size]
-            if {[subtree_delay $child $sinks] <= $before + $lack && [output_slew $child] <= $slew_limit} {
-                incr resized
-                break
-            }
-            $child swapMaster [[ord::get_db] findMaster $original]
-        }
-        set still [expr {$before + $lack - [subtree_delay $child $sinks]}]
-        if {$still > $tree_balance_tolerance} {
-            incr resized [absorb_delay $child $still]
-        }
-    }
-    return $resized
-}
-
 # each level's cells are sized, from the leaves up, to the slowest size whose delay to the registers below stays within
 # the level's target: the delay that the strongest size reaches at the level's given share, so that branches lighter
 # than the level's heavier ones stop arriving early; leaves also keep their slew at the registers
 proc balance_tree {clock} {
-    global tree_balance_share tree_balance_tolerance tree_leaf_slew tree_branch_slew tree_buffer_sizes tree_leaf_sizes \
-        tree_gate_sizes
+    global tree_balance_share tree_leaf_slew tree_branch_slew tree_buffer_sizes tree_leaf_sizes tree_gate_sizes
     set levels [tree_levels $clock]
     set resized 0
     foreach depth [lsort -integer -decreasing [dict keys $levels]] {
@@ -514,14 +472,6 @@ proc balance_tree {clock} {
                     break
                 }
                 $inst swapMaster [[ord::get_db] findMaster $strongest]
-            }
-        }
-
-        # a cell still early at its slowest size passes what it lacks down to the cells below it
-        foreach inst $cells sinks $sink_lists {
-            set lack [expr {$target - [subtree_delay $inst $sinks]}]
-            if {$lack > $tree_balance_tolerance} {
-                incr resized [absorb_delay $inst $lack]
             }
         }
         puts [format "tree: %s level %d, %d cells, target delay %.3f ns" $clock $depth [llength $cells] $target]
@@ -616,22 +566,130 @@ proc trim_macro_leaves {clock} {
 
             # a pin still early gets a delay cell ahead of its leaf
             if {$best_gap > -$tree_macro_window || $delay ne ""} break
-            set block [ord::get_db_block]
-            set input [$inst findITerm A]
-            set parent [$input getNet]
-            set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tree_macro_delays 0]] [$inst getName]_ahead]
-            $delay setLocation {*}[$inst getLocation]
-            $delay setPlacementStatus PLACED
-            set net [odb::dbNet_create $block [$delay getName]_clock]
-            $net setSigType CLOCK
-            $input disconnect
-            [$delay findITerm A] connect $parent
-            [$delay findITerm X] connect $net
-            $input connect $net
+            set delay [insert_ahead $inst [lindex $tree_macro_delays 0]]
         }
         puts [format "tree: %s reaches %s at %+.3f ns from the mean %.3f ns of %s by %s" $clock \
             [get_full_name $pin] $best_gap $target $tile [join [lmap cell [lreverse $best] {
                 expr {$cell eq "" ? [continue] : [regsub {sky130_fd_sc_hd__} $cell {}]}
             }] " behind "]]
     }
+}
+
+# registers that an input port reaches, or that reach an output port, through combinational cells alone
+proc port_registers {} {
+    set block [ord::get_db_block]
+    set found [dict create]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || [regexp {^(clk_|rst_|test_mode|scan_en)} [$bterm getName]]} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        set seen [dict create]
+        set nets [list $net]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            if {[dict exists $seen $net]} continue
+            dict set seen $net 1
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+                if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock]} continue
+                if {[$master isSequential]} {
+                    if {![is_clock_gate $inst]} {
+                        dict set found $inst 1
+                    }
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+                        lappend nets [$other getNet]
+                    }
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+# leaves whose port registers arrive over the window away from the mean of all port registers of the clock are sized
+# back towards it, the early ones with a cell ahead where their size alone cannot get there
+proc trim_port_leaves {clock window} {
+    global tree_leaf_sizes tree_leaf_slew tree_macro_delays
+    lassign [tree_objects $clock] cells nets
+    set tree_nets [dict create]
+    foreach net $nets {
+        dict set tree_nets $net 1
+    }
+    set leaf_pins [dict create]
+    set all {}
+    foreach inst [port_registers] {
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || ![dict exists $tree_nets [$iterm getNet]]} continue
+        set pin [get_pins [$inst getName]/CLK]
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal]} {
+                dict lappend leaf_pins [$driver getInst] $pin
+            }
+        }
+        lappend all $pin
+    }
+    set target [tile_mean $all]
+    set trimmed 0
+    dict for {leaf pins} $leaf_pins {
+        if {[$leaf isDoNotTouch] || [is_clock_gate $leaf]} continue
+        set gap [expr {[tile_mean $pins] - $target}]
+        if {abs($gap) <= $window} continue
+        set delay ""
+        foreach iterm [[[$leaf findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match *_ahead [[$iterm getInst] getName]]} {
+                set delay [$iterm getInst]
+            }
+        }
+        while {1} {
+            set best ""
+            set best_gap 0
+            foreach ahead [expr {$delay eq "" ? {{}} : $tree_macro_delays}] {
+                if {$delay ne ""} {
+                    $delay swapMaster [[ord::get_db] findMaster $ahead]
+                }
+                foreach size $tree_leaf_sizes {
+                    $leaf swapMaster [[ord::get_db] findMaster $size]
+                    set gap [expr {[tile_mean $pins] - $target}]
+                    if {[output_slew $leaf] <= $tree_leaf_slew && ($best eq "" || abs($gap) < abs($best_gap))} {
+                        set best [list $size $ahead]
+                        set best_gap $gap
+                    }
+                }
+            }
+            $leaf swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+            if {$delay ne ""} {
+                $delay swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+            }
+            if {$best_gap > -$window || $delay ne ""} break
+            set delay [insert_ahead $leaf [lindex $tree_macro_delays 0]]
+        }
+        incr trimmed
+    }
+    puts [format "tree: %s has %d port registers, mean arrival %.3f ns, %d leaves trimmed towards it" $clock \
+        [llength $all] $target $trimmed]
+}
+
+# a cell between a leaf and the net that drives it, to delay the leaf
+proc insert_ahead {leaf master} {
+    set block [ord::get_db_block]
+    set input [$leaf findITerm A]
+    set parent [$input getNet]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] [$leaf getName]_ahead]
+    $delay setLocation {*}[$leaf getLocation]
+    $delay setPlacementStatus PLACED
+    set net [odb::dbNet_create $block [$delay getName]_clock]
+    $net setSigType CLOCK
+    $input disconnect
+    [$delay findITerm A] connect $parent
+    [$delay findITerm X] connect $net
+    $input connect $net
+    return $delay
 }
