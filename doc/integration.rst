@@ -6,8 +6,9 @@ Liberty views for the three corners, the routed netlist, SPEF for each corner
 and the SDC of each mode. ``make views`` builds them from the routed database.
 The abstract and the Liberty views are also kept in the repository, in
 ``views/abiu_pca`` for the base revision, ``views/abiu_pca_gear`` for the
-gear revision and ``views/abiu_pca_metal`` for the metal revision, and the
-sign-off checks them against the views just built.
+gear revision, ``views/abiu_pca_metal`` for the metal revision and
+``views/abiu_pca_b`` for revision B, and the sign-off checks them against the
+views just built.
 This page lists what the chip level must provide and what it can rely on. Its
 tables are written by ``make integration-tables`` from the abstract, the
 Liberty views and the clock reports of the base revision.
@@ -175,94 +176,156 @@ Clock tree, revision B
 ----------------------
 
 Revision B is the base revision laid out again from the same placed database
-with a ``clk_core`` tree built to the plan below rather than by the tree
-builder's own choice of topology. The function, pins, ports, macros and
-placement of the logic are those of the base revision (revision A). The
-tree is built by ``flow/abiu_pca_b/tree.tcl`` with the settings of
-``flow/abiu_pca_b/settings.tcl``.
+with a ``clk_core`` tree built to a written plan rather than by the tree
+builder's own choice of topology. The function, pins, ports, macros and the
+placement of the logic are those of the base revision (revision A), and the
+chip can take B in A's place. The tree is built by
+``flow/abiu_pca_b/tree.tcl`` with the settings of
+``flow/abiu_pca_b/settings.tcl`` (``make b-layout``).
 
-The plan starts from what limits the base tree. Its top levels fan out by two,
-so reaching 6,324 flops from one root takes 13 to 15 cells at about 0.35 ns
-each. A ``clkbuf_16`` at the slow corner takes about 0.45 ns with 100 fF on
-its output and about 0.75 ns with 400 fF, while the wire of the clock nets is
-almost free of delay (1 mm of met3 adds about 70 ps). A shallow tree of well
-loaded buffers is therefore faster than a deep tree of lightly loaded ones,
-and it has fewer cells to switch.
+The plan starts from what limits the base tree (run record r38). Its top
+levels fan out by two, so reaching 6,324 flops from one root takes 13 to 15
+cells at about 0.35 ns each. A ``clkbuf_16`` at the slow corner takes about
+0.45 ns with 100 fF on its output and about 0.75 ns with 400 fF, while the
+wire of the clock nets is almost free of delay (1 mm of met3 adds about
+70 ps). A shallow tree of well loaded buffers is therefore faster than a deep
+tree of lightly loaded ones, and it has fewer cells to switch.
 
 Every register is the same number of cells below the pin, so the tree is
-balanced by its structure, with loads matched within each level:
+balanced first by its structure:
 
-.. list-table:: Planned levels of ``clk_core``, from the pin to the registers
+.. list-table:: Levels of ``clk_core`` in revision B, from the pin to the registers
    :header-rows: 1
-   :widths: 22 22 56
+   :widths: 18 24 58
 
    * - Level
-     - Cell
-     - Plan
-   * - Pin buffer
-     - ``clkbuf_16``
-     - Beside the pin in the south pin gap, driving the 1.4 mm trunk to the
-       centre of the loop band.
-   * - Root
-     - ``clkbuf_16``
-     - The root at the centre of the loop band and one copy beside it, both
-       on the trunk, each driving at most 400 fF.
-   * - Upper branches
-     - ``clkbuf_16``
-     - One or two levels, each buffer at the centre of its inputs, driving at
-       most eight inputs on at most 400 fF.
-   * - Branch or gate
-     - ``clkbuf_16`` or ``sdlclkp_4``
-     - Over the free-running leaves, a buffer drives at most eight leaves on
-       250 fF. Over a gate's leaves stands the gate itself, at the centre of
-       its leaves, so that the gate's branch carries its own buffers. Where a
-       gate's leaves need more than 90 fF or six leaf buffers, the gate is
-       copied, each copy on the same enable and test enable.
-   * - Leaf
-     - ``clkbuf_8``
-     - At most 32 registers or SRAM clock pins of one domain on at most
-       120 fF, placed at their centre.
+     - Cells
+     - Role
+   * - 1
+     - pin buffer, ``clkbuf_16``
+     - Beside the pin in the south pin gap (728, 23 um), driving the 1.4 mm
+       trunk to the centre of the loop band.
+   * - 2
+     - root and three copies
+     - At the centre of the loop band (1338, 815 um), all four on the trunk,
+       each driving at most 400 fF.
+   * - 3
+     - 7 branch buffers
+     - Each at the centre of its inputs, driving up to eight inputs on up to
+       400 fF.
+   * - 4
+     - 8 branch buffers, 37 clock gates
+     - Over the free-running branches one more level of buffers. Beside them
+       stand the 33 gates and 4 copies of them. Each gate sits at the centre
+       of its own branch buffers, so that a gate's branch carries its
+       buffers and is still when the gate is closed. A gate is copied where
+       its branches need more than 120 fF or four inputs.
+   * - 5
+     - 74 branch buffers
+     - Over the leaves of one domain, up to eight leaves on up to 250 fF.
+   * - 6
+     - 446 leaf buffers
+     - Up to 32 registers of one domain on up to 120 fF, for 150 ps at the
+       register pins at the typical corner; each SRAM clock pin on a leaf of
+       its own.
 
-The leaf's load follows from the 150 ps clock slew allowed at the register
+A leaf's load follows from the 150 ps clock slew allowed at the register
 pins at the typical corner. A ``clkbuf_8`` reaches 150 ps at about 120 fF
 there, which is 32 flops (1.7 to 2.4 fF each) on about 300 um of wire. The
 loads are estimated from a minimum spanning tree over each group's pins at
-0.2 fF/um. The 16 SRAM clock pins join the leaves of the flops around them
-and so arrive with their tile. The spare flops of the spare clusters remain
-sinks, so that a later metal change can use them.
+0.2 fF/um. The spare flops of the spare clusters remain sinks, so that a
+later metal change can use them.
 
-A trial of the plan on the base's placed database, timed with placement
-parasitics at the slow corner, gave the estimate that the layout is judged
-against:
+The loads within a level still differ, so each level is then sized, from the
+leaves up, to the delay that its strongest size reaches at nine tenths of the
+level. Each cell takes the smallest buffer (or a clock delay cell) that keeps
+its mean delay to the registers below it within that target, leaves within
+0.24 ns of slew at the slow corner. This is done on the placement's
+parasitics and again on the global routes. After detailed routing, on the
+routed extraction, each SRAM clock pin's leaf is sized to the mean arrival at
+its tile's flops, and a leaf whose port registers lie more than 150 ps from
+the mean of all port registers is sized back towards it. Where a leaf alone
+cannot get there, a cell is placed ahead of it. Nine leaves of port
+registers have such a cell and sit seven cells below the pin. The routed
+repair of the base flow leaves such a tree as it is, so the trims are done
+by the flow's own stage.
 
-.. list-table:: Estimate of ``clk_core`` against revision A
+The tree as built, from ``make clock-tree BUILD=build/b`` on the layout of
+run record r40, against the plan's estimate and the base:
+
+.. list-table:: ``clk_core`` of revision B against revision A
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
-     - Revision A (released)
-     - Revision B, estimate
+     - Revision A
+     - Plan's estimate
+     - Revision B
    * - Cells from the pin to a register
      - 13 to 15
-     - 7, one of them a gate where there is one
+     - 6
+     - 6 (7 for 164 flops)
    * - Buffers under the root
      - 1,751
      - about 490
+     - 544
    * - Registers per leaf buffer
      - 4.4
      - about 14.5
+     - 14.7
    * - Clock gates
      - 33
-     - about 80, with their copies
-   * - Insertion delay at slow, median
-     - 5.15 ns (routed)
-     - about 3.6 ns (placement parasitics)
+     - about 80 with copies
+     - 37 with copies
+   * - Clock wire
+     - 168 mm
+     - not estimated
+     - 161 mm
+   * - Insertion delay at slow, mean (range)
+     - 5.150 ns (5.011 to 5.279)
+     - about 3.6 ns
+     - 3.333 ns (2.873 to 3.608)
+   * - Insertion delay at typical, mean (range)
+     - 2.821 ns (2.752 to 2.885)
+     -
+     - 1.831 ns (1.558 to 1.999)
+   * - Insertion delay at fast, mean (range)
+     - 1.926 ns (sign-off)
+     -
+     - 1.191 ns (1.008 to 1.306)
+   * - Port registers from their mean, slow
+     - 0.126 ns
+     -
+     - 0.190 ns
    * - Clock power at the workload, typical
      - 10.13 mW
      - about 25% lower
+     - see the README (run record r41)
 
-The skew is bounded by the routed repair of the base flow (0.15 ns), which
-evens the routed tree out as it does in the base.
+The plan placed the gates directly over their leaves. Built so, the tree
+had 92 gates with their copies, and the free-running upper levels had to
+reach every copy across the die, which cost more wire that never stops than
+the gates saved. The gates now stand one level higher, over their own branch
+buffers (run record r40).
+
+The skew of revision B is larger than the base's (0.735 ns at slow against
+0.268 ns), because the tree is balanced by structure and sizing rather than by
+padding. The chip's tree balances to the mean insertion delay of the block's
+registers. The port timing of the Liberty views of revision B, in the tables
+below, already counts from that mean, as the constraints do.
+
+.. include:: integration_tables_b.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
+
+Revision B has the pins, supplies and outline of the base revision. Its
+abstract differs from the base's only in the antenna figures of the pins,
+which follow the routing. Its port timing, from its own Liberty views
+(``make integration-tables BUILD=build/b TABLE_OUT=doc/integration_tables_b.rst``):
+
+.. include:: integration_tables_b.rst
+   :start-after: .. begin ports
+   :end-before: .. end ports
 
 Timing budgets at the boundary
 ------------------------------

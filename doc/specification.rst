@@ -598,3 +598,16 @@ read of the ``STATUS`` address with the bit set, and a ``mux2`` clears one
 existing term of read data bit 4 with it. That term is already qualified by a
 register read outside the statistics window and outside the data state, so
 the new gates only need the address and the bit.
+
+Revision B: planned clock tree
+------------------------------
+
+Revision B is the base revision laid out again from its placed database with a
+``clk_core`` tree built to the plan in the integration notes (Clock tree,
+revision B). It has the base revision's function exactly, with no RTL change
+and no ``SLIP_SEEN``, and the base's outline, pins, pin order, ports, macro
+places and logic, but for buffers, sizes and copies of the clock gates. The
+sign-off compares its layout with the base's under ``[frozen]`` (``logic``,
+``ports``, ``pins``, ``pin_order``, ``outline``). The gear and metal
+revisions remain ECOs on the base revision's routed database, revision A, and
+do not carry revision B's tree.

@@ -18,6 +18,25 @@ abiu_pca,setup_slack_ns,0.776454
 abiu_pca,synth_cells,39059
 abiu_pca,timed_endpoints,36314
 abiu_pca,wire_length_um,5.55002e+06
+abiu_pca_b,bench_aggregate_msps,333.333
+abiu_pca_b,bench_channels,4
+abiu_pca_b,bench_cycles,32036
+abiu_pca_b,bench_hop_interval_cycles,64
+abiu_pca_b,bench_record_ratio,1
+abiu_pca_b,cell_area_um2,566985
+abiu_pca_b,channel_msps,83.3333
+abiu_pca_b,core_area_um2,5.19226e+06
+abiu_pca_b,die_area_um2,5.29109e+06
+abiu_pca_b,excepted_endpoints,13286
+abiu_pca_b,exceptions,12
+abiu_pca_b,hold_slack_ns,0.061671
+abiu_pca_b,max_delays_ns,12
+abiu_pca_b,period_ns,12
+abiu_pca_b,power_mw,117.158
+abiu_pca_b,setup_slack_ns,0.768338
+abiu_pca_b,synth_cells,39059
+abiu_pca_b,timed_endpoints,36327
+abiu_pca_b,wire_length_um,5.53767e+06
 abiu_pca_gear,bench_aggregate_msps,333.333
 abiu_pca_gear,bench_channels,4
 abiu_pca_gear,bench_cycles,32036

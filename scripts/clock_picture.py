@@ -385,7 +385,7 @@ for root in roots:
         name = cells[name]["driver"]
     runs = [(place(cells[name]["driver"]), place(name)) for name in trunk + [root]]
     (x0, y0), (x1, y1) = max(runs, key=lambda run: math.hypot(run[1][0] - run[0][0], run[1][1] - run[0][1]))
-    label(x0 + 0.3 * (x1 - x0) + 10, y0 + 0.3 * (y1 - y0), f"trunk: {len(trunk)} cells to the root")
+    label(x0 + 0.3 * (x1 - x0) + 10, y0 + 0.3 * (y1 - y0), f"trunk: {len(trunk)} cell{'' if len(trunk) == 1 else 's'} to the root")
 
 # the legend: each level with its buffers, its gates and the flops that its cells clock
 x = margin * 2 + die_pixels + 8
