@@ -21,39 +21,47 @@ map of the released layout (`doc/abiu_pca_units.png`, `make unit-map` on the fin
 
 ## Results
 
-Release 1.1 is commit fd555a6 (tag `release-1.1`), on which the metal
-revision passes `signoff run --release` (r37), and `make signoff` signs off
-all three revisions from a clean checkout (r36). It adds a third revision, the metal revision, to the two of
-release 1.0 (commit 1e1516e, tag `release-1.0`), which stand as released. All
-three are built from the same frozen outline. The base revision is rebuilt by
-`make`; the gear revision is an ECO on the base's routed database (`make
-gear-sources gear-synth gear-eco`), and the metal revision is a change in
-metal only on the same database, made with 11 of its spare cells (`make
-metal-sources metal-synth metal-eco`). It adds `STATUS.SLIP_SEEN`, which the
-gear revision does not have. Run records are in [runs/](runs/).
+Each release is named by its commit; the repository holds no tags.
 
-| Target | Specification | Base: layout r20, r21 / r30 (commit dc4395f / 1e1516e) | Gear: layout r23, r26 / r31 (commit ac491d9 / 1e1516e) | Metal: layout and `--record` r34 (commit e82f26e), `--release` r35 / r37 (3996a14 / fd555a6) |
-|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (`--record` r21, 30 passed; `--release` r30, 31 passed) | PASS (`--record` r26, 31 passed; `--release` r31, 32 passed) | PASS (`--record` r34, 31 passed; `--release` r35 and r37, 32 passed) |
-| core clock, ss 100 C 1.60 V, 5% OCV, 0.36 ns uncertainty | setup slack at least 0 at 12.0 ns | +0.776 ns (func); +8.620 ns (shift, 40 ns) | +0.374 ns (func); +8.620 ns (shift) | +0.776 ns (func); +8.620 ns (shift) |
-| hold, every mode and corner, 50 ps uncertainty | at least 0 | +0.049 ns (ff) | +0.060 ns (ff) | +0.049 ns (ff) |
-| port budgets, skew at port registers | as the limits | pass; port skew 128 ps | pass; port skew 128 ps | pass; port skew 128 ps |
-| slew, capacitance, fanout | Liberty and SDC limits | pass | pass | pass |
-| SRAM input slew (project's own, `make sram-slew`) | at most 0.5 ns | 0.370 ns at ss | 0.370 ns at ss | 0.370 ns at ss |
-| clock slew at typical | at most 150 ps | 118 ps | 119 ps | 118 ps |
-| SRAM clock pins against their tile's mean flop arrival | within 150 ps | pass at every corner (`make clocks`) | pass (`make clocks BUILD=build/gear`) | pass (`make clocks BUILD=build/metal`) |
-| static IR drop, typical, 4 mW extra per SRAM | 3% per rail | 0.065% (1.16 mV), an estimate (typical-only SRAM Liberty) | 0.065%, an estimate | 0.065%, an estimate |
-| outline | die 5,291,000 to 5,291,200 um2 | 2,811.06 x 1,882.24 um (5,291,090 um2), 45.9% utilization at the floorplan | the same | the same |
-| cells | nearest 37,000 with `CHANNELS` set; at most 74,000 | 39,059 synthesized at `CHANNELS` = 4 | 39,087 synthesized (r26) | 38,942 synthesized (r34); layout cells as the base |
-| global-route overflow before detailed routing | 0 | 16 tracks, all on edges with free tracks (missed, below) | not rerouted globally | not rerouted globally |
-| throughput per channel, hop interval, records per hop | 83.33 Msps, 64 cycles, 1.0 | 83.333 Msps, 64, 1.0 | the same | the same |
-| DRC, LVS, routing, antennas | clean | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations |
-| equivalence | proved | against synthesis proved; against the RTL proved but for 41 of 20,152 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the patched RTL proved but for 40 of 20,194 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the patched RTL proved but for 40 of 20,155 points (the predictor's accumulator), which rest on 20,000 random cycles |
-| ECO bounds | clock tree, macros, pins frozen; at most 300 moved | | pass: 375 cells added, 8 removed, 5 resized, 0 moved, 1,421 nets rerouted | pass: 0 cells added, removed, resized or moved; 23 nets rerouted; via3, met4, via4 and met5 unchanged; masks changed: mcon, met1, via, met2, via2, met3 (`make metal-layers`) |
-| coverage | 90% lines and branches | 99.3% lines, 99.0% branches | 99.3% lines, 99.1% branches | 99.3% lines, 99.0% branches |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (r30; three equivalent survivors, below) | 29 of 30, 18 of 20 (r29, r31; the same three) | 29 of 30, 18 of 20 (r34; the same three) |
-| power at the workload, typical | reported | 117.9 mW (r30), an estimate | 118.1 mW (r31), an estimate | 117.9 mW (r34), an estimate |
-| scan shift, four-state reset, pass-through, clocks (`make signoff-scripts`) | pass | pass | pass (`BUILD=build/gear`) | pass (`BUILD=build/metal`); the slip seen flop is the one functional flop outside the chains |
+| Release | Commit | Revisions | Sign-off runs |
+|---|---|---|---|
+| 1.0 | 1e1516e | base, gear | base `--release` r30 (31 passed), gear `--release` r31 (32 passed) |
+| 1.1 | fd555a6 | base, gear, metal | metal `--release` r37 (32 passed); base and gear as in 1.0, their inputs unchanged; `make signoff` of the three from a clean clone of c47f97a (r36) |
+| 1.2 | the commit that records it in this table's run record r42 | base, gear, metal, revision B | revision B `--record` r41: SIGNOFF OPEN, 30 passed, the clock power goal open (not signed off); base, gear and metal as in 1.1; `make signoff` of the four from a clean clone (r42) |
+
+All four revisions are built from the same frozen outline. The base revision
+(revision A) is rebuilt by `make`; the gear revision is an ECO on the base's
+routed database (`make gear-sources gear-synth gear-eco`), and the metal
+revision is a change in metal only on the same database, made with 11 of its
+spare cells (`make metal-sources metal-synth metal-eco`). It adds
+`STATUS.SLIP_SEEN`, which the gear revision does not have. Revision B is the
+base laid out again from its placed database with a clock tree built to a
+written plan (`make b-layout`), with the base's function, pins and logic; the
+gear and metal revisions stay ECOs on revision A. Run records are in
+[runs/](runs/).
+
+| Target | Specification | Base: layout r20, r21 / r30 (commit dc4395f / 1e1516e) | Gear: layout r23, r26 / r31 (commit ac491d9 / 1e1516e) | Metal: layout and `--record` r34 (commit e82f26e), `--release` r35 / r37 (3996a14 / fd555a6) | Revision B: layout r40, `--record` r41 (commit b9eefcf / 59f497f) |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS (`--record` r21, 30 passed; `--release` r30, 31 passed) | PASS (`--record` r26, 31 passed; `--release` r31, 32 passed) | PASS (`--record` r34, 31 passed; `--release` r35 and r37, 32 passed) | OPEN, not signed off (`--record` r41: 30 passed; the clock power goal open, below) |
+| core clock, ss 100 C 1.60 V, 5% OCV, 0.36 ns uncertainty | setup slack at least 0 at 12.0 ns | +0.776 ns (func); +8.620 ns (shift, 40 ns) | +0.374 ns (func); +8.620 ns (shift) | +0.776 ns (func); +8.620 ns (shift) | +0.768 ns (func); +8.578 ns (shift) |
+| hold, every mode and corner, 50 ps uncertainty | at least 0 | +0.049 ns (ff) | +0.060 ns (ff) | +0.049 ns (ff) | +0.062 ns (ff) |
+| port budgets, skew at port registers | as the limits | pass; port skew 128 ps | pass; port skew 128 ps | pass; port skew 128 ps | pass; port skew 327 ps (limit 500 ps with macros) |
+| slew, capacitance, fanout | Liberty and SDC limits | pass | pass | pass | pass |
+| SRAM input slew (project's own, `make sram-slew`) | at most 0.5 ns | 0.370 ns at ss | 0.370 ns at ss | 0.370 ns at ss | at most 0.5 ns at every corner (`make sram-slew BUILD=build/b`) |
+| clock slew at typical | at most 150 ps | 118 ps | 119 ps | 118 ps | 147 ps |
+| SRAM clock pins against their tile's mean flop arrival | within 150 ps | pass at every corner (`make clocks`) | pass (`make clocks BUILD=build/gear`) | pass (`make clocks BUILD=build/metal`) | pass at every corner (`make clocks BUILD=build/b`) |
+| static IR drop, typical, 4 mW extra per SRAM | 3% per rail | 0.065% (1.16 mV), an estimate (typical-only SRAM Liberty) | 0.065%, an estimate | 0.065%, an estimate | 0.065%, an estimate |
+| outline | die 5,291,000 to 5,291,200 um2 | 2,811.06 x 1,882.24 um (5,291,090 um2), 45.9% utilization at the floorplan | the same | the same | the same |
+| cells | nearest 37,000 with `CHANNELS` set; at most 74,000 | 39,059 synthesized at `CHANNELS` = 4 | 39,087 synthesized (r26) | 38,942 synthesized (r34); layout cells as the base | 39,059 synthesized (the base's netlist) |
+| global-route overflow before detailed routing | 0 | 16 tracks, all on edges with free tracks (missed, below) | not rerouted globally | not rerouted globally | 16 tracks, all on edges with free tracks (r40) |
+| throughput per channel, hop interval, records per hop | 83.33 Msps, 64 cycles, 1.0 | 83.333 Msps, 64, 1.0 | the same | the same | the same |
+| DRC, LVS, routing, antennas | clean | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations |
+| equivalence | proved | against synthesis proved; against the RTL proved but for 41 of 20,152 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the patched RTL proved but for 40 of 20,194 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the patched RTL proved but for 40 of 20,155 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 41 of 20,152 points (the predictor's accumulator), which rest on 20,000 random cycles |
+| ECO bounds | clock tree, macros, pins frozen; at most 300 moved | | pass: 375 cells added, 8 removed, 5 resized, 0 moved, 1,421 nets rerouted | pass: 0 cells added, removed, resized or moved; 23 nets rerouted; via3, met4, via4 and met5 unchanged; masks changed: mcon, met1, via, met2, via2, met3 (`make metal-layers`) | frozen ports, pins, pin order, outline and logic of the base: 0 changes; 1,574 cells added, 2,610 removed, 6,963 resized, 12,836 moved |
+| coverage | 90% lines and branches | 99.3% lines, 99.0% branches | 99.3% lines, 99.1% branches | 99.3% lines, 99.0% branches | 99.3% lines, 99.0% branches |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (r30; three equivalent survivors, below) | 29 of 30, 18 of 20 (r29, r31; the same three) | 29 of 30, 18 of 20 (r34; the same three) | 29 of 30, 18 of 20 (r41; the same three) |
+| power at the workload, typical | reported | 117.9 mW (r30), an estimate | 118.1 mW (r31), an estimate | 117.9 mW (r34), an estimate | 117.2 mW (r41), an estimate; clock 8.96 mW against 10.13 mW in the base |
+| scan shift, four-state reset, pass-through, clocks (`make signoff-scripts`) | pass | pass | pass (`BUILD=build/gear`) | pass (`BUILD=build/metal`); the slip seen flop is the one functional flop outside the chains | pass (`BUILD=build/b`) |
 
 The GDS, routed netlist and SPEF of the base and gear revisions are built by
 `make` and by `make gear-eco` with `make gds views BUILD=build/gear`; their
@@ -67,11 +75,66 @@ GDS (r26). A rebuild of both revisions from an empty build folder at commit
 each revision are committed under `views/` and proved equal to the rebuilt
 ones by each sign-off.
 
+Revision B's GDS, DEF, netlist and SPEF (`make b-layout` and `make gds views
+BUILD=build/b`) have their checksums in r41; a second build of its layout gave
+the same GDS, DEF and netlist.
+
 ![Metal change](doc/abiu_pca_metal_change.png)
 
 The metal change's neighbourhood in r34: the 23 rerouted nets over the dimmed
 layout between the hop clusters and the register gap, and the 11 spare cells
 used, outlined (`make metal-picture`, a generated file).
+
+## Closed in release 1.2
+
+Revision B, the base laid out again with a planned `clk_core` tree (run
+records r38 to r41). Its figures against the released base, from `make
+clock-tree` (ss and tt) and the sign-off (`--record` r41, commit 59f497f, the
+layout of commit b9eefcf):
+
+| Figure | Target | Revision A (r38, r30) | Revision B (r40, r41) |
+|---|---|---|---|
+| `clk_core` insertion delay at ss, mean | at most 3.8 ns | 5.150 ns | 3.333 ns |
+| clock buffers under the root | at most 600 | 1,751 | 544 |
+| flops per leaf driver, mean | at least 14 | 4.4 | 14.7 |
+| `clock_power_mw` at the workload, typical | at least 25% lower than A | 10.13 mW | 8.96 mW, 11.6% lower: missed |
+| `power_mw` at the workload, typical | lower than A | 117.86 mW | 117.16 mW |
+| clock slew at typical | at most 150 ps | 118 ps | 147 ps |
+| SRAM clock pins against their tile's mean flop arrival | within 150 ps | pass | pass at every corner |
+| setup slack, ss, `func` | at least +0.5 ns | +0.776 ns | +0.768 ns |
+| hold slack, ff | at least 0 | +0.049 ns | +0.062 ns |
+| every other target (IR, slew, capacitance, DRC, LVS, antennas, outline, ports, scan shift, four-state reset, pass-through) | pass | pass | pass (the sign-off's other checks in r41, `make signoff-scripts BUILD=build/b`) |
+| clock wire | | 167.8 mm | 161.4 mm |
+| cells from the pin to a flop | | 13 to 15 | 6 (7 behind a trimming cell) |
+| insertion delay at tt, mean | | 2.821 ns | 1.831 ns |
+| clock skew at ss (`make clock-tree`, flops) | | 0.268 ns | 0.735 ns |
+| hold buffers in the final layout | | 1,180 | 1,353 |
+
+![clk_core of revision A](doc/abiu_pca_a_clock_tree.png)
+![clk_core of revision B](doc/abiu_pca_b_clock_tree.png)
+
+The two `clk_core` trees over the die, buffers coloured by their level from
+the pin and the clock gates as diamonds (`make clock-picture`, generated);
+revision B's routed die is `doc/abiu_pca_b_die.png` (`make die-picture
+BUILD=build/b`).
+
+- The cause of the base's small leaves (r38): a leaf gathers only the flops of
+  one domain within the 60 um cluster diameter, where a gated domain's flops
+  lie 4 or 5 together, and the tree builder joins the top of the tree in twos
+  and pads gated branches to the free-running ones. The Design review has
+  the finding.
+- Revision B's tree (integration notes, Clock tree, revision B): leaves of up
+  to 32 registers bounded by their load, each gate over its own branch
+  buffers, branches of up to eight, six cells from the pin to every register,
+  balanced by sizing, with the SRAM clock pins and the port registers' leaves
+  trimmed on the routed extraction. Its sign-off keeps the base's ports,
+  pins, pin order, outline and logic under `[frozen]` with no change.
+- `make signoff` builds and signs off the four revisions (r42).
+- The metal change's taps are checked over every assignment of their support
+  by `make metal-taps` on the base netlist, which fails on the first run-start
+  tap `net9518` (`make metal-taps-cases`, r39).
+- Releases are named by commit in the table above, since the repository holds
+  no tags.
 
 ## Closed in release 1.1
 
@@ -138,11 +201,14 @@ patched RTL; `make views BUILD=build/gear` writes its views. `make
 metal-sources metal-synth metal-eco metal-equiv` does the same for the metal
 change, whose layout is the base's routed database with spare cells
 reconnected, and `make metal-layers metal-picture BUILD=build/metal` compares
-its GDS with the base's and draws the change. `make signoff` does all of
-this, runs the project's own scripts on the three layouts (scan shift,
-four-state reset state, clock report, SRAM slew, targets) and the whole
-sign-off of the three configurations (`signoff/abiu_pca.toml`,
-`signoff/abiu_pca_gear.toml`, `signoff/abiu_pca_metal.toml`).
+its GDS with the base's and draws the change. `make b-layout` lays out
+revision B from the base's placed database into `build/b`, and `make gds
+views clock-tree BUILD=build/b` writes its GDS, views and tree report. `make
+signoff` does all of this, runs the project's own scripts on the four layouts
+(scan shift, four-state reset state, clock report, SRAM slew, targets) and the
+whole sign-off of the four configurations (`signoff/abiu_pca.toml`,
+`signoff/abiu_pca_gear.toml`, `signoff/abiu_pca_metal.toml`,
+`signoff/abiu_pca_b.toml`).
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools named in
@@ -158,15 +224,38 @@ the synthesis, layout, simulation and equivalence tools named in
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `eco/`, `designs/` | the gear and metal revisions' patches on the frozen sources, make rules and design descriptions |
 | `views/` | committed LEF and Liberty views of each revision |
-| `flow/` | the project's Tcl flow: setup, floorplan, power grid, scan, placement, clock tree, routing, ECO |
+| `flow/` | the project's Tcl flow: setup, floorplan, power grid, scan, placement, clock tree, routing, ECO; `flow/abiu_pca_b` holds revision B's tree, routing and repair stages |
 | `scripts/` | the project's own checks and pictures |
 | `tools/` | everything that names the tools: make macros, synthesis script, notes |
-| `signoff/` | sign-off configurations of the three revisions, locked limits, open items |
+| `signoff/` | sign-off configurations of the four revisions, locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and records |
 
 ## Open points
 
+- Revision B is not signed off: its sign-off (r41) is SIGNOFF OPEN with one
+  open item, the goal on clock power. Its clock power at the workload is
+  8.96 mW, 11.6% under the base's 10.13 mW, where the target is 25%. About
+  5.8 mW of each revision's clock power is the switching of the always-clocked
+  wire (about 13.5 pF in both) and of the free-running flops' clock pins,
+  which is set by where the frozen placement put the flops. Of four trees
+  (r40) the lowest, 8.40 mW with leaves held to `clkbuf_8`, missed setup
+  (+0.337 ns at the flow's extraction), the buffer count (639) and the leaf
+  size (12.2), and routing the clock on met1 to met4 saved 0.06 mW for
+  0.16 ns of setup. `--release` was not run for revision B, because its bars
+  allow nothing open.
+- Revision B trades skew for insertion delay: its flops' clock arrivals span
+  0.735 ns at ss against 0.268 ns in the base, its port registers lie within
+  327 ps of their mean (the sign-off's limit with macros is 500 ps), it needs
+  1,353 hold buffers against 1,180, and its clock slew at typical is 147 ps
+  against the 150 ps limit. Balancing the whole tree again on the routed
+  extraction narrowed the spread but cost 0.38 ns of setup on loop 2's stage
+  5, so the routed stage trims only the SRAM clock pins and the leaves of port
+  registers (r40).
+- The trees tried for revision B other than the committed one, and the two
+  dropped ways of balancing, are not kept as flows; their figures are from
+  their logs and power runs (r40), as are the tree builder trials on the
+  base's placement (r38).
 - Global routing ends with 16 tracks over the adjusted capacity (r19, r20),
   on gcell edges that all have free tracks, where the target is 0. The router
   ends its rounds once no edge is short of real tracks, and below about 20
@@ -202,7 +291,7 @@ the synthesis, layout, simulation and equivalence tools named in
   its full-scale pass follows the pass-through run (`+test=pass_through
   +full_scale`) rather than standing alone.
 - The proof against the RTL rests on 20,000 random cycles for 41 of 20,152
-  compare points in the base (40 of 20,194 in the gear revision), the
+  compare points in the base and revision B (40 of 20,194 in the gear revision), the
   predictor's accumulator.
 - Power and IR drop rest on the SRAMs' typical-only Liberty and are
   estimates; the drop is fed at the block's met5 straps.
@@ -213,11 +302,6 @@ the synthesis, layout, simulation and equivalence tools named in
 - The metal revision's sign-off keeps via3, met4, via4 and met5 frozen, not
   li1: the new met1 contacts on spare pins count there as vias on li1,
   although the GDS comparison finds the li1 mask unchanged.
-- The metal change's taps on existing nets were chosen by simulating the
-  base netlist and checking each tap exhaustively over its support, with
-  scripts kept outside the repository; the proofs of the sign-off (equiv and
-  rtl) stand for the result. A first run-start tap was wrong and was found by
-  those proofs (r34).
 - `SLIP_SEEN`'s rule that a clear wins over a slip in the same cycle cannot
   be exercised, since slips come only while a run is active or closing, when
   no run start, `CLEAR` or core reset meets them; a mutant that reversed it
@@ -226,6 +310,4 @@ the synthesis, layout, simulation and equivalence tools named in
   exactly. A second mutant draw on the metal sources (seed 2, outside the
   sign-off) left base-logic survivors 4 and 21 (counter carries that a short
   run cannot reach) and 32 (bit 1 of loop 3's integral term, not decided).
-- The clock tree's leaves drive about four flops each where the flow asks for
-  clusters of 20; the cause was not traced.
 - There is one level, so no flat timing across a hierarchy is needed.
