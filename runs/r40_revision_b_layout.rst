@@ -126,7 +126,13 @@ buffers, left 12.2 flops per leaf and lost 0.24 ns of setup to the skew of the
 slower leaves. Tree 4 let the clock nets use met1 and met2, which have less
 capacitance per micron than met3. It saved 0.06 mW and lost 0.16 ns of setup.
 
-Two ways of balancing were tried on tree 2 and dropped. Passing the delay
+Three ways of balancing were tried on tree 2 and dropped. Sizing each level
+to the delay of its slowest cell rather than its ninth decile made 433 cells
+smaller but ended at +0.509 ns of setup at the flow's extraction, and the tree
+report stopped on that layout because it found a leaf net's wire not reaching
+the clock pin of the spare flop ``spare_loop1_0_dfxtp_1_0`` (not looked into,
+since the layout was dropped; the committed layout's report and the
+sign-off's routing check pass). Passing the delay
 that a cell cannot absorb down to the cells below it, and balancing the whole
 tree again on the routed extraction, both narrowed the spread of arrivals but
 cost setup on loop 2's stage 5 (+0.196 ns at the end), whose launch and
@@ -182,7 +188,7 @@ leaves at the cost of setup, as tree 3 showed.
 Not done
 --------
 
-The settings of trees 1, 3 and 4 and of the two dropped balancing methods are
-not kept as flows; their figures come from their logs and power runs. The
+The settings of trees 1, 3 and 4 and of the three dropped balancing methods
+are not kept as flows; their figures come from their logs and power runs. The
 clock power of the committed tree 2 with its routed trims is the sign-off's,
 in run record r41.

@@ -1,25 +1,11 @@
 #!/usr/bin/env python3
-"""The metal revision's taps against their intended functions, over every assignment of their support.
+"""Taps of the metal patch against their intended functions.
 
 tap_check.py --netlist NETLIST --liberty LIB [--patch TCL] [--rtl DIR] [--max-support N] [--tap NAME=NET ..]
 
-The metal patch (eco/metal/metal_patch.tcl) connects spare cells to existing nets of the base netlist, its taps
-(`set NAME [existing_net NET]`). For each tap this script traces the net's combinational fan-in cone in the routed
-base netlist back to flops, ports, tie cells and macro pins, following every combinational cell (buffers and
-inverters included) by its Liberty `function`. The flops, ports and macro pins reached are the tap's support; a
-register is the state of the flop that holds it (Q, or Q_N inverted), named by the flop with the synthesis suffix
-`$_DFF..` dropped, since the routed netlist's net names do not follow the registers (the net named
-u_reg_file.u_request_sync.q is the register's inverse, three inverters after the flop). The intended function of each
-tap, as the patched RTL uses the signal, is written below over registers and ports by these names. Both are
-evaluated for every assignment of the union of the two supports, bit-parallel over up to 2^20 assignments at a time,
-and must agree in every one. A union larger than --max-support inputs is not enumerated and fails the tap.
-
-The tap into read data bit 4 is also followed forwards: 0 on it must set the D input of the read data register's
-bit 4 to 1 through each cell on the way, whatever the cells' other inputs are, since the patch puts 0 there to read
-SLIP_SEEN as 1.
-
---tap NAME=NET checks another net for a tap of the patch (the failing case takes the first run start tap).
-Every line starts with `metal taps:`; the script exits 1 on any FAIL.
+A register is named by the flop that holds it, with the synthesis suffix dropped, because the routed netlist's net
+names do not follow the registers (the net u_reg_file.u_request_sync.q is the register's inverse, three inverters
+after the flop). A support larger than --max-support inputs is not enumerated and fails the tap.
 """
 import argparse
 import collections
