@@ -252,7 +252,7 @@ the synthesis, layout, simulation and equivalence tools named in
   extraction narrowed the spread but cost 0.38 ns of setup on loop 2's stage
   5, so the routed stage trims only the SRAM clock pins and the leaves of port
   registers (r40).
-- The trees tried for revision B other than the committed one, and the two
+- The trees tried for revision B other than the committed one, and the three
   dropped ways of balancing, are not kept as flows; their figures are from
   their logs and power runs (r40), as are the tree builder trials on the
   base's placement (r38).
