@@ -242,10 +242,12 @@ Runs named ``test=...`` are runs of the top-level testbench.
        branches to the free-running ones (r38). Revision B builds the tree to
        the plan in the integration notes (Clock tree, revision B): leaves of
        up to 32 registers bounded by their load rather than a diameter, each
-       gate over its own leaves and copied where needed, branches of up to
-       eight on up to 400 fF, six cells from the pin to every register,
+       gate over its own branch buffers and copied where needed, branches of
+       up to eight on up to 400 fF, six cells from the pin to every register,
        balanced by sizing on the placement's and the global routes'
-       parasitics. The base revision keeps its tree, since the gear and
+       parasitics. Its clock power stays 11.6% under the base's rather than
+       25%, because most of it is the switching of the always-clocked wire
+       and clock pins, which the placement sets (open, r40). The base revision keeps its tree, since the gear and
        metal revisions are ECOs on it.
      - ``make clock-tree BUILD=build/b`` (14.7 registers per leaf, six cells
        from the pin, run record r40) and the whole sign-off of revision B
