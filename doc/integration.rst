@@ -298,9 +298,9 @@ run record r40, against the plan's estimate and the base:
      -
      - 0.190 ns
    * - Clock power at the workload, typical
-     - 10.13 mW
+     - 10.13 mW (r38)
      - about 25% lower
-     - see the README (run record r41)
+     - 8.96 mW, 11.6% lower (r41)
 
 The plan placed the gates directly over their leaves. Built so, the tree
 had 92 gates with their copies, and the free-running upper levels had to
