@@ -34,3 +34,8 @@ r34,2026-12-24,e82f26e,signoff_metal,0.776,0.000,0.049,,0,2562005,57804
 r35,2026-12-24,3996a14,signoff_metal_release,0.776,0.000,0.049,,0,2562005,57804
 r36,2026-12-24,c47f97a,make_signoff,,,,,,,
 r37,2026-12-24,fd555a6,signoff_metal_release,0.776,0.000,0.049,,0,2562005,57804
+r38,2026-12-24,fd555a6,clock_baseline,,,,,,,
+r39,2026-12-24,2158eff,metal_taps,,,,,,,
+r40,2026-12-24,b9eefcf,layout_b,0.573,0.000,0.064,16,,,56733
+r41,2026-12-24,59f497f,signoff_b,0.768,0.000,0.062,,0,,56733
+r42,2026-12-24,2c1b09e,make_signoff,,,,,,,

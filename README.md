@@ -27,7 +27,7 @@ Each release is named by its commit; the repository holds no tags.
 |---|---|---|---|
 | 1.0 | 1e1516e | base, gear | base `--release` r30 (31 passed), gear `--release` r31 (32 passed) |
 | 1.1 | fd555a6 | base, gear, metal | metal `--release` r37 (32 passed); base and gear as in 1.0, their inputs unchanged; `make signoff` of the three from a clean clone of c47f97a (r36) |
-| 1.2 | the commit that records it in this table's run record r42 | base, gear, metal, revision B | revision B `--record` r41: SIGNOFF OPEN, 30 passed, the clock power goal open (not signed off); base, gear and metal as in 1.1; `make signoff` of the four from a clean clone (r42) |
+| 1.2 | the commit of this README | base, gear, metal, revision B | revision B `--record` r41 (commit 59f497f): SIGNOFF OPEN, 30 passed, the clock power goal open, so B is not signed off; `make signoff` from a clean clone of 2c1b09e (r42): base, gear and metal PASS, B OPEN with the same open goal, every recorded checksum met |
 
 All four revisions are built from the same frozen outline. The base revision
 (revision A) is rebuilt by `make`; the gear revision is an ECO on the base's
@@ -129,7 +129,7 @@ BUILD=build/b`).
   balanced by sizing, with the SRAM clock pins and the port registers' leaves
   trimmed on the routed extraction. Its sign-off keeps the base's ports,
   pins, pin order, outline and logic under `[frozen]` with no change.
-- `make signoff` builds and signs off the four revisions (r42).
+- `make signoff` builds and signs off the four revisions from a clean checkout in 107 minutes, each stage once, with the base, gear and metal revisions at SIGNOFF PASS and their recorded checksums met again, and revision B at SIGNOFF OPEN on its clock power (r42).
 - The metal change's taps are checked over every assignment of their support
   by `make metal-taps` on the base netlist, which fails on the first run-start
   tap `net9518` (`make metal-taps-cases`, r39).
