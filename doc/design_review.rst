@@ -247,8 +247,10 @@ Runs named ``test=...`` are runs of the top-level testbench.
        balanced by sizing on the placement's and the global routes'
        parasitics. Its clock power stays 11.6% under the base's rather than
        25%, because most of it is the switching of the always-clocked wire
-       and clock pins, which the placement sets (open, r40). The base revision keeps its tree, since the gear and
-       metal revisions are ECOs on it.
+       and clock pins, which follows from the base's placement, reused but
+       not frozen. A clock-aware placement was not tried (open, r40). The
+       base revision keeps its tree, since the gear and metal revisions are
+       ECOs on it.
      - ``make clock-tree BUILD=build/b`` (14.7 registers per leaf, six cells
        from the pin, run record r40) and the whole sign-off of revision B
        (``signoff/abiu_pca_b.toml``, run record r41).

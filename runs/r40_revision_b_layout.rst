@@ -182,8 +182,11 @@ wire is longer and the wire above them shorter, so the sum follows from where
 placement put the flops, not from the tree. Revision B's tree saves most of
 the buffers' internal power (1.0 mW), which gives 12% of the clock power, not
 25%. A further cut would need the free-running flops placed closer together,
-which the frozen placement of a drop-in revision does not allow, or thinner
-leaves at the cost of setup, as tree 3 showed.
+or thinner leaves at the cost of setup, as tree 3 showed. Revision B's
+``[frozen]`` table keeps no placement: the base's placement was reused, not
+frozen, and legalization moved 12,836 of its cells (r41). A clock-aware
+placement, with the free-running flops drawn towards their leaf clusters, was
+not tried.
 
 Not done
 --------

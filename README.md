@@ -238,7 +238,11 @@ the synthesis, layout, simulation and equivalence tools named in
   8.96 mW, 11.6% under the base's 10.13 mW, where the target is 25%. About
   5.8 mW of each revision's clock power is the switching of the always-clocked
   wire (about 13.5 pF in both) and of the free-running flops' clock pins,
-  which is set by where the frozen placement put the flops. Of four trees
+  which follows from where placement put the flops. Revision B reused the
+  base's placement without freezing it (its `[frozen]` table keeps no
+  placement, and r41 counts 12,836 cells moved), and a clock-aware placement
+  that draws the free-running flops towards their leaf clusters was not
+  tried. Of four trees
   (r40) the lowest, 8.40 mW with leaves held to `clkbuf_8`, missed setup
   (+0.337 ns at the flow's extraction), the buffer count (639) and the leaf
   size (12.2), and routing the clock on met1 to met4 saved 0.06 mW for
