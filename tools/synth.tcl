@@ -49,7 +49,9 @@ read_sdc -read_dir [setting SIGNOFF_SDC_DIR] [setting SYNTH_SDC]
 # an always-enabled clock gate would otherwise be dissolved
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
 
-synthesize -stages $stages
+# further options of a grade's own synthesis, none for the base
+set options [expr {[info exists ::env(SYNTH_OPTIONS)] ? $::env(SYNTH_OPTIONS) : ""}]
+synthesize -stages $stages {*}$options
 report_results
 report_cell_usage > $out.cells.rpt
 report_checks -path_count 20 > $out.timing.rpt

@@ -1,6 +1,9 @@
 # synthesis: gatesyn, by a Tcl script that reads its settings from the environment
+# the 100 MHz grade is synthesized at high effort for speed: at 10.0 ns the default build meets the clock by 0.02 ns in
+# gatesyn's estimate (FLOW-040), and this one comes to 9.12 ns, for 5% more cells
+SPEED_SYNTHESIS := -effort high -goal speed
 define synthesize
-	SYNTH_TOP='$(TOP)' SYNTH_SOURCES='$(RTL)' SYNTH_PARAMETERS='$(PARAMETERS)' SYNTH_SDC='$(FUNC_SDC)' \
+	SYNTH_OPTIONS='$(SYNTH_OPTIONS)' SYNTH_TOP='$(TOP)' SYNTH_SOURCES='$(RTL)' SYNTH_PARAMETERS='$(PARAMETERS)' SYNTH_SDC='$(FUNC_SDC)' \
 	SYNTH_OUT='$(1)' SYNTH_STAGES='$(2)' SIGNOFF_SDC_DIR='$(SIGNOFF_SDC_DIR)' THREADS='$(THREADS)' \
 	SLOW_LIB='$(SLOW_LIB)' MACRO_LIBS='$(MACRO_LIBS)' TECH_LEF='$(TECH_LEF)' CELL_LEF='$(CELL_LEF)' \
 	MACRO_LEFS='$(MACRO_LEFS)' gatesyn --run-record $(1).record.json tools/synth.tcl > $(1).log 2>&1 \
