@@ -280,3 +280,100 @@ ran on it. The gear column above reads "not measured" until a routed gear
 layout is signed off. ``make timing-paths BUILD=build/gear`` then fills it
 from that layout's own views. Every figure of stages 1 and 2 rests on the
 SRAMs' typical-only view and is an estimate.
+
+The 100 MHz grade
+-----------------
+
+The 100 MHz grade closes the same RTL, loop and floorplan with ``clk_core`` at
+10.0 ns. Its SDC keeps every port delay of the Specification in ns, so the
+block keeps 4.0 to 5.2 ns of each port cycle, and bounds ``scan_en``, the
+resets and the crossings by one period of 10.0 ns. The loop still closes in
+exactly five cycles: the grade adds no register anywhere.
+
+Budget
+~~~~~~
+
+A full-cycle stage has 10.0 ns less the 0.36 ns setup uncertainty and the
+capturing flop's setup time, with the data path and the launching clock
+derated by +5% and the capturing clock by −5%. That leaves about 9.2 ns from
+the launching clock pin to the capturing register's input at ss, clock to
+output included, where revision B's worst stages used 10.0 to 10.6 ns at
+12.0 ns. Stage 2 has half a cycle, 5.0 ns, less the macro's clock to output
+under its derate of 10%.
+
+The baseline is the two released layouts timed at 10.0 ns by the flow's timer
+on their own slow extraction, before any change (run record r43). Each stage's
+worst slack at 10.0 ns, the means chosen for it and its budget:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 54
+
+   * - Stage or unit
+     - A at 10 ns
+     - B at 10 ns
+     - Means
+   * - 1 address
+     - −1.212
+     - −1.348
+     - The carry-propagate add of the phase's sum and carry vectors is built
+       by synthesis for the 10.0 ns clock, with a wider carry network where
+       the path is late, in place of the chains of ``fa`` cells that a 12.0 ns
+       build keeps (0.8 to 1.5 ns a step at ss). Stage 1 gives up to 0.10 ns
+       of its cycle to stage 2 (below).
+   * - 2 table
+     - +0.375
+     - +0.136
+     - No change of logic. The macro's clock pin may lead the loop's sine and
+       cosine registers by at most 0.10 ns, and never lags them by more than
+       in revision B's routed tree (+0.139 ns at ss). Stage 2 takes no skew
+       loss.
+   * - 3 multiply
+     - −1.145
+     - −0.999
+     - The Booth compressor tree is shaped by synthesis for the 10.0 ns clock,
+       late inputs entering near its root, and sized by the placement's
+       repair. It has no final adder, so adders alone would not close it.
+   * - 4 detect
+     - −1.277
+     - −1.402
+     - The carry-propagate add of the products' sum and carry vectors, as in
+       stage 1. The shift gains are wiring.
+   * - 5 filter
+     - −1.292
+     - −1.427
+     - The integrator and offset adds as in stage 1, and the clock skew held
+       on the loop's stage paths: B's worst path lost 0.53 ns to its clock.
+   * - 5, hop reload
+     - −0.457
+     - −0.216
+     - The reload's fan-out from ``hop_event`` to 256 phase flops, buffered
+       by the placement's repair.
+   * - Solver
+     - see r43
+     - −1.346
+     - Control logic (``a221o``, ``maj3``), mapped by synthesis for the
+       10.0 ns clock. No change of RTL.
+
+The grade is synthesized at high effort for speed (``tools/`` names the
+options), in its own build folder. In synthesis's own estimate the default
+build meets 10.0 ns by 0.02 ns and the speed build comes to 9.12 ns, for
+43,690 cells against 41,468. The RTL stays the frozen RTL unless a stage's
+report shows that only a change of its structure can meet the clock.
+
+Floorplan and tree
+~~~~~~~~~~~~~~~~~~
+
+The grade keeps the base's outline, pins, pin order, macro places and unit
+regions, in which each loop tile sits beside its table. Nothing is moved
+unless a path of the grade shows the need.
+
+The clock tree is revision B's plan: leaves of up to 32 registers, each gate
+over its own branch buffers, six cells from the pin. The stage paths of a
+loop must not lose over 0.15 ns to their clock (capture earlier than launch),
+and stage 2 none. Each table port's clock pin is held by ``make clocks``
+against the mean arrival of its loop's 34 sine and cosine registers, from
+0.10 ns early to no later than revision B had it (+0.139, +0.076 and +0.042
+ns at ss, tt and ff, run record r41). Stages 1 and 2 are budgeted together at
+each table port. An early macro clock moves up to 0.10 ns from stage 1 to
+stage 2, and stage 1 can pay for it once its add is built for 10.0 ns.
