@@ -13,7 +13,8 @@ SIGNOFF_SDC_DIR := /opt/signoff
 RTL ?= $(shell tclsh flow/lib/design_files.tcl design.json)
 FUNC_SDC := constraints/abiu_pca_func.sdc
 SHIFT_SDC := constraints/abiu_pca_shift.sdc
-SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/abiu_pca_common.sdc
+COMMON_SDC := constraints/abiu_pca_common.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC)
 MODES := func shift
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
@@ -189,8 +190,8 @@ views-commit: $(VIEWS)/$(TOP).lef $(CORNER_NAMES:%=$(VIEWS)/$(TOP)_%.lib)
 # the functional constraints without the inputs' driving cells, for the timing models
 $(VIEWS)/$(TOP)_func_undriven.sdc: $(SDC_FILES)
 	@mkdir -p $(VIEWS)
-	sed -e '/set_driving_cell/d' constraints/abiu_pca_common.sdc > $(VIEWS)/$(TOP)_common_undriven.sdc
-	sed -e 's|constraints/abiu_pca_common.sdc|$(VIEWS)/$(TOP)_common_undriven.sdc|' $(FUNC_SDC) > $@
+	sed -e '/set_driving_cell/d' $(COMMON_SDC) > $(VIEWS)/$(TOP)_common_undriven.sdc
+	sed -e 's|$(COMMON_SDC)|$(VIEWS)/$(TOP)_common_undriven.sdc|' $(FUNC_SDC) > $@
 	! grep -n set_driving_cell $@ $(VIEWS)/$(TOP)_common_undriven.sdc
 
 # clock trees at each corner: insertion delay and skew, SRAM clock pins against their tile, port registers' spread
@@ -490,3 +491,4 @@ clean:
 include eco/gear/gear.mk
 include eco/metal/metal.mk
 include flow/abiu_pca_b/revision_b.mk
+include flow/abiu_pca_f100/f100.mk

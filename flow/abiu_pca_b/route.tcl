@@ -1,6 +1,9 @@
 source flow/lib/common.tcl
 source flow/abiu_pca/setup.tcl
 source flow/abiu_pca_b/settings.tcl
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
+}
 source flow/abiu_pca_b/tree.tcl
 
 file mkdir $build/route

@@ -1,0 +1,70 @@
+# the 100 MHz grade: the frozen RTL synthesized for clk_core at 10.0 ns and laid out again in build/f100, with the
+# base's floorplan and revision B's planned clock tree; the base flow and build/flow stay as they are
+F100 := build/f100
+F100_FUNC_SDC := constraints/abiu_pca_f100_func.sdc
+F100_SHIFT_SDC := constraints/abiu_pca_f100_shift.sdc
+F100_COMMON_SDC := constraints/abiu_pca_f100_common.sdc
+F100_SDC_FILES := $(F100_FUNC_SDC) $(F100_SHIFT_SDC) $(F100_COMMON_SDC)
+F100_SETTINGS := flow/abiu_pca_f100/settings.tcl
+F100_TREE_FILES := flow/abiu_pca_b/tree.tcl flow/abiu_pca_b/settings.tcl $(F100_SETTINGS)
+
+# the grade's own stages see its constraints and settings; the shared rules (GDS, views, clock and timing reports,
+# sign-off scripts) are run for it through this
+F100_MAKE = $(MAKE) BUILD=$(F100) FUNC_SDC=$(F100_FUNC_SDC) SHIFT_SDC=$(F100_SHIFT_SDC) COMMON_SDC=$(F100_COMMON_SDC)
+F100_ENV = BUILD=$(F100) FUNC_SDC=$(F100_FUNC_SDC) SHIFT_SDC=$(F100_SHIFT_SDC) FLOW_SETTINGS=$(F100_SETTINGS)
+
+.PHONY: f100-layout f100-synth f100-floorplan f100-place f100-cts f100-route f100-final f100-views f100-scripts
+f100-layout: $(F100)/final/$(TOP).odb
+
+# synthesis at 10.0 ns
+f100-synth: $(F100)/synth/$(TOP).v
+$(F100)/synth/inputs: FORCE $(MACRO_LIBS)
+	$(call inputs,$(RTL) tools/synth.tcl $(F100_SDC_FILES) $(MACRO_LIBS),$(TOP) $(PARAMETERS))
+$(F100)/synth/$(TOP).v: FUNC_SDC := $(F100_FUNC_SDC)
+$(F100)/synth/$(TOP).v: SYNTH_OPTIONS := $(SPEED_SYNTHESIS)
+$(F100)/synth/$(TOP).v: $(F100)/synth/inputs $(MACRO_LIBS) $(MACRO_LEFS)
+	$(call synthesize,$@,$(F100)/synth/stages)
+
+# the base's floorplan, power grid and scan flops on the grade's netlist
+f100-floorplan: $(F100)/floorplan/$(TOP).odb
+$(F100)/floorplan/inputs: FORCE $(F100)/synth/$(TOP).v
+	$(call inputs,$(F100)/synth/$(TOP).v $(FLOW_LIB) $(SETUP) $(F100_SETTINGS) flow/abiu_pca/floorplan.tcl flow/abiu_pca/pdn.tcl flow/abiu_pca/scan.tcl $(F100_SDC_FILES),$(THREADS))
+$(F100)/floorplan/$(TOP).odb: $(F100)/floorplan/inputs
+	$(F100_ENV) $(call layout,flow/lib/floorplan.tcl,$(F100)/floorplan/layout.log)
+
+# global placement, scan chains, repair and detailed placement
+f100-place: $(F100)/place/$(TOP).odb
+$(F100)/place/inputs: FORCE $(F100)/floorplan/$(TOP).odb
+	$(call inputs,$(F100)/floorplan/$(TOP).odb $(FLOW_LIB) $(SETUP) $(F100_SETTINGS) flow/abiu_pca/place.tcl flow/abiu_pca/scan.tcl $(F100_SDC_FILES),$(THREADS))
+$(F100)/place/$(TOP).odb: $(F100)/place/inputs
+	$(F100_ENV) $(call layout,flow/lib/place.tcl,$(F100)/place/layout.log)
+
+# revision B's planned tree, with setup and hold repair behind it
+f100-cts: $(F100)/cts/$(TOP).odb
+$(F100)/cts/inputs: FORCE $(F100)/place/$(TOP).odb
+	$(call inputs,$(F100)/place/$(TOP).odb $(FLOW_LIB) $(SETUP) flow/abiu_pca_b/cts.tcl $(F100_TREE_FILES) $(F100_SDC_FILES),$(THREADS))
+$(F100)/cts/$(TOP).odb: $(F100)/cts/inputs
+	$(F100_ENV) $(call layout,flow/abiu_pca_b/cts.tcl,$(F100)/cts/layout.log)
+	grep -E '^(tree|cts):' $(F100)/cts/layout.log
+
+# global routing, the trees balanced again on it, detailed routing
+f100-route: $(F100)/route/$(TOP).odb
+$(F100)/route/inputs: FORCE $(F100)/cts/$(TOP).odb
+	$(call inputs,$(F100)/cts/$(TOP).odb $(FLOW_LIB) $(SETUP) flow/abiu_pca_b/route.tcl $(F100_TREE_FILES) $(F100_SDC_FILES),$(THREADS))
+$(F100)/route/$(TOP).odb: $(F100)/route/inputs
+	$(F100_ENV) $(call layout,flow/abiu_pca_b/route.tcl,$(F100)/route/layout.log)
+	grep -E '^(tree|route):' $(F100)/route/layout.log
+
+# repair on the routed database with the SRAM clock pins trimmed on its extraction
+f100-final: $(F100)/final/$(TOP).odb
+$(F100)/final/inputs: FORCE $(F100)/route/$(TOP).odb
+	$(call inputs,$(F100)/route/$(TOP).odb $(FLOW_LIB) $(SETUP) flow/abiu_pca_b/final.tcl $(F100_TREE_FILES) $(F100_SDC_FILES),$(THREADS))
+$(F100)/final/$(TOP).odb: $(F100)/final/inputs
+	$(F100_ENV) $(call layout,flow/abiu_pca_b/final.tcl,$(F100)/final/layout.log)
+	grep -E '^(tree|eco):' $(F100)/final/layout.log
+
+# the GDS, hand-off views, clock reports and sign-off scripts of the grade, by the shared rules
+f100-views: $(F100)/final/$(TOP).odb
+	$(F100_MAKE) gds views
+f100-scripts: f100-views
+	$(F100_MAKE) signoff-scripts clock-tree timing-paths
