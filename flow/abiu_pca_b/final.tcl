@@ -48,10 +48,13 @@ report_stage "routed" $build/eco/timing_routed.rpt
 # the fill cells make way for what the repair adds, and return behind it
 remove_fillers
 
-# routing moves arrivals by up to 0.2 ns, so on the routed extraction the SRAM clock pins are trimmed to their tiles
-# and the leaves of port registers to the port registers' mean
+# routing moves arrivals by up to 0.2 ns, so on the routed extraction the SRAM clock pins are trimmed to their tiles,
+# the loops' leaves to the loops' mean where a grade sets a window, and the leaves of port registers to their mean
 report_arrivals clk_core
 trim_macro_leaves clk_core
+if {[info exists tree_loop_window]} {
+    trim_loop_leaves clk_core $tree_loop_window
+}
 trim_port_leaves clk_core $tree_port_window
 report_arrivals clk_core
 detailed_placement

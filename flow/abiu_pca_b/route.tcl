@@ -27,6 +27,9 @@ report_arrivals clk_core
 balance_tree clk_core
 balance_tree clk_reg
 trim_macro_leaves clk_core
+if {[info exists tree_loop_window]} {
+    trim_loop_leaves clk_core $tree_loop_window
+}
 report_arrivals clk_core
 report_arrivals clk_reg
 foreach clock {clk_core clk_reg} {

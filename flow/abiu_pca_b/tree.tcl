@@ -617,6 +617,31 @@ proc port_registers {} {
 # leaves whose port registers arrive over the window away from the mean of all port registers of the clock are sized
 # back towards it, the early ones with a cell ahead where their size alone cannot get there
 proc trim_port_leaves {clock window} {
+    trim_leaves $clock [port_registers] $window "port registers"
+}
+
+# the leaves of the four loops' registers trimmed towards one mean, so that no stage path of a loop, nor one from loop
+# to loop, spans more than twice the window
+proc trim_loop_leaves {clock window} {
+    global unit_registers
+    set registers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isSequential] || [is_clock_gate $inst]} continue
+        set name [$inst getName]
+        dict for {unit patterns} $unit_registers {
+            if {![string match loop* $unit]} continue
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} {
+                    lappend registers $inst
+                    break
+                }
+            }
+        }
+    }
+    trim_leaves $clock $registers $window "loop registers"
+}
+
+proc trim_leaves {clock registers window label} {
     global tree_leaf_sizes tree_leaf_slew tree_macro_delays
     lassign [tree_objects $clock] cells nets
     set tree_nets [dict create]
@@ -625,7 +650,7 @@ proc trim_port_leaves {clock window} {
     }
     set leaf_pins [dict create]
     set all {}
-    foreach inst [port_registers] {
+    foreach inst $registers {
         set iterm [$inst findITerm CLK]
         if {$iterm eq "NULL" || ![dict exists $tree_nets [$iterm getNet]]} continue
         set pin [get_pins [$inst getName]/CLK]
@@ -648,6 +673,7 @@ proc trim_port_leaves {clock window} {
                 set delay [$iterm getInst]
             }
         }
+        set original [list [[$leaf getMaster] getName] [expr {$delay eq "" ? "" : [[$delay getMaster] getName]}]]
         while {1} {
             set best ""
             set best_gap 0
@@ -664,17 +690,24 @@ proc trim_port_leaves {clock window} {
                     }
                 }
             }
+            # no size keeps the leaf's slew: the leaf stays as it was
+            set kept [expr {$best eq ""}]
+            if {$kept} {
+                set best [list [lindex $original 0] [expr {[lindex $original 1] eq "" ? [lindex $tree_macro_delays 0] : [lindex $original 1]}]]
+                puts "tree: [$leaf getName] keeps its size, since no size holds its slew"
+            }
             $leaf swapMaster [[ord::get_db] findMaster [lindex $best 0]]
             if {$delay ne ""} {
                 $delay swapMaster [[ord::get_db] findMaster [lindex $best 1]]
             }
-            if {$best_gap > -$window || $delay ne ""} break
+            if {$best_gap > -$window || $delay ne "" || $kept} break
             set delay [insert_ahead $leaf [lindex $tree_macro_delays 0]]
         }
         incr trimmed
     }
-    puts [format "tree: %s has %d port registers, mean arrival %.3f ns, %d leaves trimmed towards it" $clock \
-        [llength $all] $target $trimmed]
+    set gaps [lmap pins [dict values $leaf_pins] {expr {[tile_mean $pins] - $target}}]
+    puts [format "tree: %s has %d %s, mean arrival %.3f ns, %d leaves trimmed towards it, leaves now %+.3f to %+.3f ns from it" \
+        $clock [llength $all] $label $target $trimmed [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps]]
 }
 
 # a cell between a leaf and the net that drives it, to delay the leaf

@@ -5,3 +5,12 @@
 # offset that stage 2 may take from stage 1
 set table_clock_late {slow 0.139 typical 0.076 fast 0.042}
 set table_clock_early 0.10
+
+# the leaves of the four loops trimmed to within 75 ps of the loops' mean arrival, on the global routes and again on
+# the routed extraction, so that a loop's stage paths lose at most 0.15 ns to their clock
+set tree_loop_window 0.075
+
+
+# routing: the gcell edges over their adjusted capacity after the first layouts' repair were horizontal, each over by
+# one track, and the detailed router left them without a violation; met3 holds back 5% in place of 10%
+set route_adjustments {met1 0.15 met2 0.10 met3 0.05 met4 0.10}
