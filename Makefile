@@ -420,7 +420,7 @@ pass-cases: $(SIGNOFF_SCRIPTS)/targets.log
 signoff-scripts: $(SIGNOFF_SCRIPTS)/scan_shift.log $(SIGNOFF_SCRIPTS)/reset_state.log $(SIGNOFF_SCRIPTS)/targets.log clocks \
     sram-slew scan-cases pass-cases clock-cases slew-cases
 
-# the whole sign-off of the four revisions, from a rebuild of every result, and the project's own scripts
+# the whole sign-off of the four revisions and the 100 MHz grade, from a rebuild of every result, and the project's own scripts
 signoff: views signoff-scripts
 	$(SIGNOFF) --out build/signoff_full
 	$(MAKE) gear-sources
@@ -434,6 +434,9 @@ signoff: views signoff-scripts
 	$(MAKE) b-layout
 	$(MAKE) gds views signoff-scripts clock-tree BUILD=$(REVISION_B)
 	signoff run signoff/$(TOP)_b.toml --out build/signoff_b
+	$(MAKE) f100-layout
+	$(MAKE) f100-scripts
+	signoff run signoff/$(TOP)_f100.toml --out build/signoff_f100
 
 # floorplan and scan targets
 check: $(BUILD)/place/$(TOP).odb
@@ -458,7 +461,8 @@ check-cases: $(BUILD)/place/$(TOP).odb
 equiv: $(BUILD)/place/$(TOP).odb
 	$(call prove_equal,$(BUILD)/place/$(TOP).v,$(BUILD)/equiv)
 
-# continuous integration: bench of the three revisions, flow through placement, equivalence, early sign-off, targets
+# continuous integration: bench of the three revisions and of the 100 MHz grade at 10 ns, flow through placement,
+# equivalence, early sign-off, targets
 SIGNOFF := signoff run signoff/$(TOP).toml
 ci:
 	@failed=""; \
@@ -468,6 +472,7 @@ ci:
 	    || failed="$$failed gear"; \
 	{ $(MAKE) metal-sources && signoff run signoff/$(TOP)_metal.toml --only lock,design,bench --out build/signoff/$(TOP)_metal_bench; } \
 	    || failed="$$failed metal"; \
+	signoff run signoff/$(TOP)_f100.toml --only lock,design,bench --out build/signoff/$(TOP)_f100_bench || failed="$$failed f100"; \
 	if $(MAKE) place; then \
 	    $(MAKE) equiv || failed="$$failed equiv"; \
 	    $(SIGNOFF) --early $(BUILD)/place/$(TOP).def || failed="$$failed early"; \

@@ -2,6 +2,9 @@
 # where the design is routed; CLOCK_WINDOW and CLOCK_PORT_SPREAD override the targets in ns
 source flow/lib/common.tcl
 source flow/abiu_pca/setup.tcl
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
+}
 
 set corner $::env(CLOCK_CORNER)
 set window [expr {[info exists ::env(CLOCK_WINDOW)] ? $::env(CLOCK_WINDOW) : $sram_clock_window}]
@@ -94,6 +97,26 @@ foreach macro [macros] {
         set offset [expr {[arrival $pin] - $tile_mean($tile)}]
         check [expr {abs($offset) <= $window}] [format "%s/%s %+.3f ns from the mean of %s, window %.3f ns" \
             [$macro getName] $port $offset $tile $window]
+    }
+}
+
+# a grade with a one-sided table window: each table port's clock pin against the sine and cosine registers of its
+# loop, never later than table_clock_late at the corner and never earlier than table_clock_early
+if {[info exists table_clock_late]} {
+    set late_limit [expr {[info exists ::env(CLOCK_TABLE_LATE)] ? $::env(CLOCK_TABLE_LATE) : [dict get $table_clock_late $corner]}]
+    foreach {pattern port loop} $table_ports {
+        set times {}
+        dict for {name entry} $flop_arrival {
+            if {[string match *u_$loop.sine* $name] || [string match *u_$loop.cosine* $name]} {
+                lappend times [lindex $entry 1]
+            }
+        }
+        set macro [find_macro $pattern]
+        set pin [get_pins [$macro getName]/clk$port]
+        set offset [expr {[arrival $pin] - [mean $times]}]
+        check [expr {[llength $times] > 0 && $offset <= $late_limit && $offset >= -$table_clock_early}] [format \
+            "%s/clk%d %+.3f ns from the mean of %d sine and cosine registers of %s, window %+.3f to %+.3f ns" \
+            [$macro getName] $port $offset [llength $times] $loop -$table_clock_early $late_limit]
     }
 }
 

@@ -232,6 +232,26 @@ proc excerpt {index path class check} {
     return [join $lines \n]
 }
 
+# the launching clock's latency less the capturing clock's, either both at the middle of their early and late
+# arrivals or, derated, the late launch against the early capture; a read port launches on the falling edge, half a
+# period after the rising one
+proc clock_loss {path derated} {
+    lassign [launch_pin [get_full_name [get_property $path startpoint]]] pin edge
+    set capture_pin [get_property $path endpoint_clock_pin]
+    if {$pin eq "" || $capture_pin in {"" NULL}} {
+        return ""
+    }
+    set launch_late [get_property $pin arrival_max_$edge]
+    set launch_early [get_property $pin arrival_min_$edge]
+    set capture_late [get_property $capture_pin arrival_max_rise]
+    set capture_early [get_property $capture_pin arrival_min_rise]
+    set loss [expr {$derated ? $launch_late - $capture_early : ($launch_late + $launch_early - $capture_late - $capture_early) / 2.0}]
+    if {$edge eq "fall"} {
+        set loss [expr {$loss - [get_property [get_property $path startpoint_clock] period] / 2.0}]
+    }
+    return $loss
+}
+
 proc clock_note {time} {
     return [expr {$time eq "" ? "" : [format ", clock at %.3f ns" $time]}]
 }
@@ -385,14 +405,15 @@ if {$check eq "setup"} {
     }
 
     set report [generated $out/stage_slack.txt]
-    puts $report "worst setup slack of each loop stage, ns"
-    puts $report ""
     set header [format "%-16s" stage]
     foreach loop $loops {
         append header [format " %8s" [regsub {^.*u_} $loop {}]]
     }
+    set rows [concat $loop_stages {address {1 table address} {} phase {5 phase only} {} proportional {5 from p} {}}]
+    puts $report "worst setup slack of each loop stage, ns"
+    puts $report ""
     puts $report "$header  worst path of the stage"
-    foreach {stage name registers} [concat $loop_stages {address {1 table address} {} phase {5 phase only} {} proportional {5 from p} {}}] {
+    foreach {stage name registers} $rows {
         set line [format "%-16s" [expr {[string is integer $stage] ? "$stage $name" : $name}]]
         set worst ""
         foreach loop $loops {
@@ -405,6 +426,30 @@ if {$check eq "setup"} {
         append line "  [get_full_name [get_property $worst startpoint]] to [get_full_name [get_property $worst endpoint]]"
         puts $report $line
         puts "timing paths: $line"
+    }
+
+    # what the clock takes from the same paths: the launching clock's latency less the capturing one's, so that a
+    # positive figure is a loss; the derated figure adds the derate's 10% of the latency that the two clocks do not
+    # share, which common path pessimism removal gives back in part
+    foreach derated {0 1} title {{clock loss of the worst path of each loop stage, middle arrivals, ns}
+        {clock loss of the worst path of each loop stage, late launch against early capture, ns}} {
+        puts $report ""
+        puts $report $title
+        puts $report ""
+        puts $report $header
+        foreach {stage name registers} $rows {
+            set line [format "%-16s" [expr {[string is integer $stage] ? "$stage $name" : $name}]]
+            foreach loop $loops {
+                set loss [clock_loss [dict get $table $stage $loop] $derated]
+                if {$loss eq ""} {
+                    append line [format " %8s" -]
+                } else {
+                    append line [format " %+8.3f" $loss]
+                }
+            }
+            puts $report $line
+            puts "timing paths: clock loss [expr {$derated ? "derated" : "middle"}] $line"
+        }
     }
     close $report
 }

@@ -10,7 +10,8 @@ F100_TREE_FILES := flow/abiu_pca_b/tree.tcl flow/abiu_pca_b/settings.tcl $(F100_
 
 # the grade's own stages see its constraints and settings; the shared rules (GDS, views, clock and timing reports,
 # sign-off scripts) are run for it through this
-F100_MAKE = $(MAKE) BUILD=$(F100) FUNC_SDC=$(F100_FUNC_SDC) SHIFT_SDC=$(F100_SHIFT_SDC) COMMON_SDC=$(F100_COMMON_SDC)
+F100_MAKE = $(MAKE) BUILD=$(F100) FUNC_SDC=$(F100_FUNC_SDC) SHIFT_SDC=$(F100_SHIFT_SDC) COMMON_SDC=$(F100_COMMON_SDC) \
+    FLOW_SETTINGS=$(F100_SETTINGS)
 F100_ENV = BUILD=$(F100) FUNC_SDC=$(F100_FUNC_SDC) SHIFT_SDC=$(F100_SHIFT_SDC) FLOW_SETTINGS=$(F100_SETTINGS)
 
 .PHONY: f100-layout f100-synth f100-floorplan f100-place f100-cts f100-route f100-final f100-views f100-scripts
@@ -67,4 +68,14 @@ $(F100)/final/$(TOP).odb: $(F100)/final/inputs
 f100-views: $(F100)/final/$(TOP).odb
 	$(F100_MAKE) gds views
 f100-scripts: f100-views
-	$(F100_MAKE) signoff-scripts clock-tree timing-paths
+	$(F100_MAKE) signoff-scripts clock-tree timing-paths f100-table-cases
+
+# the table ports' window, seen to fail when every table clock pin must lead its loop by 0.5 ns
+.PHONY: f100-table-cases
+f100-table-cases: $(F100)/final/clocks_slow.log
+	mkdir -p $(F100)/cases
+	if CLOCK_DB=$(F100)/final/$(TOP).odb CLOCK_CORNER=slow CLOCK_SPEF=$(F100)/views/$(TOP)_ss_100C_1v60.spef \
+	    CLOCK_TABLE_LATE=-0.5 FLOW_SETTINGS=$(F100_SETTINGS) FUNC_SDC=$(F100_FUNC_SDC) BUILD=$(F100) \
+	    $(LAYOUT) scripts/clock_report.tcl > $(F100)/cases/table_window.log 2>&1; then \
+	    echo "table window: the report passed"; exit 1; fi
+	grep 'clocks: FAIL  u_table' $(F100)/cases/table_window.log | head -4
