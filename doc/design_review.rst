@@ -254,3 +254,47 @@ Runs named ``test=...`` are runs of the top-level testbench.
      - ``make clock-tree BUILD=build/b`` (14.7 registers per leaf, six cells
        from the pin, run record r40) and the whole sign-off of revision B
        (``signoff/abiu_pca_b.toml``, run record r41).
+   * - 100 MHz grade: input delays of 4.0, 4.5 and 5.0 ns and output delays
+       of 5.0 ns, scaled with the period to 40 to 50% of 10 ns, would let a
+       port path use up to 1.0 ns more inside the block than the neighbours'
+       4.8, 5.4 and 6.0 ns allow, with no sign-off failure.
+     - serious (a chip-level timing fault that the block's sign-off would
+       not show)
+     - The grade's limits and SDC keep the Specification's delays in ns, so
+       the block keeps 4.0 to 5.2 ns of each port cycle. Only ``scan_en``,
+       the resets, the crossings and the idle scan ports follow the period.
+     - The port budgets of the grade's sign-off (run record r45) and the
+       port tables at 10 ns in the integration notes.
+   * - 100 MHz grade: timed at 10 ns, every loop stage of the released
+       layouts but the table stage fails, stage 1 by −1.35, stage 3 by
+       −1.00, stage 4 by −1.40, stage 5 by −1.43 ns and the hop reload's
+       fan-out by −0.22 ns, and the solver by −1.35 ns (revision B). Stage 3
+       is a compressor tree without a final adder and the solver is control
+       logic, so faster adders alone do not close the grade.
+     - serious (the grade cannot be met by the released netlist)
+     - The plan budgets each stage and unit at 10 ns from a baseline timing
+       of both released layouts (run record r43, the Closure note, section
+       The 100 MHz grade). Synthesis for the grade's clock at high effort for
+       speed met every stage with the frozen RTL.
+     - Run record r43 (baseline) and the grade's stage table in run records
+       r44 and r45.
+   * - 100 MHz grade: stage 2 keeps +1.136 ns of 6 ns at 12 ns, about +0.14
+       ns of 5 ns at 10 ns on the typical-only macro view. An SRAM clock pin
+       150 ps late against the sine and cosine registers, inside the base's
+       SRAM window, or 0.15 ns of skew loss would take it below 0.
+     - moderate (an estimate on a typical-only view)
+     - Stages 1 and 2 are budgeted together at each table port. Each table
+       port's clock pin is aimed at its loop's sine and cosine registers and
+       held between 0.10 ns early and no later than in revision B's routed
+       tree (+0.139, +0.076, +0.042 ns at ss, tt, ff).
+     - ``make clocks`` on the grade's layout with the one-sided window
+       (``make f100-table-cases`` shows it failing on a window that asks
+       0.5 ns of lead), and the stage table of run record r45.
+   * - 100 MHz grade: a ``+period_ns=10.0`` added to the bench by hand renames
+       every bench run and can disagree with a design description left at
+       12.0 ns.
+     - minor
+     - The grade's design description gives ``clk_core`` a period and
+       target of 10.0 ns, and the sign-off adds the period to each bench run.
+     - The grade's bench runs in CI and in its sign-off, and the throughput
+       goal of 100 Msps per channel (run record r45).
