@@ -23,6 +23,13 @@ define picture
 	|| { tail -20 $(2); exit 1; }
 endef
 
+# extraction for the flow's last timing report: OpenROAD's OpenRCX, since laypnr's own extraction read setup 0.19 ns
+# below the sign-off's on revision B's layout (run record r43); $(1) the DEF, $(2) max or min rules, $(3) the SPEF
+define extract
+	EXTRACT_DEF=$(1) EXTRACT_RULES=$(2) EXTRACT_OUT=$(3) openroad -no_init -no_splash -threads $(THREADS) -exit \
+	    flow/lib/extract.tcl > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+endef
+
 # simulation: poppy, $(1) a file list, $(2) the bench top, $(3) the seed
 define simulate
 	poppy sim -f $(1) --top $(2) --seed $(3)
