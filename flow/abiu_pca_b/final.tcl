@@ -49,8 +49,12 @@ report_stage "routed" $build/eco/timing_routed.rpt
 remove_fillers
 
 # routing moves arrivals by up to 0.2 ns, so on the routed extraction the SRAM clock pins are trimmed to their tiles,
-# the loops' leaves to the loops' mean where a grade sets a window, and the leaves of port registers to their mean
+# the loops' leaves to the loops' mean where a grade sets a window, and the leaves of port registers to their mean;
+# a grade that bounds the slew at the register pins has its tree sized up to it first
 report_arrivals clk_core
+if {[info exists tree_pin_slew]} {
+    repair_tree_slew clk_core $tree_pin_slew
+}
 trim_macro_leaves clk_core
 if {[info exists tree_loop_window]} {
     trim_loop_leaves clk_core $tree_loop_window

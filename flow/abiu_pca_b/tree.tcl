@@ -240,10 +240,21 @@ proc build_planned_tree {clock root_net} {
         set inputs {}
         set groups [split_groups $sinks $tree_leaf_size $tree_leaf_load]
 
-        # each SRAM clock pin on a leaf of its own, which is then trimmed to the registers' arrival
+        # each SRAM clock pin on a leaf of its own, which is then trimmed to the registers' arrival; where a grade
+        # sets tree_macro_high, the leaf stands beside the branches over the registers' leaves, so that it arrives
+        # early and is delayed to the registers by its size and a cell ahead, since a late pin could not be mended
+        set macro_inputs {}
         if {$net eq $root_net} {
             foreach sink $macro_sinks {
-                lappend groups [list $sink]
+                if {[info exists ::tree_macro_high]} {
+                    set input [drive_group $block [list $sink] $tree_leaf_buffer ${clock}_leaf_[incr index]]
+                    [lindex $input 0] connect $net
+                    lappend macro_inputs $input
+                    incr leaves
+                    incr registers
+                } else {
+                    lappend groups [list $sink]
+                }
             }
         }
         foreach group $groups {
@@ -260,6 +271,7 @@ proc build_planned_tree {clock root_net} {
             [lindex $input 0] connect $net
             lappend branches $input
         }
+        set branches [concat $branches $macro_inputs]
 
         # the root's branches under one more level, to stand as deep as the gates' branches
         if {$net eq $root_net} {
@@ -426,6 +438,27 @@ proc cell_sizes {inst leaf_level} {
     return [expr {$leaf_level ? $tree_leaf_sizes : $tree_buffer_sizes}]
 }
 
+# the slew at the register clock pins that a tree cell drives, 0 for none
+proc register_pin_slew {inst} {
+    set output [$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "X"}]]
+    set slew 0.0
+    foreach iterm [[$output getNet] getITerms] {
+        set sink [$iterm getInst]
+        if {![$iterm isInputSignal] || [is_tree_cell $sink] || [[$sink getMaster] isBlock]} continue
+        set slew [expr {max($slew, [get_property [get_pins [$sink getName]/[[$iterm getMTerm] getName]] slew_max_rise])}]
+    }
+    return $slew
+}
+
+# a size holds the leaves' slew at its output and, where a grade sets tree_pin_slew, at its register pins
+proc slew_held {inst} {
+    global tree_leaf_slew
+    if {[output_slew $inst] > $tree_leaf_slew} {
+        return 0
+    }
+    return [expr {![info exists ::tree_pin_slew] || [register_pin_slew $inst] <= $::tree_pin_slew}]
+}
+
 proc output_slew {inst} {
     set output [expr {[is_clock_gate $inst] ? "GCLK" : "X"}]
     return [get_property [get_pins [$inst getName]/$output] slew_max_rise]
@@ -497,6 +530,7 @@ proc tile_mean {pins} {
 # report takes it
 proc trim_macro_leaves {clock} {
     global tree_leaf_sizes tree_leaf_slew tree_macro_window tree_macro_delays tile_units unit_registers macro_tiles
+    global table_ports table_clock_late
     lassign [tree_objects $clock] cells nets
     set leaves {}
     set flops {}
@@ -537,6 +571,23 @@ proc trim_macro_leaves {clock} {
             }
         }
         set target [tile_mean [dict get $tile_flops $tile]]
+        set target_name "the mean %.3f ns of $tile"
+
+        # a grade with a one-sided table window aims each table port at its loop's sine and cosine registers
+        if {[info exists table_clock_late]} {
+            foreach {pattern port loop} $table_ports {
+                if {![string match $pattern [$macro getName]] || [get_name $pin] ne "clk$port"} continue
+                set pins {}
+                foreach flop $flops {
+                    lassign $flop name flop_pin
+                    if {[string match *u_$loop.sine* $name] || [string match *u_$loop.cosine* $name]} {
+                        lappend pins $flop_pin
+                    }
+                }
+                set target [tile_mean $pins]
+                set target_name "the mean %.3f ns of the sine and cosine registers of $loop"
+            }
+        }
         set delay ""
         foreach iterm [[[$inst findITerm A] getNet] getITerms] {
             if {[$iterm isOutputSignal] && [string match *_ahead [[$iterm getInst] getName]]} {
@@ -553,7 +604,7 @@ proc trim_macro_leaves {clock} {
                 foreach size $tree_leaf_sizes {
                     $inst swapMaster [[ord::get_db] findMaster $size]
                     set gap [expr {[middle_arrival $pin] - $target}]
-                    if {[output_slew $inst] <= $tree_leaf_slew && ($best eq "" || abs($gap) < abs($best_gap))} {
+                    if {[slew_held $inst] && ($best eq "" || abs($gap) < abs($best_gap))} {
                         set best [list $size $ahead]
                         set best_gap $gap
                     }
@@ -568,8 +619,8 @@ proc trim_macro_leaves {clock} {
             if {$best_gap > -$tree_macro_window || $delay ne ""} break
             set delay [insert_ahead $inst [lindex $tree_macro_delays 0]]
         }
-        puts [format "tree: %s reaches %s at %+.3f ns from the mean %.3f ns of %s by %s" $clock \
-            [get_full_name $pin] $best_gap $target $tile [join [lmap cell [lreverse $best] {
+        puts [format "tree: %s reaches %s at %+.3f ns from $target_name by %s" $clock \
+            [get_full_name $pin] $best_gap $target [join [lmap cell [lreverse $best] {
                 expr {$cell eq "" ? [continue] : [regsub {sky130_fd_sc_hd__} $cell {}]}
             }] " behind "]]
     }
@@ -684,7 +735,7 @@ proc trim_leaves {clock registers window label} {
                 foreach size $tree_leaf_sizes {
                     $leaf swapMaster [[ord::get_db] findMaster $size]
                     set gap [expr {[tile_mean $pins] - $target}]
-                    if {[output_slew $leaf] <= $tree_leaf_slew && ($best eq "" || abs($gap) < abs($best_gap))} {
+                    if {[slew_held $leaf] && ($best eq "" || abs($gap) < abs($best_gap))} {
                         set best [list $size $ahead]
                         set best_gap $gap
                     }
@@ -708,6 +759,126 @@ proc trim_leaves {clock registers window label} {
     set gaps [lmap pins [dict values $leaf_pins] {expr {[tile_mean $pins] - $target}}]
     puts [format "tree: %s has %d %s, mean arrival %.3f ns, %d leaves trimmed towards it, leaves now %+.3f to %+.3f ns from it" \
         $clock [llength $all] $label $target $trimmed [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps]]
+}
+
+# every tree cell that drives register clock pins, from the clock's pin down, sized up one step at a time until the
+# slew at those pins is within the limit or it has no larger size
+proc repair_tree_slew {clock limit} {
+    set levels [tree_levels $clock]
+    set resized 0
+    set split 0
+    set worst 0.0
+    foreach depth [lsort -integer [dict keys $levels]] {
+        foreach inst [dict get $levels $depth] {
+            set output [$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "X"}]]
+            set sizes [cell_sizes $inst 1]
+            set index [lsearch $sizes [[$inst getMaster] getName]]
+            while {1} {
+                set slew [register_pin_slew $inst]
+                if {$slew <= $limit || $index < 0 || $index >= [llength $sizes] - 1} break
+                incr index
+                $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $index]]
+                incr resized
+            }
+
+            # a leaf still over the limit at its largest size has a register far from the rest: that register gets
+            # a leaf of its own beside it, on the nearest branch of the same gate
+            if {$slew > $limit && ![is_clock_gate $inst]} {
+                split_far_register $inst
+                incr split
+                set slew [register_pin_slew $inst]
+            }
+            set worst [expr {max($worst, $slew)}]
+        }
+    }
+    puts [format "tree: %s slew at register clock pins at most %.3f ns after %d steps up and %d registers split off, limit %.3f ns" \
+        $clock $worst $resized $split $limit]
+}
+
+proc split_far_register {leaf} {
+    global tree_leaf_buffer
+    set block [ord::get_db_block]
+    lassign [centre_of $leaf] x y
+    set far ""
+    set distance -1
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal] || [is_tree_cell [$iterm getInst]]} continue
+        lassign [centre_of [$iterm getInst]] sink_x sink_y
+        if {abs($sink_x - $x) + abs($sink_y - $y) > $distance} {
+            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+            set far $iterm
+        }
+    }
+    lassign [centre_of [$far getInst]] far_x far_y
+
+    # the nearest branch, a tree cell that drives tree cells, behind the same gate as the leaf
+    set gate [gate_above $leaf]
+    set branch [[$leaf findITerm A] getNet]
+    set nearest -1
+    foreach net [lindex [tree_objects [clock_of $leaf]] 1] {
+        set driver ""
+        set drives_tree 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[is_tree_cell [$iterm getInst]]} {
+                set drives_tree 1
+            }
+        }
+        if {$driver eq "" || !$drives_tree || ![is_tree_cell $driver] || [is_clock_gate $driver]} continue
+        if {[gate_above $driver] ne $gate} continue
+        lassign [centre_of $driver] driver_x driver_y
+        set span [expr {abs($driver_x - $far_x) + abs($driver_y - $far_y)}]
+        if {$nearest < 0 || $span < $nearest} {
+            set nearest $span
+            set branch $net
+        }
+    }
+    set copy [odb::dbInst_create $block [[ord::get_db] findMaster $tree_leaf_buffer] [$leaf getName]_far]
+    $copy setLocation {*}[[$far getInst] getLocation]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $branch
+    set net [odb::dbNet_create $block [$copy getName]_clock]
+    $net setSigType CLOCK
+    [$copy findITerm X] connect $net
+    $far disconnect
+    $far connect $net
+}
+
+# the first clock gate above a tree cell, or none
+proc gate_above {inst} {
+    while {1} {
+        set driver ""
+        foreach iterm [[[$inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![is_tree_cell $driver]} {
+            return ""
+        }
+        if {[is_clock_gate $driver]} {
+            return [$driver getName]
+        }
+        set inst $driver
+    }
+}
+
+# the clock port at the top of a tree cell
+proc clock_of {inst} {
+    while {1} {
+        set net [[$inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]] getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set inst $driver
+    }
 }
 
 # a cell between a leaf and the net that drives it, to delay the leaf

@@ -14,7 +14,7 @@ F100_MAKE = $(MAKE) BUILD=$(F100) FUNC_SDC=$(F100_FUNC_SDC) SHIFT_SDC=$(F100_SHI
     FLOW_SETTINGS=$(F100_SETTINGS)
 F100_ENV = BUILD=$(F100) FUNC_SDC=$(F100_FUNC_SDC) SHIFT_SDC=$(F100_SHIFT_SDC) FLOW_SETTINGS=$(F100_SETTINGS)
 
-.PHONY: f100-layout f100-synth f100-floorplan f100-place f100-cts f100-route f100-final f100-views f100-scripts
+.PHONY: f100-layout f100-synth f100-floorplan f100-place f100-cts f100-route f100-final f100-views f100-views-commit f100-scripts
 f100-layout: $(F100)/final/$(TOP).odb
 
 # synthesis at 10.0 ns
@@ -67,8 +67,10 @@ $(F100)/final/$(TOP).odb: $(F100)/final/inputs
 # the GDS, hand-off views, clock reports and sign-off scripts of the grade, by the shared rules
 f100-views: $(F100)/final/$(TOP).odb
 	$(F100_MAKE) gds views
+f100-views-commit: f100-views
+	$(F100_MAKE) views-commit
 f100-scripts: f100-views
-	$(F100_MAKE) signoff-scripts clock-tree timing-paths f100-table-cases
+	$(F100_MAKE) signoff-scripts clock-tree f100-timing f100-table-cases
 
 # the table ports' window, seen to fail when every table clock pin must lead its loop by 0.5 ns
 .PHONY: f100-table-cases
@@ -79,3 +81,17 @@ f100-table-cases: $(F100)/final/clocks_slow.log
 	    $(LAYOUT) scripts/clock_report.tcl > $(F100)/cases/table_window.log 2>&1; then \
 	    echo "table window: the report passed"; exit 1; fi
 	grep 'clocks: FAIL  u_table' $(F100)/cases/table_window.log | head -4
+
+# the final layout's worst paths and stage table on the extraction that the sign-off also runs, where the router's own
+# reads setup about 0.2 ns lower (run record r43)
+.PHONY: f100-timing
+F100_EXTRACTED := $(F100)/final/extracted
+f100-timing: $(F100_EXTRACTED)/slow.spef $(F100_EXTRACTED)/fast.spef
+	$(F100_MAKE) timing-paths TIMING_SLOW_SPEF=$(F100_EXTRACTED)/slow.spef TIMING_FAST_SPEF=$(F100_EXTRACTED)/fast.spef \
+	    TIMING_OUT=$(F100_EXTRACTED)
+$(F100_EXTRACTED)/slow.spef: $(F100)/final/$(TOP).odb flow/lib/extract.tcl
+	@mkdir -p $(dir $@)
+	$(call extract,$(F100)/final/$(TOP).def,max,$@)
+$(F100_EXTRACTED)/fast.spef: $(F100)/final/$(TOP).odb flow/lib/extract.tcl
+	@mkdir -p $(dir $@)
+	$(call extract,$(F100)/final/$(TOP).def,min,$@)
