@@ -115,6 +115,29 @@ proc wire_lengths {net} {
         stop "net [$net getName] has an empty wire"
     }
 
+    # a path may begin inside another's segment rather than at one of its points: such a point joins both ends
+    set segments {}
+    dict for {point others} $neighbours {
+        foreach other $others {
+            if {$point < $other} {
+                lappend segments [list {*}[split $point ,] {*}[split $other ,]]
+            }
+        }
+    }
+    foreach point [dict keys $neighbours] {
+        lassign [split $point ,] x y
+        foreach segment $segments {
+            lassign $segment x0 y0 x1 y1
+            if {($x0 == $x1 && $x == $x0 && $y > min($y0, $y1) && $y < max($y0, $y1))
+                    || ($y0 == $y1 && $y == $y0 && $x > min($x0, $x1) && $x < max($x0, $x1))} {
+                foreach end [list "$x0,$y0" "$x1,$y1"] {
+                    dict lappend neighbours $point $end
+                    dict lappend neighbours $end $point
+                }
+            }
+        }
+    }
+
     # each pin at the wire's point nearest to its shape
     set pins {}
     foreach iterm [$net getITerms] {
