@@ -95,6 +95,19 @@ foreach macro [macros] {
     foreach port {clk0 clk1} {
         set pin [get_pins [$macro getName]/$port]
         set offset [expr {[arrival $pin] - $tile_mean($tile)}]
+
+        # a grade with a one-sided table window judges the table ports by it alone, below
+        set table 0
+        foreach {pattern table_port loop} $table_ports {
+            if {[string match $pattern [$macro getName]] && $port eq "clk$table_port"} {
+                set table [info exists table_clock_late]
+            }
+        }
+        if {$table} {
+            puts [format "clocks: note  %s/%s %+.3f ns from the mean of %s, judged against its loop below" \
+                [$macro getName] $port $offset $tile]
+            continue
+        }
         check [expr {abs($offset) <= $window}] [format "%s/%s %+.3f ns from the mean of %s, window %.3f ns" \
             [$macro getName] $port $offset $tile $window]
     }

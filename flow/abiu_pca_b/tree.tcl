@@ -531,6 +531,9 @@ proc tile_mean {pins} {
 proc trim_macro_leaves {clock} {
     global tree_leaf_sizes tree_leaf_slew tree_macro_window tree_macro_delays tile_units unit_registers macro_tiles
     global table_ports table_clock_late
+
+    # an SRAM leaf drives one clock pin, which a grade may let take more slew than a register leaf
+    set macro_slew [expr {[info exists ::tree_macro_slew] ? $::tree_macro_slew : $tree_leaf_slew}]
     lassign [tree_objects $clock] cells nets
     set leaves {}
     set flops {}
@@ -573,7 +576,9 @@ proc trim_macro_leaves {clock} {
         set target [tile_mean [dict get $tile_flops $tile]]
         set target_name "the mean %.3f ns of $tile"
 
-        # a grade with a one-sided table window aims each table port at its loop's sine and cosine registers
+        # a grade with a one-sided table window aims each table port at the middle of what both windows allow: from
+        # its loop's sine and cosine registers less the planned lead to them plus revision B's lag at slow, and
+        # within the tile's window
         if {[info exists table_clock_late]} {
             foreach {pattern port loop} $table_ports {
                 if {![string match $pattern [$macro getName]] || [get_name $pin] ne "clk$port"} continue
@@ -584,8 +589,11 @@ proc trim_macro_leaves {clock} {
                         lappend pins $flop_pin
                     }
                 }
-                set target [tile_mean $pins]
-                set target_name "the mean %.3f ns of the sine and cosine registers of $loop"
+                set table [tile_mean $pins]
+                set early [expr {max($table - $::table_clock_early, $target - $::sram_clock_window)}]
+                set late [expr {min($table + [dict get $table_clock_late slow], $target + $::sram_clock_window)}]
+                set target [expr {($early + $late) / 2}]
+                set target_name "%.3f ns, between the sine and cosine registers of $loop and the mean of $tile"
             }
         }
         set delay ""
@@ -604,7 +612,7 @@ proc trim_macro_leaves {clock} {
                 foreach size $tree_leaf_sizes {
                     $inst swapMaster [[ord::get_db] findMaster $size]
                     set gap [expr {[middle_arrival $pin] - $target}]
-                    if {[slew_held $inst] && ($best eq "" || abs($gap) < abs($best_gap))} {
+                    if {[output_slew $inst] <= $macro_slew && ($best eq "" || abs($gap) < abs($best_gap))} {
                         set best [list $size $ahead]
                         set best_gap $gap
                     }
@@ -761,8 +769,9 @@ proc trim_leaves {clock registers window label} {
         $clock [llength $all] $label $target $trimmed [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps]]
 }
 
-# every tree cell that drives register clock pins, from the clock's pin down, sized up one step at a time until the
-# slew at those pins is within the limit or it has no larger size
+# every leaf, a tree cell that drives register clock pins and no tree cell, sized up one step at a time until the
+# slew at those pins is within the limit or it has no larger size; branches stay, since their other leaves and the
+# SRAM pins below them would move too
 proc repair_tree_slew {clock limit} {
     set levels [tree_levels $clock]
     set resized 0
@@ -771,6 +780,13 @@ proc repair_tree_slew {clock limit} {
     foreach depth [lsort -integer [dict keys $levels]] {
         foreach inst [dict get $levels $depth] {
             set output [$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "X"}]]
+            set branch 0
+            foreach iterm [[$output getNet] getITerms] {
+                if {[$iterm isInputSignal] && [is_tree_cell [$iterm getInst]]} {
+                    set branch 1
+                }
+            }
+            if {$branch} continue
             set sizes [cell_sizes $inst 1]
             set index [lsearch $sizes [[$inst getMaster] getName]]
             while {1} {
@@ -784,7 +800,7 @@ proc repair_tree_slew {clock limit} {
             # a leaf still over the limit at its largest size has a register far from the rest: that register gets
             # a leaf of its own beside it, on the nearest branch of the same gate
             if {$slew > $limit && ![is_clock_gate $inst]} {
-                split_far_register $inst
+                split_far_register $inst $levels
                 incr split
                 set slew [register_pin_slew $inst]
             }
@@ -795,7 +811,7 @@ proc repair_tree_slew {clock limit} {
         $clock $worst $resized $split $limit]
 }
 
-proc split_far_register {leaf} {
+proc split_far_register {leaf levels} {
     global tree_leaf_buffer
     set block [ord::get_db_block]
     lassign [centre_of $leaf] x y
@@ -811,22 +827,32 @@ proc split_far_register {leaf} {
     }
     lassign [centre_of [$far getInst]] far_x far_y
 
-    # the nearest branch, a tree cell that drives tree cells, behind the same gate as the leaf
+    # the nearest branch at the level of the leaf's own, behind the same gate
     set gate [gate_above $leaf]
     set branch [[$leaf findITerm A] getNet]
+    set parent ""
+    foreach iterm [$branch getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set parent [$iterm getInst]
+        }
+    }
+    set level ""
+    dict for {depth cells} $levels {
+        if {$parent in $cells} {
+            set level $depth
+        }
+    }
     set nearest -1
-    foreach net [lindex [tree_objects [clock_of $leaf]] 1] {
-        set driver ""
+    foreach driver [expr {$level eq "" ? {} : [dict get $levels $level]}] {
+        if {[is_clock_gate $driver] || [gate_above $driver] ne $gate} continue
+        set net [[$driver findITerm X] getNet]
         set drives_tree 0
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            } elseif {[is_tree_cell [$iterm getInst]]} {
+            if {[$iterm isInputSignal] && [is_tree_cell [$iterm getInst]]} {
                 set drives_tree 1
             }
         }
-        if {$driver eq "" || !$drives_tree || ![is_tree_cell $driver] || [is_clock_gate $driver]} continue
-        if {[gate_above $driver] ne $gate} continue
+        if {!$drives_tree} continue
         lassign [centre_of $driver] driver_x driver_y
         set span [expr {abs($driver_x - $far_x) + abs($driver_y - $far_y)}]
         if {$nearest < 0 || $span < $nearest} {
@@ -859,23 +885,6 @@ proc gate_above {inst} {
         }
         if {[is_clock_gate $driver]} {
             return [$driver getName]
-        }
-        set inst $driver
-    }
-}
-
-# the clock port at the top of a tree cell
-proc clock_of {inst} {
-    while {1} {
-        set net [[$inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]] getNet]
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq ""} {
-            return [[lindex [$net getBTerms] 0] getName]
         }
         set inst $driver
     }

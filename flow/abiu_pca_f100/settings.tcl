@@ -18,12 +18,17 @@ set route_adjustments {met1 0.15 met2 0.10 met3 0.05 met4 0.10}
 # histogram's pins came 0.16 to 0.23 ns after the centre's registers on their fastest leaf, which only a delay fixes
 set tree_macro_high 1
 
-# on the routed extraction every tree cell is sized up until the slew at the register pins that it drives is within
-# 0.22 ns at slow, and a register far from the rest of its leaf gets a leaf of its own: the grade's first sign-off
+# on the routed extraction every leaf is sized up until the slew at the register pins that it drives is within
+# 0.21 ns at slow, and a register far from the rest of its leaf gets a leaf of its own: the grade's first sign-off
 # found 184 ps at typical on 22 register pins against the limit of 150 ps, where the cells met revision B's 0.24 ns
-# at their own outputs
-set tree_pin_slew 0.22
+# at their own outputs, and its second 154 ps on one pin that the router's extraction had at 0.219 ns at slow
+set tree_pin_slew 0.21
 
 # port registers against their mean: the grade is held to the sign-off's window of 500 ps with macros, as its
 # targets state, where the base held itself to 300 ps
 set port_register_spread 0.50
+
+# SRAM leaves may take 0.40 ns of slew at slow, under the 0.5 ns to which the flow drives every SRAM input (make
+# sram-slew), so that a pin that routing made early can be slowed by its leaf: the register leaves' 0.24 ns left
+# one SRAM clock pin 0.27 ns ahead of its tile on the fastest leaf size
+set tree_macro_slew 0.40
