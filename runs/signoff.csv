@@ -37,6 +37,25 @@ abiu_pca_b,setup_slack_ns,0.768338
 abiu_pca_b,synth_cells,39059
 abiu_pca_b,timed_endpoints,36327
 abiu_pca_b,wire_length_um,5.53767e+06
+abiu_pca_f100,bench_aggregate_msps,400
+abiu_pca_f100,bench_channels,4
+abiu_pca_f100,bench_cycles,36270
+abiu_pca_f100,bench_hop_interval_cycles,64
+abiu_pca_f100,bench_record_ratio,1
+abiu_pca_f100,cell_area_um2,589243
+abiu_pca_f100,channel_msps,100
+abiu_pca_f100,core_area_um2,5.19226e+06
+abiu_pca_f100,die_area_um2,5.29109e+06
+abiu_pca_f100,excepted_endpoints,13280
+abiu_pca_f100,exceptions,12
+abiu_pca_f100,hold_slack_ns,0.077727
+abiu_pca_f100,max_delays_ns,10
+abiu_pca_f100,period_ns,10
+abiu_pca_f100,power_mw,136.279
+abiu_pca_f100,setup_slack_ns,0.186203
+abiu_pca_f100,synth_cells,43682
+abiu_pca_f100,timed_endpoints,36322
+abiu_pca_f100,wire_length_um,5.88356e+06
 abiu_pca_gear,bench_aggregate_msps,333.333
 abiu_pca_gear,bench_channels,4
 abiu_pca_gear,bench_cycles,32036
