@@ -377,3 +377,67 @@ against the mean arrival of its loop's 34 sine and cosine registers, from
 ns at ss, tt and ff, run record r41). Stages 1 and 2 are budgeted together at
 each table port. An early macro clock moves up to 0.10 ns from stage 1 to
 stage 2, and stage 1 can pay for it once its add is built for 10.0 ns.
+
+As built
+~~~~~~~~
+
+Synthesis for the grade's clock closed every stage with the frozen RTL, so the
+grade has no RTL change (run record r44). The table below is the committed
+layout timed by the flow's timer on an OpenRCX extraction of its DEF (``make
+f100-timing``), which read revision B's worst path within 1 ps of its
+sign-off (run record r43), against the baseline of revision B at 10.0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Stage, worst of the four loops (ns)
+     - B at 10 ns (r43)
+     - Grade (r46)
+     - Grade's worst path loses to its clock
+   * - 1 address
+     - −1.348
+     - +0.816
+     - 0.081
+   * - 2 table
+     - +0.136
+     - +1.045
+     - none (gains 0.45 to 0.56)
+   * - 3 multiply
+     - −0.999
+     - +0.349
+     - 0.164
+   * - 4 detect
+     - −1.402
+     - +0.468
+     - 0.110
+   * - 5 filter
+     - −1.427
+     - +0.494
+     - 0.262
+   * - 1, table address pins only
+     - −1.348
+     - +1.006
+     - 0.081
+   * - 5, phase registers only (hop reload)
+     - −0.216
+     - +1.013
+     - none
+   * - 5, from ``p``
+     - −0.900
+     - +0.973
+     - 0.263
+
+The loss is the launching register's clock latency less the capturing one's,
+each at the middle of its early and late arrival. Four stage rows lose more
+than the planned 0.15 ns, all in stage 5 and stage 3 of loops 1 to 3, where a
+few leaves stay up to 0.30 ns late at their fastest size (run record r44).
+Every table port's clock pin lies between 0.068 ns ahead of and 0.090 ns
+behind its loop's sine and cosine registers at slow, inside the planned window,
+so stage 2 takes no loss. The worst paths of the grade are two port paths into
+clock gate enables (``raw_in_valid`` +0.056 ns, ``res_ready`` +0.114 ns), whose
+gates are clocked 1.5 ns before the port registers from which the input delays
+count. The sign-off (run record r46) reads the same path at +0.186 ns, since it
+takes the mean clock arrival behind the input delays from the extracted layout,
+where the flow's timer takes it before the extraction is loaded. It signs the
+grade off with setup +0.186 ns and hold +0.078 ns.

@@ -404,3 +404,65 @@ first, since the metal layout is read back from its DEF. The bit's flop is clear
 by clock edges while the core reset is asserted, so ``clk_core`` must run
 during the core reset's minimum length of 10 cycles. The flop is outside the
 scan chains, which are otherwise unchanged.
+
+The 100 MHz grade
+-----------------
+
+The 100 MHz grade is the same block closed with ``clk_core`` at 10.0 ns at
+ss, 1.60 V, 100 C. Its function, ports, pin shapes and places, pin order,
+outline, supplies and straps are the base's, and its sign-off holds ports,
+pins, pin order and outline unchanged against the base's final DEF. A chip
+takes it with its own netlist, SPEF, GDS and views (``views/abiu_pca_f100``)
+and the grade's SDC (``constraints/abiu_pca_f100_func.sdc``), in which the
+neighbours' delays at the ports stay as the Specification gives them in ns.
+The register port and scan shift keep their 25 MHz clocks and budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - 83.33 MHz base (r30)
+     - 100 MHz grade (r46)
+   * - ``clk_core`` period
+     - 12.0 ns
+     - 10.0 ns
+   * - Worst setup slack, ss, ``func``
+     - +0.776 ns
+     - +0.186 ns
+   * - Worst hold slack, ff
+     - +0.049 ns
+     - +0.078 ns
+   * - Power at the workload, typical
+     - 117.9 mW, an estimate
+     - 136.3 mW, an estimate, at 100 Msps per channel
+   * - Cells, synthesized
+     - 39,059
+     - 43,682
+   * - Clock tree
+     - the tree builder's, 13 to 15 cells from the pin
+     - revision B's plan, 6 to 7 cells from the pin
+   * - ``clk_core`` insertion delay, mean at ss, tt, ff
+     - 5.150, 2.821, 1.926 ns
+     - 3.664, 2.008, 1.298 ns
+   * - Views
+     - ``views/abiu_pca``
+     - ``views/abiu_pca_f100``
+
+The chip's ``clk_core`` tree balances to the mean insertion delay of the
+grade's registers, from which its Liberty views and SDC count every port
+delay. The grade's insertion delay is 1.5 ns shorter than the base's at ss,
+so a chip that moves from the base to the grade must balance its tree again.
+
+.. include:: integration_tables_f100.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
+
+The grade's port timing at 10.0 ns, from its own Liberty views (``make
+integration-tables BUILD=build/f100 TABLE_OUT=doc/integration_tables_f100.rst``
+with the grade's SDC and settings, as ``flow/abiu_pca_f100/f100.mk`` passes
+them):
+
+.. include:: integration_tables_f100.rst
+   :start-after: .. begin ports
+   :end-before: .. end ports

@@ -39,3 +39,7 @@ r39,2026-12-24,2158eff,metal_taps,,,,,,,
 r40,2026-12-24,b9eefcf,layout_b,0.573,0.000,0.064,16,,,56733
 r41,2026-12-24,59f497f,signoff_b,0.768,0.000,0.062,,0,,56733
 r42,2026-12-24,2c1b09e,make_signoff,,,,,,,
+r43,2026-12-24,946df24,baseline_10ns,-1.427,,,,,,
+r44,2026-12-24,628697a,layout_f100,0.147,0.000,0.071,34,0,2608845,258237
+r45,2026-12-24,77420df,signoff_f100_fail,0.277,,0.078,,0,,
+r46,2026-12-24,628697a,signoff_f100,0.186,0.000,0.078,,0,,
