@@ -263,7 +263,7 @@ Runs named ``test=...`` are runs of the top-level testbench.
      - The grade's limits and SDC keep the Specification's delays in ns, so
        the block keeps 4.0 to 5.2 ns of each port cycle. Only ``scan_en``,
        the resets, the crossings and the idle scan ports follow the period.
-     - The port budgets of the grade's sign-off (run record r45) and the
+     - The port budgets of the grade's sign-off (run record r46) and the
        port tables at 10 ns in the integration notes.
    * - 100 MHz grade: timed at 10 ns, every loop stage of the released
        layouts but the table stage fails, stage 1 by −1.35, stage 3 by
@@ -277,7 +277,7 @@ Runs named ``test=...`` are runs of the top-level testbench.
        The 100 MHz grade). Synthesis for the grade's clock at high effort for
        speed met every stage with the frozen RTL.
      - Run record r43 (baseline) and the grade's stage table in run records
-       r44 and r45.
+       r44 and r46.
    * - 100 MHz grade: stage 2 keeps +1.136 ns of 6 ns at 12 ns, about +0.14
        ns of 5 ns at 10 ns on the typical-only macro view. An SRAM clock pin
        150 ps late against the sine and cosine registers, inside the base's
@@ -289,7 +289,7 @@ Runs named ``test=...`` are runs of the top-level testbench.
        tree (+0.139, +0.076, +0.042 ns at ss, tt, ff).
      - ``make clocks`` on the grade's layout with the one-sided window
        (``make f100-table-cases`` shows it failing on a window that asks
-       0.5 ns of lead), and the stage table of run record r45.
+       0.5 ns of lead), and the stage table of run record r46.
    * - 100 MHz grade: a ``+period_ns=10.0`` added to the bench by hand renames
        every bench run and can disagree with a design description left at
        12.0 ns.
@@ -297,4 +297,4 @@ Runs named ``test=...`` are runs of the top-level testbench.
      - The grade's design description gives ``clk_core`` a period and
        target of 10.0 ns, and the sign-off adds the period to each bench run.
      - The grade's bench runs in CI and in its sign-off, and the throughput
-       goal of 100 Msps per channel (run record r45).
+       goal of 100 Msps per channel (run record r46).
