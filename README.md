@@ -8,7 +8,9 @@ reference phase of the new frequency state, reloads the loops, times their
 settling, and at the end of the dwell reports each channel's return error in a
 128-bit record, with running statistics and a settling-time histogram. A
 257-bit capture bus passes through in two register stages. The block holds
-eight SRAM macros and about 39,000 cells.
+eight SRAM macros and about 39,000 cells. A 100 MHz speed grade of the same
+block, synthesized and laid out again for `clk_core` at 10.0 ns, is signed off
+as a configuration of its own.
 
 ![Routed die](doc/abiu_pca_die.png)
 
@@ -28,6 +30,7 @@ Each release is named by its commit; the repository holds no tags.
 | 1.0 | 1e1516e | base, gear | base `--release` r30 (31 passed), gear `--release` r31 (32 passed) |
 | 1.1 | fd555a6 | base, gear, metal | metal `--release` r37 (32 passed); base and gear as in 1.0, their inputs unchanged; `make signoff` of the three from a clean clone of c47f97a (r36) |
 | 1.2 | f9193c4 | base, gear, metal, revision B | revision B `--record` r41 (commit 59f497f): SIGNOFF OPEN, 30 passed, the clock power goal open, so B is not signed off; `make signoff` from a clean clone of 2c1b09e (r42): base, gear and metal PASS, B OPEN with the same open goal, every recorded checksum met |
+| 1.3 | RELEASE_COMMIT | base, gear, metal, revision B, 100 MHz grade | 100 MHz grade `--record` r46 (commit 628697a): SIGNOFF PASS, 31 passed; `--release` r47 (commit ad3b6c6): SIGNOFF PASS, 32 passed; the four earlier configurations as in 1.2, the five layouts rebuilt on a clean clone to their recorded checksums (r47); `make signoff` of the five did not finish |
 
 All four revisions are built from the same frozen outline. The base revision
 (revision A) is rebuilt by `make`; the gear revision is an ECO on the base's
@@ -37,31 +40,33 @@ spare cells (`make metal-sources metal-synth metal-eco`). It adds
 `STATUS.SLIP_SEEN`, which the gear revision does not have. Revision B is the
 base laid out again from its placed database with a clock tree built to a
 written plan (`make b-layout`), with the base's function, pins and logic; the
-gear and metal revisions stay ECOs on revision A. Run records are in
-[runs/](runs/).
+gear and metal revisions stay ECOs on revision A. The 100 MHz grade is the
+frozen RTL synthesized for `clk_core` at 10.0 ns and laid out again with the
+base's floorplan and revision B's tree (`make f100-layout`), with the base's
+ports, pins, pin order and outline. Run records are in [runs/](runs/).
 
-| Target | Specification | Base: layout r20, r21 / r30 (commit dc4395f / 1e1516e) | Gear: layout r23, r26 / r31 (commit ac491d9 / 1e1516e) | Metal: layout and `--record` r34 (commit e82f26e), `--release` r35 / r37 (3996a14 / fd555a6) | Revision B: layout r40, `--record` r41 (commit b9eefcf / 59f497f) |
-|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (`--record` r21, 30 passed; `--release` r30, 31 passed) | PASS (`--record` r26, 31 passed; `--release` r31, 32 passed) | PASS (`--record` r34, 31 passed; `--release` r35 and r37, 32 passed) | OPEN, not signed off (`--record` r41: 30 passed; the clock power goal open, below) |
-| core clock, ss 100 C 1.60 V, 5% OCV, 0.36 ns uncertainty | setup slack at least 0 at 12.0 ns | +0.776 ns (func); +8.620 ns (shift, 40 ns) | +0.374 ns (func); +8.620 ns (shift) | +0.776 ns (func); +8.620 ns (shift) | +0.768 ns (func); +8.578 ns (shift) |
-| hold, every mode and corner, 50 ps uncertainty | at least 0 | +0.049 ns (ff) | +0.060 ns (ff) | +0.049 ns (ff) | +0.062 ns (ff) |
-| port budgets, skew at port registers | as the limits | pass; port skew 128 ps | pass; port skew 128 ps | pass; port skew 128 ps | pass; port skew 327 ps (limit 500 ps with macros) |
-| slew, capacitance, fanout | Liberty and SDC limits | pass | pass | pass | pass |
-| SRAM input slew (project's own, `make sram-slew`) | at most 0.5 ns | 0.370 ns at ss | 0.370 ns at ss | 0.370 ns at ss | at most 0.5 ns at every corner (`make sram-slew BUILD=build/b`) |
-| clock slew at typical | at most 150 ps | 118 ps | 119 ps | 118 ps | 147 ps |
-| SRAM clock pins against their tile's mean flop arrival | within 150 ps | pass at every corner (`make clocks`) | pass (`make clocks BUILD=build/gear`) | pass (`make clocks BUILD=build/metal`) | pass at every corner (`make clocks BUILD=build/b`) |
-| static IR drop, typical, 4 mW extra per SRAM | 3% per rail | 0.065% (1.16 mV), an estimate (typical-only SRAM Liberty) | 0.065%, an estimate | 0.065%, an estimate | 0.065%, an estimate |
-| outline | die 5,291,000 to 5,291,200 um2 | 2,811.06 x 1,882.24 um (5,291,090 um2), 45.9% utilization at the floorplan | the same | the same | the same |
-| cells | nearest 37,000 with `CHANNELS` set; at most 74,000 | 39,059 synthesized at `CHANNELS` = 4 | 39,087 synthesized (r26) | 38,942 synthesized (r34); layout cells as the base | 39,059 synthesized (the base's netlist) |
-| global-route overflow before detailed routing | 0 | 16 tracks, all on edges with free tracks (missed, below) | not rerouted globally | not rerouted globally | 16 tracks, all on edges with free tracks (r40) |
-| throughput per channel, hop interval, records per hop | 83.33 Msps, 64 cycles, 1.0 | 83.333 Msps, 64, 1.0 | the same | the same | the same |
-| DRC, LVS, routing, antennas | clean | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations |
-| equivalence | proved | against synthesis proved; against the RTL proved but for 41 of 20,152 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the patched RTL proved but for 40 of 20,194 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the patched RTL proved but for 40 of 20,155 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 41 of 20,152 points (the predictor's accumulator), which rest on 20,000 random cycles |
-| ECO bounds | clock tree, macros, pins frozen; at most 300 moved | | pass: 375 cells added, 8 removed, 5 resized, 0 moved, 1,421 nets rerouted | pass: 0 cells added, removed, resized or moved; 23 nets rerouted; via3, met4, via4 and met5 unchanged; masks changed: mcon, met1, via, met2, via2, met3 (`make metal-layers`) | frozen ports, pins, pin order, outline and logic of the base: 0 changes; 1,574 cells added, 2,610 removed, 6,963 resized, 12,836 moved |
-| coverage | 90% lines and branches | 99.3% lines, 99.0% branches | 99.3% lines, 99.1% branches | 99.3% lines, 99.0% branches | 99.3% lines, 99.0% branches |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (r30; three equivalent survivors, below) | 29 of 30, 18 of 20 (r29, r31; the same three) | 29 of 30, 18 of 20 (r34; the same three) | 29 of 30, 18 of 20 (r41; the same three) |
-| power at the workload, typical | reported | 117.9 mW (r30), an estimate | 118.1 mW (r31), an estimate | 117.9 mW (r34), an estimate | 117.2 mW (r41), an estimate; clock 8.96 mW against 10.13 mW in the base |
-| scan shift, four-state reset, pass-through, clocks (`make signoff-scripts`) | pass | pass | pass (`BUILD=build/gear`) | pass (`BUILD=build/metal`); the slip seen flop is the one functional flop outside the chains | pass (`BUILD=build/b`) |
+| Target | Specification | Base: layout r20, r21 / r30 (commit dc4395f / 1e1516e) | Gear: layout r23, r26 / r31 (commit ac491d9 / 1e1516e) | Metal: layout and `--record` r34 (commit e82f26e), `--release` r35 / r37 (3996a14 / fd555a6) | Revision B: layout r40, `--record` r41 (commit b9eefcf / 59f497f) | 100 MHz grade: layout r44, `--record` r46 / `--release` r47 (commit 628697a / ad3b6c6) |
+|---|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS (`--record` r21, 30 passed; `--release` r30, 31 passed) | PASS (`--record` r26, 31 passed; `--release` r31, 32 passed) | PASS (`--record` r34, 31 passed; `--release` r35 and r37, 32 passed) | OPEN, not signed off (`--record` r41: 30 passed; the clock power goal open, below) | PASS (`--record` r46, 31 passed; `--release` r47, 32 passed) |
+| core clock, ss 100 C 1.60 V, 5% OCV, 0.36 ns uncertainty | setup slack at least 0 at 12.0 ns | +0.776 ns (func); +8.620 ns (shift, 40 ns) | +0.374 ns (func); +8.620 ns (shift) | +0.776 ns (func); +8.620 ns (shift) | +0.768 ns (func); +8.578 ns (shift) | +0.186 ns at 10.0 ns (func), the grade's period; +5.888 ns (shift) |
+| hold, every mode and corner, 50 ps uncertainty | at least 0 | +0.049 ns (ff) | +0.060 ns (ff) | +0.049 ns (ff) | +0.062 ns (ff) | +0.078 ns (ff) |
+| port budgets, skew at port registers | as the limits | pass; port skew 128 ps | pass; port skew 128 ps | pass; port skew 128 ps | pass; port skew 327 ps (limit 500 ps with macros) | pass, the Specification's delays in ns at 10.0 ns; port skew 417 ps (limit 500 ps with macros) |
+| slew, capacitance, fanout | Liberty and SDC limits | pass | pass | pass | pass | pass |
+| SRAM input slew (project's own, `make sram-slew`) | at most 0.5 ns | 0.370 ns at ss | 0.370 ns at ss | 0.370 ns at ss | at most 0.5 ns at every corner (`make sram-slew BUILD=build/b`) | at most 0.5 ns at every corner (`make f100-scripts`) |
+| clock slew at typical | at most 150 ps | 118 ps | 119 ps | 118 ps | 147 ps | 146 ps |
+| SRAM clock pins against their tile's mean flop arrival | within 150 ps | pass at every corner (`make clocks`) | pass (`make clocks BUILD=build/gear`) | pass (`make clocks BUILD=build/metal`) | pass at every corner (`make clocks BUILD=build/b`) | table ports in their one-sided window on their loop's sine and cosine registers, the other SRAM pins within 150 ps (`make f100-scripts`) |
+| static IR drop, typical, 4 mW extra per SRAM | 3% per rail | 0.065% (1.16 mV), an estimate (typical-only SRAM Liberty) | 0.065%, an estimate | 0.065%, an estimate | 0.065%, an estimate | 0.072%, an estimate |
+| outline | die 5,291,000 to 5,291,200 um2 | 2,811.06 x 1,882.24 um (5,291,090 um2), 45.9% utilization at the floorplan | the same | the same | the same | the same |
+| cells | nearest 37,000 with `CHANNELS` set; at most 74,000 | 39,059 synthesized at `CHANNELS` = 4 | 39,087 synthesized (r26) | 38,942 synthesized (r34); layout cells as the base | 39,059 synthesized (the base's netlist) | 43,682 synthesized (r44) |
+| global-route overflow before detailed routing | 0 | 16 tracks, all on edges with free tracks (missed, below) | not rerouted globally | not rerouted globally | 16 tracks, all on edges with free tracks (r40) | 34 tracks, all on edges with free tracks (missed, r44) |
+| throughput per channel, hop interval, records per hop | 83.33 Msps, 64 cycles, 1.0 | 83.333 Msps, 64, 1.0 | the same | the same | the same | 100 Msps at 10.0 ns, 64, 1.0 |
+| DRC, LVS, routing, antennas | clean | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations |
+| equivalence | proved | against synthesis proved; against the RTL proved but for 41 of 20,152 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the patched RTL proved but for 40 of 20,194 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the patched RTL proved but for 40 of 20,155 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 41 of 20,152 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 42 of 20,152 points (the predictor's accumulator), which rest on 20,000 random cycles |
+| ECO bounds | clock tree, macros, pins frozen; at most 300 moved | | pass: 375 cells added, 8 removed, 5 resized, 0 moved, 1,421 nets rerouted | pass: 0 cells added, removed, resized or moved; 23 nets rerouted; via3, met4, via4 and met5 unchanged; masks changed: mcon, met1, via, met2, via2, met3 (`make metal-layers`) | frozen ports, pins, pin order, outline and logic of the base: 0 changes; 1,574 cells added, 2,610 removed, 6,963 resized, 12,836 moved | frozen ports, pins, pin order and outline of the base: 0 changes |
+| coverage | 90% lines and branches | 99.3% lines, 99.0% branches | 99.3% lines, 99.1% branches | 99.3% lines, 99.0% branches | 99.3% lines, 99.0% branches | 99.3% lines, 99.0% branches |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (r30; three equivalent survivors, below) | 29 of 30, 18 of 20 (r29, r31; the same three) | 29 of 30, 18 of 20 (r34; the same three) | 29 of 30, 18 of 20 (r41; the same three) | 29 of 30, 18 of 20 (r46; the same three) |
+| power at the workload, typical | reported | 117.9 mW (r30), an estimate | 118.1 mW (r31), an estimate | 117.9 mW (r34), an estimate | 117.2 mW (r41), an estimate; clock 8.96 mW against 10.13 mW in the base | 136.3 mW (r46), an estimate, at 100 Msps per channel; clock 11.82 mW |
+| scan shift, four-state reset, pass-through, clocks (`make signoff-scripts`) | pass | pass | pass (`BUILD=build/gear`) | pass (`BUILD=build/metal`); the slip seen flop is the one functional flop outside the chains | pass (`BUILD=build/b`) | pass (`make f100-scripts`) |
 
 The GDS, routed netlist and SPEF of the base and gear revisions are built by
 `make` and by `make gear-eco` with `make gds views BUILD=build/gear`; their
@@ -77,13 +82,69 @@ ones by each sign-off.
 
 Revision B's GDS, DEF, netlist and SPEF (`make b-layout` and `make gds views
 BUILD=build/b`) have their checksums in r41; a second build of its layout gave
-the same GDS, DEF and netlist.
+the same GDS, DEF and netlist, and so did a rebuild with the flow of release
+1.3, whose changes to revision B's scripts act only under the grade's
+settings. The 100 MHz grade's checksums (`make f100-layout f100-views`) are in
+r46, and a second build from an empty folder gave the same GDS, DEF and
+netlist (r44). A third build, on another machine from an empty build folder
+at commit 240ba9a, gave the same GDS, DEF, netlists and SPEF files. So did the
+base's build beside it, with r22's checksums (r47).
 
 ![Metal change](doc/abiu_pca_metal_change.png)
 
 The metal change's neighbourhood in r34: the 23 rerouted nets over the dimmed
 layout between the hop clusters and the register gap, and the 11 spare cells
 used, outlined (`make metal-picture`, a generated file).
+
+## Closed in release 1.3
+
+The 100 MHz speed grade (run records r43 to r46): the frozen RTL synthesized
+for `clk_core` at 10.0 ns and laid out again with the base's floorplan and
+revision B's planned tree (`make f100-layout`), signed off as a fifth
+configuration (`signoff/abiu_pca_f100.toml`): `--record` r46 on the layout
+of commit 628697a, and `--release` r47 at commit ad3b6c6 on the same layout,
+built again from an empty build folder (SIGNOFF PASS, 32 passed).
+
+| Figure | 83.33 MHz base (released) | 100 MHz grade |
+|---|---|---|
+| setup slack, ss, `func`, at the grade's period | +0.776 ns at 12.0 ns (r30) | +0.186 ns at 10.0 ns (sign-off r46); +0.056 ns on the flow's OpenRCX extraction |
+| hold slack, ff | +0.049 ns | +0.078 ns (r46) |
+| scan shift at 25 MHz, register port at 25 MHz | pass | pass (shift mode and `clk_reg` in r46; `make f100-scripts`) |
+| port budgets (4.8, 5.4, 6.0 ns on `clk_core`; 20 ns on `clk_reg`) | pass | pass (r46) |
+| throughput per channel, hop interval, records per hop | 83.333 Msps, 64, 1.0 | 100 Msps, 64, 1.0 (the bench at 10 ns, r46) |
+| clock slew at typical; port registers from their mean | 118 ps; 128 ps | at most 150 ps (r46; 184 ps in r45 before the fix); within 0.439 ns at ss, inside the sign-off's 500 ps window |
+| SRAM clock pins against their tile's mean flop arrival | within 150 ps | table ports from 0.068 ns ahead of to 0.090 ns behind their loop's sine and cosine registers at ss (window −0.10 to +0.139 ns); the other SRAM pins within 150 ps of their tile (`make clocks`) |
+| worst skew loss on a loop stage's worst path | (B: 0.53 ns derated) | 0.263 ns at middle arrivals (loop 3, stage 5), stage 2 none: missed (r44) |
+| flow against sign-off setup slack | (B: 0.2 ns apart) | 39 ps on the router's extraction (+0.147 ns); 130 ps on OpenRCX (+0.056 ns), where the flow takes the port delays' mean clock arrival before the extraction is loaded (r46) |
+| global-route overflow before detailed routing | 16 tracks | 34 tracks, all on edges with free tracks: missed (r44) |
+| static IR drop, 4 mW per SRAM | 0.065% | 0.072% (r46), an estimate |
+| power at the workload, typical | 117.9 mW | 136.3 mW (clock 11.82 mW) (r46), an estimate |
+| cells (synthesized, as the base's count) | 39,059 | 43,682, +11.8%, 82% of it in the loops (r44) |
+| outline, pins, pin order, ports | frozen | the base's, 0 changes (`[frozen]`, r46) |
+| DRC, LVS, antennas, routing, equivalence, coverage, mutants, the project's own scripts | pass | pass (r46; `make f100-scripts`) |
+
+![Routed die of the 100 MHz grade](doc/abiu_pca_f100_die.png)
+![clk_core of the 100 MHz grade](doc/abiu_pca_f100_clock_tree.png)
+
+The grade's routed die and its `clk_core` tree (`make die-picture` and `make
+clock-picture` with the grade's settings, generated files).
+
+- The baseline (r43): both released layouts at 10.0 ns fail every loop stage
+  but the table stage, by up to −1.43 ns, and the solver by −1.35 ns. The
+  means chosen per stage are in the Closure note (The 100 MHz grade).
+- Synthesis at high effort for speed met every stage with the frozen RTL, so
+  the grade has no RTL change and needs no proof of a changed RTL against the
+  frozen one.
+- The correlation (r43): the router's own extraction reads setup 0.19 ns
+  below the sign-off's, on the same rules file, with the same timer settings;
+  OpenRCX reads within 1 ps. The grade's last timing report (`make
+  f100-timing`) runs on an OpenRCX extraction.
+- The first sign-off of the grade failed on 184 ps of clock slew at typical
+  (r45); the tree's leaves are now sized to the slew at their register pins.
+- The finding of the release 1.2 review: revision B's placement was the
+  base's, reused and not frozen, and a clock-aware placement was not tried.
+  Run record r40, the open points below, the pending row and the Design
+  review say so.
 
 ## Closed in release 1.2
 
@@ -188,7 +249,7 @@ Floorplan).
 The test command is `bash .ci/run`, which installs what it needs and runs
 `make ci`: the bench, coverage and mutants through `signoff run --only
 lock,design,bench,coverage,mutants`, the gear and metal revisions' benches
-on their patched sources, the flow through placement, the proof of
+on their patched sources, the 100 MHz grade's bench at 10.0 ns, the flow through placement, the proof of
 the placed netlist against the RTL, `signoff run --early` on the placed DEF,
 and the floorplan and scan target check with its failing cases.
 
@@ -204,11 +265,16 @@ reconnected, and `make metal-layers metal-picture BUILD=build/metal` compares
 its GDS with the base's and draws the change. `make b-layout` lays out
 revision B from the base's placed database into `build/b`, and `make gds
 views clock-tree BUILD=build/b` writes its GDS, views and tree report. `make
-signoff` does all of this, runs the project's own scripts on the four layouts
-(scan shift, four-state reset state, clock report, SRAM slew, targets) and the
-whole sign-off of the four configurations (`signoff/abiu_pca.toml`,
-`signoff/abiu_pca_gear.toml`, `signoff/abiu_pca_metal.toml`,
-`signoff/abiu_pca_b.toml`).
+f100-layout` synthesizes and lays out the 100 MHz grade in `build/f100`,
+`make f100-views` writes its GDS and views, and `make f100-scripts` runs the
+project's own scripts on it, with its timing on an OpenRCX extraction (`make
+f100-timing`). `make signoff` does all of this, runs the project's own scripts
+on the five layouts (scan shift, four-state reset state, clock report, SRAM
+slew, targets) and the whole sign-off of the five configurations
+(`signoff/abiu_pca.toml`, `signoff/abiu_pca_gear.toml`,
+`signoff/abiu_pca_metal.toml`, `signoff/abiu_pca_b.toml`,
+`signoff/abiu_pca_f100.toml`). Layout targets of a grade must run at one
+thread count (8 by default), since the stages count it among their inputs.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools named in
@@ -219,20 +285,47 @@ the synthesis, layout, simulation and equivalence tools named in
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `model/` | cycle-exact reference model and its helper package |
+| `model/` | cycle-exact reference model and its support package |
 | `tb/`, `tests/cases/` | self-checking top-level testbench and its inputs |
-| `constraints/` | SDC of the `func` and `shift` modes |
-| `eco/`, `designs/` | the gear and metal revisions' patches on the frozen sources, make rules and design descriptions |
+| `constraints/` | SDC of the `func` and `shift` modes, the base's and the 100 MHz grade's |
+| `eco/`, `designs/` | the gear and metal revisions' patches on the frozen sources, make rules, and the design descriptions of the gear, metal and 100 MHz configurations |
 | `views/` | committed LEF and Liberty views of each revision |
-| `flow/` | the project's Tcl flow: setup, floorplan, power grid, scan, placement, clock tree, routing, ECO; `flow/abiu_pca_b` holds revision B's tree, routing and repair stages |
+| `flow/` | the project's Tcl flow: setup, floorplan, power grid, scan, placement, clock tree, routing, ECO; `flow/abiu_pca_b` holds revision B's tree, routing and repair stages, which the 100 MHz grade (`flow/abiu_pca_f100`, its make rules and settings) runs too |
 | `scripts/` | the project's own checks and pictures |
 | `tools/` | everything that names the tools: make macros, synthesis script, notes |
-| `signoff/` | sign-off configurations of the four revisions, locked limits, open items |
+| `signoff/` | sign-off configurations of the four revisions and the 100 MHz grade, locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and records |
 
 ## Open points
 
+- `make signoff` of the five configurations from a clean checkout did not
+  finish before release 1.3. On a clean clone of ad3b6c6, the build steps of
+  its recipe rebuilt all five layouts in 31 minutes, and each one's GDS, DEF,
+  netlist and SPEF files equalled its recorded checksums (base r22, gear r27,
+  metal r34, revision B r41, grade r44; run record r47). The sign-offs of the
+  base, gear and metal revisions and of revision B were not run again for
+  release 1.3, and their inputs are those of release 1.2. The grade was
+  signed off with `--record` (r46) and with `--release` (r47).
+- The 100 MHz grade's loop stage paths lose up to 0.263 ns to their clock at
+  middle arrivals (loop 3, stage 5), where 0.15 ns was the aim; four stage
+  rows of loops 1 to 3 are over it, and stage 2 loses nothing. Three trees
+  were tried (r44). The limit is a few leaves late at their fastest size
+  under branches that balancing sized down; sizing those branches up moved
+  the SRAM clock pins out of their windows.
+- The 100 MHz grade's global routing ends with 34 tracks over the adjusted
+  capacity where the target is 0, all on edges with free tracks. Across
+  seventeen layouts of the grade the figure moved between 8 and 97 with the
+  repair behind each change of the tree, and two reserve settings did not
+  bring it to zero (r44). Detailed routing ends with no violation.
+- The grade's port registers lie within 0.439 ns of their mean at ss, inside
+  the sign-off's 500 ps window with macros to which its targets hold it, but
+  over the base's own 300 ps.
+- The grade's flow reads setup +0.056 ns on its OpenRCX extraction against
+  the sign-off's +0.186 ns, on the same port path into a clock gate's
+  enable: the flow takes the port delays' mean clock arrival when the SDC is
+  read, before the extraction is loaded (reasoned from the figures, r46). On
+  the router's own extraction the two are 39 ps apart.
 - Revision B is not signed off: its sign-off (r41) is SIGNOFF OPEN with one
   open item, the goal on clock power. Its clock power at the workload is
   8.96 mW, 11.6% under the base's 10.13 mW, where the target is 25%. About
