@@ -50,7 +50,7 @@ and 29 of 30 and 18 of 20 mutants (survivors 22, 104 and 108). The bench's
 figures were 400 Msps aggregate over 4 channels, hops every 64 cycles and 1.0
 records per channel per hop.
 
-Release 1.3 is the commit that adds this record.
+Release 1.3 is the commit that adds the make signoff figures below to this record.
 
 The build steps of ``make signoff`` (its recipe without the five ``signoff
 run`` lines) ran with ``THREADS=8`` on a clean clone of ad3b6c6 and an empty
@@ -69,9 +69,24 @@ three corners equalled its recorded checksum:
 The metal revision's netlist is its views netlist, as in r34. The committed
 views of all five configurations stayed unchanged.
 
-The whole ``make signoff`` of the five configurations then started on the same
-clone, with every stage already built. It runs five whole sign-offs one after
-another, and at this run's pace each takes 40 to 50 minutes. It did not finish
-before release 1.3 was cut. So the base, gear and metal revisions and
-revision B were not signed off again for release 1.3, and their inputs are
-those of release 1.2.
+The whole ``make signoff THREADS=8`` of the five configurations then ran on
+the same clone. Every stage was already built, so it rebuilt no stage, ran the
+project's own scripts again and went on to the sign-offs, one after another, each taking 47 to 50 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS abiu_pca: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS abiu_pca_gear: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS abiu_pca_metal: 32 passed; not applicable: levels, faults
+   SIGNOFF OPEN abiu_pca_b (not signed off): 31 passed; open: goals; not applicable: levels, faults
+
+It was stopped at 23:46 UTC during the fifth sign-off, the grade's, so that
+release 1.3 could be cut. The grade's whole sign-off on the same checksums is
+the ``--release`` run above. Revision B's only open item is still the clock
+power goal of ``signoff/pending`` (run record r40), as in r41 and r42. The
+record check of each of the four sign-offs compared its figures with those
+recorded before and passed.
+
+The continuous integration run (``bash .ci/run`` with an empty home folder)
+passed on a clean clone of 34f7f65 in 33 minutes, while the base's sign-off
+ran beside it.

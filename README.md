@@ -30,7 +30,7 @@ Each release is named by its commit; the repository holds no tags.
 | 1.0 | 1e1516e | base, gear | base `--release` r30 (31 passed), gear `--release` r31 (32 passed) |
 | 1.1 | fd555a6 | base, gear, metal | metal `--release` r37 (32 passed); base and gear as in 1.0, their inputs unchanged; `make signoff` of the three from a clean clone of c47f97a (r36) |
 | 1.2 | f9193c4 | base, gear, metal, revision B | revision B `--record` r41 (commit 59f497f): SIGNOFF OPEN, 30 passed, the clock power goal open, so B is not signed off; `make signoff` from a clean clone of 2c1b09e (r42): base, gear and metal PASS, B OPEN with the same open goal, every recorded checksum met |
-| 1.3 | 5882d50 | base, gear, metal, revision B, 100 MHz grade | 100 MHz grade `--record` r46 (commit 628697a): SIGNOFF PASS, 31 passed; `--release` r47 (commit ad3b6c6): SIGNOFF PASS, 32 passed; the four earlier configurations as in 1.2, the five layouts rebuilt on a clean clone to their recorded checksums (r47); `make signoff` of the five did not finish |
+| 1.3 | 5882d50 | base, gear, metal, revision B, 100 MHz grade | 100 MHz grade `--record` r46 (commit 628697a): SIGNOFF PASS, 31 passed; `--release` r47 (commit ad3b6c6): SIGNOFF PASS, 32 passed; the four earlier configurations as in 1.2, `make signoff` on a clean clone of ad3b6c6 (r47): the five layouts rebuilt to their recorded checksums, base, gear and metal PASS, B OPEN with the same open goal, stopped during the grade's sign-off |
 
 All four revisions are built from the same frozen outline. The base revision
 (revision A) is rebuilt by `make`; the gear revision is an ECO on the base's
@@ -299,14 +299,12 @@ the synthesis, layout, simulation and equivalence tools named in
 
 ## Open points
 
-- `make signoff` of the five configurations from a clean checkout did not
-  finish before release 1.3. On a clean clone of ad3b6c6, the build steps of
-  its recipe rebuilt all five layouts in 31 minutes, and each one's GDS, DEF,
-  netlist and SPEF files equalled its recorded checksums (base r22, gear r27,
-  metal r34, revision B r41, grade r44; run record r47). The sign-offs of the
-  base, gear and metal revisions and of revision B were not run again for
-  release 1.3, and their inputs are those of release 1.2. The grade was
-  signed off with `--record` (r46) and with `--release` (r47).
+- `make signoff` of the five configurations, on a clean clone of ad3b6c6
+  (r47), did not finish before release 1.3. Its build steps rebuilt all five
+  layouts, each to its recorded checksums. Its sign-offs gave base, gear and
+  metal SIGNOFF PASS and revision B SIGNOFF OPEN on its clock power goal
+  alone. It was stopped during the fifth, the grade's, whose whole sign-off on
+  the same checksums is the `--release` run of r47.
 - The 100 MHz grade's loop stage paths lose up to 0.263 ns to their clock at
   middle arrivals (loop 3, stage 5), where 0.15 ns was the aim; four stage
   rows of loops 1 to 3 are over it, and stage 2 loses nothing. Three trees
