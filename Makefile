@@ -269,9 +269,10 @@ $(BUILD)/final/$(TOP)_congestion.png: $(FINAL_DB) $(BUILD)/route/congestion.rpt 
 
 # the unit map of the final layout, against the regions of its floorplan
 .PHONY: unit-map
+UNIT_REGIONS ?= $(FLOW_BUILD)/floorplan/regions.txt
 unit-map: $(BUILD)/final/$(TOP)_units.png
 $(BUILD)/final/units.txt: $(FINAL_DB) scripts/unit_spread.tcl flow/lib/units.tcl
-	UNITS_DB=$(BUILD)/final/$(TOP).odb UNITS_REGIONS=$(FLOW_BUILD)/floorplan/regions.txt UNITS_OUT=$@ \
+	UNITS_DB=$(BUILD)/final/$(TOP).odb UNITS_REGIONS=$(UNIT_REGIONS) UNITS_OUT=$@ \
 	$(call layout,scripts/unit_spread.tcl,$(BUILD)/final/units.log)
 	grep '^units:' $(BUILD)/final/units.log
 $(BUILD)/final/$(TOP)_units.png: $(BUILD)/final/units.txt scripts/unit_map.py
@@ -497,3 +498,4 @@ include eco/gear/gear.mk
 include eco/metal/metal.mk
 include flow/abiu_pca_b/revision_b.mk
 include flow/abiu_pca_f100/f100.mk
+include flow/abiu_pca_compact/compact.mk

@@ -7,7 +7,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer share} $route_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }
-global_route -congestion_iterations 100 -congestion_report_file $build/route/congestion.rpt -verbose
+global_route {*}[expr {$route_congestion_allowed ? "-allow_congestion" : ""}] -congestion_iterations 100 -congestion_report_file $build/route/congestion.rpt -verbose
 
 # setup and hold on the global routes
 estimate_parasitics -global_routing

@@ -109,6 +109,8 @@ set table_ports {
 set route_adjustments {met1 0.15 met2 0.10 met3 0.10 met4 0.10}
 set antenna_margin 30
 set route_global_only 0
+# global routing that ends with overflow stops the flow, unless a layout's settings allow it
+set route_congestion_allowed 0
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
 

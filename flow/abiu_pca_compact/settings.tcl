@@ -1,0 +1,91 @@
+# settings of the compact derivative over the base's: the outline, the band stack and the regions are derived by
+# flow/abiu_pca_compact/floorplan.tcl from these figures and the netlist; every other stage is the base's
+
+# outline: the largest core, with the base's margins, rows and sites, whose die is at most 80% of the base's frozen die
+# and 1.5:1 within 1% with the long side west to east (the derivative's limits)
+set compact_die_area 4232800.0
+set compact_aspect {1.485 1.515}
+
+# the corridor takes the raw pins of one edge on met3 tracks, with this much room at each end; its wires run on met1
+# and met3, of which they may use this share
+set corridor_pin_margin 7.5
+set corridor_layers {met1 met3}
+
+# the raw pins take the tracks of met3 and met1 in turn: on met3 alone the corridor is 190 um, the loop band 598 um and
+# the channels over and under each table 99 and 101 um, where every pin of the table's and the phase store's ports
+# and every wire past the table must pass; global routing overflowed by 8,523 tracks on the best such floorplan and
+# detailed routing stalled at 7,749 violations, where the base, with channels of 134 and 136 um, starts at 1,635
+set corridor_pin_layers {met3 met1}
+
+# the corridor's wires at most this share of its usable tracks (the router's reserve and met1's rails taken off), so
+# that the other nets over the north row have room: with its 103 um that the pins alone need, the first floorplan with
+# pins on both layers overflowed there by 24,000 tracks, about a fifth over the capacity over each north-row macro
+set corridor_track_use 0.50
+
+# cells after repair against those synthesized, by region, measured on the base's layout (run record r48): the
+# synthesized members of each region grew by 17 to 27% to its routed cells, taps left out; taps take this share of
+# every free square micron
+set repair_growth 1.27
+set tap_share 0.0166
+
+# each region's cells after repair at most this share of its free area, which is the placement density
+set place_density 0.50
+
+# the register gap's mouth, where the register file's reads of every unit converge, held to this cell density over
+# this depth on either side of the gap's lower edge (derived in the floorplan, entry 16 of the design review)
+set register_mouth_depth 100.0
+set register_mouth_density 30
+
+# the clock gates that an input port enables, each placed in a box of this size at its pin
+set port_gate_box 20.0
+set port_gates {u_pass.u_first_gate.u_cell raw_in_valid u_fifo.u_head_gate.u_cell res_ready}
+
+# the density limits are written by the floorplan, from its edges
+set density_limits {}
+if {[file exists $build/floorplan/density_limits.txt]} {
+    set file [open $build/floorplan/density_limits.txt]
+    set density_limits [string trim [read $file]]
+    close $file
+}
+
+# each phase store's registers and gates join its loop's region, beside which the store stands: left to no unit, the
+# first placement put phase store 3's registers in the tie channel north of the macro and phase store 0's in the south
+# margin, away from their port-0 pins, and their paths into the SRAMs read -2.90 and -1.48 ns at placement
+# the strobes that the solver registers once for each tile join the tile's loop nearer the hop logic
+foreach {unit patterns} [list loop0 {u_phase_store0.*} loop1 {u_phase_store1.* {tile_*\[0\]*}} \
+    loop2 {u_phase_store2.* {tile_*\[1\]*}} loop3 {*u_phase_store3.*}] {
+    dict set unit_registers $unit [list {*}[dict get $unit_registers $unit] {*}$patterns]
+}
+
+# the macro rows' gaps that a region takes besides its band boxes: none. Given the south row's gaps, loop 0 and loop 2
+# were split between a strip west of their table and a gap east of it, and their paths into the phase stores read
+# -8.2 ns at placement; given the north row's east gap, the hop logic was split from its band and its nets crowded
+# the corner of table 1. Those gaps are held to this cell density in global placement
+set gap_density 10
+
+# each table between its two loops, the even one west of it, the odd one east of it, as in the base
+set tile_style wrapped
+set table_access 30.0
+# the histogram's port-0 pins, like the frequency table's, centred on the hop logic's band; the hop logic also takes
+# the north row's east gap beside the histogram, and the north row's west gap holds the register file under its pins.
+# With the histogram pushed east and the hop logic in the rest of the west gap over its band, the band between the
+# tiles narrowed to 162 um and global routing overflowed by 22,481 tracks (floorplan Y, run record r48)
+set histogram_place band
+set row_gaps {hop {north_east}}
+
+# the channels over and under each table are kept clear of cells, as in the base: with loop 0 in the channel under
+# its table (42% of its free area), global routing of the first placed layout overflowed by 21,252 tracks, most in
+# that channel between the table's and phase store 0's port-0 pins; the loops' strips beside the tables, at the same
+# density, routed without overflow. The hop logic then takes the south row's gaps beside the frequency table and the
+# north row's east gap beside the histogram
+set channel_density 0
+set table_shift 0.0
+
+# rows of cells under the south row and over the north row, beside the macros' halo, for the tie cells of their unused
+# port-1 pins (about four inputs a macro face each margin); the base's 30 um margins would leave the loop band 563 um
+# tall and the channels over and under each table 79 and 87 um, where the first floorplans overflowed at global route
+set tie_rows 2
+
+# global routing of the kept floorplan ends with overflow (1,009 tracks in its first run, none over 3 on one gcell
+# edge), which detailed routing cleared in three passes (1,269, 239, 0 violations), so the route stage goes on past it
+set route_congestion_allowed 1
