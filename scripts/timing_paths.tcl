@@ -28,14 +28,6 @@ foreach lib $::env(MACRO_LIBS) {
     read_liberty $lib
 }
 read_db $::env(TIMING_DB)
-set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
-
-# the SRAM views are typical only at every corner and the SDC derates them by name, so a name that no longer matches
-# would leave them without their derate and without a word
-if {[llength [get_lib_cells -quiet */sky130_sram_*]] != [llength $sram_masters]} {
-    fail "timing paths: the SRAM derate of the SDC matches [llength [get_lib_cells -quiet */sky130_sram_*]] views"
-}
 
 # parasitics of another layout leave nets unannotated or joined wrongly, with warnings only
 with_output_to_variable spef_text { read_spef $::env(TIMING_SPEF) }
@@ -43,6 +35,18 @@ set spef_warnings [regexp -all -inline -line {^.*WARNING STA-.*$} $spef_text]
 if {[llength $spef_warnings]} {
     puts [join [lrange $spef_warnings 0 9] \n]
     fail "timing paths: $::env(TIMING_SPEF) does not fit $::env(TIMING_DB) ([llength $spef_warnings] warnings)"
+}
+
+# the constraints after the parasitics: the port delays count from the mean clock arrival at the port registers,
+# which the SDC takes when it is read, so it must see the extracted tree; read before the extraction, the grade's
+# report read setup 130 ps below the sign-off's on a port path into a clock gate (run record r46)
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+
+# the SRAM views are typical only at every corner and the SDC derates them by name, so a name that no longer matches
+# would leave them without their derate and without a word
+if {[llength [get_lib_cells -quiet */sky130_sram_*]] != [llength $sram_masters]} {
+    fail "timing paths: the SRAM derate of the SDC matches [llength [get_lib_cells -quiet */sky130_sram_*]] views"
 }
 
 # loop registers by stage
