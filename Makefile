@@ -257,6 +257,37 @@ timing-cases: $(TIMING_OUT)/timing_paths_hold.txt
 	grep 'timing paths: FAIL' $(BUILD)/cases/timing_classes.log | head -3
 	grep -q 'timing paths: FAIL  no class' $(BUILD)/cases/timing_classes.log
 
+# input ports into clock gate enables, and the budget left to the neighbour
+.PHONY: port-gates port-gates-cases
+PORT_GATES_SPEF ?= $(VIEWS)/$(TOP)_ss_100C_1v60.spef
+PORT_GATES_OUT ?= doc/port_gates.rst
+PORT_GATES_REQUIRED ?= raw_in_valid u_pass.u_first_gate.u_cell res_ready u_fifo.u_head_gate.u_cell
+# four threads whatever THREADS is, since a THREADS on the command line would change the stages' inputs in build/flow
+# and run them all again
+PORT_GATES_LAYOUT = $(subst -threads $(THREADS),-threads 4,$(LAYOUT))
+port_gates = PORT_GATES_DB=$(BUILD)/final/$(TOP).odb PORT_GATES_SPEF=$(1) PORT_GATES_TEXT=$(2) PORT_GATES_TABLE=$(3) \
+    PORT_GATES_REQUIRED='$(4)' $(PORT_GATES_LAYOUT) scripts/port_gates.tcl
+port-gates: $(BUILD)/final/port_gates.txt $(PORT_GATES_OUT)
+$(BUILD)/final/port_gates.txt $(PORT_GATES_OUT) &: $(FINAL_DB) $(PORT_GATES_SPEF) scripts/port_gates.tcl
+	$(call port_gates,$(PORT_GATES_SPEF),$(BUILD)/final/port_gates.txt,$(PORT_GATES_OUT),$(PORT_GATES_REQUIRED)) \
+	    > $(BUILD)/final/port_gates.log 2>&1 || { grep -E '^port gates:|ERROR' $(BUILD)/final/port_gates.log; exit 1; }
+	grep '^port gates:' $(BUILD)/final/port_gates.log
+
+# the report, seen to fail on another layout's SPEF and on a gate that the layout does not have
+PORT_GATES_OTHER_SPEF ?= $(if $(filter $(FLOW_BUILD),$(BUILD)),$(F100),$(FLOW_BUILD))/views/$(TOP)_ss_100C_1v60.spef
+PORT_GATES_CASES := $(BUILD)/cases/port_gates
+port-gates-cases: $(BUILD)/final/port_gates.txt
+	mkdir -p $(PORT_GATES_CASES)
+	test -f $(PORT_GATES_OTHER_SPEF) || { echo "port gates: FAIL  no other layout's SPEF $(PORT_GATES_OTHER_SPEF)"; exit 1; }
+	if $(call port_gates,$(PORT_GATES_OTHER_SPEF),$(PORT_GATES_CASES)/other.txt,$(PORT_GATES_CASES)/other.rst,$(PORT_GATES_REQUIRED)) \
+	    > $(PORT_GATES_CASES)/other_spef.log 2>&1; then \
+	    echo "port gates: the report passed on $(PORT_GATES_OTHER_SPEF)"; exit 1; fi
+	grep 'port gates: FAIL  .* does not fit' $(PORT_GATES_CASES)/other_spef.log
+	if $(call port_gates,$(PORT_GATES_SPEF),$(PORT_GATES_CASES)/gate.txt,$(PORT_GATES_CASES)/gate.rst,raw_in_valid u_pass.u_third_gate.u_cell) \
+	    > $(PORT_GATES_CASES)/missing_gate.log 2>&1; then \
+	    echo "port gates: the report passed without u_pass.u_third_gate.u_cell"; exit 1; fi
+	grep 'port gates: FAIL  no clock gate u_pass.u_third_gate.u_cell' $(PORT_GATES_CASES)/missing_gate.log
+
 # pictures of the final layout: the routed die, and the overfull gcell edges of the global route over it
 .PHONY: die-picture congestion-picture
 die-picture: $(BUILD)/final/$(TOP)_die.png

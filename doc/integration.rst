@@ -352,6 +352,51 @@ timing arc, because it is held at 0 in operation.
    :start-after: .. begin ports
    :end-before: .. end ports
 
+Input ports into clock gates
+----------------------------
+
+Two inputs reach the enable of a clock gate through logic alone, with no
+register between. ``raw_in_valid`` enables the gate of the first pass-through
+stage (``u_pass.u_first_gate.u_cell``), and ``res_ready`` the gate of the
+result FIFO's head entry (``u_fifo.u_head_gate.u_cell``). A gate's latch is
+open while its clock is low, so the enable must be settled before the
+rising edge at the gate's clock pin. Each gate stands above the subtree that
+it drives, higher in the ``clk_core`` tree than the registers, and its clock
+arrives about 1.4 to 1.5 ns before the mean arrival at the block's
+registers. The input delays count from that mean. On these two paths the
+block therefore keeps that much less of the cycle than on a path that ends at
+a register.
+
+The neighbour may use the input delay plus the setup slack of the path into
+the enable, and no more. This budget counts from the mean arrival, as the
+Specification's budgets do, and holds for a chip tree that is balanced to the
+block's mean insertion delay. In the base revision both paths have more than
+1.4 ns of slack. In the 100 MHz grade they are among the block's worst setup
+paths and leave about 0.2 ns over the Specification's 6.0 ns. The chip should
+not count on more than the Specification's delay at these two pins.
+
+The tables list every input port whose fan-out reaches the enable (``GATE``)
+of a clock gate in ``func``, at the slow corner with the extracted parasitics
+of the final layout. The gate's clock is the middle of its early and late
+arrival at the gate's clock pin. The mean arrival is taken in the same way at
+the register from which the constraints count the port delays, which is the
+register nearest the mean of ``clk_core``. The slack is that of the worst
+setup path from the port to the enable, with the 5% OCV derate and 0.36 ns of
+uncertainty, and the last column is the input delay plus that slack. The
+tables are written by ``make port-gates`` (``scripts/port_gates.tcl``),
+with ``PORT_GATES_OUT=doc/port_gates_base.rst`` for the base revision and
+``PORT_GATES_OUT=doc/port_gates_f100.rst``, ``BUILD=build/f100`` and the
+grade's SDC and settings, as ``flow/abiu_pca_f100/f100.mk`` passes them, for
+the grade.
+
+The base revision at 83.33 MHz:
+
+.. include:: port_gates_base.rst
+
+The 100 MHz grade:
+
+.. include:: port_gates_f100.rst
+
 Software
 --------
 
