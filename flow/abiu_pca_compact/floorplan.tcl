@@ -765,7 +765,11 @@ close $channel_file
 set taken [expr {[info exists gaps_taken] ? $gaps_taken : [concat {*}[dict values $unit_gaps]]}]
 foreach gap [list $south_west_gap $south_east_gap $north_east_gap $north_west_rest] {
     if {[llength $gap] && $gap ni $taken} {
-        puts $file [format "%.2f %.2f %.2f %.2f %d" {*}$gap $gap_density]
+        if {$gap_density > 0} {
+            puts $file [format "%.2f %.2f %.2f %.2f %d" {*}$gap $gap_density]
+        } else {
+            create_blockage -soft -region $gap
+        }
         lassign $gap x0 y0 x1 y1
         puts [format "floorplan: row gap from %.1f to %.1f um by %.1f to %.1f um, at most %d%% cells" $x0 $x1 $y0 $y1 $gap_density]
     }

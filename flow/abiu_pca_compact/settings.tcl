@@ -89,3 +89,7 @@ set tie_rows 2
 # global routing of the kept floorplan ends with overflow (1,009 tracks in its first run, none over 3 on one gcell
 # edge), which detailed routing cleared in three passes (1,269, 239, 0 violations), so the route stage goes on past it
 set route_congestion_allowed 1
+
+# routed repair aims at the derivative's own setup goal of +0.5 ns at ss
+set eco_setup_margin 0.60
+set eco_max_skew 0.10
