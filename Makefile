@@ -452,23 +452,31 @@ pass-cases: $(SIGNOFF_SCRIPTS)/targets.log
 signoff-scripts: $(SIGNOFF_SCRIPTS)/scan_shift.log $(SIGNOFF_SCRIPTS)/reset_state.log $(SIGNOFF_SCRIPTS)/targets.log clocks \
     sram-slew scan-cases pass-cases clock-cases slew-cases
 
-# the whole sign-off of the four revisions and the 100 MHz grade, from a rebuild of every result, and the project's own scripts
+# the whole sign-off of the four revisions, the 100 MHz grade and the compact derivative: every layout and the project's
+# own scripts are built first, each stage once, then the sign-offs run side by side, SIGNOFF_JOBS at a time on
+# SIGNOFF_CORES cores each, each in its own folder; a verdict of OPEN passes here, as its pending rows say why
+SIGNOFF_CONFIGS := $(TOP) $(TOP)_gear $(TOP)_metal $(TOP)_b $(TOP)_f100 $(TOP)_compact
+SIGNOFF_JOBS ?= 3
+SIGNOFF_CORES ?= 5
 signoff: views signoff-scripts
-	$(SIGNOFF) --out build/signoff_full
 	$(MAKE) gear-sources
 	$(MAKE) gear-synth gear-eco gear-equiv
 	$(MAKE) gds views signoff-scripts BUILD=$(GEAR)
-	signoff run signoff/$(TOP)_gear.toml --out build/signoff_gear
 	$(MAKE) metal-sources
 	$(MAKE) metal-synth metal-eco metal-equiv
 	$(MAKE) gds views signoff-scripts metal-layers metal-layers-cases metal-reset-cases BUILD=$(METAL)
-	signoff run signoff/$(TOP)_metal.toml --out build/signoff_metal
 	$(MAKE) b-layout
 	$(MAKE) gds views signoff-scripts clock-tree BUILD=$(REVISION_B)
-	signoff run signoff/$(TOP)_b.toml --out build/signoff_b
 	$(MAKE) f100-layout
 	$(MAKE) f100-scripts
-	signoff run signoff/$(TOP)_f100.toml --out build/signoff_f100
+	$(MAKE) compact-layout
+	$(MAKE) compact-scripts compact-floorplan-cases
+	mkdir -p build/signoff_full
+	date -u '+sign-offs started %F %T UTC'
+	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_JOBS) -I NAME sh -c \
+	    'signoff run signoff/NAME.toml -j $(SIGNOFF_CORES) --out build/signoff_full/NAME > build/signoff_full/NAME.log 2>&1; \
+	    status=$$?; echo "NAME: $$(tail -1 build/signoff_full/NAME.log)"; exit $$status'
+	date -u '+sign-offs ended %F %T UTC'
 
 # floorplan and scan targets
 check: $(BUILD)/place/$(TOP).odb
@@ -494,10 +502,14 @@ equiv: $(BUILD)/place/$(TOP).odb
 	$(call prove_equal,$(BUILD)/place/$(TOP).v,$(BUILD)/equiv)
 
 # continuous integration: bench of the three revisions and of the 100 MHz grade at 10 ns, flow through placement,
-# equivalence, early sign-off, targets
+# equivalence, early sign-off, targets; the compact derivative's placement and early sign-off run beside them
 SIGNOFF := signoff run signoff/$(TOP).toml
 ci:
-	@failed=""; \
+	@failed=""; mkdir -p build/signoff; \
+	$(MAKE) synth || failed="$$failed synth"; \
+	{ $(MAKE) -o $(SYNTH_NETLIST) compact-place compact-floorplan-cases \
+	    && signoff run signoff/$(TOP)_compact.toml --early $(COMPACT)/place/$(TOP).def --out build/signoff/$(TOP)_compact_early; \
+	} > build/signoff/ci_compact.log 2>&1 & compact=$$!; \
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants || failed="$$failed bench"; \
 	$(MAKE) loop-stability || failed="$$failed stability"; \
 	{ $(MAKE) gear-sources && signoff run signoff/$(TOP)_gear.toml --only lock,design,bench --out build/signoff/$(TOP)_gear_bench; } \
@@ -510,6 +522,7 @@ ci:
 	    $(SIGNOFF) --early $(BUILD)/place/$(TOP).def || failed="$$failed early"; \
 	    $(MAKE) check check-cases || failed="$$failed check"; \
 	else failed="$$failed place"; fi; \
+	wait $$compact || failed="$$failed compact"; grep -E '^(floorplan: (stack|regions spread)|place:|SIGNOFF)' build/signoff/ci_compact.log; \
 	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; \
 	echo "ci passed"
 
