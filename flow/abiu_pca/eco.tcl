@@ -38,10 +38,20 @@ remove_fillers
 repair_clock_tree -max_skew $eco_max_skew -judge_by skew \
     -extract_args "-ext_model_file $rc_rules.max.calibre" \
     -route_args "-bottom_routing_layer met1 -top_routing_layer met4"
+# test_mode is a constant under the functional constraints, so its nets would be left out; sign-off holds them to the
+# slew limit too, so a layout may ask for them to be repaired with the rest
+if {$eco_test_mode_nets} {
+    unset_case_analysis [get_ports test_mode]
+}
+# a layout may hold its routed nets further inside the limits than placement does
+set routed_margin [expr {[info exists eco_limit_margin] ? $eco_limit_margin : $limit_margin}]
 repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $hold_margin \
     -extract_args "-ext_model_file $rc_rules.max.calibre" \
-    -design_args "-slew_margin $limit_margin -cap_margin $limit_margin" \
+    -design_args "-slew_margin $routed_margin -cap_margin $routed_margin" \
     -route_args "-bottom_routing_layer met1 -top_routing_layer met4"
+if {$eco_test_mode_nets} {
+    set_case_analysis 0 [get_ports test_mode]
+}
 
 # antennas that rerouted nets broke again, and what the router's checker still finds
 set antennas [check_antennas -report_file $build/eco/antenna.rpt]

@@ -117,6 +117,7 @@ set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc
 # routed repair
 set eco_setup_margin 0.05
 set eco_max_skew 0.15
+set eco_test_mode_nets 0
 
 # clock targets: SRAM clock pins against their tile's flops, port registers against their clock's mean
 set port_register_spread 0.30

@@ -56,13 +56,15 @@ $(COMPACT)/route/$(TOP).odb: $(COMPACT)/route/inputs
 	$(COMPACT_ENV) $(call layout,flow/lib/route.tcl,$(COMPACT)/route/layout.log)
 	grep '^route:' $(COMPACT)/route/layout.log
 
-# repair on the routed database, antenna and rule fixes, fill
+# repair on the routed database, antenna and rule fixes, fill, then buffers on the nets whose slew is near the limit
 compact-final: $(COMPACT)/final/$(TOP).odb
 $(COMPACT)/final/inputs: FORCE $(COMPACT)/route/$(TOP).odb
-	$(call inputs,$(COMPACT)/route/$(TOP).odb $(FLOW_LIB) $(SETUP) $(COMPACT_SETTINGS) flow/abiu_pca/eco.tcl $(SDC_FILES),$(THREADS))
+	$(call inputs,$(COMPACT)/route/$(TOP).odb $(FLOW_LIB) $(SETUP) $(COMPACT_SETTINGS) flow/abiu_pca/eco.tcl flow/abiu_pca_compact/slew_eco.tcl $(SDC_FILES),$(THREADS))
 $(COMPACT)/final/$(TOP).odb: $(COMPACT)/final/inputs
 	$(COMPACT_ENV) $(call layout,flow/lib/eco.tcl,$(COMPACT)/final/layout.log)
 	grep '^eco:' $(COMPACT)/final/layout.log
+	$(COMPACT_ENV) $(call layout,flow/abiu_pca_compact/slew_eco.tcl,$(COMPACT)/final/slew.log)
+	grep '^slew eco:' $(COMPACT)/final/slew.log
 
 # placed density by region, against the floorplan's regions; COMPACT_STAGE names the stage
 COMPACT_STAGE ?= place
