@@ -1,9 +1,14 @@
 # CHECK_DB and CHECK_NETLIST name the placed database and the synthesized netlist
 source flow/lib/common.tcl
 source flow/abiu_pca/setup.tcl
+# a configuration's settings may give its own outline targets (the compact derivative)
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
+}
 
 # targets
-set target_utilization 0.46
+# the utilization that a configuration's own outline gives the netlist, where it is not the base's 46%
+set target_utilization [expr {[info exists ::env(CHECK_UTILIZATION)] ? $::env(CHECK_UTILIZATION) : 0.46}]
 set target_aspect 1.5
 set target_chains {clk_core 7 clk_reg 1}
 
@@ -49,15 +54,26 @@ foreach inst [macros] {
 }
 set used [expr {($cell_area + $macro_area) / $core_area}]
 check [expr {abs($used - $target_utilization) <= 0.005}] \
-    "utilization at the floorplan [format %.1f [expr {100 * $used}]]%, target [format %.0f [expr {100 * $target_utilization}]]%"
+    "utilization at the floorplan [format %.1f [expr {100 * $used}]]%, target [format %.1f [expr {100 * $target_utilization}]]%"
 set die [$block getDieArea]
 set outline [list [microns [$core dx]] [microns [$core dy]] [microns [$die dx]] [microns [$die dy]]]
-set frozen [list $frozen_core_width $frozen_core_height $frozen_die_width $frozen_die_height]
-set same 1
-foreach measured $outline figure $frozen {
-    set same [expr {$same && abs($measured - $figure) < 0.005}]
+if {[info exists compact_die_area]} {
+    # the derivative's outline: its die within the area limit and 1.5:1 within 1%, the long side west to east
+    lassign $compact_aspect aspect_min aspect_max
+    set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+    set die_aspect [expr {[microns [$die dx]] / [microns [$die dy]]}]
+    check [expr {$die_area <= $compact_die_area}] \
+        "outline: die [microns [$die dx]] x [microns [$die dy]] um = [format %.0f $die_area] um2, at most $compact_die_area"
+    check [expr {$die_aspect >= $aspect_min && $die_aspect <= $aspect_max}] \
+        "outline: die width over height [format %.4f $die_aspect], $aspect_min to $aspect_max"
+} else {
+    set frozen [list $frozen_core_width $frozen_core_height $frozen_die_width $frozen_die_height]
+    set same 1
+    foreach measured $outline figure $frozen {
+        set same [expr {$same && abs($measured - $figure) < 0.005}]
+    }
+    check $same "outline: core and die [join $outline { x }] um, frozen [join $frozen { x }] um"
 }
-check $same "outline: core and die [join $outline { x }] um, frozen [join $frozen { x }] um"
 set ratio [expr {[microns [$core dx]] / [microns [$core dy]]}]
 check [expr {abs($ratio - $target_aspect) <= 0.01}] "core [format %.1f [microns [$core dx]]] x [format %.1f [microns [$core dy]]] um, ratio [format %.3f $ratio]"
 set counts [dict create]

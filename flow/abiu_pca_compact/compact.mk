@@ -3,7 +3,11 @@
 COMPACT := build/compact
 COMPACT_SETTINGS := flow/abiu_pca_compact/settings.tcl
 COMPACT_FLOORPLAN := flow/abiu_pca_compact/floorplan_stage.tcl flow/abiu_pca_compact/floorplan.tcl
-COMPACT_MAKE = $(MAKE) BUILD=$(COMPACT) FLOW_SETTINGS=$(COMPACT_SETTINGS) UNIT_REGIONS=$(COMPACT)/floorplan/regions.txt
+# the layout check holds the utilization that the derivative's outline gives the base's netlist (the Specification,
+# Floorplan, The compact derivative) in place of the base's 46%
+COMPACT_UTILIZATION := 0.576
+COMPACT_MAKE = $(MAKE) BUILD=$(COMPACT) FLOW_SETTINGS=$(COMPACT_SETTINGS) UNIT_REGIONS=$(COMPACT)/floorplan/regions.txt \
+    CHECK_UTILIZATION=$(COMPACT_UTILIZATION)
 COMPACT_ENV = BUILD=$(COMPACT) FLOW_SETTINGS=$(COMPACT_SETTINGS)
 
 .PHONY: compact-layout compact-synth compact-floorplan compact-place compact-cts compact-route compact-final \

@@ -1,13 +1,17 @@
-# the routed repair leaves the nets of delay cells that hold repair put at the input ports, and test_mode's nets,
-# as they are; sign-off's extraction reads up to 6% more slew on them than the router's, so every net over
-# eco_slew_limit at slow gets a buffer at its driver, on the routed database
+# the routed repair leaves the nets of delay cells that hold repair put at the input ports as they are; sign-off's
+# extraction reads up to 6% more slew on them than the router's, so every net over eco_slew_limit at slow whose
+# driver is weaker than eco_slew_buffer (a delay cell or a cell of drive strength 1 or 2) gets that buffer at its
+# driver, on the routed database. A stronger driver keeps its net: a first version that buffered every net over
+# 0.62 ns put a buf_4 behind repair's own buf_8 and buf_12 drivers, and 38 nets then read over 0.75 ns, up to 1.41
 source flow/lib/common.tcl
 source flow/abiu_pca/setup.tcl
 source $::env(FLOW_SETTINGS)
 source flow/lib/room.tcl
 
 read_corner_libraries
-read_db $build/final/$top.odb
+# the routed repair's database is kept beside the final one
+file copy -force $build/final/$top.odb $build/final/repaired.odb
+read_db $build/final/repaired.odb
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set block [ord::get_db_block]
@@ -89,6 +93,11 @@ foreach name $nets {
     }
     if {$driver eq ""} {
         puts "slew eco: $name has no cell driver, left as it is"
+        continue
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp $eco_slew_weak $master]} {
+        puts "slew eco: $name is driven by $master, left as it is"
         continue
     }
     lassign [$driver getLocation] x y
