@@ -298,3 +298,71 @@ Runs named ``test=...`` are runs of the top-level testbench.
        target of 10.0 ns, and the sign-off adds the period to each bench run.
      - The grade's bench runs in CI and in its sign-off, and the throughput
        goal of 100 Msps per channel (run record r46).
+   * - Compact derivative: at the largest 1.5:1 outline under 80% of the
+       base's die, the base's rows, tie channel and met3 corridor (250 um)
+       leave a loop band of 508 um after snapping, where a table with 60 um
+       of spacing above and below needs about 524 um once its top is
+       snapped.
+     - serious (the base's floorplan cannot be scaled down)
+     - The corridor's raw pins take met3 and met1 in turn and its height is
+       sized by its wires on both layers (152.32 um); the margins beside the
+       macro rows are the halo and two rows of cells. The loop band is
+       632.26 um, with 113.10 and 121.66 um under and over each table after
+       snapping. The floorplan script checks the stack after snapping and
+       stops with "the bands do not fit" (the Specification, Floorplan, The
+       compact derivative).
+     - ``make compact-floorplan-cases``: a core of 570 rows, one under the
+       shortest that fits, stops the floorplan (57.9 um under the table).
+       Run record r48.
+   * - Compact derivative: with the base's tile share and the table channels
+       kept clear, each loop strip has about 84,000 um\ :sup:`2` free for
+       85,000 to 90,000 um\ :sup:`2` of placed cells, about 100% after
+       repair against a placement density of 0.50, while the check on the
+       whole core passes.
+     - serious
+     - The floorplan script sizes every region from its synthesized cells
+       times the growth to routing (1.27) plus taps, against its free area at
+       the placement density, spreads the room left over, and stops with
+       "the regions do not hold their cells" when one does not fit. The kept
+       floorplan holds every region at 43.6% or less; the hop logic takes the
+       north row's east gap and the register file the west gap.
+     - ``make compact-floorplan-cases``: a FIFO region made too small (93.6%)
+       stops the floorplan. The placed density by region and the global
+       route's overflow of each floorplan tried, run record r48.
+   * - Compact derivative: a die of 2,811.06 x 1,505 um (1.87:1), or one
+       with its long side north to south, meets the area limit of
+       4,232,800 um\ :sup:`2` and fits neither the slot nor the edges.
+     - moderate
+     - The derivative's locked limits add a goal on the die's width over its
+       height, 1.485 to 1.515. The floorplan script derives the outline from
+       both limits (2,518.04 x 1,680.96 um, 1.4980).
+     - The derivative's sign-off goals (run record r49).
+   * - Compact derivative: the register gap's density box of 1,000 to
+       1,250 um by 950 to 1,250 um is in fixed coordinates, and at the
+       derivative's outline it falls mostly on the histogram SRAM, while the
+       gap's mouth moves to about 703 to 1,008 um.
+     - minor
+     - The derivative's floorplan script derives the box from the register
+       gap's edges (its width, 100 um on either side of its lower edge, at
+       30%) and writes it for global placement. The base keeps its box, as
+       its layout is released with recorded checksums.
+     - The derivative's congestion map and global-route overflow, run record
+       r48.
+   * - The sign-off admits 1.5 times the ``cells`` setting, so the setting of
+       74,000 of the base and the grade admits 111,000 synthesized cells,
+       three times the estimate, where the Budgets table said 74,000.
+     - minor
+     - The Budgets table states the size ratio. The derivative's locked
+       limits set it to 1.0, so its ceiling is 74,000. The released limits
+       stay as they are.
+     - The derivative's sign-off size check (run record r49).
+   * - Compact derivative: scan chains are stitched by location after the
+       first global placement, so a new floorplan gives a new chain order and
+       a frozen-logic comparison with the base's layout would fail on a
+       correct layout.
+     - minor
+     - The derivative's frozen table keeps ports and pin order only. Its
+       netlist is proved against synthesis and the RTL with scan held off,
+       and its chains are shifted by the project's scan shift script.
+     - The derivative's sign-off equivalence and frozen checks and ``make
+       compact-scripts`` (scan shift), run record r49.

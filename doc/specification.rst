@@ -444,6 +444,208 @@ the typical corner, taking 4 mW for each SRAM on top of its own Liberty power
 centre of the loop band, fed from the south pin gap. SRAM clock pins are sinks
 of the same tree and are held within 150 ps of their tile's mean flop arrival.
 
+The compact derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The compact derivative, ``abiu_pca_compact``, is the base's synthesized netlist
+laid out again for a slot about a fifth smaller: a die of at most
+4,232,800 um\ :sup:`2` (80% of the frozen 5,291,090 um\ :sup:`2`), 1.5:1
+within 1% with the long side west to east, each interface on the base's edge
+in the base's pin order. Function, RTL, netlist, macros, port budgets, the
+12.0 ns ``clk_core`` and every other target are the base's. Its floorplan is
+derived by the derivative's floorplan script from these limits, the macros and
+the netlist. The figures below are the ones that the script printed on the
+synthesized netlist of this release (``make compact-floorplan``, run record
+r48).
+
+*Outline.* The die keeps the base's margins (four rows and 22 sites on each
+side). The script takes the largest number of rows whose 1.5:1 core gives a
+die within the area limit, and then the widest core in sites that keeps the
+die within both limits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Core
+     - Die
+   * - rows of 2.72 um; sites of 0.46 um
+     - 610 rows, 5,430 sites
+     -
+   * - width x height
+     - 2,497.80 x 1,659.20 um
+     - 2,518.04 x 1,680.96 um
+   * - area; width over height
+     - 4,144,350 um\ :sup:`2`
+     - 4,232,725 um\ :sup:`2` (at most 4,232,800); 1.4980
+   * - utilization of the floorplan: 390,274 um\ :sup:`2` of cells and
+       1,994,830 um\ :sup:`2` of macros
+     - 57.6%, 2,149,520 um\ :sup:`2` free
+     -
+
+*Band stack.* The base's stack does not fit this core (Design review, entry
+13): its met3 corridor of 250 um and its 30 um margins leave a loop band of
+508 um after snapping, where a table with 60 um of spacing above and below
+needs about 524 um. The derivative's stack, from south to north:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Band
+     - Height
+     - What sizes it
+   * - south margin
+     - 21.88 um
+     - the macros' 10 um halo and two rows of cells for the tie cells of the
+       south row's unused port-1 pins, the row's top snapped to the grid
+   * - south macro row, FS
+     - 416.54 um
+     - ``u_phase_store0``, ``u_freq_table`` (centred on the hop logic),
+       ``u_phase_store2``; port 0 faces the loop band
+   * - loop band
+     - 632.26 um
+     - the remainder; each table (397.5 um) at its centre, with 113.10 um
+       below and 121.66 um above after snapping, against 60 um at least
+   * - north macro row, N
+     - 416.54 um
+     - ``u_phase_store1``, ``u_histogram`` (its port-0 pins centred on the hop
+       logic), ``u_phase_store3``
+   * - tie channel
+     - 19.66 um
+     - the halo and two rows of cells, as in the south margin
+   * - pass-through corridor
+     - 152.32 um
+     - its 257 wires, see below
+
+*Corridor.* The 257 ``raw_in_*`` pins take the west edge and the 257
+``raw_out_*`` pins the east edge, on met3 and met1 in turn at the wider pitch
+of the two (0.68 um), so the pins of one edge span 102.7 um with 7.5 um at each
+end. The corridor's wires run west to east on met1 and met3, which give 3.38
+usable tracks per um of height once the router's reserve and met1's rails are
+taken off. At 50% of those tracks, so that the nets over the north row keep
+room, the 257 wires need 152.0 um, snapped to 152.32 um: 672 tracks, of which
+the wires take 38%. The plan had sized the corridor by its pins on met3 alone
+(about 190 um). That floorplan left channels of 99 and 101 um over and under
+each table, through which every pin of the table's and the phase store's ports
+must be reached; its global routing overflowed by 8,523 tracks and detailed
+routing stalled at 7,749 violations. With the pins on met3 alone in 103 um,
+the corridor itself overflowed by 24,000 tracks (run record r48).
+
+*Tiles and regions.* Along the loop band, west to east: tile 0 (loop 0 west
+of ``u_table0``, loop 1 east of it), the hop logic, tile 1 (loops 2 and 3
+around ``u_table1``) and the FIFO by the result pins. Each phase store's
+registers and gates join its own loop's region, beside which the store stands,
+and the strobes that the solver registers once for each tile join that tile's
+loop nearer the hop logic. The register port and file take the north row's
+west gap under their pins. The hop logic also takes the north row's east gap
+beside the histogram. The channels over and under each table are kept clear of
+cells, as in the base, since both macros have pins along them. The south row's
+gaps and the tie rows hold the clock pins' buffers, the ties and the spares,
+at a cell density of at most 10% in global placement, and the 100 um on
+either side of the register gap's lower edge, its mouth, where the register
+file's reads of every unit converge, at most 30%. Both boxes are computed from the macros'
+places and the band's edges, not given as coordinates (Design review, entry
+16). The clock gates that ``raw_in_valid`` and ``res_ready`` enable each take a
+20 um box at their pin.
+
+Each region's cells after repair are its synthesized cells times 1.27, the
+growth from synthesis to routing that the base's layout showed by region (17
+to 27%), plus the tap cells' share of its free area (1.66%). The script sizes
+the tiles so that every region fits at the placement density of 50%, then
+spreads the room left over in proportion to the cells, which took every
+region to 43.6% or less:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Region
+     - Cells
+     - Synthesized (um\ :sup:`2`)
+     - After repair (um\ :sup:`2`)
+     - Free area (um\ :sup:`2`)
+     - Share
+   * - loop 0
+     - 6,213
+     - 59,832
+     - 78,998
+     - 181,376
+     - 43.6%
+   * - loop 1
+     - 6,198
+     - 59,193
+     - 78,154
+     - 179,476
+     - 43.5%
+   * - loop 2
+     - 6,223
+     - 59,576
+     - 78,660
+     - 180,617
+     - 43.6%
+   * - loop 3
+     - 6,140
+     - 59,213
+     - 78,183
+     - 179,686
+     - 43.5%
+   * - hop logic
+     - 9,711
+     - 93,477
+     - 123,484
+     - 287,255
+     - 43.0%
+   * - FIFO
+     - 1,841
+     - 26,599
+     - 35,123
+     - 80,831
+     - 43.5%
+   * - pass-through, stage 1 and stage 2
+     - 257, 258
+     - 5,150, 5,170
+     - 7,299, 7,324
+     - 45,696 each
+     - 16.0%
+   * - register port and file
+     - 1,000
+     - 13,739
+     - 19,399
+     - 117,465
+     - 16.5%
+
+Tile 0 spans 10.12 to 1,071.80 um with its table at 306.36 um, the hop logic
+reaches 1,312.38 um, tile 1 reaches 2,375.90 um with its table at 1,602.64 um,
+and the FIFO ends at 2,507.92 um. In the base each loop strip would hold its
+cells at about 74% at placement and 100% after repair (Design review, entry
+14).
+
+*Pins.* Every port stays on its base edge, in the base's order, on a track:
+140 sample and hop pins on the west edge and 130 result pins on the east edge,
+each spread on met3 over the loop band from 469.3 to 1,061.6 um (about 4 um
+apart); the raw pins as above; the 83 register-port pins on met2 on the north
+edge over the register gap, from 723.2 to 979.7 um; the 22 clock, reset, test
+and scan pins on met2 on the south edge under the south row's west gap, from
+723.2 to 938.3 um. No pin lies in front of a macro, so each is reached without
+crossing one.
+
+*Power and clock.* The base's grid is laid again on the new outline and macro
+places: met5 straps over the whole die, met4 straps between the macros and a
+macro grid joining each macro's ring from met5. ``clk_core`` enters on the
+south edge at x = 723 um, and its tree's root stands in the hop logic's band
+(1,192 x 765 um); ``clk_reg`` enters beside it and its root stands in the
+register gap. The tree is the base's plan, with the SRAM clock pins held within
+150 ps of their tile's mean flop arrival.
+
+*Checks.* The floorplan script stops when the stack does not fit after
+snapping ("the bands do not fit") and when a region's cells after repair
+exceed its free area at the placement density ("the regions do not hold their
+cells"). ``make compact-floorplan-cases`` sees each stop once: on a core of
+570 rows, one under the shortest that fits, where the table has 57.9 um below
+it, and on a FIFO region made too small, at 93.6%.
+
 Spare cells, decoupling and routing room
 ----------------------------------------
 
@@ -503,7 +705,10 @@ Budgets
    * - sign-off setup and hold, every mode and corner
      - at least 0
    * - cells
-     - nearest 37,000 with ``CHANNELS`` set; at most 74,000
+     - nearest 37,000 with ``CHANNELS`` set; the sign-off's ceiling is the
+       ``cells`` setting of 74,000 times the size ratio: 1.5 (111,000) for
+       the base, its revisions and the grade, 1.0 (74,000) for the compact
+       derivative
    * - utilization at the floorplan
      - 46%
    * - throughput
@@ -514,8 +719,12 @@ Budgets
 
 The cell count has two figures. About 37,000 is the estimate, and it is the
 project's own target, which the choice of ``CHANNELS`` meets most nearly. The
-sign-off's limit of 74,000 is the planned ceiling, twice the estimate,
-because synthesis settings alone move the count by up to half.
+sign-off's ``cells`` setting of 74,000 is twice the estimate, because
+synthesis settings alone move the count by up to half. The sign-off admits
+that setting times a size ratio, which the released limits leave at 1.5, so
+they admit 111,000 synthesized cells; the compact derivative's limits set the
+ratio to 1.0, so that 74,000 is its ceiling (Design review, entry 17). The
+released limits stay as they are.
 
 Port budgets count from the mean clock arrival at the port registers: inputs
 4.8 ns (samples), 5.4 ns (hops), 6.0 ns (capture bus), 20 ns (register port);
