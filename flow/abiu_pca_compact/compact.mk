@@ -67,7 +67,9 @@ $(COMPACT)/final/inputs: FORCE $(COMPACT)/route/$(TOP).odb
 $(COMPACT)/final/$(TOP).odb: $(COMPACT)/final/inputs
 	$(COMPACT_ENV) $(call layout,flow/lib/eco.tcl,$(COMPACT)/final/layout.log)
 	grep '^eco:' $(COMPACT)/final/layout.log
-	$(COMPACT_ENV) $(call layout,flow/abiu_pca_compact/slew_eco.tcl,$(COMPACT)/final/slew.log)
+	$(call extract,$(COMPACT)/final/$(TOP).def,max,$(COMPACT)/final/repaired_slow.spef)
+	SLEW_SPEF=$(COMPACT)/final/repaired_slow.spef $(COMPACT_ENV) \
+	    $(call layout,flow/abiu_pca_compact/slew_eco.tcl,$(COMPACT)/final/slew.log)
 	grep '^slew eco:' $(COMPACT)/final/slew.log
 
 # placed density by region, against the floorplan's regions; COMPACT_STAGE names the stage
@@ -97,3 +99,17 @@ compact-views-commit: compact-views
 	$(COMPACT_MAKE) views-commit
 compact-scripts: compact-views
 	$(COMPACT_MAKE) signoff-scripts clock-tree
+
+# the final layout's worst paths and stage table on the extraction that the sign-off also runs, with the constraints
+# read after it, so that the port delays count from the mean clock arrival on the extracted tree
+.PHONY: compact-timing
+COMPACT_EXTRACTED := $(COMPACT)/final/extracted
+compact-timing: $(COMPACT_EXTRACTED)/slow.spef $(COMPACT_EXTRACTED)/fast.spef
+	$(COMPACT_MAKE) timing-paths TIMING_SLOW_SPEF=$(COMPACT_EXTRACTED)/slow.spef \
+	    TIMING_FAST_SPEF=$(COMPACT_EXTRACTED)/fast.spef TIMING_OUT=$(COMPACT_EXTRACTED)
+$(COMPACT_EXTRACTED)/slow.spef: $(COMPACT)/final/$(TOP).odb flow/lib/extract.tcl
+	@mkdir -p $(dir $@)
+	$(call extract,$(COMPACT)/final/$(TOP).def,max,$@)
+$(COMPACT_EXTRACTED)/fast.spef: $(COMPACT)/final/$(TOP).odb flow/lib/extract.tcl
+	@mkdir -p $(dir $@)
+	$(call extract,$(COMPACT)/final/$(TOP).def,min,$@)

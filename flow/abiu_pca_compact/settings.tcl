@@ -96,8 +96,8 @@ set eco_max_skew 0.10
 # the test_mode nets too: the first sign-off found a reset-bypass select at 1.28 ns of slew at ss over the tie channel
 set eco_test_mode_nets 1
 # the routed repair leaves the input ports' delay cells alone: one drove 0.764 ns at ss in sign-off against 0.75 ns,
-# so a last step buffers each net over 0.70 ns on the router's extraction (0.75 less sign-off's 6% more) whose driver
-# is a delay cell or of drive strength 1 or 2
+# so a last step buffers each net over 0.70 ns on the sign-off's extraction whose driver is a delay cell or of drive
+# strength 1 or 2
 set eco_slew_limit 0.70
 set eco_slew_buffer sky130_fd_sc_hd__buf_4
 set eco_slew_weak {__(dlygate|dlymetal|clkdlybuf).*|_[12]$}

@@ -1,7 +1,8 @@
-# the routed repair leaves the nets of delay cells that hold repair put at the input ports as they are; sign-off's
-# extraction reads up to 6% more slew on them than the router's, so every net over eco_slew_limit at slow whose
-# driver is weaker than eco_slew_buffer (a delay cell or a cell of drive strength 1 or 2) gets that buffer at its
-# driver, on the routed database. A stronger driver keeps its net: a first version that buffered every net over
+# the routed repair leaves the nets of delay cells that hold repair put at the input ports as they are. Each net over
+# eco_slew_limit at slow on the sign-off's extraction (OpenRCX, whose SPEF of the repaired layout SLEW_SPEF names)
+# whose driver is weaker than eco_slew_buffer (a delay cell or a cell of drive strength 1 or 2) gets that buffer at its
+# driver, on the routed database. The router's own extraction read 0.68 ns on the net that sign-off read at 0.763 ns,
+# so it does not choose the nets. A stronger driver keeps its net: a first version that buffered every net over
 # 0.62 ns put a buf_4 behind repair's own buf_8 and buf_12 drivers, and 38 nets then read over 0.75 ns, up to 1.41
 source flow/lib/common.tcl
 source flow/abiu_pca/setup.tcl
@@ -70,8 +71,9 @@ proc fill_rows {} {
 }
 
 extract_corners
+read_spef -corner slow $::env(SLEW_SPEF)
 set nets [slow_nets $eco_slew_limit]
-puts "slew eco: [llength $nets] nets over $eco_slew_limit ns at slow"
+puts "slew eco: [llength $nets] nets over $eco_slew_limit ns at slow on [file tail $::env(SLEW_SPEF)]"
 if {![llength $nets]} {
     return
 }
@@ -146,7 +148,7 @@ puts "slew eco: $index buffers, $rerouted nets routed again, $antennas nets brea
 
 extract_corners
 set left [slow_nets 0.75]
-puts "slew eco: [llength $left] nets over 0.75 ns at slow after the change"
+puts "slew eco: [llength $left] nets over 0.75 ns at slow after the change, on the router's extraction"
 puts [format "slew eco: worst setup slack %.3f ns, worst hold slack %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
 save_stage final
 write_verilog $build/final/$top.v
