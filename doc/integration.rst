@@ -370,10 +370,11 @@ a register.
 The neighbour may use the input delay plus the setup slack of the path into
 the enable, and no more. This budget counts from the mean arrival, as the
 Specification's budgets do, and holds for a chip tree that is balanced to the
-block's mean insertion delay. In the base revision both paths have more than
-1.4 ns of slack. In the 100 MHz grade they are among the block's worst setup
-paths and leave about 0.2 ns over the Specification's 6.0 ns. The chip should
-not count on more than the Specification's delay at these two pins.
+block's mean insertion delay. In the base, gear and metal revisions and revision B both paths have more
+than 1.4 ns of slack, and in the compact derivative more than 0.6 ns. In the
+100 MHz grade they are among the block's worst setup paths and leave about
+0.2 ns over the Specification's 6.0 ns. The chip should not count on more
+than the Specification's delay at these two pins.
 
 The tables list every input port whose fan-out reaches the enable (``GATE``)
 of a clock gate in ``func``, at the slow corner with the extracted parasitics
@@ -393,9 +394,33 @@ The base revision at 83.33 MHz:
 
 .. include:: port_gates_base.rst
 
+The gear revision (``BUILD=build/gear``, ``PORT_GATES_OUT=doc/port_gates_gear.rst``):
+
+.. include:: port_gates_gear.rst
+
+The metal revision (``BUILD=build/metal``, ``PORT_GATES_OUT=doc/port_gates_metal.rst``):
+
+.. include:: port_gates_metal.rst
+
+Revision B (``BUILD=build/b``, ``PORT_GATES_OUT=doc/port_gates_b.rst``), whose planned tree takes both gates
+about 1.3 ns ahead of its shorter mean arrival:
+
+.. include:: port_gates_b.rst
+
 The 100 MHz grade:
 
 .. include:: port_gates_f100.rst
+
+The compact derivative (``BUILD=build/compact``, ``FLOW_SETTINGS=flow/abiu_pca_compact/settings.tcl``,
+``PORT_GATES_OUT=doc/port_gates_compact.rst``). Its floorplan places each gate in a 20 um box at its pin, and the
+placement puts it there; the tree builder then takes both gates into the tree and moves them towards their registers,
+``u_pass.u_first_gate.u_cell`` by about 180 um and ``u_fifo.u_head_gate.u_cell`` by about 330 um. A trial that held
+both at their pins through the tree (run record r48) left the budgets at 8.78 and 7.59 ns, but lengthened the gated
+branches, took the mean insertion delay at ss from 5.27 to 5.60 ns and the skew from 0.27 to 0.32 ns, and put one
+SRAM clock pin 0.219 ns from its tile's mean, outside the 150 ps window; the released layout keeps the tree
+builder's places:
+
+.. include:: port_gates_compact.rst
 
 Software
 --------
@@ -509,5 +534,84 @@ with the grade's SDC and settings, as ``flow/abiu_pca_f100/f100.mk`` passes
 them):
 
 .. include:: integration_tables_f100.rst
+   :start-after: .. begin ports
+   :end-before: .. end ports
+
+The compact derivative
+----------------------
+
+The compact derivative, ``abiu_pca_compact``, is the base's synthesized
+netlist laid out again on a smaller outline for a slot about a fifth smaller.
+Its function, ports, pin order on each edge, supplies, port budgets, modes and
+``clk_core`` at 12.0 ns are the base's, and its sign-off holds its ports and
+each edge's pin order against the base's final DEF. A chip takes it with its
+own netlist, SPEF, GDS and views (``views/abiu_pca_compact``) and the base's
+SDC. The floorplan is derived in the Specification (Floorplan, The compact
+derivative).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Base (r30)
+     - Compact derivative (r49)
+   * - Die
+     - 2,811.06 x 1,882.24 um, 5,291,090 um\ :sup:`2`, 1.4935:1
+     - 2,518.04 x 1,680.96 um, 4,232,725 um\ :sup:`2`, 1.4980:1
+   * - Core
+     - 2,790.82 x 1,860.48 um
+     - 2,497.80 x 1,659.20 um
+   * - Utilization at the floorplan
+     - 45.9%
+     - 57.6%
+   * - Sample and hop pins, west edge, met3
+     - y = 483.1 to 1,151.3 um
+     - y = 469.3 to 1,061.6 um
+   * - Result pins, east edge, met3
+     - y = 483.1 to 1,151.3 um
+     - y = 469.3 to 1,061.6 um
+   * - ``raw_in_*`` (west) and ``raw_out_*`` (east)
+     - met3, y = 1,607.8 to 1,851.4 um, 0.95 um apart
+     - met3 and met1 in turn (even data bits and the valid on met3, odd
+       data bits on met1), y = 1,525.3 to 1,612.3 um, 0.34 um apart, each
+       layer's pins 0.68 um apart
+   * - Register-port pins, north edge, met2
+     - x = 723.2 to 1,135.6 um
+     - x = 723.2 to 979.7 um
+   * - Clock, reset, test and scan pins, south edge, met2
+     - x = 723.2 to 1,034.0 um
+     - x = 723.2 to 938.3 um
+   * - Views
+     - ``views/abiu_pca``
+     - ``views/abiu_pca_compact``
+
+Every pin lies on a routing track of its layer and outside every macro's
+outline, so it is reached without crossing a macro. The pins keep their
+edges and their order along each edge; their positions are not the base's,
+so a chip that moves from the base to the derivative routes to them again.
+The capture bus's pins now also use met1 at the west and east edges, at half
+the pitch of the base's met3-only row.
+
+The derivative's ``clk_core`` tree is the base's plan, built again on the new
+places. Its insertion delay and skew:
+
+.. include:: integration_tables_compact.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
+
+The derivative's pins, supplies and port timing, from its own abstract and
+Liberty views (``make integration-tables BUILD=build/compact
+TABLE_OUT=doc/integration_tables_compact.rst``):
+
+.. include:: integration_tables_compact.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
+
+.. include:: integration_tables_compact.rst
+   :start-after: .. begin supplies
+   :end-before: .. end supplies
+
+.. include:: integration_tables_compact.rst
    :start-after: .. begin ports
    :end-before: .. end ports
