@@ -44,3 +44,5 @@ r44,2026-12-24,628697a,layout_f100,0.147,0.000,0.071,34,0,2608845,258237
 r45,2026-12-24,77420df,signoff_f100_fail,0.277,,0.078,,0,,
 r46,2026-12-24,628697a,signoff_f100,0.186,0.000,0.078,,0,,
 r47,2026-12-24,ad3b6c6,signoff_f100_release,0.186,0.000,0.078,,0,,
+r48,2026-12-25,c03cf39,layout_compact,0.391,0.000,0.040,1009,0,2567556,170011
+r49,2026-12-25,c03cf39,signoff_compact,0.534,0.000,0.007,,0,,57938

@@ -37,6 +37,26 @@ abiu_pca_b,setup_slack_ns,0.768338
 abiu_pca_b,synth_cells,39059
 abiu_pca_b,timed_endpoints,36327
 abiu_pca_b,wire_length_um,5.53767e+06
+abiu_pca_compact,bench_aggregate_msps,333.333
+abiu_pca_compact,bench_channels,4
+abiu_pca_compact,bench_cycles,32036
+abiu_pca_compact,bench_hop_interval_cycles,64
+abiu_pca_compact,bench_record_ratio,1
+abiu_pca_compact,cell_area_um2,575381
+abiu_pca_compact,channel_msps,83.3333
+abiu_pca_compact,core_area_um2,4.14435e+06
+abiu_pca_compact,die_area_um2,4.23272e+06
+abiu_pca_compact,die_aspect,1.49798
+abiu_pca_compact,excepted_endpoints,13278
+abiu_pca_compact,exceptions,12
+abiu_pca_compact,hold_slack_ns,0.006664
+abiu_pca_compact,max_delays_ns,12
+abiu_pca_compact,period_ns,12
+abiu_pca_compact,power_mw,118.805
+abiu_pca_compact,setup_slack_ns,0.534365
+abiu_pca_compact,synth_cells,39059
+abiu_pca_compact,timed_endpoints,36315
+abiu_pca_compact,wire_length_um,5.86924e+06
 abiu_pca_f100,bench_aggregate_msps,400
 abiu_pca_f100,bench_channels,4
 abiu_pca_f100,bench_cycles,36270

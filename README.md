@@ -10,7 +10,9 @@ settling, and at the end of the dwell reports each channel's return error in a
 257-bit capture bus passes through in two register stages. The block holds
 eight SRAM macros and about 39,000 cells. A 100 MHz speed grade of the same
 block, synthesized and laid out again for `clk_core` at 10.0 ns, is signed off
-as a configuration of its own.
+as a configuration of its own, and so is the compact derivative: the base's
+netlist laid out again on a die of at most 80% of the base's, for a smaller
+slot.
 
 ![Routed die](doc/abiu_pca_die.png)
 
@@ -43,30 +45,33 @@ written plan (`make b-layout`), with the base's function, pins and logic; the
 gear and metal revisions stay ECOs on revision A. The 100 MHz grade is the
 frozen RTL synthesized for `clk_core` at 10.0 ns and laid out again with the
 base's floorplan and revision B's tree (`make f100-layout`), with the base's
-ports, pins, pin order and outline. Run records are in [runs/](runs/).
+ports, pins, pin order and outline. The compact derivative is the base's
+synthesized netlist laid out again on an outline of its own (`make
+compact-layout`), with the base's ports and each edge's pin order. Run records
+are in [runs/](runs/).
 
-| Target | Specification | Base: layout r20, r21 / r30 (commit dc4395f / 1e1516e) | Gear: layout r23, r26 / r31 (commit ac491d9 / 1e1516e) | Metal: layout and `--record` r34 (commit e82f26e), `--release` r35 / r37 (3996a14 / fd555a6) | Revision B: layout r40, `--record` r41 (commit b9eefcf / 59f497f) | 100 MHz grade: layout r44, `--record` r46 / `--release` r47 (commit 628697a / ad3b6c6) |
-|---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (`--record` r21, 30 passed; `--release` r30, 31 passed) | PASS (`--record` r26, 31 passed; `--release` r31, 32 passed) | PASS (`--record` r34, 31 passed; `--release` r35 and r37, 32 passed) | OPEN, not signed off (`--record` r41: 30 passed; the clock power goal open, below) | PASS (`--record` r46, 31 passed; `--release` r47, 32 passed) |
-| core clock, ss 100 C 1.60 V, 5% OCV, 0.36 ns uncertainty | setup slack at least 0 at 12.0 ns | +0.776 ns (func); +8.620 ns (shift, 40 ns) | +0.374 ns (func); +8.620 ns (shift) | +0.776 ns (func); +8.620 ns (shift) | +0.768 ns (func); +8.578 ns (shift) | +0.186 ns at 10.0 ns (func), the grade's period; +5.888 ns (shift) |
-| hold, every mode and corner, 50 ps uncertainty | at least 0 | +0.049 ns (ff) | +0.060 ns (ff) | +0.049 ns (ff) | +0.062 ns (ff) | +0.078 ns (ff) |
-| port budgets, skew at port registers | as the limits | pass; port skew 128 ps | pass; port skew 128 ps | pass; port skew 128 ps | pass; port skew 327 ps (limit 500 ps with macros) | pass, the Specification's delays in ns at 10.0 ns; port skew 417 ps (limit 500 ps with macros) |
-| slew, capacitance, fanout | Liberty and SDC limits | pass | pass | pass | pass | pass |
-| SRAM input slew (project's own, `make sram-slew`) | at most 0.5 ns | 0.370 ns at ss | 0.370 ns at ss | 0.370 ns at ss | at most 0.5 ns at every corner (`make sram-slew BUILD=build/b`) | at most 0.5 ns at every corner (`make f100-scripts`) |
-| clock slew at typical | at most 150 ps | 118 ps | 119 ps | 118 ps | 147 ps | 146 ps |
-| SRAM clock pins against their tile's mean flop arrival | within 150 ps | pass at every corner (`make clocks`) | pass (`make clocks BUILD=build/gear`) | pass (`make clocks BUILD=build/metal`) | pass at every corner (`make clocks BUILD=build/b`) | table ports in their one-sided window on their loop's sine and cosine registers, the other SRAM pins within 150 ps (`make f100-scripts`) |
-| static IR drop, typical, 4 mW extra per SRAM | 3% per rail | 0.065% (1.16 mV), an estimate (typical-only SRAM Liberty) | 0.065%, an estimate | 0.065%, an estimate | 0.065%, an estimate | 0.072%, an estimate |
-| outline | die 5,291,000 to 5,291,200 um2 | 2,811.06 x 1,882.24 um (5,291,090 um2), 45.9% utilization at the floorplan | the same | the same | the same | the same |
-| cells | nearest 37,000 with `CHANNELS` set; at most 74,000 | 39,059 synthesized at `CHANNELS` = 4 | 39,087 synthesized (r26) | 38,942 synthesized (r34); layout cells as the base | 39,059 synthesized (the base's netlist) | 43,682 synthesized (r44) |
-| global-route overflow before detailed routing | 0 | 16 tracks, all on edges with free tracks (missed, below) | not rerouted globally | not rerouted globally | 16 tracks, all on edges with free tracks (r40) | 34 tracks, all on edges with free tracks (missed, r44) |
-| throughput per channel, hop interval, records per hop | 83.33 Msps, 64 cycles, 1.0 | 83.333 Msps, 64, 1.0 | the same | the same | the same | 100 Msps at 10.0 ns, 64, 1.0 |
-| DRC, LVS, routing, antennas | clean | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations |
-| equivalence | proved | against synthesis proved; against the RTL proved but for 41 of 20,152 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the patched RTL proved but for 40 of 20,194 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the patched RTL proved but for 40 of 20,155 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 41 of 20,152 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 42 of 20,152 points (the predictor's accumulator), which rest on 20,000 random cycles |
-| ECO bounds | clock tree, macros, pins frozen; at most 300 moved | | pass: 375 cells added, 8 removed, 5 resized, 0 moved, 1,421 nets rerouted | pass: 0 cells added, removed, resized or moved; 23 nets rerouted; via3, met4, via4 and met5 unchanged; masks changed: mcon, met1, via, met2, via2, met3 (`make metal-layers`) | frozen ports, pins, pin order, outline and logic of the base: 0 changes; 1,574 cells added, 2,610 removed, 6,963 resized, 12,836 moved | frozen ports, pins, pin order and outline of the base: 0 changes |
-| coverage | 90% lines and branches | 99.3% lines, 99.0% branches | 99.3% lines, 99.1% branches | 99.3% lines, 99.0% branches | 99.3% lines, 99.0% branches | 99.3% lines, 99.0% branches |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (r30; three equivalent survivors, below) | 29 of 30, 18 of 20 (r29, r31; the same three) | 29 of 30, 18 of 20 (r34; the same three) | 29 of 30, 18 of 20 (r41; the same three) | 29 of 30, 18 of 20 (r46; the same three) |
-| power at the workload, typical | reported | 117.9 mW (r30), an estimate | 118.1 mW (r31), an estimate | 117.9 mW (r34), an estimate | 117.2 mW (r41), an estimate; clock 8.96 mW against 10.13 mW in the base | 136.3 mW (r46), an estimate, at 100 Msps per channel; clock 11.82 mW |
-| scan shift, four-state reset, pass-through, clocks (`make signoff-scripts`) | pass | pass | pass (`BUILD=build/gear`) | pass (`BUILD=build/metal`); the slip seen flop is the one functional flop outside the chains | pass (`BUILD=build/b`) | pass (`make f100-scripts`) |
+| Target | Specification | Base: layout r20, r21 / r30 (commit dc4395f / 1e1516e) | Gear: layout r23, r26 / r31 (commit ac491d9 / 1e1516e) | Metal: layout and `--record` r34 (commit e82f26e), `--release` r35 / r37 (3996a14 / fd555a6) | Revision B: layout r40, `--record` r41 (commit b9eefcf / 59f497f) | 100 MHz grade: layout r44, `--record` r46 / `--release` r47 (commit 628697a / ad3b6c6) | Compact derivative: layout r48, `--record` r49 (commit c03cf39) |
+|---|---|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS (`--record` r21, 30 passed; `--release` r30, 31 passed) | PASS (`--record` r26, 31 passed; `--release` r31, 32 passed) | PASS (`--record` r34, 31 passed; `--release` r35 and r37, 32 passed) | OPEN, not signed off (`--record` r41: 30 passed; the clock power goal open, below) | PASS (`--record` r46, 31 passed; `--release` r47, 32 passed) | PASS (`--record` r49, 31 passed) |
+| core clock, ss 100 C 1.60 V, 5% OCV, 0.36 ns uncertainty | setup slack at least 0 at 12.0 ns | +0.776 ns (func); +8.620 ns (shift, 40 ns) | +0.374 ns (func); +8.620 ns (shift) | +0.776 ns (func); +8.620 ns (shift) | +0.768 ns (func); +8.578 ns (shift) | +0.186 ns at 10.0 ns (func), the grade's period; +5.888 ns (shift) | +0.534 ns (func), over its own goal of +0.5 ns; +8.468 ns (shift) |
+| hold, every mode and corner, 50 ps uncertainty | at least 0 | +0.049 ns (ff) | +0.060 ns (ff) | +0.049 ns (ff) | +0.062 ns (ff) | +0.078 ns (ff) | +0.007 ns (ff) |
+| port budgets, skew at port registers | as the limits | pass; port skew 128 ps | pass; port skew 128 ps | pass; port skew 128 ps | pass; port skew 327 ps (limit 500 ps with macros) | pass, the Specification's delays in ns at 10.0 ns; port skew 417 ps (limit 500 ps with macros) | pass; port skew 142 ps (`make clocks`: 164 ps against the base's own 300 ps) |
+| slew, capacitance, fanout | Liberty and SDC limits | pass | pass | pass | pass | pass | pass |
+| SRAM input slew (project's own, `make sram-slew`) | at most 0.5 ns | 0.370 ns at ss | 0.370 ns at ss | 0.370 ns at ss | at most 0.5 ns at every corner (`make sram-slew BUILD=build/b`) | at most 0.5 ns at every corner (`make f100-scripts`) | 0.417 ns at ss (`make compact-scripts`) |
+| clock slew at typical | at most 150 ps | 118 ps | 119 ps | 118 ps | 147 ps | 146 ps | 115 ps |
+| SRAM clock pins against their tile's mean flop arrival | within 150 ps | pass at every corner (`make clocks`) | pass (`make clocks BUILD=build/gear`) | pass (`make clocks BUILD=build/metal`) | pass at every corner (`make clocks BUILD=build/b`) | table ports in their one-sided window on their loop's sine and cosine registers, the other SRAM pins within 150 ps (`make f100-scripts`) | pass at every corner (`make compact-scripts`) |
+| static IR drop, typical, 4 mW extra per SRAM | 3% per rail | 0.065% (1.16 mV), an estimate (typical-only SRAM Liberty) | 0.065%, an estimate | 0.065%, an estimate | 0.065%, an estimate | 0.072%, an estimate | VDD 0.061%, VSS 0.059% (1.09 mV), an estimate |
+| outline | die 5,291,000 to 5,291,200 um2 | 2,811.06 x 1,882.24 um (5,291,090 um2), 45.9% utilization at the floorplan | the same | the same | the same | the same | at most 4,232,800 um2 and 1.485 to 1.515 (its own limits): 2,518.04 x 1,680.96 um (4,232,725 um2, 1.4980), 57.6% utilization at the floorplan |
+| cells | nearest 37,000 with `CHANNELS` set; at most 74,000 | 39,059 synthesized at `CHANNELS` = 4 | 39,087 synthesized (r26) | 38,942 synthesized (r34); layout cells as the base | 39,059 synthesized (the base's netlist) | 43,682 synthesized (r44) | 39,059 synthesized (the base's netlist), at most 74,000 (size ratio 1.0); 57,938 placed without taps and fill against the base's 57,804 (r48) |
+| global-route overflow before detailed routing | 0 | 16 tracks, all on edges with free tracks (missed, below) | not rerouted globally | not rerouted globally | 16 tracks, all on edges with free tracks (r40) | 34 tracks, all on edges with free tracks (missed, r44) | 1,009 tracks, at most 3 on a gcell edge (missed, r48); detailed routing cleared it |
+| throughput per channel, hop interval, records per hop | 83.33 Msps, 64 cycles, 1.0 | 83.333 Msps, 64, 1.0 | the same | the same | the same | 100 Msps at 10.0 ns, 64, 1.0 | 83.333 Msps, 64, 1.0 |
+| DRC, LVS, routing, antennas | clean | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations |
+| equivalence | proved | against synthesis proved; against the RTL proved but for 41 of 20,152 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the patched RTL proved but for 40 of 20,194 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the patched RTL proved but for 40 of 20,155 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 41 of 20,152 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 42 of 20,152 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 42 of 20,152 points (the predictor's accumulator), which rest on 20,000 random cycles |
+| ECO bounds | clock tree, macros, pins frozen; at most 300 moved | | pass: 375 cells added, 8 removed, 5 resized, 0 moved, 1,421 nets rerouted | pass: 0 cells added, removed, resized or moved; 23 nets rerouted; via3, met4, via4 and met5 unchanged; masks changed: mcon, met1, via, met2, via2, met3 (`make metal-layers`) | frozen ports, pins, pin order, outline and logic of the base: 0 changes; 1,574 cells added, 2,610 removed, 6,963 resized, 12,836 moved | frozen ports, pins, pin order and outline of the base: 0 changes | frozen ports and pin order of the base: 0 changes; a new layout (10,086 cells added, 47,393 moved) |
+| coverage | 90% lines and branches | 99.3% lines, 99.0% branches | 99.3% lines, 99.1% branches | 99.3% lines, 99.0% branches | 99.3% lines, 99.0% branches | 99.3% lines, 99.0% branches | 99.3% lines, 99.0% branches |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (r30; three equivalent survivors, below) | 29 of 30, 18 of 20 (r29, r31; the same three) | 29 of 30, 18 of 20 (r34; the same three) | 29 of 30, 18 of 20 (r41; the same three) | 29 of 30, 18 of 20 (r46; the same three) | 29 of 30, 18 of 20 (r49; the same three) |
+| power at the workload, typical | reported | 117.9 mW (r30), an estimate | 118.1 mW (r31), an estimate | 117.9 mW (r34), an estimate | 117.2 mW (r41), an estimate; clock 8.96 mW against 10.13 mW in the base | 136.3 mW (r46), an estimate, at 100 Msps per channel; clock 11.82 mW | 118.8 mW (r49), an estimate; clock 10.13 mW, as the base's |
+| scan shift, four-state reset, pass-through, clocks (`make signoff-scripts`) | pass | pass | pass (`BUILD=build/gear`) | pass (`BUILD=build/metal`); the slip seen flop is the one functional flop outside the chains | pass (`BUILD=build/b`) | pass (`make f100-scripts`) | pass (`make compact-scripts`) |
 
 The GDS, routed netlist and SPEF of the base and gear revisions are built by
 `make` and by `make gear-eco` with `make gds views BUILD=build/gear`; their
@@ -95,6 +100,61 @@ base's build beside it, with r22's checksums (r47).
 The metal change's neighbourhood in r34: the 23 rerouted nets over the dimmed
 layout between the hop clusters and the register gap, and the 11 spare cells
 used, outlined (`make metal-picture`, a generated file).
+
+## Closed in release 1.4
+
+The compact derivative (run records r48 and r49): the base's synthesized
+netlist laid out again in `build/compact` on a die of at most 80% of the
+base's, 1.5:1 within 1% with the long side west to east, each interface on
+the base's edge in the base's pin order (`make compact-layout`), signed off as
+a sixth configuration (`signoff/abiu_pca_compact.toml`, with the locked
+limits copied unchanged): `--record` r49 on the layout of commit c03cf39. Its floorplan is derived in the Specification (Floorplan,
+The compact derivative), and the floorplans tried, with their figures and why
+each was kept or dropped, are in r48.
+
+| Figure | Base (released) | Compact derivative |
+|---|---|---|
+| sign-off verdict | PASS | SIGNOFF PASS under `--record` (r49, 31 passed) |
+| die area; width over height | 5,291,090 um2; 1.4935 | 4,232,725 um2 (at most 4,232,800); 1.4980 (1.485 to 1.515) |
+| interfaces | the base's edges and pin order | the same edges and order (`pin_order` and `ports` frozen, 0 changes, r49); every pin on a track and outside every macro; the capture bus's pins on met3 and met1 in turn (Integration notes, The compact derivative) |
+| setup slack, ss, `func`, 12.0 ns | +0.776 ns | +0.534 ns (r49), over the locked 0 and the configuration's own +0.5 ns |
+| hold slack, every mode and corner | +0.049 ns | +0.007 ns at ff (r49) |
+| scan shift and register port at 25 MHz, port budgets | pass | pass: shift setup +8.468 ns, `clk_reg` in `func` (r49) |
+| port registers from their mean arrival | 128 ps | 142 ps at ss in the sign-off; 164 ps in `make clocks` (limit 300 ps) |
+| clock slew at typical; SRAM clock pins against their tile's mean | 118 ps; within 150 ps | 115 ps (r49); within 150 ps at every corner (`make clocks`, r48) |
+| global-route overflow before detailed routing | 16 tracks | 1,009 tracks: missed (r48), the lowest of 16 floorplans; detailed routing cleared it |
+| DRC, LVS, antennas, router violations | 0 | 0 (r49) |
+| static IR drop, 4 mW per SRAM | 0.065% | VDD 0.061% (1.09 mV), VSS 0.059% (1.07 mV) (r49), an estimate |
+| power at the workload, typical | 117.9 mW | 118.8 mW (r49), an estimate: internal 55.9, switching 30.8, leakage 0.12; sequential 13.7, combinational 30.0, macros 64.9, clock 10.1 mW (base 56.2, 29.5, 0.12; 13.4, 29.5, 64.9, 10.1) |
+| cells | 39,059 synthesized | the base's netlist; 57,938 placed without taps and fill (base 57,804): 1,075 hold buffers (1,180), 14,863 repair buffers (14,706), 810 port buffers (738), 1,663 tree cells (1,778), 4 slew-step buffers (r48) |
+| throughput, hop interval, records per hop | 83.333 Msps, 64, 1.0 | 83.333 Msps, 64, 1.0 (r49) |
+| equivalence, coverage, mutants, scan shift, four-state reset, the project's own scripts | pass | pass (r49; `make compact-scripts`) |
+
+![Routed die of the compact derivative](doc/abiu_pca_compact_die.png)
+![Global-route congestion of the compact derivative](doc/abiu_pca_compact_congestion.png)
+![Placed units of the compact derivative](doc/abiu_pca_compact_units.png)
+
+The derivative's routed die, the overfull gcell edges of its global route,
+and its placed units (`make die-picture congestion-picture unit-map
+BUILD=build/compact UNIT_REGIONS=build/compact/floorplan/regions.txt`,
+generated files).
+
+- The floorplan check stops when the stack does not fit after snapping or
+  when a region's cells after repair exceed its free area at the placement
+  density; `make compact-floorplan-cases` sees each stop once (a core of 570
+  rows; a FIFO region at 93.6%).
+- The layout check (`make compact-scripts`) holds the derivative's own
+  outline limits and its 57.6% at the floorplan in place of the base's frozen
+  outline and 46%.
+- The findings of the release 1.3 review: the flow's last timing report reads
+  the constraints after the extraction, and on OpenRCX it now reads the
+  grade's committed layout at +0.183 ns against the sign-off's +0.186 ns
+  (3 ps, was 130 ps), and the derivative at +0.544 ns against +0.534 ns
+  (10 ps) (r49). The integration notes list the input ports into clock gates
+  of all six configurations with each gate's clock against the mean arrival
+  and the budget left (Integration notes, Input ports into clock gates).
+  `make signoff` builds the six configurations and then signs them off,
+  three at a time.
 
 ## Closed in release 1.3
 
@@ -249,7 +309,9 @@ Floorplan).
 The test command is `bash .ci/run`, which installs what it needs and runs
 `make ci`: the bench, coverage and mutants through `signoff run --only
 lock,design,bench,coverage,mutants`, the gear and metal revisions' benches
-on their patched sources, the 100 MHz grade's bench at 10.0 ns, the flow through placement, the proof of
+on their patched sources, the 100 MHz grade's bench at 10.0 ns, the flow through placement,
+the compact derivative's placement, floorplan cases and early sign-off in the
+background beside the rest, the proof of
 the placed netlist against the RTL, `signoff run --early` on the placed DEF,
 and the floorplan and scan target check with its failing cases.
 
@@ -268,12 +330,19 @@ views clock-tree BUILD=build/b` writes its GDS, views and tree report. `make
 f100-layout` synthesizes and lays out the 100 MHz grade in `build/f100`,
 `make f100-views` writes its GDS and views, and `make f100-scripts` runs the
 project's own scripts on it, with its timing on an OpenRCX extraction (`make
-f100-timing`). `make signoff` does all of this, runs the project's own scripts
-on the five layouts (scan shift, four-state reset state, clock report, SRAM
-slew, targets) and the whole sign-off of the five configurations
-(`signoff/abiu_pca.toml`, `signoff/abiu_pca_gear.toml`,
+f100-timing`). `make compact-layout` lays out the compact derivative in `build/compact` from
+the base's synthesized netlist, `make compact-views` writes its GDS and views,
+`make compact-scripts` runs the project's own scripts on it, `make
+compact-timing` its timing on an OpenRCX extraction, and `make
+compact-floorplan-cases` sees its floorplan check fail on an outline a little
+too small and on a region made too small. `make signoff` does all of this,
+runs the project's own scripts on the six layouts (scan shift, four-state
+reset state, clock report, SRAM slew, targets) and then the whole sign-off of
+the six configurations (`signoff/abiu_pca.toml`, `signoff/abiu_pca_gear.toml`,
 `signoff/abiu_pca_metal.toml`, `signoff/abiu_pca_b.toml`,
-`signoff/abiu_pca_f100.toml`). Layout targets of a grade must run at one
+`signoff/abiu_pca_f100.toml`, `signoff/abiu_pca_compact.toml`), three at a
+time on five cores each (`SIGNOFF_JOBS`, `SIGNOFF_CORES`), each into its own
+folder under `build/signoff_full`. Layout targets of a grade must run at one
 thread count (8 by default), since the stages count it among their inputs.
 
 The project needs the installed `signoff` command, which is its sign-off, and
@@ -289,11 +358,11 @@ the synthesis, layout, simulation and equivalence tools named in
 | `tb/`, `tests/cases/` | self-checking top-level testbench and its inputs |
 | `constraints/` | SDC of the `func` and `shift` modes, the base's and the 100 MHz grade's |
 | `eco/`, `designs/` | the gear and metal revisions' patches on the frozen sources, make rules, and the design descriptions of the gear, metal and 100 MHz configurations |
-| `views/` | committed LEF and Liberty views of each revision |
-| `flow/` | the project's Tcl flow: setup, floorplan, power grid, scan, placement, clock tree, routing, ECO; `flow/abiu_pca_b` holds revision B's tree, routing and repair stages, which the 100 MHz grade (`flow/abiu_pca_f100`, its make rules and settings) runs too |
+| `views/` | committed LEF and Liberty views of each configuration |
+| `flow/` | the project's Tcl flow: setup, floorplan, power grid, scan, placement, clock tree, routing, ECO; `flow/abiu_pca_b` holds revision B's tree, routing and repair stages, which the 100 MHz grade (`flow/abiu_pca_f100`, its make rules and settings) runs too; `flow/abiu_pca_compact` the compact derivative's floorplan, settings, slew step and make rules |
 | `scripts/` | the project's own checks and pictures |
 | `tools/` | everything that names the tools: make macros, synthesis script, notes |
-| `signoff/` | sign-off configurations of the four revisions and the 100 MHz grade, locked limits, open items |
+| `signoff/` | sign-off configurations of the four revisions, the 100 MHz grade and the compact derivative, locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and records |
 
@@ -319,11 +388,41 @@ the synthesis, layout, simulation and equivalence tools named in
 - The grade's port registers lie within 0.439 ns of their mean at ss, inside
   the sign-off's 500 ps window with macros to which its targets hold it, but
   over the base's own 300 ps.
-- The grade's flow reads setup +0.056 ns on its OpenRCX extraction against
-  the sign-off's +0.186 ns, on the same port path into a clock gate's
-  enable: the flow takes the port delays' mean clock arrival when the SDC is
-  read, before the extraction is loaded (reasoned from the figures, r46). On
-  the router's own extraction the two are 39 ps apart.
+- The compact derivative's global routing ends with 1,009 tracks of
+  overflow (met1 437, met2 18, met3 536, met4 18, at most 3 on one gcell edge)
+  where the target is 0 (r48). Sixteen floorplans were judged at global
+  route; every one that widened the channels over and under the tables or the
+  corridor narrowed another band, and the kept one is the lowest. Detailed
+  routing cleared it in seven passes and ends with no violation. The target
+  is not a sign-off check, so it stands here and in r48, not in
+  `signoff/pending`.
+- The derivative's corridor differs from the plan: its raw pins take met3 and
+  met1 in turn and it is 152.32 um tall, sized by its wires, where the plan
+  gave about 190 um on its pins on met3 alone; with 190 um the loop band's
+  channels were 99 and 101 um and detailed routing stalled (r48). A chip that
+  moves from the base to the derivative routes the capture bus to met1 pins
+  too.
+- The derivative's floorplan places the clock gates that `raw_in_valid` and
+  `res_ready` enable at their pins, and placement puts them there, but the
+  tree builder moves them about 180 and 330 um towards their registers. Held
+  at their pins through the tree, one SRAM clock pin came 0.219 ns from its
+  tile's mean, outside the 150 ps window, and the skew rose to 0.322 ns (r48),
+  so the released layout keeps the tree builder's places. Both budgets stay
+  above the Specification's 6.0 ns (9.08 and 6.68 ns).
+- The derivative's hold slack at ff is +0.007 ns, on the capture bus's input
+  ports into the first pass-through stage, against +0.049 ns in the base. It
+  is met, with little margin.
+- The derivative's floorplans before the kept one were run on earlier states
+  of its floorplan script, and their build folders are gone; their figures in
+  r48 are the ones that their logs gave at the time and were not built again.
+- The derivative's final stage runs OpenRCX to choose the nets of its slew
+  step, since the router's own extraction read 0.68 ns on a net that the
+  sign-off read at 0.763 ns (r48); the routed repair itself still works on
+  the router's extraction.
+- The register gap's density limit of the base is still in fixed
+  coordinates (Design review): the base's layout is released with recorded
+  checksums and is unchanged; the derivative derives its own from the
+  floorplan's edges.
 - Revision B is not signed off: its sign-off (r41) is SIGNOFF OPEN with one
   open item, the goal on clock power. Its clock power at the workload is
   8.96 mW, 11.6% under the base's 10.13 mW, where the target is 25%. About
