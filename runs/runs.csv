@@ -46,3 +46,4 @@ r46,2026-12-24,628697a,signoff_f100,0.186,0.000,0.078,,0,,
 r47,2026-12-24,ad3b6c6,signoff_f100_release,0.186,0.000,0.078,,0,,
 r48,2026-12-25,c03cf39,layout_compact,0.391,0.000,0.040,1009,0,2567556,170011
 r49,2026-12-25,c03cf39,signoff_compact,0.534,0.000,0.007,,0,,57938
+r50,2026-12-25,220a912,signoff_compact_release_make_signoff,0.534,0.000,0.007,,0,,57938

@@ -32,6 +32,7 @@ Each release is named by its commit; the repository holds no tags.
 | 1.0 | 1e1516e | base, gear | base `--release` r30 (31 passed), gear `--release` r31 (32 passed) |
 | 1.1 | fd555a6 | base, gear, metal | metal `--release` r37 (32 passed); base and gear as in 1.0, their inputs unchanged; `make signoff` of the three from a clean clone of c47f97a (r36) |
 | 1.2 | f9193c4 | base, gear, metal, revision B | revision B `--record` r41 (commit 59f497f): SIGNOFF OPEN, 30 passed, the clock power goal open, so B is not signed off; `make signoff` from a clean clone of 2c1b09e (r42): base, gear and metal PASS, B OPEN with the same open goal, every recorded checksum met |
+| 1.4 | the commit that adds r50 | base, gear, metal, revision B, 100 MHz grade, compact derivative | compact derivative `--record` r49 (commit c03cf39): SIGNOFF PASS, 31 passed; `--release` r50 (commit 220a912): SIGNOFF PASS, 32 passed; `make signoff` of all six from a clean clone of 220a912 (r50), in 97 minutes: the six layouts built to their recorded checksums, base, gear, metal, grade and compact derivative PASS, B OPEN with the same open goal |
 | 1.3 | f619b5a | base, gear, metal, revision B, 100 MHz grade | 100 MHz grade `--record` r46 (commit 628697a): SIGNOFF PASS, 31 passed; `--release` r47 (commit ad3b6c6): SIGNOFF PASS, 32 passed; the four earlier configurations as in 1.2, `make signoff` on a clean clone of ad3b6c6 (r47): the five layouts rebuilt to their recorded checksums, base, gear and metal PASS, B OPEN with the same open goal, stopped during the grade's sign-off |
 
 All four revisions are built from the same frozen outline. The base revision
@@ -50,9 +51,9 @@ synthesized netlist laid out again on an outline of its own (`make
 compact-layout`), with the base's ports and each edge's pin order. Run records
 are in [runs/](runs/).
 
-| Target | Specification | Base: layout r20, r21 / r30 (commit dc4395f / 1e1516e) | Gear: layout r23, r26 / r31 (commit ac491d9 / 1e1516e) | Metal: layout and `--record` r34 (commit e82f26e), `--release` r35 / r37 (3996a14 / fd555a6) | Revision B: layout r40, `--record` r41 (commit b9eefcf / 59f497f) | 100 MHz grade: layout r44, `--record` r46 / `--release` r47 (commit 628697a / ad3b6c6) | Compact derivative: layout r48, `--record` r49 (commit c03cf39) |
+| Target | Specification | Base: layout r20, r21 / r30 (commit dc4395f / 1e1516e) | Gear: layout r23, r26 / r31 (commit ac491d9 / 1e1516e) | Metal: layout and `--record` r34 (commit e82f26e), `--release` r35 / r37 (3996a14 / fd555a6) | Revision B: layout r40, `--record` r41 (commit b9eefcf / 59f497f) | 100 MHz grade: layout r44, `--record` r46 / `--release` r47 (commit 628697a / ad3b6c6) | Compact derivative: layout r48, `--record` r49 / `--release` r50 (commit c03cf39 / 220a912) |
 |---|---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (`--record` r21, 30 passed; `--release` r30, 31 passed) | PASS (`--record` r26, 31 passed; `--release` r31, 32 passed) | PASS (`--record` r34, 31 passed; `--release` r35 and r37, 32 passed) | OPEN, not signed off (`--record` r41: 30 passed; the clock power goal open, below) | PASS (`--record` r46, 31 passed; `--release` r47, 32 passed) | PASS (`--record` r49, 31 passed) |
+| sign-off verdict | SIGNOFF PASS | PASS (`--record` r21, 30 passed; `--release` r30, 31 passed) | PASS (`--record` r26, 31 passed; `--release` r31, 32 passed) | PASS (`--record` r34, 31 passed; `--release` r35 and r37, 32 passed) | OPEN, not signed off (`--record` r41: 30 passed; the clock power goal open, below) | PASS (`--record` r46, 31 passed; `--release` r47, 32 passed) | PASS (`--record` r49, 31 passed; `--release` r50, 32 passed) |
 | core clock, ss 100 C 1.60 V, 5% OCV, 0.36 ns uncertainty | setup slack at least 0 at 12.0 ns | +0.776 ns (func); +8.620 ns (shift, 40 ns) | +0.374 ns (func); +8.620 ns (shift) | +0.776 ns (func); +8.620 ns (shift) | +0.768 ns (func); +8.578 ns (shift) | +0.186 ns at 10.0 ns (func), the grade's period; +5.888 ns (shift) | +0.534 ns (func), over its own goal of +0.5 ns; +8.468 ns (shift) |
 | hold, every mode and corner, 50 ps uncertainty | at least 0 | +0.049 ns (ff) | +0.060 ns (ff) | +0.049 ns (ff) | +0.062 ns (ff) | +0.078 ns (ff) | +0.007 ns (ff) |
 | port budgets, skew at port registers | as the limits | pass; port skew 128 ps | pass; port skew 128 ps | pass; port skew 128 ps | pass; port skew 327 ps (limit 500 ps with macros) | pass, the Specification's delays in ns at 10.0 ns; port skew 417 ps (limit 500 ps with macros) | pass; port skew 142 ps (`make clocks`: 164 ps against the base's own 300 ps) |
@@ -103,18 +104,20 @@ used, outlined (`make metal-picture`, a generated file).
 
 ## Closed in release 1.4
 
-The compact derivative (run records r48 and r49): the base's synthesized
+The compact derivative (run records r48 to r50): the base's synthesized
 netlist laid out again in `build/compact` on a die of at most 80% of the
 base's, 1.5:1 within 1% with the long side west to east, each interface on
 the base's edge in the base's pin order (`make compact-layout`), signed off as
 a sixth configuration (`signoff/abiu_pca_compact.toml`, with the locked
-limits copied unchanged): `--record` r49 on the layout of commit c03cf39. Its floorplan is derived in the Specification (Floorplan,
+limits copied unchanged): `--record` r49 on the layout of commit c03cf39, and
+`--release` r50 at commit 220a912 on the same layout, which a second build
+from an empty build folder gave again file for file (r50). Its floorplan is derived in the Specification (Floorplan,
 The compact derivative), and the floorplans tried, with their figures and why
 each was kept or dropped, are in r48.
 
 | Figure | Base (released) | Compact derivative |
 |---|---|---|
-| sign-off verdict | PASS | SIGNOFF PASS under `--record` (r49, 31 passed) |
+| sign-off verdict | PASS | SIGNOFF PASS under `--record` (r49, 31 passed) and `--release` (r50, 32 passed) |
 | die area; width over height | 5,291,090 um2; 1.4935 | 4,232,725 um2 (at most 4,232,800); 1.4980 (1.485 to 1.515) |
 | interfaces | the base's edges and pin order | the same edges and order (`pin_order` and `ports` frozen, 0 changes, r49); every pin on a track and outside every macro; the capture bus's pins on met3 and met1 in turn (Integration notes, The compact derivative) |
 | setup slack, ss, `func`, 12.0 ns | +0.776 ns | +0.534 ns (r49), over the locked 0 and the configuration's own +0.5 ns |
@@ -153,8 +156,10 @@ generated files).
   (10 ps) (r49). The integration notes list the input ports into clock gates
   of all six configurations with each gate's clock against the mean arrival
   and the budget left (Integration notes, Input ports into clock gates).
-  `make signoff` builds the six configurations and then signs them off,
-  three at a time.
+  `make signoff` built the six configurations from a clean clone, each stage
+  once and each to its recorded checksums, and signed them off three at a
+  time in 97 minutes (r50): base, gear, metal, grade and compact derivative
+  SIGNOFF PASS, revision B SIGNOFF OPEN on its clock power goal alone.
 
 ## Closed in release 1.3
 
@@ -368,12 +373,9 @@ the synthesis, layout, simulation and equivalence tools named in
 
 ## Open points
 
-- `make signoff` of the five configurations, on a clean clone of ad3b6c6
-  (r47), did not finish before release 1.3. Its build steps rebuilt all five
-  layouts, each to its recorded checksums. Its sign-offs gave base, gear and
-  metal SIGNOFF PASS and revision B SIGNOFF OPEN on its clock power goal
-  alone. It was stopped during the fifth, the grade's, whose whole sign-off on
-  the same checksums is the `--release` run of r47.
+- `make signoff` runs its three sign-offs at a time near the machine's
+  memory: about 43 of 47 GB in use at the peak (r50). A machine with less
+  memory needs `SIGNOFF_JOBS=2`.
 - The 100 MHz grade's loop stage paths lose up to 0.263 ns to their clock at
   middle arrivals (loop 3, stage 5), where 0.15 ns was the aim; four stage
   rows of loops 1 to 3 are over it, and stage 2 loses nothing. Three trees
