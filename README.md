@@ -32,7 +32,7 @@ Each release is named by its commit; the repository holds no tags.
 | 1.0 | 1e1516e | base, gear | base `--release` r30 (31 passed), gear `--release` r31 (32 passed) |
 | 1.1 | fd555a6 | base, gear, metal | metal `--release` r37 (32 passed); base and gear as in 1.0, their inputs unchanged; `make signoff` of the three from a clean clone of c47f97a (r36) |
 | 1.2 | f9193c4 | base, gear, metal, revision B | revision B `--record` r41 (commit 59f497f): SIGNOFF OPEN, 30 passed, the clock power goal open, so B is not signed off; `make signoff` from a clean clone of 2c1b09e (r42): base, gear and metal PASS, B OPEN with the same open goal, every recorded checksum met |
-| 1.4 | the commit that adds r50 | base, gear, metal, revision B, 100 MHz grade, compact derivative | compact derivative `--record` r49 (commit c03cf39): SIGNOFF PASS, 31 passed; `--release` r50 (commit 220a912): SIGNOFF PASS, 32 passed; `make signoff` of all six from a clean clone of 220a912 (r50), in 97 minutes: the six layouts built to their recorded checksums, base, gear, metal, grade and compact derivative PASS, B OPEN with the same open goal |
+| 1.4 | 88b423f | base, gear, metal, revision B, 100 MHz grade, compact derivative | compact derivative `--record` r49 (commit c03cf39): SIGNOFF PASS, 31 passed; `--release` r50 (commit 220a912): SIGNOFF PASS, 32 passed; `make signoff` of all six from a clean clone of 220a912 (r50), in 97 minutes: the six layouts built to their recorded checksums, base, gear, metal, grade and compact derivative PASS, B OPEN with the same open goal |
 | 1.3 | f619b5a | base, gear, metal, revision B, 100 MHz grade | 100 MHz grade `--record` r46 (commit 628697a): SIGNOFF PASS, 31 passed; `--release` r47 (commit ad3b6c6): SIGNOFF PASS, 32 passed; the four earlier configurations as in 1.2, `make signoff` on a clean clone of ad3b6c6 (r47): the five layouts rebuilt to their recorded checksums, base, gear and metal PASS, B OPEN with the same open goal, stopped during the grade's sign-off |
 
 All four revisions are built from the same frozen outline. The base revision
