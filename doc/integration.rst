@@ -318,6 +318,84 @@ below, already counts from that mean, as the constraints do.
    :start-after: .. begin clocks
    :end-before: .. end clocks
 
+Placement for the clock
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The first layout of revision B (run records r40 and r41) reused the base's
+placement and drew 8.96 mW of clock power at the workload, against at most
+7.59 mW. The sign-off's power of each tree cell, split by what the cell drives
+(``make b-clock-power`` with ``CLOCK_POWER_MEASURED`` set to the sign-off's
+``power/instances.tsv``), gives 8.44 mW to the free-running part and 0.52 mW
+to the gates and everything behind them. The free-running leaves take 2.10 mW
+internal and 3.36 mW switching on 6.58 pF of wire and 5.93 pF of pins, the
+levels above them 0.69 and 2.29 mW on 7.11 pF of wire. A leaf's internal power
+follows its size, not its load: 14.3 uW for a ``clkbuf_16``, 7.5 uW for a
+``clkbuf_8`` at typical. The pins and the flops do not move, so the saving
+must come from the leaf wire, the number of leaves and their size.
+
+Revision B therefore has a placement stage of its own (``make b-place``),
+which starts from the base's placed database and keeps its scan chains:
+
+1. The free-running flops of each clock are cut into clusters of about 24 by
+   the tree's own bisection, on count alone.
+2. Each flop is moved towards its cluster's centre by half its distance, at
+   most 40 um. Flops with less than 0.3 ns of setup slack at placement stay
+   where they are, and so do the spare flops. Legalization follows, then the
+   base's setup repair. A move of 40 um adds at most 80 um of data wire, about
+   10 ps at the slow corner.
+3. The tree stage builds one leaf on each cluster, split only where it is
+   over 32 registers or 120 fF, and the leaves take at most a ``clkbuf_8``.
+4. The register pins are held to 0.21 ns of clock slew at slow on the routed
+   extraction, as in the 100 MHz grade.
+
+The estimate of each lever, before the first run, comes from the tree-stage
+placement of r40 with the flops moved as in step 2 before legalization
+(``scripts/leaf_estimate.py``; leaf wire taken as the spanning tree over the
+pins, which matched r40's routed leaf wire within 3%):
+
+.. list-table:: Clock power levers of revision B, estimated against r40 (8.96 mW)
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Lever
+     - Figure, r40 to plan
+     - Clock power
+   * - Flops drawn to their clusters
+     - free-running leaf wire 43.7 to 27.8 mm, 6.58 to 4.19 pF
+     - -0.64 mW
+   * - Fuller leaves
+     - free-running leaves 200 to 147 (14.2 to 19.3 flops each), branches
+       over them 27 to 22, their wire 17.7 to 14.1 mm
+     - -0.77 mW (leaf buffers -0.50, branch wire -0.16, branch buffers
+       -0.07, leaf inputs -0.04)
+   * - Both
+     - 
+     - -1.41 mW, 7.55 mW
+   * - Leaves of ``clkbuf_8`` at most
+     - 147 leaves at 7.5 uW, against about 9.4 uW each in r40's mix
+     - -0.28 mW
+   * - All three
+     - 
+     - -1.69 mW, about 7.27 mW
+
+The first two levers, which r40's plan named, reach only 1.41 mW against the
+aim of 1.6 mW, so the third is needed. It is taken only because the clustered
+leaves carry about 70 fF at the median and 100 fF at the 90th percentile in
+the estimate, within the 120 fF that a ``clkbuf_8`` drives in 150 ps. Leaves
+over that are split by the tree. The buffers fall from 544 to about 490, and
+the flops per leaf driver rise from 14.7 to about 16.8 over all leaves. The
+insertion delay grows by the ``clkbuf_8``'s slower edge, about 0.1 ns at slow.
+
+Each attempt is judged at the tree stage and on the global routes on every
+figure that the flow can read there: the clock power estimate (``make
+b-clock-power``, scaled to the sign-off by 0.956 at the tree stage, 0.914 on
+the global routes and 0.987 on the router's extraction, the ratios that r40's
+layout gave against its sign-off power run), setup and hold after repair (the
+flow reads setup about 0.2 ns below the sign-off, r41), insertion delay at
+slow, buffers, flops per leaf, clock slew at the register pins at typical and
+global-route overflow. Only an attempt that meets all of them is routed, and
+its power is confirmed by the sign-off's power check.
+
 Revision B has the pins, supplies and outline of the base revision. Its
 abstract differs from the base's only in the antenna figures of the pins,
 which follow the routing. Its port timing, from its own Liberty views
