@@ -240,6 +240,28 @@ foreach class $classes {
 say [format "leaves %d, %.1f flops each; free-running leaves %d, %.1f flops each" [llength $leaf_flops] [mean $leaf_flops] \
     [llength $free_leaf_flops] [mean $free_leaf_flops]]
 say "$mixed cells drive both tree cells and registers, counted as leaves"
+# clock slew at the register pins, the sign-off's clock slew figure at typical
+set worst_slew 0.0
+set worst_pin ""
+set over 0
+foreach entry $cells {
+    set output [lindex $entry 3]
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set sink [$iterm getInst]
+        if {[is_tree_cell $sink] || [[$sink getMaster] isBlock] || ![[$sink getMaster] isSequential]} continue
+        set slew [get_property [get_pins [$sink getName]/[[$iterm getMTerm] getName]] slew_max_rise]
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_pin [$sink getName]
+        }
+        if {$slew > 0.150} {
+            incr over
+        }
+    }
+}
+say [format "clock slew at the register pins at most %.1f ps at typical (%s), %d pins over 150 ps" [expr {$worst_slew * 1000}] \
+    $worst_pin $over]
 say [format "timer at clock activity: free-running %.3f mW, gates and gated part %.3f mW" $free $gated]
 if {$measured ne ""} {
     set gated_measured [expr {[dict get $sums gate measured] + [dict get $sums gated_leaf measured] + [dict get $sums gated_upper measured]}]

@@ -58,6 +58,12 @@ report_tns -max -digits 3 >> $report
 report_worst_slack -min -digits 3 >> $report
 puts "route: global routes, worst setup slack [format %.3f [sta::worst_slack -max]] ns, total negative slack [format %.3f [sta::total_negative_slack -max]] ns, worst hold slack [format %.3f [sta::worst_slack -min]] ns"
 
+# the global routes kept for the clock power estimate, where revision B's own settings ask for them
+if {[info exists route_keep_global]} {
+    write_guides $build/route/global.guide
+    write_db $build/route/global.odb
+}
+
 detailed_route -output_drc $build/route/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 
 filler_placement $fill_cells

@@ -114,6 +114,42 @@ proc split_groups {points size load} {
                    [split_groups [lrange $sorted $cut end] $size $load]]
 }
 
+# groups of the clusters that placement formed and drew together, each split where it is over the leaf's limits;
+# sinks of no cluster are grouped as before
+proc cluster_groups {clock sinks file_name} {
+    global tree_leaf_size tree_leaf_load
+    set cluster_of [dict create]
+    set file [open $file_name]
+    while {[gets $file line] >= 0} {
+        lassign [split $line " "] name index inst
+        if {$name eq $clock} {
+            dict set cluster_of $inst $index
+        }
+    }
+    close $file
+    set members [dict create]
+    set others {}
+    foreach sink $sinks {
+        set inst [[[lindex $sink 0] getInst] getName]
+        if {[dict exists $cluster_of $inst]} {
+            dict lappend members [dict get $cluster_of $inst] $sink
+        } else {
+            lappend others $sink
+        }
+    }
+    set load [expr {[info exists ::tree_cluster_load] ? $::tree_cluster_load : $tree_leaf_load}]
+    set groups {}
+    dict for {index group} $members {
+        lappend groups {*}[split_groups $group $tree_leaf_size $load]
+    }
+    if {[llength $others]} {
+        lappend groups {*}[split_groups $others $tree_leaf_size $tree_leaf_load]
+    }
+    puts [format "tree: %s has %d sinks in %d clusters from placement and %d in none, %d leaves" $clock \
+        [expr {[llength $sinks] - [llength $others]}] [dict size $members] [llength $others] [llength $groups]]
+    return $groups
+}
+
 # a buffer at the centre of a group of sinks, driving them from a net of its own; returns {iterm x y} of its input
 proc drive_group {block group master name} {
     set sum_x 0
@@ -238,7 +274,11 @@ proc build_planned_tree {clock root_net} {
     set clones 0
     dict for {net sinks} $domains {
         set inputs {}
-        set groups [split_groups $sinks $tree_leaf_size $tree_leaf_load]
+        if {[info exists ::tree_clusters] && $net eq $root_net} {
+            set groups [cluster_groups $clock $sinks $::tree_clusters]
+        } else {
+            set groups [split_groups $sinks $tree_leaf_size $tree_leaf_load]
+        }
 
         # each SRAM clock pin on a leaf of its own, which is then trimmed to the registers' arrival; where a grade
         # sets tree_macro_high, the leaf stands beside the branches over the registers' leaves, so that it arrives
@@ -257,8 +297,9 @@ proc build_planned_tree {clock root_net} {
                 }
             }
         }
+        set kind [expr {[info exists ::tree_clusters] && $net eq $root_net ? "cluster" : "leaf"}]
         foreach group $groups {
-            set input [drive_group $block $group $tree_leaf_buffer ${clock}_leaf_[incr index]]
+            set input [drive_group $block $group $tree_leaf_buffer ${clock}_${kind}_[incr index]]
             [lindex $input 0] connect $net
             lappend inputs $input
             incr leaves
@@ -434,6 +475,9 @@ proc cell_sizes {inst leaf_level} {
     global tree_buffer_sizes tree_leaf_sizes tree_gate_sizes
     if {[is_clock_gate $inst]} {
         return $tree_gate_sizes
+    }
+    if {[info exists ::tree_cluster_sizes] && [string match *_cluster_* [$inst getName]]} {
+        return $::tree_cluster_sizes
     }
     return [expr {$leaf_level ? $tree_leaf_sizes : $tree_buffer_sizes}]
 }
@@ -740,7 +784,7 @@ proc trim_leaves {clock registers window label} {
                 if {$delay ne ""} {
                     $delay swapMaster [[ord::get_db] findMaster $ahead]
                 }
-                foreach size $tree_leaf_sizes {
+                foreach size [cell_sizes $leaf 1] {
                     $leaf swapMaster [[ord::get_db] findMaster $size]
                     set gap [expr {[tile_mean $pins] - $target}]
                     if {[slew_held $leaf] && ($best eq "" || abs($gap) < abs($best_gap))} {
