@@ -2,19 +2,35 @@
 # tree and routing scripts without this file
 
 # placement: the free-running flops of each clock in clusters of about 20, each flop moved towards its cluster's
-# centre by 100 um for each ns of setup slack at placement over 0.3 ns, and at most 80 um, into free sites only;
-# clusters drawn into solid blocks that push the logic aside cost the loops up to 0.6 ns of setup (run record r51)
+# centre by 100 um for each ns of setup slack at placement over 0.3 ns, at most 120 um, into the nearest sites there,
+# whose cells legalization then moves aside
 set cluster_size 20
 set cluster_slack 0.3
 set cluster_reach 100
-set cluster_move 80
-set cluster_displace 0
+set cluster_move 120
+set cluster_displace 1
 
-# tree: the root's leaves built on those clusters, each still within 32 registers and 120 fF
+# setup repaired at placement to a margin of 1.0 ns, since the cells moved aside lengthen the loops' stage paths; with
+# the base's margin of 0 the first clustered layouts lost 0.3 ns on stage 4 at sign-off (run record r51)
+set cluster_setup_margin 1.0
+
+# tree: the root's leaves built on those clusters, each split where it is over 80 fF in the tree's estimate: a clkbuf_8
+# holds the register pins to 0.21 ns at slow up to about 70 fF, and the estimate's 0.2 fF/um is 36% over the
+# 0.147 fF/um of r40's routed leaves
 set tree_clusters $build/place/clusters.txt
+set tree_cluster_load 80
 
-# register pins' clock slew within 0.21 ns at slow on the routed extraction, as the grade holds them: r41 stood at
-# 147 ps at typical against the limit of 150 ps, with only the leaves' own outputs bounded
+# the leaves on clusters at most clkbuf_8, which draws half the internal power of a clkbuf_16 (7.5 against 14.3 uW at
+# typical in r40); the leaves behind the gates keep the full range, since they carry up to 120 fF
+set tree_cluster_sizes {
+    sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+}
+
+# register pins' clock slew within 0.21 ns at slow, as the grade holds them: r41 stood at 147 ps at typical against
+# the limit of 150 ps, with only the leaves' own outputs bounded; the leaves are sized to it and repaired to it on the
+# routed extraction
+set tree_leaf_slew 0.21
 set tree_pin_slew 0.21
 
 # the global routes kept for the clock power estimate

@@ -210,14 +210,15 @@ puts [format "place: %d clusters of the free-running flops, %d flops drawn in, %
 puts [format "place: the clusters' spanning wire from %.1f mm to %.1f mm" [expr {[spread_of $before] / 1000}] \
     [expr {[spread_of $after] / 1000}]]
 
-# slew, load and fan-out on the nets that the moves stretched, the reset's among them, then setup repair, as in the base
+# slew, load and fan-out on the nets that the moves stretched, the reset's among them, then setup repair to a margin
+# that covers what the tree and routing take from the loops' paths
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -setup -skip_pin_swap -setup_margin $cluster_setup_margin
 detailed_placement
 check_placement -verbose
 global_connect

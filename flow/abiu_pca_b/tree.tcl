@@ -142,12 +142,11 @@ proc cluster_groups {clock sinks file_name} {
     dict for {index group} $members {
         lappend groups {*}[split_groups $group $tree_leaf_size $load]
     }
-    if {[llength $others]} {
-        lappend groups {*}[split_groups $others $tree_leaf_size $tree_leaf_load]
-    }
-    puts [format "tree: %s has %d sinks in %d clusters from placement and %d in none, %d leaves" $clock \
-        [expr {[llength $sinks] - [llength $others]}] [dict size $members] [llength $others] [llength $groups]]
-    return $groups
+    set rest [expr {[llength $others] ? [split_groups $others $tree_leaf_size $tree_leaf_load] : {}}]
+    puts [format "tree: %s has %d sinks in %d clusters from placement under %d leaves and %d in none under %d leaves" \
+        $clock [expr {[llength $sinks] - [llength $others]}] [dict size $members] [llength $groups] [llength $others] \
+        [llength $rest]]
+    return [list $groups $rest]
 }
 
 # a buffer at the centre of a group of sinks, driving them from a net of its own; returns {iterm x y} of its input
@@ -274,8 +273,11 @@ proc build_planned_tree {clock root_net} {
     set clones 0
     dict for {net sinks} $domains {
         set inputs {}
+        set cluster_count 0
         if {[info exists ::tree_clusters] && $net eq $root_net} {
-            set groups [cluster_groups $clock $sinks $::tree_clusters]
+            lassign [cluster_groups $clock $sinks $::tree_clusters] groups rest
+            set cluster_count [llength $groups]
+            lappend groups {*}$rest
         } else {
             set groups [split_groups $sinks $tree_leaf_size $tree_leaf_load]
         }
@@ -297,8 +299,8 @@ proc build_planned_tree {clock root_net} {
                 }
             }
         }
-        set kind [expr {[info exists ::tree_clusters] && $net eq $root_net ? "cluster" : "leaf"}]
         foreach group $groups {
+            set kind [expr {[incr cluster_count -1] >= 0 ? "cluster" : "leaf"}]
             set input [drive_group $block $group $tree_leaf_buffer ${clock}_${kind}_[incr index]]
             [lindex $input 0] connect $net
             lappend inputs $input
