@@ -288,6 +288,73 @@ port-gates-cases: $(BUILD)/final/port_gates.txt
 	    echo "port gates: the report passed without u_pass.u_third_gate.u_cell"; exit 1; fi
 	grep 'port gates: FAIL  no clock gate u_pass.u_third_gate.u_cell' $(PORT_GATES_CASES)/missing_gate.log
 
+# the minimum input delay of each input group in func, and the hold slack that it leaves at each corner
+.PHONY: input-hold input-hold-cases
+INPUT_HOLD_OUT ?= doc/input_hold.rst
+INPUT_HOLD_REQUIRED ?= s_axis_tdata[*] s_axis_tvalid hop_valid hop_state[*] raw_in_data[*] raw_in_valid res_ready \
+    reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[*]
+INPUT_HOLD_SPEF_slow ?= $(VIEWS)/$(TOP)_ss_100C_1v60.spef
+INPUT_HOLD_SPEF_typical ?= $(VIEWS)/$(TOP)_tt_025C_1v80.spef
+INPUT_HOLD_SPEF_fast ?= $(VIEWS)/$(TOP)_ff_n40C_1v95.spef
+INPUT_HOLD_INPUTS := $(FINAL_DB) scripts/input_hold.tcl $(FUNC_SDC) $(COMMON_SDC)
+# the table names the command that wrote it, with those of these variables that were given on the command line
+INPUT_HOLD_COMMAND := make input-hold $(strip $(foreach name,BUILD FUNC_SDC SHIFT_SDC COMMON_SDC FLOW_SETTINGS INPUT_HOLD_OUT,\
+    $(if $(filter command line,$(origin $(name))),$(name)=$($(name)))))
+input_hold = INPUT_HOLD_DB=$(BUILD)/final/$(TOP).odb INPUT_HOLD_CORNER=$(1) INPUT_HOLD_SPEF=$(2) INPUT_HOLD_TEXT=$(3) \
+    INPUT_HOLD_ROWS=$(4) INPUT_HOLD_REQUIRED='$(5)' $(PORT_GATES_LAYOUT) scripts/input_hold.tcl
+input-hold: $(INPUT_HOLD_OUT)
+$(BUILD)/final/input_hold_slow.rows: $(INPUT_HOLD_SPEF_slow)
+$(BUILD)/final/input_hold_typical.rows: $(INPUT_HOLD_SPEF_typical)
+$(BUILD)/final/input_hold_slow.rows $(BUILD)/final/input_hold_typical.rows: $(BUILD)/final/input_hold_%.rows: $(INPUT_HOLD_INPUTS)
+	$(call input_hold,$*,$(INPUT_HOLD_SPEF_$*),$(BUILD)/final/input_hold_$*.txt,$@,$(INPUT_HOLD_REQUIRED)) \
+	    > $(BUILD)/final/input_hold_$*.log 2>&1 || { grep -E '^input hold:|ERROR' $(BUILD)/final/input_hold_$*.log; exit 1; }
+	grep '^input hold:' $(BUILD)/final/input_hold_$*.log
+
+# the fast corner's session writes the table, with the slack of the other two beside its own
+INPUT_HOLD_OTHERS := $(BUILD)/final/input_hold_slow.rows $(BUILD)/final/input_hold_typical.rows
+$(BUILD)/final/input_hold_fast.rows $(INPUT_HOLD_OUT) &: $(INPUT_HOLD_INPUTS) $(INPUT_HOLD_SPEF_fast) $(INPUT_HOLD_OTHERS)
+	INPUT_HOLD_TABLE=$(INPUT_HOLD_OUT) INPUT_HOLD_OTHERS='$(INPUT_HOLD_OTHERS)' INPUT_HOLD_COMMAND='$(INPUT_HOLD_COMMAND)' \
+	$(call input_hold,fast,$(INPUT_HOLD_SPEF_fast),$(BUILD)/final/input_hold_fast.txt,$(BUILD)/final/input_hold_fast.rows,$(INPUT_HOLD_REQUIRED)) \
+	    > $(BUILD)/final/input_hold_fast.log 2>&1 || { grep -E '^input hold:|ERROR' $(BUILD)/final/input_hold_fast.log; exit 1; }
+	grep '^input hold:' $(BUILD)/final/input_hold_fast.log
+
+# the report, seen to fail without its SPEF, on another corner's and another layout's SPEF, and on a required port
+# and a constraint group that no input of the layout matches
+INPUT_HOLD_OTHER_SPEF ?= $(if $(filter $(F100),$(BUILD)),$(FLOW_BUILD),$(F100))/views/$(TOP)_ff_n40C_1v95.spef
+INPUT_HOLD_CASES := $(BUILD)/cases/input_hold
+input_hold_case = $(call input_hold,fast,$(1),$(INPUT_HOLD_CASES)/$(3).txt,$(INPUT_HOLD_CASES)/$(3).rows,$(2)) \
+    > $(INPUT_HOLD_CASES)/$(3).log 2>&1
+input-hold-cases: $(BUILD)/final/input_hold_fast.rows
+	mkdir -p $(INPUT_HOLD_CASES)
+	rm -f $(INPUT_HOLD_CASES)/missing.spef
+	if $(call input_hold_case,$(INPUT_HOLD_CASES)/missing.spef,$(INPUT_HOLD_REQUIRED),missing_spef); then \
+	    echo "input hold: the report passed without a SPEF"; exit 1; fi
+	grep 'input hold: FAIL  cannot read INPUT_HOLD_SPEF' $(INPUT_HOLD_CASES)/missing_spef.log
+	if $(call input_hold_case,$(INPUT_HOLD_SPEF_slow),$(INPUT_HOLD_REQUIRED),slow_spef); then \
+	    echo "input hold: the report passed on the slow corner's SPEF"; exit 1; fi
+	grep 'input hold: FAIL  .* is the slow corner' $(INPUT_HOLD_CASES)/slow_spef.log
+	test -f $(INPUT_HOLD_OTHER_SPEF) || { echo "input hold: FAIL  no other layout's SPEF $(INPUT_HOLD_OTHER_SPEF)"; exit 1; }
+	if $(call input_hold_case,$(INPUT_HOLD_OTHER_SPEF),$(INPUT_HOLD_REQUIRED),other_spef); then \
+	    echo "input hold: the report passed on $(INPUT_HOLD_OTHER_SPEF)"; exit 1; fi
+	grep 'input hold: FAIL  .* does not fit' $(INPUT_HOLD_CASES)/other_spef.log
+	if $(call input_hold_case,$(INPUT_HOLD_SPEF_fast),$(INPUT_HOLD_REQUIRED) raw_in_strobe,unmatched_port); then \
+	    echo "input hold: the report passed with raw_in_strobe"; exit 1; fi
+	grep 'input hold: FAIL  no input port matches raw_in_strobe' $(INPUT_HOLD_CASES)/unmatched_port.log
+	if FUNC_SDC=tests/cases/input_hold_unmatched.sdc \
+	    $(call input_hold_case,$(INPUT_HOLD_SPEF_fast),$(INPUT_HOLD_REQUIRED),unmatched_group); then \
+	    echo "input hold: the report passed on a group of raw_in_strobe"; exit 1; fi
+	grep 'input hold: FAIL  group strobe (clk_core): raw_in_strobe matches no input port' $(INPUT_HOLD_CASES)/unmatched_group.log
+
+# the capture bus's met1 pins on the west and east edges, and the channel that the chip keeps clear to reach them
+.PHONY: pin-channel
+PIN_CHANNEL_OUT ?= doc/pin_channel.rst
+PIN_CHANNEL_GROUPS ?= west=raw_in_ east=raw_out_
+pin-channel: $(PIN_CHANNEL_OUT)
+$(PIN_CHANNEL_OUT): $(FINAL_DB) $(COMMITTED_VIEWS)/$(TOP).lef scripts/pin_channel.py
+	$(PYTHON_EXE) scripts/pin_channel.py --def $(BUILD)/final/$(TOP).def --lef $(COMMITTED_VIEWS)/$(TOP).lef \
+	    --tech $(TECH_LEF) $(PIN_CHANNEL_GROUPS:%=--group %) --out $@ \
+	    --command 'make pin-channel$(if $(filter-out $(FLOW_BUILD),$(BUILD)), BUILD=$(BUILD)) PIN_CHANNEL_OUT=$@'
+
 # pictures of the final layout: the routed die, and the overfull gcell edges of the global route over it
 .PHONY: die-picture congestion-picture
 die-picture: $(BUILD)/final/$(TOP)_die.png
