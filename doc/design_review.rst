@@ -366,3 +366,51 @@ Runs named ``test=...`` are runs of the top-level testbench.
        and its chains are shifted by the project's scan shift script.
      - The derivative's sign-off equivalence and frozen checks and ``make
        compact-scripts`` (scan shift), run record r49.
+   * - Revision B's clock power levers as first written (40% of the leaf
+       wire, 15% of the upper wire, 15% of the leaf buffers' internal power)
+       give 1.35 mW against the 1.37 mW needed, and the upper-wire share has
+       no mechanism, since drawing a leaf's flops together leaves the leaves
+       and their centres where they were. Without it the sum is 1.08 mW.
+     - major
+     - The plan counts only levers with a mechanism and aims at about
+       1.6 mW: the clustered leaf wire, fewer and fuller leaves, and, where
+       the estimate falls short, leaves of ``clkbuf_8`` at most on the
+       clustered leaves.
+     - The calibrated clock power estimate of each attempt and the sign-off's
+       power check (run records r51 and r52).
+   * - Revision B's attempts ranked on clock power alone pick a layout that
+       misses other goals: on r40's four trees the lowest estimate (tree 3,
+       8.40 mW) had 639 buffers, 12.2 flops per leaf and lost 0.24 ns of
+       setup.
+     - moderate
+     - Each attempt is judged at the tree stage and on the global routes on
+       every goal that the flow reads there, and only one that meets them all
+       is routed. On the clustered layouts the lowest estimate again missed
+       (attempt 1: pin slew on 240 registers, setup), and the kept attempt is
+       the one that met every goal.
+     - The attempt table of run record r51, and the sign-off of run record
+       r52.
+   * - Revision B bounds the clock slew only at each leaf buffer's output
+       (0.24 ns at slow), so the routed repair of pin slew is skipped: r41
+       stood at 147.2 ps at typical against 150 ps, and the same tree code on
+       the 100 MHz grade gave 183.8 ps on 22 register pins (r45).
+     - moderate
+     - Revision B's own settings hold the register pins to 0.21 ns at slow,
+       size the leaves to it, and repair it on the routed extraction, which
+       split 10 far registers off their leaves in the kept layout. The flow's
+       clock power report gives the worst pin slew at typical for each
+       attempt.
+     - The sign-off's clock slew check (131.5 ps, run record r52) and ``make
+       b-clock-power`` on each attempt (run record r51).
+   * - Revision B's tree, routing and repair scripts are shared with the
+       100 MHz grade, which passes ``flow/abiu_pca_b/settings.tcl`` too, so a
+       new leaf setting there would rebuild the grade's tree and lose its
+       recorded checksums.
+     - major
+     - ``flow/abiu_pca_b/settings.tcl`` is unchanged. Revision B's new
+       settings are in ``flow/abiu_pca_b/clustered.tcl``, which only revision
+       B's make rules pass, and every new branch of the shared scripts acts
+       only where that file sets its variable.
+     - The grade built again from its placement to its recorded DEF (run
+       record r51), and ``make signoff`` from a clean clone meeting the
+       checksums of r44 and r48 (run record r53).

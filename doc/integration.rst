@@ -177,11 +177,13 @@ Clock tree, revision B
 
 Revision B is the base revision laid out again from the same placed database
 with a ``clk_core`` tree built to a written plan rather than by the tree
-builder's own choice of topology. The function, pins, ports, macros and the
-placement of the logic are those of the base revision (revision A), and the
-chip can take B in A's place. The tree is built by
-``flow/abiu_pca_b/tree.tcl`` with the settings of
-``flow/abiu_pca_b/settings.tcl`` (``make b-layout``).
+builder's own choice of topology. The function, pins, ports and macros are
+those of the base revision (revision A), and the chip can take B in A's
+place. Its own placement stage draws the free-running flops of the base's
+placement into clusters, one for each leaf of the tree (Placement for the
+clock, below). The tree is built by ``flow/abiu_pca_b/tree.tcl`` with the
+settings of ``flow/abiu_pca_b/settings.tcl`` and revision B's own
+``flow/abiu_pca_b/clustered.tcl`` (``make b-layout``).
 
 The plan starts from what limits the base tree (run record r38). Its top
 levels fan out by two, so reaching 6,324 flops from one root takes 13 to 15
@@ -240,8 +242,9 @@ The loads within a level still differ, so each level is then sized, from the
 leaves up, to the delay that its strongest size reaches at nine tenths of the
 level. Each cell takes the smallest buffer (or a clock delay cell) that keeps
 its mean delay to the registers below it within that target, leaves within
-0.24 ns of slew at the slow corner. This is done on the placement's
-parasitics and again on the global routes. After detailed routing, on the
+0.24 ns of slew at the slow corner (0.21 ns since the clustered placement,
+below). This is done on the placement's parasitics and again on the global
+routes. After detailed routing, on the
 routed extraction, each SRAM clock pin's leaf is sized to the mean arrival at
 its tile's flops, and a leaf whose port registers lie more than 150 ps from
 the mean of all port registers is sized back towards it. Where a leaf alone
@@ -250,57 +253,64 @@ registers have such a cell and sit seven cells below the pin. The routed
 repair of the base flow leaves such a tree as it is, so the trims are done
 by the flow's own stage.
 
-The tree as built, from ``make clock-tree BUILD=build/b`` on the layout of
-run record r40, against the plan's estimate and the base:
+The tree as built, from ``make clock-tree BUILD=build/b``, against the plan's
+estimate, the base and the first layout of revision B (run record r40), which
+the clustered placement of run record r51 superseded:
 
 .. list-table:: ``clk_core`` of revision B against revision A
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Figure
      - Revision A
      - Plan's estimate
-     - Revision B
+     - Revision B, r40
+     - Revision B, r51
    * - Cells from the pin to a register
      - 13 to 15
      - 6
      - 6 (7 for 164 flops)
+     - 6 (7 for 239 flops)
    * - Buffers under the root
      - 1,751
      - about 490
      - 544
+     - 542
    * - Registers per leaf buffer
      - 4.4
      - about 14.5
      - 14.7
+     - 15.1
    * - Clock gates
      - 33
      - about 80 with copies
+     - 37 with copies
      - 37 with copies
    * - Clock wire
      - 168 mm
      - not estimated
      - 161 mm
+     - 141 mm
    * - Insertion delay at slow, mean (range)
      - 5.150 ns (5.011 to 5.279)
      - about 3.6 ns
      - 3.333 ns (2.873 to 3.608)
+     - 3.423 ns (2.894 to 3.774)
    * - Insertion delay at typical, mean (range)
      - 2.821 ns (2.752 to 2.885)
      -
      - 1.831 ns (1.558 to 1.999)
-   * - Insertion delay at fast, mean (range)
-     - 1.926 ns (sign-off)
-     -
-     - 1.191 ns (1.008 to 1.306)
+     - 1.874 ns (1.569 to 2.091)
    * - Port registers from their mean, slow
      - 0.126 ns
      -
      - 0.190 ns
+     - see the clock tables below
    * - Clock power at the workload, typical
      - 10.13 mW (r38)
-     - about 25% lower
-     - 8.96 mW, 11.6% lower (r41)
+     - 7.59 mW at most
+     - 8.96 mW (r41)
+     - 7.36 mW (r52)
 
 The plan placed the gates directly over their leaves. Built so, the tree
 had 92 gates with their copies, and the free-running upper levels had to
@@ -308,7 +318,7 @@ reach every copy across the die, which cost more wire that never stops than
 the gates saved. The gates now stand one level higher, over their own branch
 buffers (run record r40).
 
-The skew of revision B is larger than the base's (0.735 ns at slow against
+The skew of revision B is larger than the base's (0.880 ns at slow against
 0.268 ns), because the tree is balanced by structure and sizing rather than by
 padding. The chip's tree balances to the mean insertion delay of the block's
 registers. The port timing of the Liberty views of revision B, in the tables
@@ -395,6 +405,56 @@ flow reads setup about 0.2 ns below the sign-off, r41), insertion delay at
 slow, buffers, flops per leaf, clock slew at the register pins at typical and
 global-route overflow. Only an attempt that meets all of them is routed, and
 its power is confirmed by the sign-off's power check.
+
+Six attempts were judged this way (run record r51). The kept one differs from
+the plan in three points, each forced by a figure that the flow read:
+
+* The flops move to the free sites nearest their cluster's centre and
+  legalization moves the other cells aside. Moving into free space alone
+  (attempt 4) shortened the clusters' wire by 19%, not half, and saved
+  0.25 mW.
+* Setup is repaired at placement to a margin of 1.0 ns. The cells moved
+  aside lengthened the loops' stage 4 paths, which read +0.456 ns at
+  sign-off with the base's margin of 0 (attempt 3).
+* A flop may move up to 120 um, not 40. At 80 um the clusters kept flops
+  that stretched their leaves, so that more of them were split at 80 fF
+  (attempt 5, 7.62 mW).
+
+Only the clustered leaves take a ``clkbuf_8`` at most, within 80 fF in the
+tree's estimate. The leaves behind the gates keep the full range, since
+capping them as well broke the pin slew on 240 registers (attempt 1). The
+loops' leaves are not trimmed to their mean, since the trims added about 90
+cells (attempt 2).
+
+.. list-table:: Clock power of revision B against the plan
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - r40
+     - Plan
+     - r51
+   * - Free-running leaf wire
+     - 44.8 mm, 6.58 pF
+     - 27.8 mm, 4.19 pF
+     - 21.7 mm, 3.32 pF
+   * - Free-running leaves, flops each
+     - 207, 14.4
+     - 147, 19.3
+     - 199, 15.0
+   * - Free-running upper wire
+     - 41.7 mm, 7.11 pF
+     - 3.6 mm less over the leaves
+     - 43.5 mm, 7.53 pF
+   * - Clock power at the workload, sign-off
+     - 8.96 mW
+     - about 7.27 mW
+     - 7.36 mW (r52)
+
+The leaf wire fell further than planned, but the leaves did not get fuller,
+because a ``clkbuf_8`` holds the register pins to 0.21 ns only up to about
+70 fF, and the upper wire did not shrink. The saving came from the leaf wire
+and from the leaves' smaller buffers.
 
 Revision B has the pins, supplies and outline of the base revision. Its
 abstract differs from the base's only in the antenna figures of the pins,
@@ -499,6 +559,78 @@ SRAM clock pin 0.219 ns from its tile's mean, outside the 150 ps window; the rel
 builder's places:
 
 .. include:: port_gates_compact.rst
+
+Hold at the input ports
+-----------------------
+
+Every input group has a minimum input delay of 0 ns in ``func``, in the
+base's constraints and in the grade's alike. The minimum counts from the
+same register as the maximum, the one nearest the mean arrival of the
+group's clock, so a minimum of 0 assumes that a neighbour's output changes
+no earlier than the clock edge reaches the block's registers, with the
+chip's tree balanced to the block's mean insertion delay.
+
+The hold slack of a group is how far the earliest change at its pins may
+come before that edge before hold fails at the block's first register. The
+chip must keep the earliest arrival of each input, counted from the mean
+register arrival and including its own skew between the neighbour's
+launching register and the block's registers, at or above the lowest
+minimum delay in the tables. The resets, ``scan_en`` and ``test_mode`` have
+no hold check, because their assertion is asynchronous or they are held in
+operation. Shift mode is not covered, since its ports are budgeted at half
+the 40 ns shift period.
+
+The tables give each group's worst hold path at ff and its slack at each
+corner, from ``make input-hold`` (``scripts/input_hold.tcl``), which times
+each corner in a session of its own on the final database with that
+corner's SPEF from the hand-off views. The configurations are run as for
+the input ports into clock gates.
+
+The base revision (layout of r20, checksums of r22):
+
+.. include:: input_hold_base.rst
+
+The gear revision (``BUILD=build/gear``, checksums of r27):
+
+.. include:: input_hold_gear.rst
+
+The metal revision (``BUILD=build/metal``, checksums of r34):
+
+.. include:: input_hold_metal.rst
+
+Revision B (``BUILD=build/b``, layout of r51):
+
+.. include:: input_hold_b.rst
+
+The 100 MHz grade (``BUILD=build/f100`` with its constraints and settings,
+layout of r44):
+
+.. include:: input_hold_f100.rst
+
+The compact derivative (``BUILD=build/compact`` with its settings, layout of
+r48):
+
+.. include:: input_hold_compact.rst
+
+The register port leaves the least in the base, gear and metal revisions,
+revision B and the grade, +0.053 to +0.075 ns at ff on ``reg_addr`` and
+``reg_wdata`` into the register port's input registers on ``clk_reg``. In
+the compact derivative the capture bus is lowest. Its input buffers and
+hold buffers leave ``raw_in_data`` +0.023 ns at ff on the hand-off SPEF, and
++0.005 ns on OpenRCX's extraction (the same script on
+``build/compact/final/extracted/fast.spef`` of ``make compact-timing``),
+against +0.007 ns in its sign-off (run record r49). The chip should count on
+no more than +0.005 ns there, which means that the digitizer's data must not
+change before the clock edge reaches the block's registers. The two
+extractions differed by up to 50 ps on a group, in either direction, in the
+compact derivative and the grade, so a group whose slack is within 50 ps of
+zero should be taken at the lower figure. The base, gear and metal revisions
+and revision B were not timed on OpenRCX's extraction by this script.
+
+``make input-hold-cases`` shows that the report fails, never passes, without
+its SPEF, on another corner's or another layout's SPEF, on a required port
+that the layout does not have, and on a constraint group that matches no
+input (``tests/cases/input_hold_unmatched.sdc``).
 
 Software
 --------
@@ -670,6 +802,36 @@ edges and their order along each edge; their positions are not the base's,
 so a chip that moves from the base to the derivative routes to them again.
 The capture bus's pins now also use met1 at the west and east edges, at half
 the pitch of the base's met3-only row.
+
+The chip must reach 128 met1 pins on each of those edges. A met1 pin is a
+0.6 x 0.14 um shape at the edge, and the abstract blocks met1 and met2 over
+the whole outline, so the chip's wire leaves each pin on met1 along the pin's
+own track. Inside the group's span every met3 track carries a met3 pin, so
+met1 is the only horizontal layer left to the met1 pins there. Standard-cell
+rows beside the edge would put 32 met1 rails in the span, each taking at
+least one of the pins' tracks, so rows there leave at least 32 met1 pins on
+each edge without a way out. The chip can take the met1 pins out in one of
+two ways:
+
+* Straight to the neighbour on met1, with the group's span kept free of rows
+  and of other met1 all the way from the block's edge to the neighbour's
+  pins, as in the straight channel under Placement at the chip level.
+* Out of the span on met2 close to the edge, 64 to the north and 64 to the
+  south. The 64 wires that leave to the north all pass the north end of the
+  span, so they need 64 met2 tracks side by side (29.44 um at 0.46 um) and
+  one more for the offset of the chip's met2 grid, and the same tracks serve
+  the 64 that leave to the south. Beyond the span each wire turns onto a met3
+  track of its own.
+
+For the second way the chip keeps a channel 30 um wide beside each edge, as
+below (``make pin-channel BUILD=build/compact
+PIN_CHANNEL_OUT=doc/pin_channel_compact.rst`` on the layout of run record
+r48). The figures are computed from the pin shapes and track pitches alone.
+They have not been routed at the chip level, and no routing trial has
+checked them. The met3 pins need only their own tracks straight to the
+neighbour.
+
+.. include:: pin_channel_compact.rst
 
 The derivative's ``clk_core`` tree is the base's plan, built again on the new
 places. Its insertion delay and skew:

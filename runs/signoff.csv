@@ -23,20 +23,20 @@ abiu_pca_b,bench_channels,4
 abiu_pca_b,bench_cycles,32036
 abiu_pca_b,bench_hop_interval_cycles,64
 abiu_pca_b,bench_record_ratio,1
-abiu_pca_b,cell_area_um2,566985
+abiu_pca_b,cell_area_um2,569775
 abiu_pca_b,channel_msps,83.3333
 abiu_pca_b,core_area_um2,5.19226e+06
 abiu_pca_b,die_area_um2,5.29109e+06
-abiu_pca_b,excepted_endpoints,13286
+abiu_pca_b,excepted_endpoints,13284
 abiu_pca_b,exceptions,12
-abiu_pca_b,hold_slack_ns,0.061671
+abiu_pca_b,hold_slack_ns,0.072762
 abiu_pca_b,max_delays_ns,12
 abiu_pca_b,period_ns,12
-abiu_pca_b,power_mw,117.158
-abiu_pca_b,setup_slack_ns,0.768338
+abiu_pca_b,power_mw,116.788
+abiu_pca_b,setup_slack_ns,0.70041
 abiu_pca_b,synth_cells,39059
-abiu_pca_b,timed_endpoints,36327
-abiu_pca_b,wire_length_um,5.53767e+06
+abiu_pca_b,timed_endpoints,36326
+abiu_pca_b,wire_length_um,5.78328e+06
 abiu_pca_compact,bench_aggregate_msps,333.333
 abiu_pca_compact,bench_channels,4
 abiu_pca_compact,bench_cycles,32036

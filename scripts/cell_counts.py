@@ -4,9 +4,10 @@
     python3 scripts/cell_counts.py NAME=FINAL.def [NAME=FINAL.def ...]
 
 Kinds follow the names that the flow gives the cells it adds: hold buffers (hold*), repair buffers (rebuffer*,
-load_slew*, split*, wire*, max_length*), port buffers (input*, output*), clock tree cells (clkbuf_*, clkload*, and
-the roots and pin buffers, *_root, *_pin), the routed slew step's buffers (eco_slew*), antenna diodes (ANTENNA*), taps,
-fill and decap (by master), spares (spare*), and the rest as the synthesized logic with what repair resized in place.
+load_slew*, split*, wire*, max_length*), port buffers (input*, output*), clock tree cells (clkbuf_*, clkload*, the
+planned trees' clk_core_* and clk_reg_*, and the roots and pin buffers, *_root, *_pin), the routed slew step's
+buffers (eco_slew*), antenna diodes (ANTENNA*), taps, fill and decap (by master), spares (spare*), and the rest as
+the synthesized logic with what repair resized in place.
 Every component is counted once; a DEF without a COMPONENTS section, or whose count differs from its header, fails.
 """
 import re
@@ -16,7 +17,7 @@ KINDS = [
     ("hold buffers", lambda n, m: n.startswith("hold")),
     ("repair buffers", lambda n, m: re.match(r"(rebuffer|load_slew|split|wire|max_length|max_cap)", n)),
     ("port buffers", lambda n, m: re.match(r"(input|output)\d", n)),
-    ("clock tree cells", lambda n, m: re.match(r"(clkbuf_|clkload|delaybuf)", n) or re.search(r"_(root|pin)\d*$", n)),
+    ("clock tree cells", lambda n, m: re.match(r"(clkbuf_|clkload|delaybuf|clk_(core|reg)_)", n) or re.search(r"_(root|pin)\d*$", n)),
     ("slew step buffers", lambda n, m: n.startswith("eco_slew")),
     ("antenna diodes", lambda n, m: n.startswith("ANTENNA")),
     ("spare cells", lambda n, m: n.startswith("spare")),
