@@ -406,9 +406,13 @@ slow, buffers, flops per leaf, clock slew at the register pins at typical and
 global-route overflow. Only an attempt that meets all of them is routed, and
 its power is confirmed by the sign-off's power check.
 
-Six attempts were judged this way (run record r51). The kept one differs from
-the plan in three points, each forced by a figure that the flow read:
+The plan above was written before the first run. Six attempts were judged
+this way (run record r51), and the kept one differs from the plan in four
+points, each forced by a figure that the flow read:
 
+* Clusters of about 20, not 24, since a ``clkbuf_8`` holds the register pins
+  to 0.21 ns at slow only up to about 70 fF, which 20 clustered flops and
+  their wire come to.
 * The flops move to the free sites nearest their cluster's centre and
   legalization moves the other cells aside. Moving into free space alone
   (attempt 4) shortened the clusters' wire by 19%, not half, and saved

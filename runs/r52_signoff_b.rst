@@ -20,6 +20,24 @@ Every check passed, the goal on clock power among them (7.3565 mW, at most
 7.59), so revision B is signed off for the first time. Its figures replace
 r41's in ``runs/signoff.csv``.
 
+``signoff run signoff/abiu_pca_b.toml --release`` then ran at commit 9827026,
+which holds those figures, on the same layout, 12 cores:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 261 s
+   PASS  slack        42 of 42 items passed, 446 s
+   PASS  power        4 of 4 items passed, 579 s
+   PASS  clocks       16 of 16 items passed, 680 s
+   PASS  lvs          11 of 11 items passed, 1013 s
+   PASS  drc          3 of 3 items passed, 1809 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS abiu_pca_b: 32 passed; not applicable: levels, faults
+
+Its figures equal the ``--record`` run's, and its record check against them
+passed.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 16 16 17 17
@@ -122,7 +140,7 @@ Hand-off files
 
 ``make b-layout`` and ``make gds views BUILD=build/b`` at 8 threads (MD5). A
 second build of the layout in another folder (``build/bxJ``, from the same
-settings before they were committed) gave the same DEF and netlist.
+settings before they were committed) gave the same GDS, DEF and netlist.
 
 ====================================  ================================
 File                                  MD5
