@@ -522,8 +522,10 @@ signoff-scripts: $(SIGNOFF_SCRIPTS)/scan_shift.log $(SIGNOFF_SCRIPTS)/reset_stat
 # the whole sign-off of the four revisions, the 100 MHz grade and the compact derivative: every layout and the project's
 # own scripts are built first, each stage once, then the sign-offs run side by side, SIGNOFF_JOBS at a time on
 # SIGNOFF_CORES cores each, each in its own folder; a verdict of OPEN passes here, as its pending rows say why
+# three at a time peaked at 43 of 47 GB in r50 and ran out of memory in r53, where the kernel ended the base's routing
+# check, so two run at a time
 SIGNOFF_CONFIGS := $(TOP) $(TOP)_gear $(TOP)_metal $(TOP)_b $(TOP)_f100 $(TOP)_compact
-SIGNOFF_JOBS ?= 3
+SIGNOFF_JOBS ?= 2
 SIGNOFF_CORES ?= 5
 signoff: views signoff-scripts
 	$(MAKE) gear-sources
