@@ -53,8 +53,7 @@ Continuous integration
 ----------------------
 
 ``bash .ci/run`` on a clean clone of 220a912, with an empty home folder, the
-environment cleared but for ``PATH`` and a copy of the shared folder beside
-it, passed in 1,285 s (21.4 minutes). The derivative's part, run in the
+environment cleared but for ``PATH`` and the locked files beside it, as CI has them, passed in 1,285 s (21.4 minutes). The derivative's part, run in the
 background beside the rest, printed:
 
 .. code-block:: text
@@ -68,8 +67,7 @@ make signoff
 ------------
 
 ``make signoff THREADS=8`` ran as one command on another clean clone of
-220a912, with an empty build folder and a copy of the shared folder beside
-it. Its build steps took 18.5 minutes (04:48:58 to 05:07:27 UTC) and then the
+220a912, with an empty build folder and the locked files beside it, as CI has them. Its build steps took 18.5 minutes (04:48:58 to 05:07:27 UTC) and then the
 six sign-offs ran three at a time on five cores each (``SIGNOFF_JOBS=3``,
 ``SIGNOFF_CORES=5``), each into its own folder under ``build/signoff_full``.
 With three running, the machine's memory in use peaked at about 43 of its

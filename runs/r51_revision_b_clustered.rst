@@ -134,7 +134,12 @@ where it is not set.
 Attempts
 --------
 
-Every attempt starts from the base's placed database. Only the kept flow is
+Every attempt starts from the base's placed database. Each was routed and
+taken through the routed repair, since the figures that decided between
+them, setup after the routed repair and the routed estimate, come only from
+that stage, and a whole layout takes about three minutes here. No attempt met
+the overflow target on the global routes, so that goal was not used to stop
+one. Only the kept flow is
 committed; the others differ in the settings named, and their figures come
 from their logs, ``make b-clock-power`` and, where named, ``signoff run
 --only slack,power,clocks`` on a copy of the configuration pointing at their

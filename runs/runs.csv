@@ -47,3 +47,6 @@ r47,2026-12-24,ad3b6c6,signoff_f100_release,0.186,0.000,0.078,,0,,
 r48,2026-12-25,c03cf39,layout_compact,0.391,0.000,0.040,1009,0,2567556,170011
 r49,2026-12-25,c03cf39,signoff_compact,0.534,0.000,0.007,,0,,57938
 r50,2026-12-25,220a912,signoff_compact_release_make_signoff,0.534,0.000,0.007,,0,,57938
+r51,2026-12-25,5fc3f71,layout_b,0.448,0.000,0.074,57,0,,56715
+r52,2026-12-25,9827026,signoff_b_record_release,0.700,0.000,0.073,,0,,56715
+r53,2026-12-25,9827026,make_signoff,0.700,0.000,0.073,,0,,56715

@@ -32,8 +32,9 @@ Each release is named by its commit; the repository holds no tags.
 | 1.0 | 1e1516e | base, gear | base `--release` r30 (31 passed), gear `--release` r31 (32 passed) |
 | 1.1 | fd555a6 | base, gear, metal | metal `--release` r37 (32 passed); base and gear as in 1.0, their inputs unchanged; `make signoff` of the three from a clean clone of c47f97a (r36) |
 | 1.2 | f9193c4 | base, gear, metal, revision B | revision B `--record` r41 (commit 59f497f): SIGNOFF OPEN, 30 passed, the clock power goal open, so B is not signed off; `make signoff` from a clean clone of 2c1b09e (r42): base, gear and metal PASS, B OPEN with the same open goal, every recorded checksum met |
-| 1.4 | 88b423f | base, gear, metal, revision B, 100 MHz grade, compact derivative | compact derivative `--record` r49 (commit c03cf39): SIGNOFF PASS, 31 passed; `--release` r50 (commit 220a912): SIGNOFF PASS, 32 passed; `make signoff` of all six from a clean clone of 220a912 (r50), in 97 minutes: the six layouts built to their recorded checksums, base, gear, metal, grade and compact derivative PASS, B OPEN with the same open goal |
 | 1.3 | f619b5a | base, gear, metal, revision B, 100 MHz grade | 100 MHz grade `--record` r46 (commit 628697a): SIGNOFF PASS, 31 passed; `--release` r47 (commit ad3b6c6): SIGNOFF PASS, 32 passed; the four earlier configurations as in 1.2, `make signoff` on a clean clone of ad3b6c6 (r47): the five layouts rebuilt to their recorded checksums, base, gear and metal PASS, B OPEN with the same open goal, stopped during the grade's sign-off |
+| 1.4 | 88b423f | base, gear, metal, revision B, 100 MHz grade, compact derivative | compact derivative `--record` r49 (commit c03cf39): SIGNOFF PASS, 31 passed; `--release` r50 (commit 220a912): SIGNOFF PASS, 32 passed; `make signoff` of all six from a clean clone of 220a912 (r50), in 97 minutes: the six layouts built to their recorded checksums, base, gear, metal, grade and compact derivative PASS, B OPEN with the same open goal |
+| 1.5 | e83c557 | base, gear, metal, revision B, 100 MHz grade, compact derivative | revision B on its clustered placement `--record` r52 (commit 5fc3f71): SIGNOFF PASS, 31 passed; `--release` r52 (commit 9827026): SIGNOFF PASS, 32 passed; `make signoff` of all six from a clean clone of 9827026 (r53): every layout built to its recorded checksums, gear, metal, revision B, grade and compact derivative PASS, the base's routing check ended for want of memory with three sign-offs at once and the base alone then PASS |
 
 All four revisions are built from the same frozen outline. The base revision
 (revision A) is rebuilt by `make`; the gear revision is an ECO on the base's
@@ -41,8 +42,9 @@ routed database (`make gear-sources gear-synth gear-eco`), and the metal
 revision is a change in metal only on the same database, made with 11 of its
 spare cells (`make metal-sources metal-synth metal-eco`). It adds
 `STATUS.SLIP_SEEN`, which the gear revision does not have. Revision B is the
-base laid out again from its placed database with a clock tree built to a
-written plan (`make b-layout`), with the base's function, pins and logic; the
+base laid out again from its placed database, with its free-running flops
+drawn into one cluster for each leaf and a clock tree built to a written plan
+on them (`make b-layout`), with the base's function, pins and logic; the
 gear and metal revisions stay ECOs on revision A. The 100 MHz grade is the
 frozen RTL synthesized for `clk_core` at 10.0 ns and laid out again with the
 base's floorplan and revision B's tree (`make f100-layout`), with the base's
@@ -51,27 +53,27 @@ synthesized netlist laid out again on an outline of its own (`make
 compact-layout`), with the base's ports and each edge's pin order. Run records
 are in [runs/](runs/).
 
-| Target | Specification | Base: layout r20, r21 / r30 (commit dc4395f / 1e1516e) | Gear: layout r23, r26 / r31 (commit ac491d9 / 1e1516e) | Metal: layout and `--record` r34 (commit e82f26e), `--release` r35 / r37 (3996a14 / fd555a6) | Revision B: layout r40, `--record` r41 (commit b9eefcf / 59f497f) | 100 MHz grade: layout r44, `--record` r46 / `--release` r47 (commit 628697a / ad3b6c6) | Compact derivative: layout r48, `--record` r49 / `--release` r50 (commit c03cf39 / 220a912) |
+| Target | Specification | Base: layout r20, r21 / r30 (commit dc4395f / 1e1516e) | Gear: layout r23, r26 / r31 (commit ac491d9 / 1e1516e) | Metal: layout and `--record` r34 (commit e82f26e), `--release` r35 / r37 (3996a14 / fd555a6) | Revision B: layout r51, `--record` / `--release` r52 (commit 5fc3f71 / 9827026) | 100 MHz grade: layout r44, `--record` r46 / `--release` r47 (commit 628697a / ad3b6c6) | Compact derivative: layout r48, `--record` r49 / `--release` r50 (commit c03cf39 / 220a912) |
 |---|---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (`--record` r21, 30 passed; `--release` r30, 31 passed) | PASS (`--record` r26, 31 passed; `--release` r31, 32 passed) | PASS (`--record` r34, 31 passed; `--release` r35 and r37, 32 passed) | OPEN, not signed off (`--record` r41: 30 passed; the clock power goal open, below) | PASS (`--record` r46, 31 passed; `--release` r47, 32 passed) | PASS (`--record` r49, 31 passed; `--release` r50, 32 passed) |
-| core clock, ss 100 C 1.60 V, 5% OCV, 0.36 ns uncertainty | setup slack at least 0 at 12.0 ns | +0.776 ns (func); +8.620 ns (shift, 40 ns) | +0.374 ns (func); +8.620 ns (shift) | +0.776 ns (func); +8.620 ns (shift) | +0.768 ns (func); +8.578 ns (shift) | +0.186 ns at 10.0 ns (func), the grade's period; +5.888 ns (shift) | +0.534 ns (func), over its own goal of +0.5 ns; +8.468 ns (shift) |
-| hold, every mode and corner, 50 ps uncertainty | at least 0 | +0.049 ns (ff) | +0.060 ns (ff) | +0.049 ns (ff) | +0.062 ns (ff) | +0.078 ns (ff) | +0.007 ns (ff) |
-| port budgets, skew at port registers | as the limits | pass; port skew 128 ps | pass; port skew 128 ps | pass; port skew 128 ps | pass; port skew 327 ps (limit 500 ps with macros) | pass, the Specification's delays in ns at 10.0 ns; port skew 417 ps (limit 500 ps with macros) | pass; port skew 142 ps (`make clocks`: 164 ps against the base's own 300 ps) |
+| sign-off verdict | SIGNOFF PASS | PASS (`--record` r21, 30 passed; `--release` r30, 31 passed) | PASS (`--record` r26, 31 passed; `--release` r31, 32 passed) | PASS (`--record` r34, 31 passed; `--release` r35 and r37, 32 passed) | PASS (`--record` r52, 31 passed; `--release` r52, 32 passed) | PASS (`--record` r46, 31 passed; `--release` r47, 32 passed) | PASS (`--record` r49, 31 passed; `--release` r50, 32 passed) |
+| core clock, ss 100 C 1.60 V, 5% OCV, 0.36 ns uncertainty | setup slack at least 0 at 12.0 ns | +0.776 ns (func); +8.620 ns (shift, 40 ns) | +0.374 ns (func); +8.620 ns (shift) | +0.776 ns (func); +8.620 ns (shift) | +0.700 ns (func), over its goal of +0.5 ns; +8.214 ns (shift) | +0.186 ns at 10.0 ns (func), the grade's period; +5.888 ns (shift) | +0.534 ns (func), over its own goal of +0.5 ns; +8.468 ns (shift) |
+| hold, every mode and corner, 50 ps uncertainty | at least 0 | +0.049 ns (ff) | +0.060 ns (ff) | +0.049 ns (ff) | +0.073 ns (ff) | +0.078 ns (ff) | +0.007 ns (ff) |
+| port budgets, skew at port registers | as the limits | pass; port skew 128 ps | pass; port skew 128 ps | pass; port skew 128 ps | pass; port skew 227 ps (its own target 300 ps) | pass, the Specification's delays in ns at 10.0 ns; port skew 417 ps (limit 500 ps with macros) | pass; port skew 142 ps (`make clocks`: 164 ps against the base's own 300 ps) |
 | slew, capacitance, fanout | Liberty and SDC limits | pass | pass | pass | pass | pass | pass |
 | SRAM input slew (project's own, `make sram-slew`) | at most 0.5 ns | 0.370 ns at ss | 0.370 ns at ss | 0.370 ns at ss | at most 0.5 ns at every corner (`make sram-slew BUILD=build/b`) | at most 0.5 ns at every corner (`make f100-scripts`) | 0.417 ns at ss (`make compact-scripts`) |
-| clock slew at typical | at most 150 ps | 118 ps | 119 ps | 118 ps | 147 ps | 146 ps | 115 ps |
+| clock slew at typical | at most 150 ps | 118 ps | 119 ps | 118 ps | 131 ps | 146 ps | 115 ps |
 | SRAM clock pins against their tile's mean flop arrival | within 150 ps | pass at every corner (`make clocks`) | pass (`make clocks BUILD=build/gear`) | pass (`make clocks BUILD=build/metal`) | pass at every corner (`make clocks BUILD=build/b`) | table ports in their one-sided window on their loop's sine and cosine registers, the other SRAM pins within 150 ps (`make f100-scripts`) | pass at every corner (`make compact-scripts`) |
-| static IR drop, typical, 4 mW extra per SRAM | 3% per rail | 0.065% (1.16 mV), an estimate (typical-only SRAM Liberty) | 0.065%, an estimate | 0.065%, an estimate | 0.065%, an estimate | 0.072%, an estimate | VDD 0.061%, VSS 0.059% (1.09 mV), an estimate |
+| static IR drop, typical, 4 mW extra per SRAM | 3% per rail | 0.065% (1.16 mV), an estimate (typical-only SRAM Liberty) | 0.065%, an estimate | 0.065%, an estimate | VDD 0.065%, VSS 0.055%, an estimate | 0.072%, an estimate | VDD 0.061%, VSS 0.059% (1.09 mV), an estimate |
 | outline | die 5,291,000 to 5,291,200 um2 | 2,811.06 x 1,882.24 um (5,291,090 um2), 45.9% utilization at the floorplan | the same | the same | the same | the same | at most 4,232,800 um2 and 1.485 to 1.515 (its own limits): 2,518.04 x 1,680.96 um (4,232,725 um2, 1.4980), 57.6% utilization at the floorplan |
 | cells | nearest 37,000 with `CHANNELS` set; at most 74,000 | 39,059 synthesized at `CHANNELS` = 4 | 39,087 synthesized (r26) | 38,942 synthesized (r34); layout cells as the base | 39,059 synthesized (the base's netlist) | 43,682 synthesized (r44) | 39,059 synthesized (the base's netlist), at most 74,000 (size ratio 1.0); 57,938 placed without taps and fill against the base's 57,804 (r48) |
-| global-route overflow before detailed routing | 0 | 16 tracks, all on edges with free tracks (missed, below) | not rerouted globally | not rerouted globally | 16 tracks, all on edges with free tracks (r40) | 34 tracks, all on edges with free tracks (missed, r44) | 1,009 tracks, at most 3 on a gcell edge (missed, r48); detailed routing cleared it |
+| global-route overflow before detailed routing | 0 | 16 tracks, all on edges with free tracks (missed, below) | not rerouted globally | not rerouted globally | 57 tracks on 55 edges, all with free tracks (missed, r51) | 34 tracks, all on edges with free tracks (missed, r44) | 1,009 tracks, at most 3 on a gcell edge (missed, r48); detailed routing cleared it |
 | throughput per channel, hop interval, records per hop | 83.33 Msps, 64 cycles, 1.0 | 83.333 Msps, 64, 1.0 | the same | the same | the same | 100 Msps at 10.0 ns, 64, 1.0 | 83.333 Msps, 64, 1.0 |
 | DRC, LVS, routing, antennas | clean | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations |
 | equivalence | proved | against synthesis proved; against the RTL proved but for 41 of 20,152 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the patched RTL proved but for 40 of 20,194 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the patched RTL proved but for 40 of 20,155 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 41 of 20,152 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 42 of 20,152 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 42 of 20,152 points (the predictor's accumulator), which rest on 20,000 random cycles |
-| ECO bounds | clock tree, macros, pins frozen; at most 300 moved | | pass: 375 cells added, 8 removed, 5 resized, 0 moved, 1,421 nets rerouted | pass: 0 cells added, removed, resized or moved; 23 nets rerouted; via3, met4, via4 and met5 unchanged; masks changed: mcon, met1, via, met2, via2, met3 (`make metal-layers`) | frozen ports, pins, pin order, outline and logic of the base: 0 changes; 1,574 cells added, 2,610 removed, 6,963 resized, 12,836 moved | frozen ports, pins, pin order and outline of the base: 0 changes | frozen ports and pin order of the base: 0 changes; a new layout (10,086 cells added, 47,393 moved) |
+| ECO bounds | clock tree, macros, pins frozen; at most 300 moved | | pass: 375 cells added, 8 removed, 5 resized, 0 moved, 1,421 nets rerouted | pass: 0 cells added, removed, resized or moved; 23 nets rerouted; via3, met4, via4 and met5 unchanged; masks changed: mcon, met1, via, met2, via2, met3 (`make metal-layers`) | frozen ports, pins, pin order, outline and logic of the base: 0 changes; 4,336 cells added, 5,348 removed, 8,847 resized, 23,955 moved | frozen ports, pins, pin order and outline of the base: 0 changes | frozen ports and pin order of the base: 0 changes; a new layout (10,086 cells added, 47,393 moved) |
 | coverage | 90% lines and branches | 99.3% lines, 99.0% branches | 99.3% lines, 99.1% branches | 99.3% lines, 99.0% branches | 99.3% lines, 99.0% branches | 99.3% lines, 99.0% branches | 99.3% lines, 99.0% branches |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (r30; three equivalent survivors, below) | 29 of 30, 18 of 20 (r29, r31; the same three) | 29 of 30, 18 of 20 (r34; the same three) | 29 of 30, 18 of 20 (r41; the same three) | 29 of 30, 18 of 20 (r46; the same three) | 29 of 30, 18 of 20 (r49; the same three) |
-| power at the workload, typical | reported | 117.9 mW (r30), an estimate | 118.1 mW (r31), an estimate | 117.9 mW (r34), an estimate | 117.2 mW (r41), an estimate; clock 8.96 mW against 10.13 mW in the base | 136.3 mW (r46), an estimate, at 100 Msps per channel; clock 11.82 mW | 118.8 mW (r49), an estimate; clock 10.13 mW, as the base's |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (r30; three equivalent survivors, below) | 29 of 30, 18 of 20 (r29, r31; the same three) | 29 of 30, 18 of 20 (r34; the same three) | 29 of 30, 18 of 20 (r52; the same three) | 29 of 30, 18 of 20 (r46; the same three) | 29 of 30, 18 of 20 (r49; the same three) |
+| power at the workload, typical | reported | 117.9 mW (r30), an estimate | 118.1 mW (r31), an estimate | 117.9 mW (r34), an estimate | 116.8 mW (r52), an estimate; clock 7.36 mW (goal at most 7.59 mW) against 10.13 mW in the base | 136.3 mW (r46), an estimate, at 100 Msps per channel; clock 11.82 mW | 118.8 mW (r49), an estimate; clock 10.13 mW, as the base's |
 | scan shift, four-state reset, pass-through, clocks (`make signoff-scripts`) | pass | pass | pass (`BUILD=build/gear`) | pass (`BUILD=build/metal`); the slip seen flop is the one functional flop outside the chains | pass (`BUILD=build/b`) | pass (`make f100-scripts`) | pass (`make compact-scripts`) |
 
 The GDS, routed netlist and SPEF of the base and gear revisions are built by
@@ -87,10 +89,9 @@ each revision are committed under `views/` and proved equal to the rebuilt
 ones by each sign-off.
 
 Revision B's GDS, DEF, netlist and SPEF (`make b-layout` and `make gds views
-BUILD=build/b`) have their checksums in r41; a second build of its layout gave
-the same GDS, DEF and netlist, and so did a rebuild with the flow of release
-1.3, whose changes to revision B's scripts act only under the grade's
-settings. The 100 MHz grade's checksums (`make f100-layout f100-views`) are in
+BUILD=build/b`) have their checksums in r52, which replace r41's; a second
+build of its layout in another folder gave the same GDS, DEF and netlist,
+and `make signoff` built them again from an empty build folder (r53). The 100 MHz grade's checksums (`make f100-layout f100-views`) are in
 r46, and a second build from an empty folder gave the same GDS, DEF and
 netlist (r44). A third build, on another machine from an empty build folder
 at commit 240ba9a, gave the same GDS, DEF, netlists and SPEF files. So did the
@@ -101,6 +102,71 @@ base's build beside it, with r22's checksums (r47).
 The metal change's neighbourhood in r34: the 23 rerouted nets over the dimmed
 layout between the hop clusters and the register gap, and the 11 spare cells
 used, outlined (`make metal-picture`, a generated file).
+
+## Closed in release 1.5
+
+Revision B signed off on its clock power (run records r51 to r53), in
+release 1.5 (commit e83c557). Its own
+placement stage (`make b-place`) starts from the base's placed database,
+cuts the free-running flops into clusters of about 20, moves each flop
+towards its cluster's centre by up to 120 um as its setup slack at
+placement allows, lets legalization move the other cells aside and repairs
+setup at placement to a 1.0 ns margin. The tree then builds one leaf of at
+most `clkbuf_8` on each cluster and holds the register pins to 0.21 ns of
+clock slew at slow. Its settings are in `flow/abiu_pca_b/clustered.tcl`,
+which only revision B's make rules pass, so the grade, which runs the same
+tree and routing scripts, built again to its recorded DEF. The plan, with an
+estimate of each lever before the first run, is in the integration notes
+(Clock tree, revision B, Placement for the clock); six attempts, each judged
+on a clock power estimate calibrated on r40 and on the flow's other figures,
+are in r51.
+
+| Figure | Revision A (released) | Revision B, first layout (r40, r41) | Revision B, this release (r51, r52) |
+|---|---|---|---|
+| sign-off verdict | PASS | OPEN on clock power | PASS: `--record` 31 passed, `--release` 32 passed (r52) |
+| `clock_power_mw` at the workload, typical | 10.13 mW | 8.96 mW | 7.36 mW (at most 7.59) |
+| `power_mw` at the workload, typical, with the split | 117.86 mW | 117.16 mW | 116.79 mW: internal 54.74, switching 29.92, leakage 0.12; sequential 13.95, combinational 30.61, macros 64.87, clock 7.36 |
+| setup slack, ss, `func` | +0.776 ns | +0.768 ns | +0.700 ns |
+| hold slack, every mode and corner | +0.049 ns | +0.062 ns | +0.073 ns (ff) |
+| `clk_core` insertion delay at ss, mean | 5.150 ns | 3.333 ns | 3.423 ns (`make clock-tree`); 3.492 ns at the port registers in the sign-off |
+| clock buffers under the root | 1,751 | 544 | 542 |
+| flops per leaf driver, mean | 4.4 | 14.7 | 15.1 |
+| clock slew at typical | 118 ps | 147 ps | 131 ps |
+| SRAM clock pins against their tile's mean flop arrival | within 150 ps | within 150 ps | within 50 ps at every corner (`make clocks`) |
+| port registers from their mean, ss | 128 ps | 327 ps | 227 ps |
+| global-route overflow before detailed routing | 16 tracks | 16 tracks | 57 tracks on 55 edges, all with free tracks: missed (target 0) |
+| shift setup and hold, scan chains, four-state reset, pass-through, IR, slew, capacitance, DRC, LVS, antennas | pass | pass | pass (r52; `make signoff-scripts BUILD=build/b`) |
+| clock wire: free-running leaves, levels above them | 5.5 pF, 7.9 pF (r40) | 44.8 mm (6.58 pF), 41.7 mm (7.11 pF) (r51) | 21.7 mm (3.32 pF), 43.5 mm (7.53 pF) |
+| free-running leaves, flops each | not counted | 207, 14.4 | 199, 15.0 |
+| hold buffers | 1,180 | 1,353 | 816 |
+
+![clk_core of revision B](doc/abiu_pca_b_clock_tree.png)
+
+Revision B's `clk_core` tree over its routed die (`make clock-picture
+BUILD=build/b`, a generated file); the routed die is
+`doc/abiu_pca_b_die.png` (`make die-picture BUILD=build/b`).
+
+- The flow's clock power estimate (`make b-clock-power`,
+  `scripts/clock_power.tcl`) splits the trees by what each cell drives and
+  reproduced the sign-off's free-running part of r40 exactly on the
+  sign-off's parasitics; scaled by r40's ratios it read 6.92 mW at the tree
+  stage, 7.34 mW on the global routes and 7.32 mW routed, against the
+  sign-off's 7.36 mW (r51).
+- The findings of the release 1.4 review: the release table lists the
+  releases in order; the integration notes give the channel that the chip
+  keeps beside the compact derivative's met1 capture-bus pins (Integration
+  notes, The compact derivative) and, for every configuration, the minimum
+  input delay that each input group's hold assumes and the hold slack left
+  (Integration notes, Hold at the input ports).
+- `make signoff` on a clean clone of 9827026 (r53), after its layouts had
+  been built there by the same make commands in 22.6 minutes, found every
+  stage up to date and signed off the six configurations three at a time in
+  86 minutes. Every layout met its recorded checksums, revision B's those of
+  r52, so its second build from an empty build folder gave the same files.
+  Gear, metal, revision B, grade and compact derivative SIGNOFF PASS; the
+  base's routing check was ended by the kernel for want of memory, and the
+  base's sign-off alone on the same clone then passed (31 passed). CI on a
+  clean clone passed in 24.5 minutes.
 
 ## Closed in release 1.4
 
@@ -330,8 +396,10 @@ metal-sources metal-synth metal-eco metal-equiv` does the same for the metal
 change, whose layout is the base's routed database with spare cells
 reconnected, and `make metal-layers metal-picture BUILD=build/metal` compares
 its GDS with the base's and draws the change. `make b-layout` lays out
-revision B from the base's placed database into `build/b`, and `make gds
-views clock-tree BUILD=build/b` writes its GDS, views and tree report. `make
+revision B from the base's placed database into `build/b`, its own placement
+stage first, `make gds views clock-tree BUILD=build/b` writes its GDS, views
+and tree report, and `make b-clock-power` its clock power estimate at the
+tree stage, on the global routes and routed. `make
 f100-layout` synthesizes and lays out the 100 MHz grade in `build/f100`,
 `make f100-views` writes its GDS and views, and `make f100-scripts` runs the
 project's own scripts on it, with its timing on an OpenRCX extraction (`make
@@ -345,7 +413,7 @@ runs the project's own scripts on the six layouts (scan shift, four-state
 reset state, clock report, SRAM slew, targets) and then the whole sign-off of
 the six configurations (`signoff/abiu_pca.toml`, `signoff/abiu_pca_gear.toml`,
 `signoff/abiu_pca_metal.toml`, `signoff/abiu_pca_b.toml`,
-`signoff/abiu_pca_f100.toml`, `signoff/abiu_pca_compact.toml`), three at a
+`signoff/abiu_pca_f100.toml`, `signoff/abiu_pca_compact.toml`), two at a
 time on five cores each (`SIGNOFF_JOBS`, `SIGNOFF_CORES`), each into its own
 folder under `build/signoff_full`. Layout targets of a grade must run at one
 thread count (8 by default), since the stages count it among their inputs.
@@ -364,7 +432,7 @@ the synthesis, layout, simulation and equivalence tools named in
 | `constraints/` | SDC of the `func` and `shift` modes, the base's and the 100 MHz grade's |
 | `eco/`, `designs/` | the gear and metal revisions' patches on the frozen sources, make rules, and the design descriptions of the gear, metal and 100 MHz configurations |
 | `views/` | committed LEF and Liberty views of each configuration |
-| `flow/` | the project's Tcl flow: setup, floorplan, power grid, scan, placement, clock tree, routing, ECO; `flow/abiu_pca_b` holds revision B's tree, routing and repair stages, which the 100 MHz grade (`flow/abiu_pca_f100`, its make rules and settings) runs too; `flow/abiu_pca_compact` the compact derivative's floorplan, settings, slew step and make rules |
+| `flow/` | the project's Tcl flow: setup, floorplan, power grid, scan, placement, clock tree, routing, ECO; `flow/abiu_pca_b` holds revision B's placement, tree, routing and repair stages, its own settings (`clustered.tcl`) and make rules; the 100 MHz grade (`flow/abiu_pca_f100`, its make rules and settings) runs the tree, routing and repair stages too; `flow/abiu_pca_compact` the compact derivative's floorplan, settings, slew step and make rules |
 | `scripts/` | the project's own checks and pictures |
 | `tools/` | everything that names the tools: make macros, synthesis script, notes |
 | `signoff/` | sign-off configurations of the four revisions, the 100 MHz grade and the compact derivative, locked limits, open items |
@@ -373,9 +441,11 @@ the synthesis, layout, simulation and equivalence tools named in
 
 ## Open points
 
-- `make signoff` runs its three sign-offs at a time near the machine's
-  memory: about 43 of 47 GB in use at the peak (r50). A machine with less
-  memory needs `SIGNOFF_JOBS=2`.
+- `make signoff` ran its sign-offs three at a time near the machine's
+  memory, about 43 of 47 GB in use at the peak (r50), and in r53 the kernel
+  ended the base's routing check for want of memory at 42 GB in use. It now
+  runs two at a time by default (`SIGNOFF_JOBS`); a whole `make signoff` at
+  two was not run.
 - The 100 MHz grade's loop stage paths lose up to 0.263 ns to their clock at
   middle arrivals (loop 3, stage 5), where 0.15 ns was the aim; four stage
   rows of loops 1 to 3 are over it, and stage 2 loses nothing. Three trees
@@ -425,33 +495,28 @@ the synthesis, layout, simulation and equivalence tools named in
   coordinates (Design review): the base's layout is released with recorded
   checksums and is unchanged; the derivative derives its own from the
   floorplan's edges.
-- Revision B is not signed off: its sign-off (r41) is SIGNOFF OPEN with one
-  open item, the goal on clock power. Its clock power at the workload is
-  8.96 mW, 11.6% under the base's 10.13 mW, where the target is 25%. About
-  5.8 mW of each revision's clock power is the switching of the always-clocked
-  wire (about 13.5 pF in both) and of the free-running flops' clock pins,
-  which follows from where placement put the flops. Revision B reused the
-  base's placement without freezing it (its `[frozen]` table keeps no
-  placement, and r41 counts 12,836 cells moved), and a clock-aware placement
-  that draws the free-running flops towards their leaf clusters was not
-  tried. Of four trees
-  (r40) the lowest, 8.40 mW with leaves held to `clkbuf_8`, missed setup
-  (+0.337 ns at the flow's extraction), the buffer count (639) and the leaf
-  size (12.2), and routing the clock on met1 to met4 saved 0.06 mW for
-  0.16 ns of setup. `--release` was not run for revision B, because its bars
-  allow nothing open.
-- Revision B trades skew for insertion delay: its flops' clock arrivals span
-  0.735 ns at ss against 0.268 ns in the base, its port registers lie within
-  327 ps of their mean (the sign-off's limit with macros is 500 ps), it needs
-  1,353 hold buffers against 1,180, and its clock slew at typical is 147 ps
-  against the 150 ps limit. Balancing the whole tree again on the routed
-  extraction narrowed the spread but cost 0.38 ns of setup on loop 2's stage
-  5, so the routed stage trims only the SRAM clock pins and the leaves of port
-  registers (r40).
-- The trees tried for revision B other than the committed one, and the three
-  dropped ways of balancing, are not kept as flows; their figures are from
-  their logs and power runs (r40), as are the tree builder trials on the
-  base's placement (r38).
+- Revision B's global routing ends with 57 tracks on 55 gcell edges over the
+  adjusted capacity before detailed routing, all on edges with free tracks,
+  where the target is 0 and r40 had 16 (r51). The clustered flops and the
+  setup repair at placement made the placement denser around the clusters;
+  lowering the routing reserves on met1 to met3 did not bring the figure to 0
+  and cost 0.11 ns of flow setup. Detailed routing ends with no violation.
+- Revision B's skew is 0.989 ns at ss in the sign-off against 0.321 ns in the
+  base, since its tree is balanced by structure and sizing rather than by
+  padding. Its setup (+0.700 ns) and hold (+0.073 ns) are met, and it needs
+  816 hold buffers against the base's 1,180.
+- Revision B's leaves did not get fuller, as the plan intended: a `clkbuf_8`
+  holds the register pins to 0.21 ns at slow only up to about 70 fF, so the
+  tree splits clusters over 80 fF in its estimate, and the free-running upper
+  wire stayed at r40's (43.5 against 41.7 mm). The saving is in the leaves'
+  wire and their smaller buffers (r51).
+- The attempts for revision B other than the kept one, and the trials on the
+  way, are not kept as flows; their figures are from their logs, the flow's
+  clock power estimate and partial sign-off runs (r51). The layouts of r40
+  and r41 are superseded, as are the trees tried on them (r40).
+- The flow's global routes read the register pins' clock slew higher than
+  the routed extraction (60 pins over 150 ps at typical on revision B's
+  global routes, none routed), so the slew is judged on the routed figure.
 - Global routing ends with 16 tracks over the adjusted capacity (r19, r20),
   on gcell edges that all have free tracks, where the target is 0. The router
   ends its rounds once no edge is short of real tracks, and below about 20
