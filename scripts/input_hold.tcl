@@ -53,7 +53,7 @@ foreach file $others {
 # input delay groups of the constraints
 # the SDC is run once in a bare interpreter that records set_input_delay, so that each group comes with the minimum
 # delay and the clock that its hold check is given, and with the comment that heads its block. Files that it sources
-# from the project are followed, and the sign-off's own helper is not.
+# from the project are followed, and the sign-off's own SDC procedures are not.
 proc sdc_groups {file} {
     set child [interp create]
     interp eval $child {
