@@ -7,7 +7,7 @@ source constraints/abiu_pca_f100_common.sdc
 set_case_analysis 1 [get_ports test_mode]
 # as above, scan_en also holds the clock gates open
 set_case_analysis 1 [get_ports scan_en]
-# the resets are held released while the chains shift; test_mode would otherwise pass rst_core_n straight to s_axis_tready
+# the resets are held released while the chains shift, so that the bypassed synchronizers clear nothing
 set_case_analysis 1 [get_ports {rst_core_n rst_reg_n}]
 
 source /opt/signoff/sdc.tcl

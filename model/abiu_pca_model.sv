@@ -125,6 +125,7 @@ module abiu_pca_model #(
   logic        closed_missing [LANES];
   logic [31:0] closed_phase [LANES];
   logic        closed_first [LANES];
+  logic [31:0] closed_advance [LANES];
 
   // loops
   logic [31:0] phase [LANES];
@@ -137,8 +138,12 @@ module abiu_pca_model #(
   logic [15:0] update_index [LANES];
   logic [15:0] run_start [LANES];
   logic        missing [LANES];
-  logic [31:0] detector [LANES][4];
-  logic        detector_valid [LANES][4];
+  logic [31:0] detector [LANES][5];
+  logic        detector_valid [LANES][5];
+  logic [31:0] detector_in_phase [LANES][5];
+  logic [31:0] detector_phase [LANES][5];
+  logic [31:0] candidate [LANES];
+  logic        candidate_given [LANES];
 
   // input port registers
   logic        hop_valid_q;
@@ -183,9 +188,9 @@ module abiu_pca_model #(
   logic        ack_sync2;
   logic        aborted;
 
-  // detector value e(n) of a sample and a phase
-  function automatic logic [31:0] detect(logic [15:0] sample_i, logic [15:0] sample_q, logic [31:0] phase_now,
-                                         logic [31:0] word);
+  // derotated sample {yq, yi} of a sample and a phase
+  function automatic logic [63:0] derotate(logic [15:0] sample_i, logic [15:0] sample_q, logic [31:0] phase_now,
+                                           logic [31:0] word);
     int c;
     int s;
     int cosine;
@@ -194,7 +199,6 @@ module abiu_pca_model #(
     int xq;
     int yi;
     int yq;
-    longint d;
     c = int'($signed(word[31:16]));
     s = int'($signed(word[15:0]));
     case (phase_now[31:30])
@@ -207,6 +211,16 @@ module abiu_pca_model #(
     xq = int'($signed(sample_q));
     yi = xi * cosine + xq * sine;
     yq = xq * cosine - xi * sine;
+    return {32'(yq), 32'(yi)};
+  endfunction
+
+  // detector value e(n) of a derotated sample
+  function automatic logic [31:0] detect(logic [63:0] rotated);
+    int yi;
+    int yq;
+    longint d;
+    yi = int'($signed(rotated[31:0]));
+    yq = int'($signed(rotated[63:32]));
     if (yi >= 0)
       d = longint'(yq);
     else if (yq >= 0)
@@ -344,10 +358,14 @@ module abiu_pca_model #(
       update_index[c] <= 16'd0;
       run_start[c] <= 16'd0;
       missing[c] <= 1'b0;
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < 5; k++) begin
         detector[c][k] <= 32'd0;
         detector_valid[c][k] <= 1'b0;
+        detector_in_phase[c][k] <= 32'd0;
+        detector_phase[c][k] <= 32'd0;
       end
+      candidate[c] <= 32'd0;
+      candidate_given[c] <= 1'b0;
     end
     hop_valid_q <= 1'b0;
     hop_state_q <= 9'd0;
@@ -407,6 +425,7 @@ module abiu_pca_model #(
     logic [31:0] e_used;
     logic        valid_used;
     logic [31:0] word;
+    logic [63:0] rotated;
     logic [127:0] record;
     logic        offer;
     logic [127:0] queue [8];
@@ -458,6 +477,7 @@ module abiu_pca_model #(
         closed_missing[c] <= missing[c];
         closed_phase[c] <= open_phase[c];
         closed_first[c] <= open_first[c];
+        closed_advance[c] <= candidate_given[c] ? candidate[c] : offset[c][31:0];
       end
       pi_on <= 1'b0;
     end
@@ -496,7 +516,7 @@ module abiu_pca_model #(
       if (sequence_step == 1 && sequence_closes) begin
         for (int c = 0; c < CHANNELS; c++)
           if (closed_settled[c]) begin
-            sum = (closed_phase[c] & ~32'd1) + closed_offset[c][31:0];
+            sum = (closed_phase[c] & ~32'd1) + closed_advance[c];
             store_mem[c][closed_state] <= {sum[31:1], 1'b1};
           end
       end
@@ -568,6 +588,12 @@ module abiu_pca_model #(
           turn[c] <= 1'b1;
         phase[c] <= phase[c] + frequency[c] + u;
 
+        // store candidate O + r from the sample of the update before
+        candidate[c] <= offset[c][31:0] + abiu_pca_ref_pkg::store_residual(detector_valid[c][4], detector_in_phase[c][4],
+                                                                          detector[c][4], detector_phase[c][4], phase[c],
+                                                                          frequency[c]);
+        candidate_given[c] <= abiu_pca_ref_pkg::residual_given(detector_valid[c][4], detector_in_phase[c][4]);
+
         // settling
         if (valid_used && magnitude(e_used) <= settle_threshold) begin
           if (settle_run[c] == 6'd0)
@@ -601,14 +627,21 @@ module abiu_pca_model #(
 
       // detector value of the sample at the pins now and the phase of this cycle
       word = table_mem[c / 2][phase[c][29:22]];
-      if (s_axis_tvalid)
-        detector[c][0] <= detect(s_axis_tdata[32 * c +: 16], s_axis_tdata[32 * c + 16 +: 16], phase[c], word);
-      else
+      rotated = derotate(s_axis_tdata[32 * c +: 16], s_axis_tdata[32 * c + 16 +: 16], phase[c], word);
+      if (s_axis_tvalid) begin
+        detector[c][0] <= detect(rotated);
+        detector_in_phase[c][0] <= rotated[31:0];
+      end else begin
         detector[c][0] <= 32'd0;
+        detector_in_phase[c][0] <= 32'd0;
+      end
       detector_valid[c][0] <= s_axis_tvalid;
-      for (int k = 1; k < 4; k++) begin
+      detector_phase[c][0] <= phase[c];
+      for (int k = 1; k < 5; k++) begin
         detector[c][k] <= detector[c][k - 1];
         detector_valid[c][k] <= detector_valid[c][k - 1];
+        detector_in_phase[c][k] <= detector_in_phase[c][k - 1];
+        detector_phase[c][k] <= detector_phase[c][k - 1];
       end
     end
 
@@ -686,12 +719,16 @@ module abiu_pca_model #(
           end
         end
       end
+      // An access whose request level fell (a register-port reset) raises the acknowledge level at once and keeps it
+      // up to the end, so that the port starts no new transfer, and loads no holding register, before the core is idle.
       RESPONDER_GRANT: begin
         if (port_free(kind)) begin
           memory_access(kind);
           memory_wait <= 2;
           responder_state <= RESPONDER_DATA;
         end
+        if (!level_sync2)
+          ack_level <= 1'b1;
       end
       RESPONDER_DATA: begin
         if (memory_wait == 1) begin
@@ -701,6 +738,8 @@ module abiu_pca_model #(
         end else begin
           memory_wait <= memory_wait - 1;
         end
+        if (!level_sync2)
+          ack_level <= 1'b1;
       end
       default: begin
         if (!level_sync2) begin
@@ -845,8 +884,9 @@ module abiu_pca_model #(
     req_q <= 1'b0;
     port_state <= PORT_IDLE;
     req_level <= 1'b0;
-    ack_sync1 <= 1'b0;
-    ack_sync2 <= 1'b0;
+    // the acknowledge synchronizer is high in reset, so that a dropped access still under way holds off the next
+    ack_sync1 <= 1'b1;
+    ack_sync2 <= 1'b1;
     core_flag3 <= 1'b1;
     core_flag4 <= 1'b1;
     aborted <= 1'b0;

@@ -141,6 +141,36 @@ package abiu_pca_ref_pkg;
     return {sum[31:1], 1'b1};
   endfunction
 
+  // store residual gain of the five bits below the leading one of yi
+  function automatic logic [7:0] residual_gain(int mantissa);
+    return 8'(round_nearest(512.0 / (PI * (1.0 + (real'(mantissa) + 0.5) / 32.0))));
+  endfunction
+
+  // a sample gives a store residual when valid and 2^27 <= yi < 2^31
+  function automatic logic residual_given(logic valid, logic [31:0] in_phase);
+    return valid && !in_phase[31] && in_phase[30:27] != 4'd0;
+  endfunction
+
+  // phase left to the loop in a PI update, from the sample of the update before, x(k - 5)
+  function automatic logic [31:0] store_residual(logic valid, logic [31:0] in_phase, logic [31:0] detector,
+                                                 logic [31:0] phase_then, logic [31:0] phase_now, logic [31:0] frequency);
+    int lead;
+    int mantissa;
+    longint scaled;
+    longint correction;
+    if (!residual_given(valid, in_phase))
+      return 32'd0;
+    lead = in_phase[30] ? 30 : in_phase[29] ? 29 : in_phase[28] ? 28 : 27;
+    mantissa = int'((in_phase >> (lead - 5)) & 32'h1F);
+    scaled = longint'($signed(detector)) >>> 12;
+    if (scaled > 2047)
+      scaled = 2047;
+    if (scaled < -2048)
+      scaled = -2048;
+    correction = scaled * longint'(residual_gain(mantissa)) * (longint'(1) << (35 - lead));
+    return {phase_then[31:22], 22'h20_0000} + 32'(correction) + (frequency << 2) + frequency - phase_now;
+  endfunction
+
   // phase that a loop loads on the reload of a hop
   function automatic logic [31:0] prediction(logic [31:0] stored, logic [31:0] frequency, logic [31:0] t_hop);
     return (stored & ~32'd1) + frequency * (t_hop + 32'd16);

@@ -39,6 +39,7 @@ module abiu_pca #(
 );
 
   logic rst_core;
+  logic core_release;
   logic rst_reg;
 
   logic [127:0] sample_data;
@@ -91,6 +92,7 @@ module abiu_pca #(
   logic [CHANNELS-1:0] cap_settled;
   logic [CHANNELS-1:0] cap_missing;
   logic [16*CHANNELS-1:0] cap_settle_time;
+  logic [31*CHANNELS-1:0] advance;
 
   logic [CHANNELS-1:0] store_write_back;
   logic [8:0] store_old_state;
@@ -159,14 +161,16 @@ module abiu_pca #(
     .clk       (clk_core),
     .rst_n_in  (rst_core_n),
     .test_mode (test_mode),
-    .rst_n_out (rst_core)
+    .rst_n_out (rst_core),
+    .rst_n_synced (core_release)
   );
 
   reset_sync u_reg_reset_sync (
     .clk       (clk_reg),
     .rst_n_in  (rst_reg_n),
     .test_mode (test_mode),
-    .rst_n_out (rst_reg)
+    .rst_n_out (rst_reg),
+    .rst_n_synced ()
   );
 
   // port registers
@@ -185,14 +189,9 @@ module abiu_pca #(
     end
   end
 
-  // ready rises with the core's reset release, from a synchronizer of its own
-  // so that the output does not sit behind the buffer tree of the core reset
-  reset_sync u_ready_sync (
-    .clk       (clk_core),
-    .rst_n_in  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_n_out (s_axis_tready)
-  );
+  // ready is the core reset synchronizer's last stage, as it releases the port registers, but taken before the scan
+  // bypass, so that the output does not sit behind the reset's buffer tree
+  assign s_axis_tready = core_release;
 
   assign scan_out = 8'd0;
 
@@ -506,15 +505,18 @@ module abiu_pca #(
     .cap_turn         (cap_turn[0]),
     .cap_settled      (cap_settled[0]),
     .cap_missing      (cap_missing[0]),
-    .cap_settle_time  (cap_settle_time[16*0 +: 16])
+    .cap_settle_time  (cap_settle_time[16*0 +: 16]),
+    .advance          (advance[31*0 +: 31])
   );
 
   phase_store u_phase_store0 (
     .clk        (clk_core),
     .rst_n      (rst_core),
+    .scan_en    (scan_en),
     .write_back (store_write_back[0]),
     .old_state  (store_old_state),
-    .offset     (cap_error[32*0+31:32*0+1]),
+    .close      (tile_close[0]),
+    .advance    (advance[31*0 +: 31]),
     .read       (store_read),
     .new_state  (store_new_state),
     .add        (store_add),
@@ -551,15 +553,18 @@ module abiu_pca #(
     .cap_turn         (cap_turn[1]),
     .cap_settled      (cap_settled[1]),
     .cap_missing      (cap_missing[1]),
-    .cap_settle_time  (cap_settle_time[16*1 +: 16])
+    .cap_settle_time  (cap_settle_time[16*1 +: 16]),
+    .advance          (advance[31*1 +: 31])
   );
 
   phase_store u_phase_store1 (
     .clk        (clk_core),
     .rst_n      (rst_core),
+    .scan_en    (scan_en),
     .write_back (store_write_back[1]),
     .old_state  (store_old_state),
-    .offset     (cap_error[32*1+31:32*1+1]),
+    .close      (tile_close[0]),
+    .advance    (advance[31*1 +: 31]),
     .read       (store_read),
     .new_state  (store_new_state),
     .add        (store_add),
@@ -596,15 +601,18 @@ module abiu_pca #(
     .cap_turn         (cap_turn[2]),
     .cap_settled      (cap_settled[2]),
     .cap_missing      (cap_missing[2]),
-    .cap_settle_time  (cap_settle_time[16*2 +: 16])
+    .cap_settle_time  (cap_settle_time[16*2 +: 16]),
+    .advance          (advance[31*2 +: 31])
   );
 
   phase_store u_phase_store2 (
     .clk        (clk_core),
     .rst_n      (rst_core),
+    .scan_en    (scan_en),
     .write_back (store_write_back[2]),
     .old_state  (store_old_state),
-    .offset     (cap_error[32*2+31:32*2+1]),
+    .close      (tile_close[1]),
+    .advance    (advance[31*2 +: 31]),
     .read       (store_read),
     .new_state  (store_new_state),
     .add        (store_add),
@@ -643,15 +651,18 @@ module abiu_pca #(
       .cap_turn         (cap_turn[3]),
       .cap_settled      (cap_settled[3]),
       .cap_missing      (cap_missing[3]),
-      .cap_settle_time  (cap_settle_time[16*3 +: 16])
+      .cap_settle_time  (cap_settle_time[16*3 +: 16]),
+      .advance          (advance[31*3 +: 31])
     );
 
     phase_store u_phase_store3 (
       .clk        (clk_core),
       .rst_n      (rst_core),
+      .scan_en    (scan_en),
       .write_back (store_write_back[3]),
       .old_state  (store_old_state),
-      .offset     (cap_error[32*3+31:32*3+1]),
+      .close      (tile_close[1]),
+      .advance    (advance[31*3 +: 31]),
       .read       (store_read),
       .new_state  (store_new_state),
       .add        (store_add),

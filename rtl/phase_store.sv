@@ -1,10 +1,12 @@
 module phase_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
+  input  logic        close,
+  input  logic [31:1] advance,
   input  logic        write_back,
   input  logic [8:0]  old_state,
-  input  logic [31:1] offset,
   input  logic        read,
   input  logic [8:0]  new_state,
   input  logic        add,
@@ -28,9 +30,20 @@ module phase_store (
   logic [8:0] port_addr;
   logic [31:0] port_wdata;
 
-  // stored phase plus the dwell's offset, with the visited flag set
-  // bit 0 of the sum is the offset's own and is replaced by the flag
-  assign updated = opened[31:1] + offset;
+  // stored phase plus the dwell's offset and store residual, formed at the close so that the write-back a cycle later
+  // drives the macro from a register; bit 0 of the sum is the advance's own and is replaced by the flag
+  logic close_clock;
+
+  clock_gate u_close_gate (
+    .clk(clk),
+    .enable(close),
+    .scan_en(scan_en),
+    .gclk(close_clock)
+  );
+
+  always_ff @(posedge close_clock) begin
+    updated <= opened[31:1] + advance;
+  end
 
   // port 0: write-back and read of the hop sequence, otherwise clear or register port
   assign port_en = write_back || read || ext_en;

@@ -111,13 +111,14 @@ module reg_file
   );
 
   // core copies of the holding registers, with the address windows decoded on the way in
-  // they follow the holding registers while the synchronized request is low, so the last copy is taken at the
-  // edge at which it rises, at least a core period after the holding registers were loaded; the access is
+  // they follow the holding registers while the synchronized request is low and no access is under way, so the
+  // last copy is taken at the edge at which it rises, at least a core period after the holding registers were
+  // loaded, and an access whose request fell (a clk_reg reset) keeps its own copies to the end; the access is
   // decoded from the copies alone, and a run start reaches the statistics clear in a few gates
   assign hold_channel = hold_addr[5:3] - 3'd2;
 
   always_ff @(posedge clk) begin
-    if (!request_seen) begin
+    if (!request_seen && (state == IDLE || state == RELEASE)) begin
       access_write <= hold_write;
       access_addr <= hold_addr;
       access_wdata <= hold_wdata;
@@ -148,6 +149,8 @@ module reg_file
   // responder
   // a memory access takes port 0 in the cycle of its grant; its data is registered beside the memory a cycle
   // later and taken here with the acknowledge two cycles later
+  // an access that sees the request level low before it ends raises the acknowledge level at once and keeps it
+  // up until the responder is idle again, so that the clk_reg side starts nothing new while the access runs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= RELEASE;
@@ -177,11 +180,16 @@ module reg_file
           if (mem_grant) begin
             state <= DATA;
           end
+          if (!request_seen) begin
+            ack_level <= 1'b1;
+          end
         end
 
         DATA: begin
           if (data_taken) begin
             state <= RELEASE;
+          end
+          if (data_taken || !request_seen) begin
             ack_level <= 1'b1;
           end
           data_taken <= !data_taken;

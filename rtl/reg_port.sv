@@ -55,7 +55,8 @@ module reg_port
     .clk       (clk),
     .rst_n_in  (rst_core_n),
     .test_mode (test_mode),
-    .rst_n_out (core_up)
+    .rst_n_out (core_up),
+    .rst_n_synced ()
   );
 
   // two more stages, so that state, acknowledge and abort all see the same value
@@ -69,8 +70,10 @@ module reg_port
 
   assign core_down = core_down_stages[1];
 
-  // core acknowledge
-  sync_2ff u_ack_sync (
+  // core acknowledge, held high in reset
+  // the core keeps its level high while it finishes an access whose request a reset dropped, so no transfer
+  // starts after a reset before the core is idle, however long that access waits
+  sync_2ff #(.RESET_VALUE(1'b1)) u_ack_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (acknowledge),

@@ -2,7 +2,8 @@ module reset_sync (
     input  logic clk,
     input  logic rst_n_in,
     input  logic test_mode,
-    output logic rst_n_out
+    output logic rst_n_out,
+    output logic rst_n_synced
 );
 
     logic first;
@@ -20,5 +21,6 @@ module reset_sync (
 
     // scan bypasses the synchronizer so that the reset is controlled from its pin
     assign rst_n_out = test_mode ? rst_n_in : second;
+    assign rst_n_synced = second;
 
 endmodule

@@ -21,7 +21,8 @@ module track_loop (
     output logic        cap_turn,
     output logic        cap_settled,
     output logic        cap_missing,
-    output logic [15:0] cap_settle_time
+    output logic [15:0] cap_settle_time,
+    output logic [31:1] advance
 );
 
     // 3:2 compressor on whole words, carry vector already shifted
@@ -440,5 +441,137 @@ module track_loop (
             cap_settle_time <= settled ? run_start : 16'hFFFF;
         end
     end
+
+    // store residual
+    // in each PI update the loop forms O + r from the sample of five cycles before: the phase of that sample at the
+    // midpoint of its table bin plus the detected angle, projected five cycles on, less ph(k); the close keeps the
+    // last update's sum. Its registers move only with the filter, and stage 4 gives it one register of yi, since
+    // the top bits of yi are the latest of the detector.
+    logic [9:0] angle_history [5];
+
+    always_ff @(posedge filter_clock) begin
+        angle_history[0] <= phase[31:22];
+        for (int i = 1; i < 5; i++) begin
+            angle_history[i] <= angle_history[i-1];
+        end
+    end
+
+    // O + 5F - ph, kept by its own recurrence: O and ph move by the same update, so it only loses F each cycle
+    logic [31:0] unwound;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            unwound <= '0;
+        end else if (reload) begin
+            unwound <= {freq_word[29:0], 2'd0} + freq_word - prediction;
+        end else begin
+            unwound <= unwound - frequency;
+        end
+    end
+
+    // amplitude of the sample, from the leading one of yi and a five-bit mantissa
+    // the ratio is registered already shifted by 30 - s, so the product needs no shifter
+    logic [10:0] in_phase_top;
+
+    always_ff @(posedge filter_clock) begin
+        in_phase_top <= {product_valid, inphase[31:22]};
+    end
+
+    logic        amplitude_applicable_next;
+    logic [4:0]  amplitude_mantissa;
+    logic [7:0]  amplitude_ratio;
+    logic [10:0] amplitude_scale_next;
+
+    assign amplitude_applicable_next = in_phase_top[10] && !in_phase_top[9] && in_phase_top[8:5] != 4'd0;
+
+    always_comb begin
+        if (in_phase_top[8]) begin
+            amplitude_mantissa = in_phase_top[7:3];
+        end else if (in_phase_top[7]) begin
+            amplitude_mantissa = in_phase_top[6:2];
+        end else if (in_phase_top[6]) begin
+            amplitude_mantissa = in_phase_top[5:1];
+        end else begin
+            amplitude_mantissa = in_phase_top[4:0];
+        end
+    end
+
+    // 512 / (pi * (1 + (m + 0.5) / 32)), rounded
+    always_comb begin
+        case (amplitude_mantissa)
+            5'd0: amplitude_ratio = 8'd160;
+            5'd1: amplitude_ratio = 8'd156;
+            5'd2: amplitude_ratio = 8'd151;
+            5'd3: amplitude_ratio = 8'd147;
+            5'd4: amplitude_ratio = 8'd143;
+            5'd5: amplitude_ratio = 8'd139;
+            5'd6: amplitude_ratio = 8'd135;
+            5'd7: amplitude_ratio = 8'd132;
+            5'd8: amplitude_ratio = 8'd129;
+            5'd9: amplitude_ratio = 8'd126;
+            5'd10: amplitude_ratio = 8'd123;
+            5'd11: amplitude_ratio = 8'd120;
+            5'd12: amplitude_ratio = 8'd117;
+            5'd13: amplitude_ratio = 8'd115;
+            5'd14: amplitude_ratio = 8'd112;
+            5'd15: amplitude_ratio = 8'd110;
+            5'd16: amplitude_ratio = 8'd108;
+            5'd17: amplitude_ratio = 8'd105;
+            5'd18: amplitude_ratio = 8'd103;
+            5'd19: amplitude_ratio = 8'd101;
+            5'd20: amplitude_ratio = 8'd99;
+            5'd21: amplitude_ratio = 8'd97;
+            5'd22: amplitude_ratio = 8'd96;
+            5'd23: amplitude_ratio = 8'd94;
+            5'd24: amplitude_ratio = 8'd92;
+            5'd25: amplitude_ratio = 8'd91;
+            5'd26: amplitude_ratio = 8'd89;
+            5'd27: amplitude_ratio = 8'd88;
+            5'd28: amplitude_ratio = 8'd86;
+            5'd29: amplitude_ratio = 8'd85;
+            5'd30: amplitude_ratio = 8'd83;
+            5'd31: amplitude_ratio = 8'd82;
+        endcase
+    end
+
+    always_comb begin
+        if (in_phase_top[8]) begin
+            amplitude_scale_next = {3'd0, amplitude_ratio};
+        end else if (in_phase_top[7]) begin
+            amplitude_scale_next = {2'd0, amplitude_ratio, 1'd0};
+        end else if (in_phase_top[6]) begin
+            amplitude_scale_next = {1'd0, amplitude_ratio, 2'd0};
+        end else begin
+            amplitude_scale_next = {amplitude_ratio, 3'd0};
+        end
+    end
+
+    // E beside the amplitude terms of the same sample
+    logic        amplitude_applicable;
+    logic [10:0] amplitude_scale;
+    logic [11:0] error_clamped;
+
+    always_ff @(posedge filter_clock) begin
+        amplitude_applicable <= amplitude_applicable_next;
+        amplitude_scale <= amplitude_scale_next;
+        error_clamped <= (error[31:23] == {9{error[31]}}) ? error[23:12] : {error[31], {11{~error[31]}}};
+    end
+
+    // c = E * R * 2^(35 - s), added to the unwound offset and the bin's midpoint
+    logic signed [22:0] residual_product;
+    logic        [31:0] residual_next;
+    logic        [31:0] residual;
+    logic               residual_applicable;
+
+    assign residual_product = signed'(error_clamped) * signed'({1'b0, amplitude_scale});
+    assign residual_next = unwound + {angle_history[4], 1'b1, 21'd0} + {{4{residual_product[22]}}, residual_product, 5'd0};
+
+    always_ff @(posedge filter_clock) begin
+        residual <= residual_next;
+        residual_applicable <= amplitude_applicable;
+    end
+
+    // at the close: the last update's O + r, or O itself where its sample gave no residual
+    assign advance = residual_applicable ? residual[31:1] : offset[31:1];
 
 endmodule

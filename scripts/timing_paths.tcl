@@ -98,7 +98,7 @@ lappend rules {*}{
     {loop strobes}                    */* {tile_*/D}
     {memory read data}                */* {freq_read_data/D table?_read_data/D}
     {port register}                   */* {sample_data/D sample_valid/D hop_event/D hop_event_state/D}
-    {reset synchronizer}              */* {u_core_reset_sync.*/D u_ready_sync.*/D u_reg_reset_sync.*/D}
+    {reset synchronizer}              */* {u_core_reset_sync.*/D u_reg_reset_sync.*/D}
 }
 set missing_class [expr {[info exists ::env(TIMING_DROP_CLASS)] ? $::env(TIMING_DROP_CLASS) : ""}]
 

@@ -23,7 +23,7 @@
    logic [63:0] sample_count;
    logic [63:0] core_cycle;
  
-@@ -251,7 +259,7 @@
+@@ -263,7 +271,7 @@
        16'h0000: return 32'h5CA0_0000 + 32'(CHANNELS);
        16'h0001: return {30'd0, clearing, running};
        16'h0002: return {28'd0, dwell_open, clearing, stop_pending || stop_closing, running};
@@ -32,7 +32,7 @@
        16'h0004: return settle_threshold;
        16'h0005: return {26'd0, settle_count};
        16'h0006: return slip_threshold;
-@@ -305,6 +313,7 @@
+@@ -317,6 +325,7 @@
      ki_shift <= 5'd12;
      kp_shift_used <= 5'd2;
      ki_shift_used <= 5'd12;
@@ -40,7 +40,7 @@
      settle_threshold <= 32'h0040_0000;
      settle_count <= 6'd8;
      slip_threshold <= 32'h1000_0000;
-@@ -315,6 +324,8 @@
+@@ -327,6 +336,8 @@
      clear_address <= 9'd0;
      dwell_open <= 1'b0;
      pi_on <= 1'b0;
@@ -49,7 +49,7 @@
      spacing <= 64;
      sample_count <= 64'd0;
      core_cycle <= 64'd0;
-@@ -540,8 +551,11 @@
+@@ -557,8 +568,11 @@
            end
          end
        end
@@ -62,7 +62,7 @@
        if (sequence_step == 63 && stop_closing) begin
          running <= 1'b0;
          stop_closing <= 1'b0;
-@@ -559,6 +573,8 @@
+@@ -576,6 +590,8 @@
        // the terms are shifted one cycle ahead of the update, with the gains of that cycle; the threshold is the update cycle's
        if (pi_update) begin
          p = 32'($signed(e_used) >>> kp_shift_used);
@@ -71,7 +71,7 @@
          i = 32'($signed(e_used) >>> ki_shift_used);
          u = integrator[c] + i + p;
          integrator[c] <= integrator[c] + i;
-@@ -612,6 +628,13 @@
+@@ -636,6 +652,13 @@
        end
      end
  
@@ -85,7 +85,7 @@
      // result FIFO
      queue = fifo_record;
      queue_count = fifo_count;
-@@ -799,6 +822,7 @@
+@@ -829,6 +852,7 @@
        16'h0003: begin
          kp_shift <= data[4:0];
          ki_shift <= data[12:8];

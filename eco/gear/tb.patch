@@ -56,7 +56,7 @@
    // core cycle count, advanced at every rising edge of clk_core
    int unsigned cycle;
    logic [31:0] slip_threshold;
-@@ -354,7 +396,7 @@
+@@ -356,7 +398,7 @@
      logic missing;
      int settled;
      int accuracy;
@@ -64,8 +64,8 @@
 +    logic turn;
      int settle_rule;
      bit dropped;
-   } expect_t;
-@@ -371,7 +413,7 @@
+     bit steady;
+@@ -374,7 +416,7 @@
    logic [31:0] dwell_phase [CHANNELS];
    int dwell_settled;
    int dwell_accuracy;
@@ -74,19 +74,20 @@
    int dwell_settle_rule;
    bit first_hop_done;
    int unsigned last_hop_cycle;
-@@ -478,9 +520,9 @@
+@@ -488,9 +530,10 @@
    // a hop event at the pins in cycle p; an accepted hop starts the tone of its state.
    // The first dwell of a run gets its phase once the run's time origin is known from the
    // first record, before its first PI update; failing that it is not judged. The error is judged
--  // never (accuracy 0), when settled (1), always (2) or only measured (3).
-+  // never (accuracy 0), when settled (1), always (2), only measured (3) or against the loop equations (4).
+-  // never (accuracy 0), when settled (1), always (2), only measured (3) or when settled and not a first visit (5).
++  // never (accuracy 0), when settled (1), always (2), only measured (3), against the loop equations (4) or when
++  // settled and not a first visit (5).
    task automatic hop_at(int unsigned p, int state, int code [CHANNELS], int settled = 1, int accuracy = 1,
 -                        bit turn = 1'b0, bit while_running = 1'b0);
 +                        logic turn = 1'b0, bit while_running = 1'b0);
      bit accepted;
      @(negedge clk_core);
      while (cycle + 1 < p)
-@@ -586,11 +628,40 @@
+@@ -610,11 +653,40 @@
    real deviation_squares;
    logic [31:0] deviation_worst;
  
@@ -127,7 +128,7 @@
      bit first_expected;
      while (expect_head < expect_next && expected.exists(expect_head) && expected[expect_head].dropped) begin
        store_known[expected[expect_head].channel][expected[expect_head].state] = 1'b0;
-@@ -642,9 +713,9 @@
+@@ -666,9 +738,9 @@
        check(!r.slip, $sformatf("%s: slip on a first visit or an unsettled dwell", where));
      else if (magnitude(r.error) > slip_threshold)
        check(r.slip, $sformatf("%s: error %0.5f turn over the slip threshold without slip", where, turns(r.error)));
@@ -139,10 +140,10 @@
        check(!r.slip, $sformatf("%s: slip with error %0.5f turn", where, turns(r.error)));
  
      if (store_known[e.channel][e.state]) begin
-@@ -656,6 +727,15 @@
-       if (e.accuracy == 2 || (e.accuracy == 1 && r.settled))
-         check(real'(magnitude(difference)) <= accuracy_fraction * real'(magnitude(truth)) + 2097152.0,
+@@ -684,6 +756,15 @@
+         check(real'(magnitude(difference)) <= accuracy_fraction * real'(magnitude(truth)) + ACCURACY_FLOOR * 4294967296.0,
                $sformatf("%s: error %0.5f turn, true return error %0.5f turn", where, turns(r.error), turns(truth)));
+       end
 +      // a loop that rings leaves the error that its equations give, within a quarter and 2^-9 turn
 +      if (e.accuracy == 4) begin
 +        predicted = -turns(truth) * linear_residual(linear_gains, tone_amplitude[e.channel], int'(r.length) - RESUME_DELAY);
@@ -155,7 +156,7 @@
        if (e.accuracy != 0 && r.settled) begin
          deviation_count++;
          deviation_squares += turns(difference) * turns(difference);
-@@ -738,6 +818,18 @@
+@@ -770,6 +851,18 @@
      end
    end
  
@@ -174,7 +175,7 @@
    // register port
    int unsigned transfer_id;
    int unsigned acks_of_transfer;
-@@ -1110,6 +1202,9 @@
+@@ -1159,6 +1252,9 @@
      seen_slip_turn = 0;
      seen_unsettled_missing = 0;
      accuracy_fraction = 0.02;
@@ -184,7 +185,7 @@
      deviation_count = 0;
      deviation_squares = 0.0;
      deviation_worst = 32'd0;
-@@ -1231,6 +1326,12 @@
+@@ -1284,6 +1380,12 @@
        "memories": run_memories();
        "pass_through": run_pass_through();
        "acquisition": run_acquisition();
@@ -199,7 +200,7 @@
            run_reset_sweep(sweep);
 --- a/tb/abiu_pca_tb_tests.svh
 +++ b/tb/abiu_pca_tb_tests.svh
-@@ -285,6 +285,53 @@
+@@ -332,6 +332,53 @@
            "the settling run produced too few slips or unsettled missing-sample dwells to judge");
    endtask
  
@@ -253,7 +254,7 @@
    // memories while stopped, while clearing and while running
    task automatic run_memories();
      int code [CHANNELS];
-@@ -338,9 +385,10 @@
+@@ -385,9 +432,10 @@
      end
      reg_write_word(ADDR_SETTLE_COUNT, SETTLE_COUNT_RESET);
  
@@ -266,7 +267,7 @@
      reg_write_word(ADDR_SLIP_THRESHOLD, 32'h0800_0000);
      expect_read(ADDR_SLIP_THRESHOLD, 32'h0800_0000, "SLIP_THRESHOLD");
      reg_write_word(ADDR_SETTLE_THRESHOLD, 32'h0030_0000);
-@@ -949,3 +997,57 @@
+@@ -1160,3 +1208,57 @@
      end
      reg_write_word(ADDR_GAINS, GAINS_RESET);
    endtask

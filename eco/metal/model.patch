@@ -8,7 +8,7 @@
    int          spacing;
    logic [63:0] sample_count;
    logic [63:0] core_cycle;
-@@ -250,7 +251,7 @@
+@@ -262,7 +263,7 @@
      case (address)
        16'h0000: return 32'h5CA0_0000 + 32'(CHANNELS);
        16'h0001: return {30'd0, clearing, running};
@@ -17,7 +17,7 @@
        16'h0003: return {19'd0, ki_shift, 3'd0, kp_shift};
        16'h0004: return settle_threshold;
        16'h0005: return {26'd0, settle_count};
-@@ -368,16 +369,22 @@
+@@ -382,16 +383,22 @@
    // core clock domain
    always @(posedge clk_core or negedge rst_core_n) begin
      if (!rst_core_n) begin
@@ -42,7 +42,7 @@
      end
    end
  
-@@ -521,8 +528,10 @@
+@@ -538,8 +545,10 @@
                stat_sumsq[c] <= stat_sumsq[c] + 64'(longint'($signed(error_high)) * longint'($signed(error_high)));
                if (magnitude(error) > stat_worst[c])
                  stat_worst[c] <= magnitude(error);
@@ -54,7 +54,7 @@
              end
              if (closed_first[c])
                stat_first_visits[c] <= stat_first_visits[c] + 32'd1;
-@@ -634,8 +643,9 @@
+@@ -658,8 +667,9 @@
      if (queue_count > 0)
        res_data <= queue[0];
  
@@ -65,7 +65,7 @@
        for (int c = 0; c < CHANNELS; c++)
          store_mem[c][clear_address] <= 32'd0;
        if (clear_address < 9'd256)
-@@ -774,6 +784,7 @@
+@@ -804,6 +814,7 @@
            running <= 1'b1;
            stop_pending <= 1'b0;
            stop_closing <= 1'b0;

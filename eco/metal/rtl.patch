@@ -23,7 +23,7 @@
    logic [31:0] freq_read_data;
    logic [31:0] table0_read_data;
    logic [31:0] table1_read_data;
-+  logic spare_hop_3_dfxtp_1_0;
++  logic slip_seen_flag;
  
    // reset synchronizers
    reset_sync u_core_reset_sync (
@@ -32,13 +32,13 @@
    );
  
 +  // slip seen: set by a record that counts a slip, cleared in a cycle of reset, of a run start or of CLEAR running,
-+  // the clear winning; a metal-only change builds it from a spare flop without reset or scan, cleared by the
-+  // synchronized reset, and the register takes the spare's instance name so that the layout's flop pairs with it
++  // the clear winning; the flop has no reset of its own and is cleared through its data input by the synchronized
++  // reset, as the metal-only change built it, so clk_core must run during the core reset
 +  always_ff @(posedge clk_core) begin
 +    if (!rst_core || run_start || clearing) begin
-+      spare_hop_3_dfxtp_1_0 <= 1'b0;
++      slip_seen_flag <= 1'b0;
 +    end else if (record_valid && record[45]) begin
-+      spare_hop_3_dfxtp_1_0 <= 1'b1;
++      slip_seen_flag <= 1'b1;
 +    end
 +  end
 +
@@ -49,7 +49,7 @@
      .hop_ignored      (hop_ignored),
      .sample_missing   (sample_missing),
      .record_dropped   (record_dropped),
-+    .slip_seen        (spare_hop_3_dfxtp_1_0),
++    .slip_seen        (slip_seen_flag),
      .kp_shift         (kp_shift),
      .ki_shift         (ki_shift),
      .settle_threshold (settle_threshold),

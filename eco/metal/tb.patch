@@ -1,6 +1,6 @@
 --- a/tb/abiu_pca_tb.sv
 +++ b/tb/abiu_pca_tb.sv
-@@ -1238,6 +1238,7 @@
+@@ -1291,6 +1291,7 @@
            run_resets();
        end
        "full_scale": run_full_scale();
@@ -10,7 +10,7 @@
  
 --- a/tb/abiu_pca_tb_tests.svh
 +++ b/tb/abiu_pca_tb_tests.svh
-@@ -1019,3 +1019,215 @@
+@@ -1160,3 +1160,215 @@
      end
      reg_write_word(ADDR_GAINS, GAINS_RESET);
    endtask
