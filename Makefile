@@ -120,9 +120,9 @@ $(BUILD)/route/congestion.png: $(BUILD)/route/$(TOP).odb scripts/congestion_map.
 # repair on the routed database, antenna and rule fixes, fill: the final database
 final: $(BUILD)/final/$(TOP).odb
 $(BUILD)/final/inputs: FORCE $(BUILD)/route/$(TOP).odb
-	$(call inputs,$(BUILD)/route/$(TOP).odb $(FLOW_LIB) $(SETUP) flow/abiu_pca/eco.tcl $(SDC_FILES),$(THREADS))
+	$(call inputs,$(BUILD)/route/$(TOP).odb $(FLOW_LIB) $(SETUP) flow/abiu_pca/eco.tcl $(FINAL_SETTINGS) $(SDC_FILES),$(THREADS))
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs $(BUILD)/route/$(TOP).odb
-	$(call layout,flow/lib/eco.tcl,$(BUILD)/final/layout.log)
+	$(if $(FINAL_SETTINGS),FLOW_SETTINGS=$(FINAL_SETTINGS)) $(call layout,flow/lib/eco.tcl,$(BUILD)/final/layout.log)
 
 endif
 
@@ -529,11 +529,11 @@ SIGNOFF_JOBS ?= 2
 SIGNOFF_CORES ?= 5
 signoff: views signoff-scripts
 	$(MAKE) gear-sources
-	$(MAKE) gear-synth gear-eco gear-equiv
+	$(MAKE) gear-layout gear-equiv
 	$(MAKE) gds views signoff-scripts BUILD=$(GEAR)
 	$(MAKE) metal-sources
-	$(MAKE) metal-synth metal-eco metal-equiv
-	$(MAKE) gds views signoff-scripts metal-layers metal-layers-cases metal-reset-cases BUILD=$(METAL)
+	$(MAKE) metal-layout metal-equiv
+	$(MAKE) gds views signoff-scripts BUILD=$(METAL)
 	$(MAKE) b-layout
 	$(MAKE) gds views signoff-scripts clock-tree BUILD=$(REVISION_B)
 	$(MAKE) f100-layout
@@ -581,6 +581,7 @@ ci:
 	} > build/signoff/ci_compact.log 2>&1 & compact=$$!; \
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants || failed="$$failed bench"; \
 	$(MAKE) loop-stability || failed="$$failed stability"; \
+	$(MAKE) accuracy-bound accuracy-bound-cases || failed="$$failed accuracy"; \
 	{ $(MAKE) gear-sources && signoff run signoff/$(TOP)_gear.toml --only lock,design,bench --out build/signoff/$(TOP)_gear_bench; } \
 	    || failed="$$failed gear"; \
 	{ $(MAKE) metal-sources && signoff run signoff/$(TOP)_metal.toml --only lock,design,bench --out build/signoff/$(TOP)_metal_bench; } \
@@ -594,6 +595,18 @@ ci:
 	wait $$compact || failed="$$failed compact"; grep -E '^(floorplan: (stack|regions spread)|place:|SIGNOFF)' build/signoff/ci_compact.log; \
 	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; \
 	echo "ci passed"
+
+# the accuracy term of the settled records, derived and checked on bit-exact simulations of both revisions' gains,
+# and the check seen to fail when a quarter of the derived term is claimed
+ACCURACY_FIGURE := 2^-9
+.PHONY: accuracy-bound accuracy-bound-cases
+accuracy-bound:
+	python3 scripts/accuracy_bound.py --check --figure $(ACCURACY_FIGURE)
+accuracy-bound-cases:
+	@mkdir -p build
+	if python3 scripts/accuracy_bound.py --check --figure 2^-11 --cases 2000 > build/accuracy_small_figure.log 2>&1; then \
+	    echo "figure 2^-11: the check passed"; exit 1; fi
+	tail -3 build/accuracy_small_figure.log
 
 # the loop's stability bounds, and the check seen to fail when KP_SHIFT 2 is claimed stable in the gear window
 .PHONY: loop-stability

@@ -60,12 +60,12 @@ reason = "the SRAM Liberty limits address and mask slew to 0.04 ns, which no cel
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.request", "u_reg_file.ack_level"]
-reason = "the register port's four-phase request and acknowledge levels, each into a two-stage synchronizer of the other clock"
+reason = "the register port's four-phase request and acknowledge levels, each into a two-stage synchronizer of the other clock; the acknowledge synchronizer resets to 1, and the core holds its level high while it finishes an access whose request fell"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.hold_addr", "u_reg_port.hold_write", "u_reg_port.hold_wdata"]
-reason = "held from before the request level rises until the acknowledge is seen; the core loads its copies under the synchronized request"
+reason = "held from before the request level rises until the acknowledge is seen, and loaded only with the synchronized acknowledge low, which after a register-port reset means the core has finished any access it took; the core loads its copies only while idle with the synchronized request low, so a taken access keeps them to its end"
 
 [[crossing]]
 scheme = "qualified"
@@ -77,7 +77,7 @@ reason = "held from the acknowledge until the request level falls; reg_rdata loa
 scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
-reason = "the core reset enters only the core's reset synchronizer, the ready synchronizer and the core-in-reset flag's release chain on clk_reg"
+reason = "the core reset enters only the core's reset synchronizer, whose last stage also drives s_axis_tready so that ready rises at the edge at which the port registers leave reset, and the core-in-reset flag's release chain on clk_reg"
 
 [[crossing]]
 scheme = "reset"

@@ -7,39 +7,11 @@ synth = "build/gear/synth/abiu_pca.v"
 def = "build/gear/final/abiu_pca.def"
 gds = "build/gear/final/abiu_pca.gds"
 
-# the change order freezes the clock tree, macros and pins of the routed base; at most 300 existing instances move
+# the gear revision is laid out from its patched sources by the base's flow: a drop-in for the base, with the same
+# ports, pin places, pin order and outline
 [frozen]
 start = "build/flow/final/abiu_pca.def"
-keep = ["clock_tree", "pins", "pin_order", "outline", "ports", "placement"]
-except = [
-    "_48919_",
-    "_49064_",
-    "rebuffer15271",
-    "rebuffer15638",
-    "hold29646",
-    "hold29676",
-    "hold29686",
-    "hold29961",
-    "u_reg_file.gear_length\\[0\\]$_DFFE_PP0P_",
-    "u_reg_file.gear_length\\[1\\]$_DFFE_PP0P_",
-    "u_reg_file.gear_length\\[2\\]$_DFFE_PP0P_",
-    "u_reg_file.gear_length\\[3\\]$_DFFE_PP0P_",
-    "u_reg_file.gear_length\\[4\\]$_DFFE_PP0P_",
-    "gear_count\\[0\\]$_DFFE_PP0P_",
-    "gear_count\\[1\\]$_DFFE_PP0P_",
-    "gear_count\\[2\\]$_DFFE_PP0P_",
-    "gear_count\\[3\\]$_DFFE_PP0P_",
-    "gear_count\\[4\\]$_DFFE_PP0P_",
-    "u_loop0.gear_window$_DFF_PP0_",
-    "u_loop1.gear_window$_DFF_PP0_",
-    "u_loop2.gear_window$_DFF_PP0_",
-    "channel3.u_loop3.gear_window$_DFF_PP0_",
-]
-reason = "the ECO sweeps the gates that its patch leaves without loads and the hold buffers of rerouted nets; the fourteen new flops (GEAR_LENGTH, the gear counter and each loop's window flag) join existing clock leaves"
-
-[[goal]]
-figure = "cells_moved"
-max = 300
+keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
@@ -95,12 +67,12 @@ reason = "the SRAM Liberty limits address and mask slew to 0.04 ns, which no cel
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.request", "u_reg_file.ack_level"]
-reason = "the register port's four-phase request and acknowledge levels, each into a two-stage synchronizer of the other clock"
+reason = "the register port's four-phase request and acknowledge levels, each into a two-stage synchronizer of the other clock; the acknowledge synchronizer resets to 1, and the core holds its level high while it finishes an access whose request fell"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.hold_addr", "u_reg_port.hold_write", "u_reg_port.hold_wdata"]
-reason = "held from before the request level rises until the acknowledge is seen; the core loads its copies under the synchronized request"
+reason = "held from before the request level rises until the acknowledge is seen, and loaded only with the synchronized acknowledge low, which after a register-port reset means the core has finished any access it took; the core loads its copies only while idle with the synchronized request low, so a taken access keeps them to its end"
 
 [[crossing]]
 scheme = "qualified"
@@ -112,7 +84,7 @@ reason = "held from the acknowledge until the request level falls; reg_rdata loa
 scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
-reason = "the core reset enters only the core's reset synchronizer, the ready synchronizer and the core-in-reset flag's release chain on clk_reg"
+reason = "the core reset enters only the core's reset synchronizer, whose last stage also drives s_axis_tready so that ready rises at the edge at which the port registers leave reset, and the core-in-reset flag's release chain on clk_reg"
 
 [[crossing]]
 scheme = "reset"
