@@ -75,6 +75,38 @@ Runs named ``test=...`` are runs of the top-level testbench.
        steps, each record against the model and the error within the stated
        accuracy; ``test=hop_rules,part=settling``: unsettled dwells leave the
        store unchanged.
+   * - A settled dwell writes ``P(s) + O`` into the store, and the loop
+       leaves about 1% of a phase step uncorrected after the 43 updates of a
+       minimum dwell, up to ``SETTLE_THRESHOLD`` / (0.785 *A* 2\ :sup:`32`)
+       turn at amplitude *A*. After a first visit from a cleared store the
+       step is the state's arbitrary starting phase, so its residual stays in
+       the store and the next visit records it as return error: with coherent
+       tones at half scale and a true return error of 0, 43 of 63 settled
+       returns recorded more than 2\ :sup:`-11` turn, up to 0.00179 turn.
+     - serious
+     - In each PI update the loop forms the offset plus a store residual
+       from the detector value and in-phase product of an earlier sample and
+       the table angle that derotated it (Interface, Store residual), and a
+       settled close writes ``P(s)`` plus the last update's value, the
+       source's phase as measured at the end of the dwell.
+     - ``test=workload``: coherent half-scale returns to 39 states of a
+       cleared store, each state visited twice two dwells apart, every
+       settled return against the source's true return error and every store
+       within 2\ :sup:`-12` turn of the source's phase; every run judges its
+       settled records against the source. ``make accuracy-bound`` for the
+       bound of the Specification.
+   * - ``s_axis_tready`` comes from a second synchronizer of ``rst_core_n``.
+       Each first stage resolves a release near a ``clk_core`` edge on its
+       own, so ready can rise a cycle before or after the sample, hop and
+       capture port registers leave reset, and a beat is then handed over
+       while the port register is still in reset, or taken in a cycle in
+       which ready is low.
+     - serious
+     - ``s_axis_tready`` is driven by the last stage of the core's reset
+       synchronizer, whose output also releases the port registers.
+     - The sign-off's crossing check, which finds ``rst_core_n`` entering one
+       synchronizer on ``clk_core``. Zero-delay simulation cannot show the
+       fault.
    * - Fixed band heights do not fit every core that the sizing rule allows:
        at three channels the core is 1,778 um tall and the stack of fixed
        bands overflows by 55 um.
@@ -163,9 +195,13 @@ Runs named ``test=...`` are runs of the top-level testbench.
      - serious
      - The holding registers on both sides have no reset. The ``clk_reg``
        side loads its holding registers only while idle with the core's
-       acknowledge low, and its minimum reset length outlasts the core's
-       longest execution. The read-data holding register of the core has no
-       reset either.
+       acknowledge low. The core loads its copies of the request only while
+       its responder is idle, so an access keeps them until it ends. An
+       access whose request level falls before it ends holds the core's
+       acknowledge level high until it has ended, and the ``clk_reg`` side,
+       whose acknowledge synchronizer resets to 1, starts no new transfer
+       before it sees that level low. The read-data holding register of the
+       core has no reset either.
      - ``test=resets``: ``rst_reg_n`` in each cycle of a write; the write is
        performed as requested or not at all, checked by reading back every
        register.
@@ -174,11 +210,13 @@ Runs named ``test=...`` are runs of the top-level testbench.
        waits for the hop sequence, raises its acknowledge, and the new
        transfer returns the old read's data.
      - serious
-     - Part of the fix above: the ``clk_reg`` side becomes idle only with the
-       acknowledge low, and its minimum reset length (320 ns) covers the
-       core's longest execution (216 ns).
+     - Part of the fix above. It holds for any execution length, also for a
+       store access that waits 512 ``clk_core`` cycles for ``CLEAR``.
      - ``test=resets``: ``rst_reg_n`` during a memory read while running,
-       then an immediate new read.
+       then an immediate new read; ``rst_reg_n`` of minimum length during
+       ``CLEAR`` after a taken store write and a taken store read, each
+       followed at once by a ``GAINS`` read, a store write, a
+       ``SETTLE_THRESHOLD`` write or a frequency-table read.
    * - ``clk_core`` (12 ns) and ``clk_reg`` (40 ns) edges coincide every
        120 ns in simulation, where the order of the two edges decides the
        synchronizer outcome, so a cycle-exact comparison of the register

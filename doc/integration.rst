@@ -13,6 +13,13 @@ This page lists what the chip level must provide and what it can rely on. Its
 tables are written by ``make integration-tables`` from the abstract, the
 Liberty views and the clock reports of the base revision.
 
+The base, gear and metal revisions, revision B and the 100 MHz grade are laid
+out on the RTL of the three mends of run record r54. The compact derivative
+does not route on it, so its views, tables and figures on this page are those
+of its layout on the previous RTL (run records r48 and r49), which lacks the
+mends. Revision B's tree figures below come from its layout of r51 on the
+previous RTL, where the plan was judged.
+
 Placement at the chip level
 ---------------------------
 
@@ -512,10 +519,11 @@ a register.
 The neighbour may use the input delay plus the setup slack of the path into
 the enable, and no more. This budget counts from the mean arrival, as the
 Specification's budgets do, and holds for a chip tree that is balanced to the
-block's mean insertion delay. In the base, gear and metal revisions and revision B both paths have more
-than 1.4 ns of slack, and in the compact derivative more than 0.6 ns. In the
-100 MHz grade they are among the block's worst setup paths and leave about
-0.2 ns over the Specification's 6.0 ns. The chip should not count on more
+block's mean insertion delay. In the base, gear and metal revisions both
+paths have more than 1.1 ns of slack, in revision B more than 0.9 ns, and in
+the compact derivative's previous layout more than 0.6 ns. In the 100 MHz
+grade they are among the block's worst setup paths and leave about 0.27 ns
+over the Specification's 6.0 ns. The chip should not count on more
 than the Specification's delay at these two pins.
 
 The tables list every input port whose fan-out reaches the enable (``GATE``)
@@ -590,35 +598,35 @@ each corner in a session of its own on the final database with that
 corner's SPEF from the hand-off views. The configurations are run as for
 the input ports into clock gates.
 
-The base revision (layout of r20, checksums of r22):
+The base revision (layout of r54):
 
 .. include:: input_hold_base.rst
 
-The gear revision (``BUILD=build/gear``, checksums of r27):
+The gear revision (``BUILD=build/gear``, layout of r54):
 
 .. include:: input_hold_gear.rst
 
-The metal revision (``BUILD=build/metal``, checksums of r34):
+The metal revision (``BUILD=build/metal``, layout of r54):
 
 .. include:: input_hold_metal.rst
 
-Revision B (``BUILD=build/b``, layout of r51):
+Revision B (``BUILD=build/b``, layout of r54):
 
 .. include:: input_hold_b.rst
 
 The 100 MHz grade (``BUILD=build/f100`` with its constraints and settings,
-layout of r44):
+layout of r54):
 
 .. include:: input_hold_f100.rst
 
 The compact derivative (``BUILD=build/compact`` with its settings, layout of
-r48):
+r48 on the previous RTL):
 
 .. include:: input_hold_compact.rst
 
 The register port leaves the least in the base, gear and metal revisions,
-revision B and the grade, +0.053 to +0.075 ns at ff on ``reg_addr`` and
-``reg_wdata`` into the register port's input registers on ``clk_reg``. In
+revision B and the grade, +0.053 to +0.089 ns at ff on ``reg_addr`` and
+``reg_wdata`` into the register port's input registers on ``clk_reg`` (r54). In
 the compact derivative the capture bus is lowest. Its input buffers and
 hold buffers leave ``raw_in_data`` +0.023 ns at ff on the hand-off SPEF, and
 +0.005 ns on OpenRCX's extraction (the same script on
@@ -665,29 +673,28 @@ therefore be at least 4 while ``GEAR_LENGTH`` is not 0. Both fields are in
 so ``KP_SHIFT`` is lowered below 4 only while the run is stopped.
 
 At the chip level the two revisions are interchangeable. They have the same
-ports, outline, pin shapes, layers and obstructions, the same clocks, resets,
-port budgets and SDC, and the same supply pins and straps, because the change
-order freezes the clock tree, the macros and the pins. Only the Liberty
-views, the netlist, the SPEF and the GDS differ, and in the abstract the
-antenna figures of pins whose nets the ECO reroutes. The tables on this page
-are those of the base revision. The gear revision's abstract and Liberty
+ports, outline, pin shapes and places, macro places, clocks, resets, port
+budgets and SDC, and the same supply pins and straps, because the gear
+revision is laid out by the base's flow on the base's floorplan and its
+sign-off holds ports, pins, pin order and outline against the base's final
+DEF. The Liberty views, the netlist, the SPEF and the GDS differ, and in the
+abstract the antenna figures of the pins. The tables on this page are those
+of the base revision. The gear revision's abstract and Liberty
 views are in ``views/abiu_pca_gear``, and a chip that takes the gear revision
 uses them for its timing and its antenna check.
 
 Metal revision
 --------------
 
-The metal revision adds ``STATUS.SLIP_SEEN`` (bit 4) to the base revision in
-metal only, and the Interface specifies it. Its cells, their places, the
-clock tree, the pins and met4 and met5 are those of the base, and the masks
-that differ are mcon, met1, via, met2, via2 and met3. A chip that moves from
-the base to the metal revision exchanges those masks, the netlist, the SPEF
-and the Liberty views (``views/abiu_pca_metal``). The abstract has the same
-pins, shapes and antenna figures as the base's and lists the two supply pins
-first, since the metal layout is read back from its DEF. The bit's flop is cleared
-by clock edges while the core reset is asserted, so ``clk_core`` must run
-during the core reset's minimum length of 10 cycles. The flop is outside the
-scan chains, which are otherwise unchanged.
+The metal revision adds ``STATUS.SLIP_SEEN`` (bit 4) to the base revision,
+and the Interface specifies it. It is laid out by the base's flow on the
+base's floorplan, so its ports, pin shapes and places, outline, macro places
+and straps are the base's, and its sign-off holds ports, pins, pin order and
+outline against the base's final DEF. Every mask differs from the base's, and
+a chip that moves from the base to the metal revision exchanges the GDS, the
+netlist, the SPEF and the views (``views/abiu_pca_metal``). The bit's flop is
+cleared by clock edges while the core reset is asserted, so ``clk_core`` must
+run during the core reset's minimum length of 10 cycles.
 
 The 100 MHz grade
 -----------------

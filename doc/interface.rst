@@ -9,8 +9,8 @@ Ports
 -----
 
 All ports are single-ended logic levels in the core supply domain. Each input
-is registered at its port and each output is driven from a register, except
-``scan_out`` in the functional mode.
+except ``res_ready`` is registered at its port, and each output is driven from
+a register, except ``scan_out`` in the functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +72,8 @@ is registered at its port and each output is driven from a register, except
    * - ``res_ready``
      - in
      - core
-     - The receiver takes the record at a rising edge with ``res_valid`` high.
+     - The receiver takes the record at a rising edge at which ``res_valid``
+       and ``res_ready`` are both high.
    * - ``raw_in_data[255:0]``, ``raw_in_valid``
      - in
      - core
@@ -176,7 +177,8 @@ Each closed dwell gives one 128-bit record per channel.
    * - 45
      - ``slip``
      - Cycle slip (settled, not first, and either \|error\| greater than
-       ``SLIP_THRESHOLD`` or the offset accumulator left ±1 turn).
+       ``SLIP_THRESHOLD`` or the offset accumulator left ±1 turn), judged
+       with the ``SLIP_THRESHOLD`` of cycle *h* + 3 + *c*.
    * - 46
      - ``missing``
      - At least one PI update of the dwell used a missing sample.
@@ -215,9 +217,10 @@ When a dwell of state *s* closes with offset accumulator *O* (40 bits) on a
 channel:
 
 * ``error`` = *O*\ [31:0] as a signed number.
-* If settled, the store is written with
-  ``{ ((P(s) & ~1) + O[31:0])[31:1], 1 }``, where ``P(s)`` is the value read
-  when the dwell opened. An unsettled dwell leaves the store unchanged.
+* If settled, the store is written with ``{ ((P(s) & ~1) + A)[31:1], 1 }``,
+  where ``P(s)`` is the value read when the dwell opened and *A* is the
+  offset with the loop's store residual (see `Store residual`_). An unsettled
+  dwell leaves the store unchanged.
 * If settled and not first, the channel's statistics are updated: ``COUNT``
   +1, ``SUM`` + ``error`` (48 bits, signed), ``SUMSQ`` +
   (``error``\ [31:16])\ :sup:`2` (64 bits; the square of the signed upper half),
@@ -300,7 +303,7 @@ In each PI-update cycle the loop judges the detector value that it uses,
 * ``|e| <= SETTLE_THRESHOLD`` with a valid sample: the run counter increments
   (saturating at 63). If it was 0, the update index is stored as the run's
   start. If the counter, after the increment, is at least ``SETTLE_COUNT``,
-  the loop is settled.
+  the loop is settled, and otherwise it is not.
 * Otherwise (outside the threshold, or a missing sample): the run counter is
   cleared and the loop is not settled.
 
@@ -309,6 +312,41 @@ at 0xFFFE). ``settled`` in the record is the status at the close. A missing
 sample also sets the dwell's ``missing`` flag. So a loop never settles on
 missing samples, and a transient that leaves the threshold before the close
 is recorded as unsettled.
+
+Store residual
+--------------
+
+In each PI-update cycle *k* the loop forms a store candidate ``A(k)`` = *O* +
+*r* from sample ``x(k-5)``, whose detector value the update of cycle *k* − 1
+used. *r* is the phase between the source and ``ph(k)`` that the dwell's
+updates have not yet corrected. With ``yi`` and ``e`` the in-phase product
+and detector value of that sample and *F* the dwell's frequency word:
+
+* If the sample was valid and 2\ :sup:`27` <= ``yi`` < 2\ :sup:`31` (``yi``
+  signed), the sample gives a residual:
+
+  * *s* is the position of the leading one of ``yi`` (27 to 30) and
+    *m* = ``yi[s-1:s-5]``.
+  * *R* = round(512 / (π (1 + (*m* + ½) / 32))), from 160 for *m* = 0 down
+    to 82 for *m* = 31.
+  * *E* = ``e >>> 12``, limited to [−2048, 2047].
+  * *c* = *E* · *R* · 2\ :sup:`35−s`.
+  * *r* = (``ph(k-5)[31:22]`` · 2\ :sup:`22` + 2\ :sup:`21` + *c* + 5\ *F*
+    − ``ph(k)``) modulo 2\ :sup:`32`.
+
+* Otherwise the sample gives none.
+
+A settled dwell that closes in cycle *h* writes its store with the candidate
+of the last PI update, ``A(h-1)``, if that update's sample gave a residual,
+and with *A* = ``O[31:0]`` of the close otherwise.
+
+The first two terms of *r* are the angle of the table word that derotated the
+sample, and *c* is the detected angle ``atan(yq / yi)`` in units of
+2\ :sup:`-32` turn to within about 2%, so their sum is the source's phase at
+``x(k-5)``, and 5\ *F* carries it to cycle *k*. The stored phase thus holds
+the source's phase at *t* = 0 whatever the loop has left uncorrected, and free
+of the table's angle steps. A sample below 1/8 of full scale gives no
+residual.
 
 Timing of a hop
 ---------------
@@ -357,8 +395,9 @@ Run control
   timing as a closing hop and ``stopped`` set in the records. The run is
   stopped from cycle *c_s* + 64, after the last record and statistics update.
 * Writing ``CONTROL.CLEAR`` = 1 while stopped writes zero to every phase-store
-  word, one address per cycle for 512 cycles, and to every histogram word in
-  the first 256 of them. Run starts and further clears are ignored while
+  word, one address per cycle in ascending order from the cycle after the
+  write, for 512 cycles, and to every histogram word in the first 256 of them
+  (histogram word *k* with store address *k*). Run starts and further clears are ignored while
   clearing. ``RUN`` and ``CLEAR`` written together while stopped start the
   clear only.
 * Other writes to ``CONTROL`` have no effect. While running, any write with
@@ -378,7 +417,9 @@ Run control
   which the read is performed.
 * ``SAMPLE_COUNT`` reads the count of the sample acting in the cycle in which
   the read is performed. It and ``MISSING_SAMPLES`` go on counting through the
-  pending stop and the closing cycles, then hold until the next run start.
+  pending stop and the closing cycles, then hold until the next run start,
+  ``SAMPLE_COUNT`` at the number of samples of the run (its count in cycle
+  *c_s* + 64).
 * The 32-bit counters wrap at 2\ :sup:`32`, ``SUM`` at 2\ :sup:`48` and
   ``SUMSQ`` at 2\ :sup:`64`.
 
@@ -397,8 +438,10 @@ The register port is a four-phase handshake on ``clk_reg``:
    cycle after it sees ``reg_ack`` low.
 
 The port's inputs pass through port registers on ``clk_reg`` like every
-other input. Addresses are word addresses. Core registers and memories are reached through
-a handshake into the ``clk_core`` domain and take about six ``clk_reg`` cycles.
+other input. Addresses are word addresses. Every address except
+``PORT_STATUS``, mapped or not, is a core address. Core addresses are reached
+through a handshake into the ``clk_core`` domain and take about six
+``clk_reg`` cycles.
 ``PORT_STATUS`` is served in the ``clk_reg`` domain in two cycles, also while
 the core is in reset. An unmapped address reads 0 and ignores writes. With
 three channels the fourth store window and the fourth channel's statistics
@@ -428,8 +471,10 @@ are unmapped.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 running, bit 1 stop pending, bit 2 clearing, bit 3 dwell open;
-       bit 4 ``SLIP_SEEN`` in the metal revision only, 0 in the base and gear
+     - bit 0 running, bit 1 stop pending, bit 2 clearing from the cycle
+       after the ``CLEAR`` write, for 512 cycles, bit 3 dwell open from cycle
+       *h* + 1 of the run's first accepted hop through the closing cycle
+       *c_s*; bit 4 ``SLIP_SEEN`` in the metal revision only, 0 in the base and gear
        revisions (see `Run control`_)
    * - 0x0003
      - ``GAINS``
@@ -518,13 +563,16 @@ are unmapped.
      - both tables
      - WO
      -
-     - writes both tables; reads return 0
+     - writes both tables; reads return 0. During a run reads and writes are
+       refused and counted in ``ACCESSES_REFUSED``.
    * - 0xFF00
      - ``PORT_STATUS``
      - RW
      - 0
      - bit 0 ``ABORTED``: a transfer was ended by a core reset. Write 1 to
        clear.
+
+Bits outside the named fields read 0 and ignore writes.
 
 Register writes take effect at the end of the core cycle in which they are
 performed. A change of ``GAINS``, ``SETTLE_*`` or ``SLIP_THRESHOLD`` during a
@@ -598,7 +646,9 @@ Resets
      - Every ``clk_core`` register returns to its reset value: the run stops
        at once without records, the FIFO empties, the loops clear,
        ``s_axis_tready`` and ``raw_out_valid`` go low and the core registers
-       take their reset values. Memory contents are kept. On the register
+       take their reset values. ``raw_out_data`` keeps the last beat. Memory
+       contents are kept. A memory write in the cycle in which the reset is
+       asserted, or in the cycle before, may or may not take place. On the register
        port a transfer that is waiting for the core is ended with
        ``reg_ack``, ``reg_rdata`` = 0 and ``ABORTED`` set, and a new transfer
        to a core address waits without acknowledge until the core is out of
@@ -616,23 +666,31 @@ Resets
        acknowledge. The core keeps running. A write that the core had
        already taken is performed once; none is performed twice and none is
        performed with other address or data. After the reset ends, the port
-       takes a new request once the core has finished the dropped one.
+       takes a new request once the core has finished the dropped one,
+       however long the core waits for it (a store access waits up to 512
+       ``clk_core`` cycles for ``CLEAR``). ``clk_core`` must run during the
+       reset.
      - 8 ``clk_reg`` cycles (320 ns)
    * - both
      - Both of the above.
      - both lengths
 
 During a core reset the sample, hop, result and capture ports take no
-transfer: ``s_axis_tready``, ``res_valid`` and ``raw_out_valid`` are low. During
-a register-port reset ``reg_ack`` is low.
+transfer: ``s_axis_tready``, ``res_valid`` and ``raw_out_valid`` are low. A
+sample, hop or capture beat is taken only from the pins of a cycle in which
+``s_axis_tready`` is high. During a register-port reset ``reg_ack`` is low.
 
 The core reset must be long enough to pass its own two-stage synchronizer and
 be seen by the register port's abort logic, which has a four-stage path on
 ``clk_reg`` (two to release the core-in-reset flag and two more before the
-protocol logic uses it), so it is given three ``clk_reg`` periods. The
-register-port reset must outlast the core's longest execution of a request
-(a memory access that waits for the hop sequence, at most 16 ``clk_core``
-cycles, plus its two-stage synchronizer), 216 ns, and is given 320 ns.
+protocol logic uses it), so it is given three ``clk_reg`` periods. A core
+access whose request level falls before it ends holds the core's acknowledge
+level high until it has ended, and after its reset the register port starts
+no transfer before it has seen that level low. The level is up at most four
+``clk_core`` cycles (48 ns) after the request level falls, and the register
+port first samples it three ``clk_reg`` edges after its reset ends, so the
+register-port reset needs no length for the core's execution. Its 320 ns
+are kept as margin over that bound.
 
 The clock edges of ``clk_core`` and ``clk_reg`` must not coincide in a
 simulation that checks exact register-port timing; a coincident edge models a

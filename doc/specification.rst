@@ -130,6 +130,20 @@ so one read per cycle serves one channel and no index fold is needed. The
 quadrant swap and negation fit into the half cycle after the macro's data,
 because the negation of a value of at most 32767 needs no saturation.
 
+The store residual (Interface, Store residual) is formed beside the loop from
+its registers alone, off the five-cycle path. Five 10-bit registers carry
+``ph[31:22]`` five cycles on. Stage 4 gives it a register of the top bits of
+``yi``, whose leading one and five-bit mantissa then select *R*, registered
+already shifted by 30 − *s* beside *E*, since those bits are the latest of the
+detector. A 32-bit register follows ``O + 5F − ph`` by a recurrence of its
+own: *O* and ``ph`` move by the same update, so it loses *F* in every cycle
+and takes ``5F − prediction`` at the reload. In each PI update a 12 by
+11-bit product and one three-operand add form ``O + r`` into a register on
+the filter's clock gate. At the close the phase store adds the last update's
+value, or *O* where its sample gave no residual, to ``P(s)`` into a register
+of its own, so that the write-back in *h* + 1 drives the macro from a
+register.
+
 Hop and dwell sequence
 ----------------------
 
@@ -144,7 +158,9 @@ and the reload.
    settle time and missing flag are captured, if a dwell is open. The loops'
    PI updates stop.
 2. Cycle *h* + 1: each phase store whose loop settled writes back
-   ``P(s_old) + O``, with the visited flag set. ``P(s_old)`` is the value read
+   ``P(s_old) + A``, with the visited flag set, where *A* is the offset with
+   the store residual of the loop's last PI update (Interface, Store
+   residual). ``P(s_old)`` is the value read
    when the closed dwell opened, kept in the store unit. The predictor reads
    ``F(s_new)``.
 3. Cycle *h* + 2: each store reads ``P(s_new)``. Because the write came first,
@@ -175,11 +191,23 @@ one, so ``KI_SHIFT`` must be at least ``KP_SHIFT`` + 3. The default
 ``KI_SHIFT`` of 12 keeps the integral path slow, because the source is
 coherent and the frequency word is exact. With a larger integral gain the
 delayed loop overshoots: at ``KI_SHIFT`` = 8 a phase step still carries about
-11% of its size after 43 updates at half scale. At the defaults the residual
-after 43 updates is about 1% at half scale, so the recorded error lies within
-2% of the true return error plus the table's quantization of about
-2\ :sup:`-11` turn. The workload run of the testbench checks every settled
-record against this bound.
+11% of its size after 43 updates at half scale. At the defaults a phase step
+that can still settle leaves at most 1.5% of its size after the 43 updates of
+a minimum dwell, for amplitudes between half and full scale. The true return
+error is the change of the source's phase, against its continuous reference,
+since the state's previous settled visit. Because the store holds the source's
+phase as measured at the close (Interface, Store residual), a settled record
+lies within 2% of the true return error plus 2\ :sup:`-9` turn, for every
+frequency word. The term covers the table's angle step of half a bin
+(2\ :sup:`-11` turn) as the loop passes it on, with a worst gain of 2.24, and
+the store residual's own error. ``scripts/accuracy_bound.py`` derives it from
+the loop's linear response and checks records simulated bit for bit against
+it (``make accuracy-bound``). The worst simulated record came 1.18 ×
+2\ :sup:`-11` turn beyond 2% of its true return error. The stored phase
+itself lies within 2\ :sup:`-12` turn of the source's, since the residual's
+estimate errs by at most 1.9% of the detected angle, which at a settled close
+with the default ``SETTLE_THRESHOLD`` stays below about 0.003 turn. The workload run of the testbench checks every settled record
+against the true return error with this bound.
 
 Return error and slips
 ----------------------
@@ -283,10 +311,12 @@ The request level is held from the load of the holding registers until the
 acknowledge is seen, and the read data from its capture until the request
 level has fallen, so both crossings carry stable data qualified by a
 synchronized level. The ``clk_core`` side copies the address, write flag and
-write data into registers of its own while the synchronized level is low. The
-last copy is taken at the edge at which the level rises, a core period after
-the first synchronizer stage saw it, and the access is decoded from the copies
-alone. The responder is armed only after it has seen the request
+write data into registers of its own while the synchronized level is low and
+the responder is idle or releasing. The last copy is taken at the edge at
+which the level rises, a core period after the first synchronizer stage saw
+it, and the access is decoded from the copies alone. The copies hold while an
+access waits for its grant or its data, so an access always completes with
+the address and data with which it was taken. The responder is armed only after it has seen the request
 level low, so a request that was already high when the core's reset ended is
 never performed.
 
@@ -294,11 +324,14 @@ Resets of one domain:
 
 * The holding registers on both sides have no reset. The ``clk_reg`` side
   loads its holding registers only while idle with the synchronized
-  acknowledge low, and the idle state is reached after reset only when the
-  acknowledge is low. Its minimum reset length covers the core's longest
-  execution, so the core has finished any request that it took before the
-  ``clk_reg`` side can load new values. A request is thus performed as it was
-  written, or not at all.
+  acknowledge low. An access that the core has taken and whose request level
+  falls before it ends (a ``clk_reg`` reset) raises the acknowledge level at
+  once and keeps it high until the access has ended and the responder is idle
+  again. The acknowledge synchronizer on the ``clk_reg`` side resets to 1, so
+  after its reset the ``clk_reg`` side starts no transfer before it has seen
+  the core's acknowledge level low. A request is thus performed as it was
+  written, or not at all, and a new transfer never takes the acknowledge of a
+  dropped one, whatever the length of the execution.
 * ``rst_core_n`` sets a core-in-reset flag in the ``clk_reg`` domain
   asynchronously. The flag is released through its own two-stage synchronizer
   after the core reset ends, and passes through two further ``clk_reg``
@@ -339,7 +372,14 @@ Clocks, resets and test
        core-in-reset flag
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer on its own clock. The modes are ``func`` and ``shift``. In
+synchronizer on its own clock. ``s_axis_tready`` is driven by the last stage
+of the core's reset synchronizer, the flop whose output also releases the
+core, so it rises at the ``clk_core`` edge at which the sample, hop and capture
+port registers leave reset. A second synchronizer of the same release would
+resolve it on its own and could let ready rise a cycle before or after them.
+The port is taken ahead of the scan bypass, so that it does not sit behind the
+reset's buffer tree, and in ``shift`` it follows that flop.
+The modes are ``func`` and ``shift``. In
 ``shift``, ``test_mode`` = 1 bypasses the reset synchronizers and ``scan_en`` =
 1 opens the clock gates through their test enables. Both clock ports are driven
 at 40 ns. There are eight chains, seven on ``clk_core`` and one on
@@ -660,8 +700,9 @@ they can take a data input by a metal change, and they are left free of
 ``dont_touch`` because the clock tree builder must connect them. Their
 instance names begin with ``spare_``, and they stand outside the scan chains.
 
-The metal revision uses 11 of them (see `Metal change: slip seen`_). What it
-met shows what the set lacks for a change that needs state. The spare flops
+The metal change used 11 of them on the released base (see `Metal change:
+slip seen`_). What it met shows what the set lacks for a change that needs
+state. The spare flops
 have neither reset nor scan, so a flop taken from them must be cleared
 through gates from the synchronized reset, which needs ``clk_core`` to run in
 reset, and it stays outside the chains and untested by them. Every spare
@@ -744,9 +785,12 @@ all loops is loaded by the resume strobe, and each loop's stage 5 selects
 ``GEAR_LENGTH`` of cycle *h* + 20, as the first update takes the
 ``KP_SHIFT`` of that cycle, and counts down in every PI update, so updates 0
 to ``GEAR_LENGTH`` − 1 of the dwell are boosted and a later write acts from
-the next hop. It is an ECO on the routed base database: room for its cells is
-kept beside each loop's stage 5 and beside the register file, and its flops
-join existing clock leaves and chains.
+the next hop. The change is a patch on a copy of the shared sources
+(``eco/gear``), and the revision is laid out from the patched sources by the
+base's flow, since the shared RTL's store residual changed every mask of the
+base. Its ECO on the released base's routed database, which kept the clock
+tree, the macros and the pins and moved no cell, runs at commit 0c3b271
+(``eco/gear/gear_eco.mk``).
 
 Inside the window the proportional gain per update is four times the one
 given above, 0.39 to 0.79 at the default ``KP_SHIFT`` of 2 for amplitudes
@@ -761,9 +805,10 @@ the bound, the spectral radius of every setting of ``KP_SHIFT`` and
 ``make loop-stability`` checks the rule with it.
 
 At ``KP_SHIFT`` = 4 and ``KI_SHIFT`` = 12, a window of 8 to 31 updates leaves
-at most 6.6% of a phase step after the 43 updates of a minimum dwell, for
-amplitudes between half and full scale, so the recorded error lies within 7%
-of the true return error plus 2\ :sup:`-11` turn. Without a window,
+at most 6.6% of a phase step that can still settle after the 43 updates of a
+minimum dwell, for amplitudes between half and full scale, so a settled record
+lies within 7% of the true return error plus 2\ :sup:`-9` turn, for every
+frequency word (``scripts/accuracy_bound.py``). Without a window,
 ``KP_SHIFT`` = 4 leaves up to 25%.
 
 The block does not enforce the rule. Below it every loop still follows the
@@ -787,26 +832,19 @@ Metal change: slip seen
 -----------------------
 
 The metal revision adds ``STATUS.SLIP_SEEN`` (bit 4), which the Interface
-specifies, to the base revision in metal only. The gear revision does not
-have it. The change is a patch on a copy of the frozen sources
-(``eco/metal``), and the layout is the base's routed database with 11 spare
-cells reconnected. No cell is added, removed, moved or resized, and met4,
-via3, via4 and met5 keep every wire and via.
-
-The bit is a spare ``dfxtp_1`` in the hop cluster beside the solver's record
-register. Its next state is ``!(clear) & (q | record_valid & record[45])``,
+specifies, to the base revision. The gear revision does not have it. The
+change is a patch on a copy of the shared sources (``eco/metal``). The bit is
+a flop whose next state is ``!(clear) & (q | record_valid & record[45])``,
 with ``clear`` set by the synchronized core reset, a run start or ``CLEAR``
-running, built from two ``nand2``, two ``nor2`` and one ``mux2`` of the same
-cluster. The flop has no reset of its own and is cleared by a clock edge in
-reset, so ``clk_core`` must run during the core reset's minimum length of 10
-cycles. It is the only functional flop of this revision outside the scan
-chains, because the spare flops have no scan input, and its capture is
-therefore not tested by scan. Two inverters carry the bit over the hop
-clusters to the register read. There a ``nand2`` and a ``nor2`` form the
-read of the ``STATUS`` address with the bit set, and a ``mux2`` clears one
-existing term of read data bit 4 with it. That term is already qualified by a
-register read outside the statistics window and outside the data state, so
-the new gates only need the address and the bit.
+running. It has no reset of its own and is cleared by a clock edge in reset,
+so ``clk_core`` must run during the core reset's minimum length of 10 cycles.
+
+The revision is laid out from the patched sources by the base's flow, since
+the shared RTL's store residual changed every mask of the base, so the flop is
+a scan flop in a chain like every other. Up to commit 0c3b271 the change was
+made in metal only on the released base's routed database, from 11 spare
+cells with no cell added, removed, moved or resized, and that ECO runs at
+that commit (``eco/metal/metal_eco.mk``).
 
 Revision B: planned clock tree
 ------------------------------
@@ -818,5 +856,5 @@ and no ``SLIP_SEEN``, and the base's outline, pins, pin order, ports, macro
 places and logic, but for buffers, sizes and copies of the clock gates. The
 sign-off compares its layout with the base's under ``[frozen]`` (``logic``,
 ``ports``, ``pins``, ``pin_order``, ``outline``). The gear and metal
-revisions remain ECOs on the base revision's routed database, revision A, and
-do not carry revision B's tree.
+revisions are laid out by the base's flow, with revision A's tree, and do not
+carry revision B's.
