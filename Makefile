@@ -120,9 +120,9 @@ $(BUILD)/route/congestion.png: $(BUILD)/route/$(TOP).odb scripts/congestion_map.
 # repair on the routed database, antenna and rule fixes, fill: the final database
 final: $(BUILD)/final/$(TOP).odb
 $(BUILD)/final/inputs: FORCE $(BUILD)/route/$(TOP).odb
-	$(call inputs,$(BUILD)/route/$(TOP).odb $(FLOW_LIB) $(SETUP) flow/abiu_pca/eco.tcl $(FINAL_SETTINGS) $(SDC_FILES),$(THREADS))
+	$(call inputs,$(BUILD)/route/$(TOP).odb $(FLOW_LIB) $(SETUP) flow/abiu_pca/eco.tcl $(SDC_FILES),$(THREADS))
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs $(BUILD)/route/$(TOP).odb
-	$(if $(FINAL_SETTINGS),FLOW_SETTINGS=$(FINAL_SETTINGS)) $(call layout,flow/lib/eco.tcl,$(BUILD)/final/layout.log)
+	$(call layout,flow/lib/eco.tcl,$(BUILD)/final/layout.log)
 
 endif
 

@@ -23,7 +23,15 @@ gear-synth:
 	@test -f $(GEAR_SOURCES)/rtl/$(TOP).sv || { echo "gear-synth: run make gear-sources first"; exit 1; }
 	$(GEAR_FLOW) synth
 gear-layout: gear-synth
-	$(GEAR_FLOW) final FINAL_SETTINGS=flow/abiu_pca/gear.tcl
+	$(GEAR_FLOW) final
+	$(MAKE) $(GEAR)/final/load_slew.log
+
+# the load slew step on the routed database, on the sign-off's extraction of the repaired layout
+$(GEAR)/final/load_slew.log: $(GEAR)/final/inputs flow/abiu_pca/load_slew_eco.tcl flow/abiu_pca/load_slew.tcl
+	$(call extract,$(GEAR)/final/$(TOP).def,max,$(GEAR)/final/repaired_slow.spef)
+	SLEW_SPEF=$(GEAR)/final/repaired_slow.spef BUILD=$(GEAR) FLOW_SETTINGS=flow/abiu_pca/load_slew.tcl \
+	    $(call layout,flow/abiu_pca/load_slew_eco.tcl,$@.new)
+	grep '^load slew eco:' $@.new && mv $@.new $@
 
 # the routed netlist against the patched RTL
 GEAR_EQUIV_NETLIST ?= $(GEAR)/final/$(TOP).v

@@ -7,7 +7,7 @@ REVISION_B_FILES := flow/abiu_pca_b/cts.tcl flow/abiu_pca_b/tree.tcl $(REVISION_
 REVISION_B_ENV = BUILD=$(REVISION_B) FLOW_SETTINGS=$(REVISION_B_OWN)
 
 .PHONY: b-layout b-place b-cts b-route b-final b-clock-power
-b-layout: $(REVISION_B)/final/$(TOP).odb
+b-layout: $(REVISION_B)/final/$(TOP).odb $(REVISION_B)/final/load_slew.log
 
 # the base's placement, netlist, chains and regions, with the free-running flops drawn into the tree's clusters
 b-place: $(REVISION_B)/place/$(TOP).odb
@@ -44,6 +44,13 @@ $(REVISION_B)/final/inputs: FORCE $(REVISION_B)/route/$(TOP).odb
 $(REVISION_B)/final/$(TOP).odb: $(REVISION_B)/final/inputs
 	$(REVISION_B_ENV) $(call layout,flow/abiu_pca_b/final.tcl,$(REVISION_B)/final/layout.log)
 	grep -E '^(tree|eco):' $(REVISION_B)/final/layout.log
+
+# the load slew step on the routed database, on the sign-off's extraction of the repaired layout
+$(REVISION_B)/final/load_slew.log: $(REVISION_B)/final/$(TOP).odb flow/abiu_pca/load_slew_eco.tcl flow/abiu_pca/load_slew.tcl
+	$(call extract,$(REVISION_B)/final/$(TOP).def,max,$(REVISION_B)/final/repaired_slow.spef)
+	SLEW_SPEF=$(REVISION_B)/final/repaired_slow.spef BUILD=$(REVISION_B) FLOW_SETTINGS=flow/abiu_pca/load_slew.tcl \
+	    $(call layout,flow/abiu_pca/load_slew_eco.tcl,$@.new)
+	grep '^load slew eco:' $@.new && mv $@.new $@
 
 # clock power estimate at the tree stage, on the global routes and on the routed layout, each scaled to the sign-off
 # by what r40's layout gave at that stage (8.956 mW in its sign-off power run against 9.369, 9.794 and 9.077 mW); the

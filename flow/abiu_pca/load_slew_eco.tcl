@@ -1,0 +1,138 @@
+# a net over eco_load_slew_limit at slow on the sign-off's extraction (OpenRCX, whose SPEF of the repaired layout
+# SLEW_SPEF names) gets a buffer at each of its loads over the limit, on the routed database. The routed repair reads
+# these nets inside its limit on its own extraction, and their drivers are already strong, so the far load is taken
+# off the long wire instead.
+source flow/lib/common.tcl
+source flow/abiu_pca/setup.tcl
+source $::env(FLOW_SETTINGS)
+source flow/lib/room.tcl
+
+read_corner_libraries
+# the routed repair's database is kept beside the final one
+file copy -force $build/final/$top.odb $build/final/repaired.odb
+read_db $build/final/repaired.odb
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set block [ord::get_db_block]
+set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+set route_layers {-bottom_routing_layer met1 -top_routing_layer met4}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
+pad_last_stage $build/place/last_stage.txt
+
+proc extract_corners {} {
+    global rc_rules build
+    foreach corner {slow fast} rules {max min} {
+        extract_parasitics -ext_model_file $rc_rules.$rules.calibre
+        write_spef $build/eco/slew_$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build/eco/slew_$corner.spef
+    }
+}
+
+# pins over the limit at slow, test_mode's included
+proc slow_pins {limit} {
+    unset_case_analysis [get_ports test_mode]
+    set_max_transition $limit [current_design]
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    set_max_transition 0.75 [current_design]
+    set_case_analysis 0 [get_ports test_mode]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# fill and decap go, and return behind the change
+proc clear_fill {} {
+    remove_fillers
+    foreach inst [$::block getInsts] {
+        if {[string match *__decap_* [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+}
+proc fill_rows {} {
+    filler_placement -prefix DECAP_ [concat $::decap_cells $::fill_cells]
+    clear_padded_decaps $::build/place/last_stage.txt
+    filler_placement $::fill_cells
+    global_connect
+}
+
+extract_corners
+read_spef -corner slow $::env(SLEW_SPEF)
+set pins [slow_pins $eco_load_slew_limit]
+puts "load slew eco: [llength $pins] pins over $eco_load_slew_limit ns at slow on [file tail $::env(SLEW_SPEF)]"
+if {![llength $pins]} {
+    return
+}
+
+clear_fill
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+}
+global_route -start_incremental
+set index 0
+foreach pin $pins {
+    set term [$block findITerm $pin]
+    if {$term eq "NULL" || ![$term isInputSignal]} {
+        puts "load slew eco: $pin is not an input pin, left as it is"
+        continue
+    }
+    lassign [[$term getInst] getLocation] x y
+    insert_buffer -buffer_cell $eco_load_buffer -load_pins [get_pins $pin] -location [list [microns $x] [microns $y]] \
+        -buffer_name eco_load_$index -net_name eco_load_net_$index
+    incr index
+}
+
+# only the new buffers and the cells they push aside move
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set touched [string match eco_load_net_* [$net getName]]
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne [$inst getLocation]} {
+            set touched 1
+        }
+    }
+    if {$touched} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $build/eco/slew_drc.rpt {*}$route_layers
+fill_rows
+check_placement -verbose
+detailed_route -check_only -output_drc $build/eco/slew_drc.rpt {*}$route_layers
+set antennas [check_antennas -report_file $build/eco/slew_antenna.rpt]
+puts "load slew eco: $index buffers, $rerouted nets routed again, $antennas nets break the antenna rules"
+
+extract_corners
+set left [slow_pins 0.75]
+puts "load slew eco: [llength $left] pins over 0.75 ns at slow after the change, on the router's extraction"
+puts [format "load slew eco: worst setup slack %.3f ns, worst hold slack %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
+save_stage final
+write_verilog $build/final/$top.v
