@@ -470,7 +470,11 @@ and from the leaves' smaller buffers.
 Revision B has the pins, supplies and outline of the base revision. Its
 abstract differs from the base's only in the antenna figures of the pins,
 which follow the routing. Its port timing, from its own Liberty views
-(``make integration-tables BUILD=build/b TABLE_OUT=doc/integration_tables_b.rst``):
+(``make integration-tables BUILD=build/b TABLE_OUT=doc/integration_tables_b.rst``),
+is that of its layout of r51 on the previous RTL: on the layout of r54 the
+table script stops, since the Liberty view's load index at typical starts at
+26 fF, above the 20 fF at which the tables are read, and the tables were not
+written again:
 
 .. include:: integration_tables_b.rst
    :start-after: .. begin ports
@@ -752,7 +756,10 @@ so a chip that moves from the base to the grade must balance its tree again.
 The grade's port timing at 10.0 ns, from its own Liberty views (``make
 integration-tables BUILD=build/f100 TABLE_OUT=doc/integration_tables_f100.rst``
 with the grade's SDC and settings, as ``flow/abiu_pca_f100/f100.mk`` passes
-them):
+them), and the clock figures above, are those of its layout of r44 on the
+previous RTL. On the layout of r54 the clock report fails on one table port
+1 ps outside its window (run record r55), so the tables were not written
+again:
 
 .. include:: integration_tables_f100.rst
    :start-after: .. begin ports
