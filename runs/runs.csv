@@ -50,3 +50,14 @@ r50,2026-12-25,220a912,signoff_compact_release_make_signoff,0.534,0.000,0.007,,0
 r51,2026-12-25,5fc3f71,layout_b,0.448,0.000,0.074,57,0,,56715
 r52,2026-12-25,9827026,signoff_b_record_release,0.700,0.000,0.073,,0,,56715
 r53,2026-12-25,9827026,make_signoff,0.700,0.000,0.073,,0,,56715
+r54,2026-12-25,919ae03,layout_base,0.161,0.000,0.067,37,0,,
+r54,2026-12-25,919ae03,layout_gear,-0.133,-0.133,0.074,3,0,,
+r54,2026-12-25,919ae03,layout_metal,0.033,0.000,0.087,27,0,,
+r54,2026-12-25,919ae03,layout_b,0.044,0.000,0.066,22,0,,
+r54,2026-12-25,919ae03,layout_f100,-0.049,-0.105,0.052,1117,0,,
+r54,2026-12-25,919ae03,layout_compact,,,,8975,5408,,
+r55,2026-12-26,34a32bd,signoff_base_record,0.382,0.000,0.066,,0,,64166
+r55,2026-12-26,34a32bd,signoff_gear_record,0.208,0.000,0.070,,0,,65513
+r55,2026-12-26,34a32bd,signoff_metal_record,0.244,0.000,0.088,,0,,64142
+r55,2026-12-26,34a32bd,signoff_b_record,0.406,0.000,0.064,,0,,64318
+r55,2026-12-26,34a32bd,signoff_f100_record,0.143,0.000,0.051,,0,,76715

@@ -1,42 +1,42 @@
 name,figure,value
 abiu_pca,bench_aggregate_msps,333.333
 abiu_pca,bench_channels,4
-abiu_pca,bench_cycles,32036
+abiu_pca,bench_cycles,49750
 abiu_pca,bench_hop_interval_cycles,64
 abiu_pca,bench_record_ratio,1
-abiu_pca,cell_area_um2,567175
+abiu_pca,cell_area_um2,626565
 abiu_pca,channel_msps,83.3333
 abiu_pca,core_area_um2,5.19226e+06
 abiu_pca,die_area_um2,5.29109e+06
-abiu_pca,excepted_endpoints,13276
+abiu_pca,excepted_endpoints,14714
 abiu_pca,exceptions,12
-abiu_pca,hold_slack_ns,0.048883
+abiu_pca,hold_slack_ns,0.065872
 abiu_pca,max_delays_ns,12
 abiu_pca,period_ns,12
-abiu_pca,power_mw,118.21
-abiu_pca,setup_slack_ns,0.776454
-abiu_pca,synth_cells,39059
-abiu_pca,timed_endpoints,36314
-abiu_pca,wire_length_um,5.55002e+06
+abiu_pca,power_mw,125.927
+abiu_pca,setup_slack_ns,0.382403
+abiu_pca,synth_cells,43552
+abiu_pca,timed_endpoints,40044
+abiu_pca,wire_length_um,6.02351e+06
 abiu_pca_b,bench_aggregate_msps,333.333
 abiu_pca_b,bench_channels,4
-abiu_pca_b,bench_cycles,32036
+abiu_pca_b,bench_cycles,49750
 abiu_pca_b,bench_hop_interval_cycles,64
 abiu_pca_b,bench_record_ratio,1
-abiu_pca_b,cell_area_um2,569775
+abiu_pca_b,cell_area_um2,633327
 abiu_pca_b,channel_msps,83.3333
 abiu_pca_b,core_area_um2,5.19226e+06
 abiu_pca_b,die_area_um2,5.29109e+06
-abiu_pca_b,excepted_endpoints,13284
+abiu_pca_b,excepted_endpoints,14724
 abiu_pca_b,exceptions,12
-abiu_pca_b,hold_slack_ns,0.072762
+abiu_pca_b,hold_slack_ns,0.064034
 abiu_pca_b,max_delays_ns,12
 abiu_pca_b,period_ns,12
-abiu_pca_b,power_mw,116.788
-abiu_pca_b,setup_slack_ns,0.70041
-abiu_pca_b,synth_cells,39059
-abiu_pca_b,timed_endpoints,36326
-abiu_pca_b,wire_length_um,5.78328e+06
+abiu_pca_b,power_mw,124.57
+abiu_pca_b,setup_slack_ns,0.405617
+abiu_pca_b,synth_cells,43552
+abiu_pca_b,timed_endpoints,40057
+abiu_pca_b,wire_length_um,6.06948e+06
 abiu_pca_compact,bench_aggregate_msps,333.333
 abiu_pca_compact,bench_channels,4
 abiu_pca_compact,bench_cycles,32036
@@ -59,58 +59,58 @@ abiu_pca_compact,timed_endpoints,36315
 abiu_pca_compact,wire_length_um,5.86924e+06
 abiu_pca_f100,bench_aggregate_msps,400
 abiu_pca_f100,bench_channels,4
-abiu_pca_f100,bench_cycles,36270
+abiu_pca_f100,bench_cycles,55430
 abiu_pca_f100,bench_hop_interval_cycles,64
 abiu_pca_f100,bench_record_ratio,1
-abiu_pca_f100,cell_area_um2,589243
+abiu_pca_f100,cell_area_um2,675119
 abiu_pca_f100,channel_msps,100
 abiu_pca_f100,core_area_um2,5.19226e+06
 abiu_pca_f100,die_area_um2,5.29109e+06
-abiu_pca_f100,excepted_endpoints,13280
+abiu_pca_f100,excepted_endpoints,14714
 abiu_pca_f100,exceptions,12
-abiu_pca_f100,hold_slack_ns,0.077727
+abiu_pca_f100,hold_slack_ns,0.050514
 abiu_pca_f100,max_delays_ns,10
 abiu_pca_f100,period_ns,10
-abiu_pca_f100,power_mw,136.279
-abiu_pca_f100,setup_slack_ns,0.186203
-abiu_pca_f100,synth_cells,43682
-abiu_pca_f100,timed_endpoints,36322
-abiu_pca_f100,wire_length_um,5.88356e+06
+abiu_pca_f100,power_mw,150.112
+abiu_pca_f100,setup_slack_ns,0.142736
+abiu_pca_f100,synth_cells,56184
+abiu_pca_f100,timed_endpoints,40044
+abiu_pca_f100,wire_length_um,6.428e+06
 abiu_pca_gear,bench_aggregate_msps,333.333
 abiu_pca_gear,bench_channels,4
-abiu_pca_gear,bench_cycles,32036
+abiu_pca_gear,bench_cycles,49750
 abiu_pca_gear,bench_hop_interval_cycles,64
 abiu_pca_gear,bench_record_ratio,1
-abiu_pca_gear,cell_area_um2,570435
+abiu_pca_gear,cell_area_um2,639481
 abiu_pca_gear,channel_msps,83.3333
 abiu_pca_gear,core_area_um2,5.19226e+06
 abiu_pca_gear,die_area_um2,5.29109e+06
-abiu_pca_gear,excepted_endpoints,13304
+abiu_pca_gear,excepted_endpoints,14742
 abiu_pca_gear,exceptions,12
-abiu_pca_gear,hold_slack_ns,0.05961
+abiu_pca_gear,hold_slack_ns,0.070406
 abiu_pca_gear,max_delays_ns,12
 abiu_pca_gear,period_ns,12
-abiu_pca_gear,power_mw,118.491
-abiu_pca_gear,setup_slack_ns,0.373547
-abiu_pca_gear,synth_cells,39087
-abiu_pca_gear,timed_endpoints,36398
-abiu_pca_gear,wire_length_um,5.58385e+06
+abiu_pca_gear,power_mw,127.219
+abiu_pca_gear,setup_slack_ns,0.207828
+abiu_pca_gear,synth_cells,43786
+abiu_pca_gear,timed_endpoints,40128
+abiu_pca_gear,wire_length_um,6.15458e+06
 abiu_pca_metal,bench_aggregate_msps,333.333
 abiu_pca_metal,bench_channels,4
-abiu_pca_metal,bench_cycles,32036
+abiu_pca_metal,bench_cycles,49750
 abiu_pca_metal,bench_hop_interval_cycles,64
 abiu_pca_metal,bench_record_ratio,1
-abiu_pca_metal,cell_area_um2,567175
+abiu_pca_metal,cell_area_um2,633824
 abiu_pca_metal,channel_msps,83.3333
 abiu_pca_metal,core_area_um2,5.19226e+06
 abiu_pca_metal,die_area_um2,5.29109e+06
-abiu_pca_metal,excepted_endpoints,13276
+abiu_pca_metal,excepted_endpoints,14716
 abiu_pca_metal,exceptions,12
-abiu_pca_metal,hold_slack_ns,0.048883
+abiu_pca_metal,hold_slack_ns,0.088124
 abiu_pca_metal,max_delays_ns,12
 abiu_pca_metal,period_ns,12
-abiu_pca_metal,power_mw,117.86
-abiu_pca_metal,setup_slack_ns,0.776456
-abiu_pca_metal,synth_cells,38942
-abiu_pca_metal,timed_endpoints,36316
-abiu_pca_metal,wire_length_um,5.55222e+06
+abiu_pca_metal,power_mw,126.861
+abiu_pca_metal,setup_slack_ns,0.244015
+abiu_pca_metal,synth_cells,43293
+abiu_pca_metal,timed_endpoints,40049
+abiu_pca_metal,wire_length_um,6.15998e+06

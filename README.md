@@ -8,20 +8,20 @@ reference phase of the new frequency state, reloads the loops, times their
 settling, and at the end of the dwell reports each channel's return error in a
 128-bit record, with running statistics and a settling-time histogram. A
 257-bit capture bus passes through in two register stages. The block holds
-eight SRAM macros and about 39,000 cells. A 100 MHz speed grade of the same
+eight SRAM macros and about 43,600 cells. A 100 MHz speed grade of the same
 block, synthesized and laid out again for `clk_core` at 10.0 ns, is signed off
-as a configuration of its own, and so is the compact derivative: the base's
-netlist laid out again on a die of at most 80% of the base's, for a smaller
-slot.
+as a configuration of its own. The compact derivative, the base's netlist laid
+out again on a die of at most 80% of the base's, was signed off on the RTL
+before the mends of run record r54 and does not route on the mended RTL.
 
 ![Routed die](doc/abiu_pca_die.png)
 
-The picture shows the routed die of layout r20: the eight SRAMs (grey), the
-placed cells, and each signal layer shaded by its wire cover. It is drawn by
-`make die-picture` (`scripts/die_view.py`) and committed as a generated file,
-as are the congestion map of the final global route
-(`doc/abiu_pca_congestion.png`, `make congestion-picture`) and the placed unit
-map of the released layout (`doc/abiu_pca_units.png`, `make unit-map` on the final database of release 1.0).
+The picture shows the base's routed die of layout r54: the eight SRAMs
+(grey), the placed cells, and each signal layer shaded by its wire cover. It
+is drawn by `make die-picture` (`scripts/die_view.py`) and committed as a
+generated file, as is the congestion map of the final global route
+(`doc/abiu_pca_congestion.png`, `make congestion-picture`). The placed unit
+map (`doc/abiu_pca_units.png`, `make unit-map`) is of release 1.0's layout.
 
 ## Results
 
@@ -36,72 +36,109 @@ Each release is named by its commit; the repository holds no tags.
 | 1.4 | 88b423f | base, gear, metal, revision B, 100 MHz grade, compact derivative | compact derivative `--record` r49 (commit c03cf39): SIGNOFF PASS, 31 passed; `--release` r50 (commit 220a912): SIGNOFF PASS, 32 passed; `make signoff` of all six from a clean clone of 220a912 (r50), in 97 minutes: the six layouts built to their recorded checksums, base, gear, metal, grade and compact derivative PASS, B OPEN with the same open goal |
 | 1.5 | e83c557 | base, gear, metal, revision B, 100 MHz grade, compact derivative | revision B on its clustered placement `--record` r52 (commit 5fc3f71): SIGNOFF PASS, 31 passed; `--release` r52 (commit 9827026): SIGNOFF PASS, 32 passed; `make signoff` of all six from a clean clone of 9827026 (r53): every layout built to its recorded checksums, gear, metal, revision B, grade and compact derivative PASS, the base's routing check ended for want of memory with three sign-offs at once and the base alone then PASS |
 
-All four revisions are built from the same frozen outline. The base revision
-(revision A) is rebuilt by `make`; the gear revision is an ECO on the base's
-routed database (`make gear-sources gear-synth gear-eco`), and the metal
-revision is a change in metal only on the same database, made with 11 of its
-spare cells (`make metal-sources metal-synth metal-eco`). It adds
-`STATUS.SLIP_SEEN`, which the gear revision does not have. Revision B is the
+Releases 1.0 to 1.5 were built on the RTL before the three mends of run
+record r54 (a register-port reset during `CLEAR`, the store residual and
+`s_axis_tready`), and their layouts and checksums are built only at their
+commits. The mends change every configuration's layout, so the figures below
+are of the layouts on the mended RTL (r54) and their sign-offs (r55). No
+release has been named on them.
+
+All configurations are built on the same frozen outline. The base revision
+(revision A) is rebuilt by `make`. The gear revision (`make gear-sources
+gear-layout`) and the metal revision (`make metal-sources metal-layout`),
+which adds `STATUS.SLIP_SEEN`, are laid out from their patched sources by the
+base's flow; up to commit 0c3b271 they were ECOs on the base's routed
+database. Revision B is the
 base laid out again from its placed database, with its free-running flops
 drawn into one cluster for each leaf and a clock tree built to a written plan
-on them (`make b-layout`), with the base's function, pins and logic; the
-gear and metal revisions stay ECOs on revision A. The 100 MHz grade is the
-frozen RTL synthesized for `clk_core` at 10.0 ns and laid out again with the
-base's floorplan and revision B's tree (`make f100-layout`), with the base's
-ports, pins, pin order and outline. The compact derivative is the base's
-synthesized netlist laid out again on an outline of its own (`make
-compact-layout`), with the base's ports and each edge's pin order. Run records
-are in [runs/](runs/).
+on them (`make b-layout`), with the base's function, pins and logic. The 100
+MHz grade is the mended RTL synthesized for `clk_core` at 10.0 ns and laid
+out again with the base's floorplan and revision B's tree (`make
+f100-layout`), with the base's ports, pins, pin order and outline. The
+compact derivative is the base's synthesized netlist laid out again on an
+outline of its own (`make compact-layout`), with the base's ports and each
+edge's pin order; on the mended RTL it does not route (r54). Run records are
+in [runs/](runs/).
 
-| Target | Specification | Base: layout r20, r21 / r30 (commit dc4395f / 1e1516e) | Gear: layout r23, r26 / r31 (commit ac491d9 / 1e1516e) | Metal: layout and `--record` r34 (commit e82f26e), `--release` r35 / r37 (3996a14 / fd555a6) | Revision B: layout r51, `--record` / `--release` r52 (commit 5fc3f71 / 9827026) | 100 MHz grade: layout r44, `--record` r46 / `--release` r47 (commit 628697a / ad3b6c6) | Compact derivative: layout r48, `--record` r49 / `--release` r50 (commit c03cf39 / 220a912) |
-|---|---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (`--record` r21, 30 passed; `--release` r30, 31 passed) | PASS (`--record` r26, 31 passed; `--release` r31, 32 passed) | PASS (`--record` r34, 31 passed; `--release` r35 and r37, 32 passed) | PASS (`--record` r52, 31 passed; `--release` r52, 32 passed) | PASS (`--record` r46, 31 passed; `--release` r47, 32 passed) | PASS (`--record` r49, 31 passed; `--release` r50, 32 passed) |
-| core clock, ss 100 C 1.60 V, 5% OCV, 0.36 ns uncertainty | setup slack at least 0 at 12.0 ns | +0.776 ns (func); +8.620 ns (shift, 40 ns) | +0.374 ns (func); +8.620 ns (shift) | +0.776 ns (func); +8.620 ns (shift) | +0.700 ns (func), over its goal of +0.5 ns; +8.214 ns (shift) | +0.186 ns at 10.0 ns (func), the grade's period; +5.888 ns (shift) | +0.534 ns (func), over its own goal of +0.5 ns; +8.468 ns (shift) |
-| hold, every mode and corner, 50 ps uncertainty | at least 0 | +0.049 ns (ff) | +0.060 ns (ff) | +0.049 ns (ff) | +0.073 ns (ff) | +0.078 ns (ff) | +0.007 ns (ff) |
-| port budgets, skew at port registers | as the limits | pass; port skew 128 ps | pass; port skew 128 ps | pass; port skew 128 ps | pass; port skew 227 ps (its own target 300 ps) | pass, the Specification's delays in ns at 10.0 ns; port skew 417 ps (limit 500 ps with macros) | pass; port skew 142 ps (`make clocks`: 164 ps against the base's own 300 ps) |
-| slew, capacitance, fanout | Liberty and SDC limits | pass | pass | pass | pass | pass | pass |
-| SRAM input slew (project's own, `make sram-slew`) | at most 0.5 ns | 0.370 ns at ss | 0.370 ns at ss | 0.370 ns at ss | at most 0.5 ns at every corner (`make sram-slew BUILD=build/b`) | at most 0.5 ns at every corner (`make f100-scripts`) | 0.417 ns at ss (`make compact-scripts`) |
-| clock slew at typical | at most 150 ps | 118 ps | 119 ps | 118 ps | 131 ps | 146 ps | 115 ps |
-| SRAM clock pins against their tile's mean flop arrival | within 150 ps | pass at every corner (`make clocks`) | pass (`make clocks BUILD=build/gear`) | pass (`make clocks BUILD=build/metal`) | pass at every corner (`make clocks BUILD=build/b`) | table ports in their one-sided window on their loop's sine and cosine registers, the other SRAM pins within 150 ps (`make f100-scripts`) | pass at every corner (`make compact-scripts`) |
-| static IR drop, typical, 4 mW extra per SRAM | 3% per rail | 0.065% (1.16 mV), an estimate (typical-only SRAM Liberty) | 0.065%, an estimate | 0.065%, an estimate | VDD 0.065%, VSS 0.055%, an estimate | 0.072%, an estimate | VDD 0.061%, VSS 0.059% (1.09 mV), an estimate |
-| outline | die 5,291,000 to 5,291,200 um2 | 2,811.06 x 1,882.24 um (5,291,090 um2), 45.9% utilization at the floorplan | the same | the same | the same | the same | at most 4,232,800 um2 and 1.485 to 1.515 (its own limits): 2,518.04 x 1,680.96 um (4,232,725 um2, 1.4980), 57.6% utilization at the floorplan |
-| cells | nearest 37,000 with `CHANNELS` set; at most 74,000 | 39,059 synthesized at `CHANNELS` = 4 | 39,087 synthesized (r26) | 38,942 synthesized (r34); layout cells as the base | 39,059 synthesized (the base's netlist) | 43,682 synthesized (r44) | 39,059 synthesized (the base's netlist), at most 74,000 (size ratio 1.0); 57,938 placed without taps and fill against the base's 57,804 (r48) |
-| global-route overflow before detailed routing | 0 | 16 tracks, all on edges with free tracks (missed, below) | not rerouted globally | not rerouted globally | 57 tracks on 55 edges, all with free tracks (missed, r51) | 34 tracks, all on edges with free tracks (missed, r44) | 1,009 tracks, at most 3 on a gcell edge (missed, r48); detailed routing cleared it |
-| throughput per channel, hop interval, records per hop | 83.33 Msps, 64 cycles, 1.0 | 83.333 Msps, 64, 1.0 | the same | the same | the same | 100 Msps at 10.0 ns, 64, 1.0 | 83.333 Msps, 64, 1.0 |
-| DRC, LVS, routing, antennas | clean | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations | 0 DRC, LVS clean, 0 router and antenna violations |
-| equivalence | proved | against synthesis proved; against the RTL proved but for 41 of 20,152 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the patched RTL proved but for 40 of 20,194 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the patched RTL proved but for 40 of 20,155 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 41 of 20,152 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 42 of 20,152 points (the predictor's accumulator), which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 42 of 20,152 points (the predictor's accumulator), which rest on 20,000 random cycles |
-| ECO bounds | clock tree, macros, pins frozen; at most 300 moved | | pass: 375 cells added, 8 removed, 5 resized, 0 moved, 1,421 nets rerouted | pass: 0 cells added, removed, resized or moved; 23 nets rerouted; via3, met4, via4 and met5 unchanged; masks changed: mcon, met1, via, met2, via2, met3 (`make metal-layers`) | frozen ports, pins, pin order, outline and logic of the base: 0 changes; 4,336 cells added, 5,348 removed, 8,847 resized, 23,955 moved | frozen ports, pins, pin order and outline of the base: 0 changes | frozen ports and pin order of the base: 0 changes; a new layout (10,086 cells added, 47,393 moved) |
-| coverage | 90% lines and branches | 99.3% lines, 99.0% branches | 99.3% lines, 99.1% branches | 99.3% lines, 99.0% branches | 99.3% lines, 99.0% branches | 99.3% lines, 99.0% branches | 99.3% lines, 99.0% branches |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (r30; three equivalent survivors, below) | 29 of 30, 18 of 20 (r29, r31; the same three) | 29 of 30, 18 of 20 (r34; the same three) | 29 of 30, 18 of 20 (r52; the same three) | 29 of 30, 18 of 20 (r46; the same three) | 29 of 30, 18 of 20 (r49; the same three) |
-| power at the workload, typical | reported | 117.9 mW (r30), an estimate | 118.1 mW (r31), an estimate | 117.9 mW (r34), an estimate | 116.8 mW (r52), an estimate; clock 7.36 mW (goal at most 7.59 mW) against 10.13 mW in the base | 136.3 mW (r46), an estimate, at 100 Msps per channel; clock 11.82 mW | 118.8 mW (r49), an estimate; clock 10.13 mW, as the base's |
-| scan shift, four-state reset, pass-through, clocks (`make signoff-scripts`) | pass | pass | pass (`BUILD=build/gear`) | pass (`BUILD=build/metal`); the slip seen flop is the one functional flop outside the chains | pass (`BUILD=build/b`) | pass (`make f100-scripts`) | pass (`make compact-scripts`) |
+| Target | Specification | Base (r54, r55) | Gear (r54, r55) | Metal (r54, r55) | Revision B (r54, r55) | 100 MHz grade (r54, r55) |
+|---|---|---|---|---|---|---|
+| sign-off verdict (r55) | SIGNOFF PASS | PASS, 30 passed | FAIL, 30 passed; failed: electrical | PASS, 31 passed | FAIL, 30 passed; failed: goals | FAIL, 30 passed; failed: electrical |
+| setup slack, ss, `func` | at least 0 at 12.0 ns (the grade at 10.0 ns) | +0.382 ns, an estimate | +0.208 ns, an estimate | +0.244 ns, an estimate | +0.406 ns, an estimate | +0.143 ns, an estimate |
+| setup slack, ss, `shift` | at least 0 | +6.941 ns | +7.807 ns | +6.619 ns | +6.047 ns | +6.606 ns |
+| hold slack, every mode and corner | at least 0 | +0.066 ns, an estimate | +0.070 ns, an estimate | +0.088 ns, an estimate | +0.064 ns, an estimate | +0.051 ns, an estimate |
+| port registers from their mean, ss | as the limits | 0.228 ns | 0.179 ns | 0.300 ns | 0.280 ns | 0.478 ns |
+| clock slew at typical | at most 150 ps | 127 ps | 107 ps | 111 ps | 136 ps | 135 ps |
+| `clk_core` insertion delay at ss, mean |  | 5.09 ns | 5.15 ns | 6.20 ns | 3.63 ns | 4.72 ns |
+| static IR drop, typical, 4 mW per SRAM | 3% per rail | 0.065%, an estimate | 0.065%, an estimate | 0.065%, an estimate | 0.065%, an estimate | 0.072%, an estimate |
+| power at the workload, typical | reported | 125.9 mW (clock 11.42 mW), an estimate | 127.2 mW (clock 11.72 mW), an estimate | 126.9 mW (clock 11.55 mW), an estimate | 124.6 mW (clock 8.60 mW), an estimate | 150.1 mW (clock 13.31 mW), an estimate |
+| cells | nearest 37,000 with `CHANNELS` set; at most 74,000 times the size ratio | 43,552 synthesized, 64,166 placed | 43,786 synthesized, 65,513 placed | 43,293 synthesized, 64,142 placed | 43,552 synthesized, 64,318 placed | 56,184 synthesized, 76,715 placed |
+| DRC, LVS, routing, antennas | clean | 0 DRC, LVS clean, 0 router violations | 0 DRC, LVS clean, 0 router violations | 0 DRC, LVS clean, 0 router violations | 0 DRC, LVS clean, 0 router violations | 0 DRC, LVS clean, 0 router violations |
+| coverage | 90% lines and branches | 99.4% lines, 99.2% branches | 99.4% lines, 99.2% branches | 99.4% lines, 99.2% branches | 99.4% lines, 99.2% branches | 99.4% lines, 99.2% branches |
+| mutants | 26 of 30, 14 of 20 in control | 96.7% of 30, 90% of 20 | 96.7% of 30, 90% of 20 | 96.7% of 30, 90% of 20 | 96.7% of 30, 90% of 20 | 96.7% of 30, 90% of 20 |
+| SRAM clock pins against their tile's mean flop arrival (`make clocks`) | within 150 ps | pass at every corner | two of phase store 1 at -0.169 and -0.181 ns at ss: missed | five at -0.173 to -0.229 ns at ss: missed | pass at every corner | table ports in their one-sided window but `u_table1` clock 0: -0.101 ns against -0.100 ns: missed |
+| port registers from their mean (`make clocks`, ss) | at most 300 ps (500 ps for the grade) | 0.174 ns | 0.141 ns | 0.362 ns: missed | 0.199 ns | 0.419 ns |
+| global-route overflow before detailed routing | 0 | 37 tracks, all on edges with free tracks: missed | 3 tracks: missed | 27 tracks: missed | 22 tracks: missed | 1,117 tracks, 200 edges short: missed; detailed routing cleared it |
+| equivalence (sign-off) | proved | against synthesis proved; against the RTL proved but for 262 of 22,306 points, which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 260 of 22,348 points, which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 261 of 22,309 points, which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 262 of 22,306 points, which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 267 of 22,306 points, which rest on 20,000 random cycles |
+| compact derivative | | not laid out on the mended RTL: global routing 8,975 tracks over capacity, detailed routing stopped at 5,408 violations (r54); its views and sign-offs (r49, r50) are of the previous RTL |
+| throughput per channel, hop interval, records per hop | 83.33 Msps, 64, 1.0 | 83.333 Msps, 64, 1.0 in every configuration (100 Msps at 10.0 ns for the grade) |
 
-The GDS, routed netlist and SPEF of the base and gear revisions are built by
-`make` and by `make gear-eco` with `make gds views BUILD=build/gear`; their
-checksums are in runs r22 (base) and r27 (gear), and those of the metal
-revision (`make metal-eco` with `make gds views BUILD=build/metal`) in r34. Two builds of the base from clean
-checkouts at 8 threads gave the same DEF and GDS, and two runs of the gear
-ECO stage on the same base database gave the same database, DEF, netlist and
-GDS (r26). A rebuild of both revisions from an empty build folder at commit
-9454e45 gave every one of these checksums again, the SPEF files included
-(r32). The abstract LEF and the Liberty views of the three corners of
-each revision are committed under `views/` and proved equal to the rebuilt
-ones by each sign-off.
+Setup and hold are estimates, as power and IR drop are: the paths through the
+SRAMs are timed on their typical-only Liberty with the 10% derate of a
+typical-only view, and the base's worst setup path ends in the store
+residual's register beside loop 2. Only the base and the metal revision are
+signed off on the mended RTL (r55). The gear revision fails on one pin's
+slew at ss (0.775 ns), which the load slew step moved but did not cure, the
+grade on nine pins of its clock tree over the slew limit at ss (up to
+0.848 ns), and revision B on its goals, setup +0.41 ns against +0.5 ns and
+clock power 8.60 mW against 8.56 mW, both now listed in `signoff/pending`. The gear and metal revisions also miss the SRAM
+clock-pin window of the project's own clock report (`make clocks`) at ss,
+and the metal revision its 300 ps port-register target, since each is laid
+out with its own tree by the base's flow.
 
-Revision B's GDS, DEF, netlist and SPEF (`make b-layout` and `make gds views
-BUILD=build/b`) have their checksums in r52, which replace r41's; a second
-build of its layout in another folder gave the same GDS, DEF and netlist,
-and `make signoff` built them again from an empty build folder (r53). The 100 MHz grade's checksums (`make f100-layout f100-views`) are in
-r46, and a second build from an empty folder gave the same GDS, DEF and
-netlist (r44). A third build, on another machine from an empty build folder
-at commit 240ba9a, gave the same GDS, DEF, netlists and SPEF files. So did the
-base's build beside it, with r22's checksums (r47).
+The GDS, DEF, routed netlist and SPEF of each layout have their checksums in
+run record r55. Each was built once at 8 threads, and a second build from an
+empty folder was not made. The abstract and Liberty views of each
+configuration are committed under `views/` and compared with the rebuilt ones
+by each sign-off; the compact derivative's are of the previous RTL.
 
-![Metal change](doc/abiu_pca_metal_change.png)
+The metal change's picture (`doc/abiu_pca_metal_change.png`) is of its ECO in
+release 1.1.
 
-The metal change's neighbourhood in r34: the 23 rerouted nets over the dimmed
-layout between the hop clusters and the register gap, and the 11 spare cells
-used, outlined (`make metal-picture`, a generated file).
+## Three RTL mends after release 1.5
+
+Three faults in the RTL that every configuration shares were mended (run
+record r54, commit 919ae03), and each has its place in the documents:
+
+- A register-port reset while a taken store or histogram access waits for
+  `CLEAR` lost or misdirected the access, and the next transfer took its
+  acknowledge. The core now keeps its copies of a taken request to the end,
+  and after a register-port reset no transfer starts before the core is idle
+  (Specification, Register-port handshake; Interface, Resets). The test at the
+  end of `test=resets +seed=1` fails on the previous RTL.
+- A settled dwell stored `P(s) + O`, which kept the loop's uncorrected
+  residual for the next visit to record. The store now holds the source's
+  phase as measured at the end of the dwell (Interface, Store residual;
+  Specification, Tracking loop), and a settled record lies within 2% of the
+  true return error plus 2^-9 turn, a term derived and checked by `make
+  accuracy-bound` (Specification, Hop and dwell sequence). Every run of the
+  testbench judges settled records against the source's true return error,
+  and the coherent returns at the end of `test=workload` fail on the previous
+  RTL.
+- `s_axis_tready` came from a second synchronizer of `rst_core_n`. It is now
+  the last stage of the core's reset synchronizer, and the sign-off's crossing
+  check finds one synchronizer on `clk_core`.
+
+On the mended RTL the base and the metal revision are signed off; the gear
+revision and the grade fail on slew at ss, revision B on its goals, and the
+compact derivative does not route (r54, r55, and the open points below).
+
+The logic adds about 1,100 cells to each loop and makes four channels 6,560
+cells from the planned 37,000 where three are now 2,900 from it (r54); the
+block keeps the four channels that trial synthesis chose. The documents also
+gained what the Interface left open (the slip threshold's cycle, the clear's
+order, the status bits' timing, unused bits, the broadcast window during a
+run, the core addresses, the capture data in reset and the beats taken while
+ready is low).
 
 ## Closed in release 1.5
 
@@ -379,7 +416,9 @@ Floorplan).
 
 The test command is `bash .ci/run`, which installs what it needs and runs
 `make ci`: the bench, coverage and mutants through `signoff run --only
-lock,design,bench,coverage,mutants`, the gear and metal revisions' benches
+lock,design,bench,coverage,mutants`, the loop's stability bounds and the
+accuracy bound of the settled records (`make loop-stability accuracy-bound
+accuracy-bound-cases`), the gear and metal revisions' benches
 on their patched sources, the 100 MHz grade's bench at 10.0 ns, the flow through placement,
 the compact derivative's placement, floorplan cases and early sign-off in the
 background beside the rest, the proof of
@@ -388,14 +427,16 @@ and the floorplan and scan target check with its failing cases.
 
 `make` builds the base layout to the routed database and the hand-off views
 (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of each mode) under
-`build/flow`. `make gear-sources gear-synth gear-eco gear-equiv` applies the
-gear change order to a copy of the sources, synthesizes it, patches the
-routed base database into `build/gear` and proves the result equal to the
-patched RTL; `make views BUILD=build/gear` writes its views. `make
-metal-sources metal-synth metal-eco metal-equiv` does the same for the metal
-change, whose layout is the base's routed database with spare cells
-reconnected, and `make metal-layers metal-picture BUILD=build/metal` compares
-its GDS with the base's and draws the change. `make b-layout` lays out
+`build/flow`. `make gear-sources gear-layout gear-equiv` applies the gear
+change order to a copy of the sources, synthesizes it and lays it out by the
+base's flow in `build/gear`, and proves the routed netlist equal to the
+patched RTL; `make gds views BUILD=build/gear` writes its GDS and views.
+`make metal-sources metal-layout metal-equiv` does the same for the metal
+change in `build/metal`. Up to commit 0c3b271 both were ECOs on the base's
+routed database; their rules are kept in `eco/gear/gear_eco.mk` and
+`eco/metal/metal_eco.mk`, which the Makefile does not include, and run only
+at that commit, since their patches name gates and nets of that commit's
+base netlist. `make b-layout` lays out
 revision B from the base's placed database into `build/b`, its own placement
 stage first, `make gds views clock-tree BUILD=build/b` writes its GDS, views
 and tree report, and `make b-clock-power` its clock power estimate at the
@@ -441,6 +482,41 @@ the synthesis, layout, simulation and equivalence tools named in
 
 ## Open points
 
+- The compact derivative does not route on the mended RTL: the loops' store
+  residual adds about 1,100 cells each, and its floorplan, the lowest of 16
+  at release 1.4, now ends global routing 8,975 tracks over capacity and
+  detailed routing at 5,408 violations around tile 1's table (r54). One trial
+  at a lower placement density stopped in the floorplan. It needs a new
+  floorplan, and it is not signed off on this RTL.
+- The gear and metal revisions, laid out with their own trees by the base's
+  flow, miss the project's SRAM clock-pin window of 150 ps (gear: two pins of
+  phase store 1 at -0.169 and -0.181 ns; metal: five pins at -0.173 to
+  -0.229 ns) and, in the metal revision, the 300 ps port-register target
+  (0.362 ns), in `make clocks` at ss; their sign-offs pass. `make
+  signoff-scripts` fails there for them, so `make signoff` stops at the gear
+  revision. The base flow has no SRAM clock trim, which revision B's has.
+- The gear revision fails its sign-off on one pin's slew at ss: the store
+  adder's input at the end of a long net from loop 0, 0.771 ns on the first
+  layout, and 0.775 ns at the input of the buffer that the load slew step put
+  at that load (r55). A repeater part of the way along the net was not tried.
+- The 100 MHz grade fails its sign-off on nine pins of its `clk_core` tree
+  over the 0.75 ns slew limit at ss, up to 0.848 ns (r55); its tree was not
+  changed for the mended netlist.
+- Revision B's setup slack is +0.41 ns against its goal of +0.5 ns, and its
+  clock power 8.60 mW, 24.7% under the base's, against 8.56 mW; its sign-off
+  failed on both goals, now listed in `signoff/pending` (r55).
+- The 100 MHz grade's clock report finds one table port 1 ps outside its
+  window (`u_table1` clock 0 at -0.101 ns against -0.100 ns), its global
+  routing ends 1,117 tracks over capacity with 200 edges short (detailed
+  routing cleared it), and synthesis at high effort chose a build of 56,192
+  cells, 29% above the base's. Its integration tables and revision B's are
+  those of the previous RTL (Integration notes).
+- Three channels now lie nearer the planned 37,000 cells than four (34,100
+  against 43,560, r54); the channel count was chosen at trial synthesis and
+  is kept.
+- The layouts on the mended RTL were each built once, and no `--release` run
+  or whole `make signoff` was made on them (r55).
+
 - `make signoff` ran its sign-offs three at a time near the machine's
   memory, about 43 of 47 GB in use at the peak (r50), and in r53 the kernel
   ended the base's routing check for want of memory at 42 GB in use. It now
@@ -452,7 +528,7 @@ the synthesis, layout, simulation and equivalence tools named in
   were tried (r44). The limit is a few leaves late at their fastest size
   under branches that balancing sized down; sizing those branches up moved
   the SRAM clock pins out of their windows.
-- The 100 MHz grade's global routing ends with 34 tracks over the adjusted
+- On the previous RTL the 100 MHz grade's global routing ended with 34 tracks over the adjusted
   capacity where the target is 0, all on edges with free tracks. Across
   seventeen layouts of the grade the figure moved between 8 and 97 with the
   repair behind each change of the tree, and two reserve settings did not
@@ -495,7 +571,7 @@ the synthesis, layout, simulation and equivalence tools named in
   coordinates (Design review): the base's layout is released with recorded
   checksums and is unchanged; the derivative derives its own from the
   floorplan's edges.
-- Revision B's global routing ends with 57 tracks on 55 gcell edges over the
+- On the previous RTL revision B's global routing ended with 57 tracks on 55 gcell edges over the
   adjusted capacity before detailed routing, all on edges with free tracks,
   where the target is 0 and r40 had 16 (r51). The clustered flops and the
   setup repair at placement made the placement denser around the clusters;
@@ -517,7 +593,7 @@ the synthesis, layout, simulation and equivalence tools named in
 - The flow's global routes read the register pins' clock slew higher than
   the routed extraction (60 pins over 150 ps at typical on revision B's
   global routes, none routed), so the slew is judged on the routed figure.
-- Global routing ends with 16 tracks over the adjusted capacity (r19, r20),
+- On the previous RTL the base's global routing ended with 16 tracks over the adjusted capacity (r19, r20),
   on gcell edges that all have free tracks, where the target is 0. The router
   ends its rounds once no edge is short of real tracks, and below about 20
   tracks the figure moves with the layout rather than with any setting that
@@ -527,12 +603,12 @@ the synthesis, layout, simulation and equivalence tools named in
   nearest, at one track beside the histogram SRAM's corner, for 0.14 ns of
   setup at global route, and no trial reached 0, so the flow is unchanged.
   Detailed routing ends with no violation.
-- The gear ECO registers the gear window in a flag beside each loop's
+- Up to commit 0c3b271, the gear ECO registered the gear window in a flag beside each loop's
   selects, and the gear RTL patch describes the same flags (`gear_window` in
   each loop, set from the counter's next state), so that the sign-off's
   register comparison pairs them (r24 failed equiv and rtl before the patch
   had them; the Design review has the finding).
-- The gear ECO adds 194 cells with 14 flops where the change order estimates
+- Up to commit 0c3b271, the gear ECO added 194 cells with 14 flops where the change order estimates
   about 100 gates and ten flops: the 128 selects are one gate per bit, and a
   window flag in each loop keeps the 1.9 mm from the counter to loop 0 off
   the selects' path.
@@ -542,25 +618,26 @@ the synthesis, layout, simulation and equivalence tools named in
   as the Specification states. The document Settling of the gear revision compares the settling
   of both revisions on RTL, without noise and at one `KI_SHIFT`.
 - Three mutants survive in both revisions and are equivalent, as argued
-  in run record r28: 22 (`u_loop0.run_length` never reset), 104
-  (`step == STEP_ADD` stuck at 1 in the prediction add's enable) and 108
-  (`u_solver.spacing` never reset). The sign-off did not decide them within
+  in run record r28: 22 (`u_loop0.run_length` never reset), 103 (104 before
+  the mends; `step == STEP_ADD` stuck at 1 in the prediction add's enable)
+  and 108 (`u_solver.spacing` never reset). The sign-off did not decide them within
   its time limit, so they count as survivors. Mutant 18 (loop 2's top Booth
   digit of -2 dropped) survived until r28, because no channel 2 sample fell
   below -0.75 of full scale; the full-scale bench run now catches it.
 - The gear revision's bench holds the sign-off's maximum of twelve runs, so
   its full-scale pass follows the pass-through run (`+test=pass_through
   +full_scale`) rather than standing alone.
-- The proof against the RTL rests on 20,000 random cycles for 41 of 20,152
-  compare points in the base and revision B (40 of 20,194 in the gear revision), the
-  predictor's accumulator.
-- Power and IR drop rest on the SRAMs' typical-only Liberty and are
-  estimates; the drop is fed at the block's met5 straps.
-- The metal revision's slip seen flop is a spare `dfxtp_1` without reset or
-  scan. It is cleared through gates from the synchronized reset, so
-  `clk_core` must run during the core reset, and it is the one functional flop
-  outside the scan chains, so its capture is not tested by scan.
-- The metal revision's sign-off keeps via3, met4, via4 and met5 frozen, not
+- The proof against the RTL rests on 20,000 random cycles for 262 of 22,306
+  compare points in the base (r55): the predictor's accumulator and the
+  store residual's registers, whose values depend on long sequences.
+- Setup and hold slack, power and IR drop rest on the SRAMs' typical-only
+  Liberty with the 10% derate of a typical-only view and are estimates; the
+  drop is fed at the block's met5 straps.
+- Up to commit 0c3b271, the metal revision's slip seen flop was a spare `dfxtp_1` without reset or
+  scan, cleared through gates from the synchronized reset and the one
+  functional flop outside the scan chains. On the mended RTL it is a scan flop
+  in a chain; `clk_core` must still run during the core reset.
+- Up to commit 0c3b271, the metal revision's sign-off kept via3, met4, via4 and met5 frozen, not
   li1: the new met1 contacts on spare pins count there as vias on li1,
   although the GDS comparison finds the li1 mask unchanged.
 - `SLIP_SEEN`'s rule that a clear wins over a slip in the same cycle cannot
