@@ -28,10 +28,7 @@ gear-layout: gear-synth
 
 # the load slew step on the routed database, on the sign-off's extraction of the repaired layout
 $(GEAR)/final/load_slew.log: $(GEAR)/final/inputs flow/abiu_pca/load_slew_eco.tcl flow/abiu_pca/load_slew.tcl
-	$(call extract,$(GEAR)/final/$(TOP).def,max,$(GEAR)/final/repaired_slow.spef)
-	SLEW_SPEF=$(GEAR)/final/repaired_slow.spef BUILD=$(GEAR) FLOW_SETTINGS=flow/abiu_pca/load_slew.tcl \
-	    $(call layout,flow/abiu_pca/load_slew_eco.tcl,$@.new)
-	grep '^load slew eco:' $@.new && mv $@.new $@
+	$(call load_slew,$(GEAR),$(FUNC_SDC))
 
 # the routed netlist against the patched RTL
 GEAR_EQUIV_NETLIST ?= $(GEAR)/final/$(TOP).v

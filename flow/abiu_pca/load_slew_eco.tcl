@@ -1,16 +1,14 @@
 # a net over eco_load_slew_limit at slow on the sign-off's extraction (OpenRCX, whose SPEF of the repaired layout
-# SLEW_SPEF names) gets a buffer at each of its loads over the limit, on the routed database. The routed repair reads
-# these nets inside its limit on its own extraction, and their drivers are already strong, so the far load is taken
-# off the long wire instead.
+# SLEW_SPEF names) gets a buffer at each of its loads over the limit, or repeaters along a long wire, on the routed
+# database. The routed repair reads these nets inside its limit on its own extraction, and their drivers are already
+# strong, so the far loads are taken off the long wire instead.
 source flow/lib/common.tcl
 source flow/abiu_pca/setup.tcl
 source $::env(FLOW_SETTINGS)
 source flow/lib/room.tcl
 
 read_corner_libraries
-# the routed repair's database is kept beside the final one
-file copy -force $build/final/$top.odb $build/final/repaired.odb
-read_db $build/final/repaired.odb
+read_db $build/final/$top.odb
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set block [ord::get_db_block]
@@ -80,16 +78,66 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 set index 0
+set repeaters 0
 foreach pin $pins {
     set term [$block findITerm $pin]
     if {$term eq "NULL" || ![$term isInputSignal]} {
         puts "load slew eco: $pin is not an input pin, left as it is"
         continue
     }
-    lassign [[$term getInst] getLocation] x y
-    insert_buffer -buffer_cell $eco_load_buffer -load_pins [get_pins $pin] -location [list [microns $x] [microns $y]] \
-        -buffer_name eco_load_$index -net_name eco_load_net_$index
-    incr index
+    dict lappend net_pins [[$term getNet] getName] $pin
+}
+
+# a load whose wire from the driver is longer than one span gets repeaters along that wire, evenly by length, so that
+# no stretch is longer than a span: the long nets of these layouts run round the SRAMs, up to twice the distance
+# between their pins; nearer loads get a buffer at their pin
+if {![info exists net_pins]} {
+    set net_pins {}
+}
+foreach {name load_pins} $net_pins {
+    set net [$block findNet $name]
+    set driver [lindex [lmap term [$net getITerms] { if {[$term isOutputSignal]} { set term } else continue }] 0]
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
+    set span [expr {$clock ? $eco_clock_repeater_span : $eco_repeater_span}]
+    set points {}
+    if {$driver ne ""} {
+        set command [list python3 flow/lib/route_points.py --def $build/final/$top.def --net $name \
+            --driver {*}[[$driver getInst] getLocation] --span [dbu $span]]
+        foreach pin $load_pins {
+            lappend command --load {*}[[[$block findITerm $pin] getInst] getLocation]
+        }
+        foreach line [split [exec {*}$command] \n] {
+            switch [lindex $line 0] {
+                length { set length [lindex $line 1] }
+                point { lappend points [lrange $line 1 2] }
+            }
+        }
+    }
+    if {![llength $points] && $clock} {
+        puts "load slew eco: $name is a clock net on less than $span um of wire, left as it is"
+        continue
+    }
+    if {![llength $points]} {
+        foreach pin $load_pins {
+            lassign [[[$block findITerm $pin] getInst] getLocation] x y
+            insert_buffer -buffer_cell $eco_load_buffer -load_pins [get_pins $pin] \
+                -location [list [microns $x] [microns $y]] -buffer_name eco_load_$index -net_name eco_load_net_$index
+            incr index
+        }
+        continue
+    }
+    set cell [expr {$clock ? $eco_clock_repeater : $eco_repeater}]
+    set loads [get_pins $load_pins]
+    foreach point [lreverse $points] {
+        lassign $point x y
+        insert_buffer -buffer_cell $cell -load_pins $loads -location [list [microns $x] [microns $y]] \
+            -buffer_name eco_load_$index -net_name eco_load_net_$index
+        set loads [get_pins eco_load_$index/A]
+        incr index
+        incr repeaters
+    }
+    puts [format "load slew eco: %s, %d loads on %.0f um of wire from %s, %d repeaters of %s" $name [llength $load_pins] \
+        [microns $length] [[$driver getInst] getName] [llength $points] $cell]
 }
 
 # only the new buffers and the cells they push aside move
@@ -128,7 +176,7 @@ fill_rows
 check_placement -verbose
 detailed_route -check_only -output_drc $build/eco/slew_drc.rpt {*}$route_layers
 set antennas [check_antennas -report_file $build/eco/slew_antenna.rpt]
-puts "load slew eco: $index buffers, $rerouted nets routed again, $antennas nets break the antenna rules"
+puts "load slew eco: $index buffers, $repeaters of them repeaters, $rerouted nets routed again, $antennas nets break the antenna rules"
 
 extract_corners
 set left [slow_pins 0.75]

@@ -33,5 +33,14 @@ set tree_cluster_sizes {
 set tree_leaf_slew 0.21
 set tree_pin_slew 0.21
 
+# each level's cells sized down to the delay that its strongest size reaches at 97% of the level, not 90%: the mended
+# RTL's tree drew 8.60 mW in sign-off against the goal of 8.56 mW, 6.9 mW of it in the clkbuf_8 leaves and clkbuf_16
+# branches. Leaves of 90 fF in place of 80 fF gave the tree one more level and lost 0.5 ns of setup slack.
+set tree_balance_share 0.97
+
+# routed repair aims at revision B's setup goal of +0.5 ns at ss: with the base's margin of 0.05 ns the mended RTL's
+# layout signed off at +0.41 ns
+set eco_setup_margin 0.60
+
 # the global routes kept for the clock power estimate
 set route_keep_global 1

@@ -47,10 +47,7 @@ $(REVISION_B)/final/$(TOP).odb: $(REVISION_B)/final/inputs
 
 # the load slew step on the routed database, on the sign-off's extraction of the repaired layout
 $(REVISION_B)/final/load_slew.log: $(REVISION_B)/final/$(TOP).odb flow/abiu_pca/load_slew_eco.tcl flow/abiu_pca/load_slew.tcl
-	$(call extract,$(REVISION_B)/final/$(TOP).def,max,$(REVISION_B)/final/repaired_slow.spef)
-	SLEW_SPEF=$(REVISION_B)/final/repaired_slow.spef BUILD=$(REVISION_B) FLOW_SETTINGS=flow/abiu_pca/load_slew.tcl \
-	    $(call layout,flow/abiu_pca/load_slew_eco.tcl,$@.new)
-	grep '^load slew eco:' $@.new && mv $@.new $@
+	$(call load_slew,$(REVISION_B),$(FUNC_SDC))
 
 # clock power estimate at the tree stage, on the global routes and on the routed layout, each scaled to the sign-off
 # by what r40's layout gave at that stage (8.956 mW in its sign-off power run against 9.369, 9.794 and 9.077 mW); the

@@ -15,7 +15,7 @@ F100_MAKE = $(MAKE) BUILD=$(F100) FUNC_SDC=$(F100_FUNC_SDC) SHIFT_SDC=$(F100_SHI
 F100_ENV = BUILD=$(F100) FUNC_SDC=$(F100_FUNC_SDC) SHIFT_SDC=$(F100_SHIFT_SDC) FLOW_SETTINGS=$(F100_SETTINGS)
 
 .PHONY: f100-layout f100-synth f100-floorplan f100-place f100-cts f100-route f100-final f100-views f100-views-commit f100-scripts
-f100-layout: $(F100)/final/$(TOP).odb
+f100-layout: $(F100)/final/$(TOP).odb $(F100)/final/load_slew.log
 
 # synthesis at 10.0 ns
 f100-synth: $(F100)/synth/$(TOP).v
@@ -63,6 +63,10 @@ $(F100)/final/inputs: FORCE $(F100)/route/$(TOP).odb
 $(F100)/final/$(TOP).odb: $(F100)/final/inputs
 	$(F100_ENV) $(call layout,flow/abiu_pca_b/final.tcl,$(F100)/final/layout.log)
 	grep -E '^(tree|eco):' $(F100)/final/layout.log
+
+# the load slew step on the routed database, on the sign-off's extraction of the repaired layout
+$(F100)/final/load_slew.log: $(F100)/final/$(TOP).odb flow/abiu_pca/load_slew_eco.tcl flow/abiu_pca/load_slew.tcl
+	$(call load_slew,$(F100),$(F100_FUNC_SDC))
 
 # the GDS, hand-off views, clock reports and sign-off scripts of the grade, by the shared rules
 f100-views: $(F100)/final/$(TOP).odb
