@@ -219,7 +219,39 @@ proc free_area {boxes} {
 }
 
 # each region's synthesized cells, and the free area that they need after repair at the placement density
-set unit_cells [unit_members $unit_registers $table_ports $shared_unit $gathering_units $apart_units]
+set unit_cells [unit_members $unit_registers [concat $table_ports $memory_ports] $shared_unit $gathering_units $apart_units]
+
+# units read through a multiplexer of their own: the gates that gather only from such a unit into the register file
+# join it, so that its read data, not every register that it holds, leaves its region
+if {[info exists reading_units]} {
+    set gathering_mask 0
+    foreach unit $gathering_units {
+        set gathering_mask [expr {$gathering_mask | $unit_bits($unit)}]
+    }
+    set shared_cells {}
+    set moved [dict create]
+    foreach inst [dict get $unit_cells $shared_unit] {
+        set owner ""
+        if {![is_register $inst] && [fanout_mask $inst] == ([fanout_mask $inst] & $gathering_mask)} {
+            set sources [expr {[fanin_mask $inst] & ~$gathering_mask}]
+            foreach unit $reading_units {
+                if {$sources == $unit_bits($unit)} {
+                    set owner $unit
+                }
+            }
+        }
+        if {$owner eq ""} {
+            lappend shared_cells $inst
+        } else {
+            dict lappend unit_cells $owner $inst
+            dict incr moved $owner
+        }
+    }
+    dict for {unit count} $moved {
+        puts "floorplan: $count gates of $shared_unit gather for the register file from $unit alone and join it"
+    }
+    dict set unit_cells $shared_unit $shared_cells
+}
 set port_gate_names [dict keys $port_gates]
 set synthesized [dict create]
 dict for {unit insts} $unit_cells {
@@ -292,6 +324,15 @@ proc tile_boxes {tile_x0 table_x0 tile_x1} {
         set weight [expr {min(1.0, $channel_density / 100.0 / $place_density)}]
         lappend even [list $table_x0 $band_y0 $corner_x $table_y $weight]
         lappend odd [list $table_x0 $table_top $table_x1 $band_y1 $weight] [list $corner_x $band_y0 $table_x1 $table_y $weight]
+    }
+    # the channels' mouths, at their density limit, hold less of the loops beside them
+    lassign $::channel_mouth mouth_width mouth_density
+    if {$mouth_width > 0} {
+        set weight [expr {-(1.0 - $mouth_density / 100.0 / $place_density)}]
+        foreach {bottom top} [list $band_y0 $table_y $table_top $band_y1] {
+            lappend even [list [expr {$table_x0 - $mouth_width}] $bottom $table_x0 $top $weight]
+            lappend odd [list $table_x1 $bottom [expr {$table_x1 + $mouth_width}] $top $weight]
+        }
     }
     return [list $even $odd]
 }
@@ -650,7 +691,8 @@ proc add_region {name boxes {members ""}} {
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
     foreach box $boxes {
-        lassign $box x0 y0 x1 y1
+        lassign $box x0 y0 x1 y1 weight
+        if {$weight ne "" && $weight < 0} continue
         odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
         puts $region_file [format "%s %.2f %.2f %.2f %.2f" $name $x0 $y0 $x1 $y1]
     }
@@ -748,6 +790,18 @@ foreach table [list $table0 $table1] {
         } else {
             create_blockage -soft -region $box
             puts [format "floorplan: channel of %s from %.1f to %.1f um, kept clear" [$table getName] $bottom $top]
+        }
+        lassign $channel_mouth mouth_width mouth_density
+        if {$mouth_width > 0} {
+            lassign $box unused box_y0 unused box_y1
+            foreach mouth [list [list [expr {$x0 - $mouth_width}] $box_y0 $x0 $box_y1] [list $x1 $box_y0 [expr {$x1 + $mouth_width}] $box_y1]] {
+                if {$mouth_density > 0} {
+                    puts $channel_file [format "%.2f %.2f %.2f %.2f %d" {*}$mouth $mouth_density]
+                } else {
+                    create_blockage -soft -region $mouth
+                }
+            }
+            puts [format "floorplan: mouths of that channel %.1f um wide, at most %d%% cells" $mouth_width $mouth_density]
         }
     }
 }

@@ -15,3 +15,9 @@ read_constraints $::env(FUNC_SDC)
 set stage route
 source flow/abiu_pca/route.tcl
 puts "global: congestion report $build/route/congestion.rpt"
+
+# the worst setup paths on the global routes
+report_checks -path_delay max -path_group clk_core -group_path_count 30 -endpoint_path_count 1 -format end -digits 3 \
+    > $build/route/worst_endpoints.rpt
+report_checks -path_delay max -path_group clk_core -group_path_count 3 -format full_clock_expanded -fields {cap fanout} \
+    -digits 3 > $build/route/worst_paths.rpt

@@ -19,7 +19,8 @@ set corridor_pin_layers {met3 met1}
 
 # the corridor's wires at most this share of its usable tracks (the router's reserve and met1's rails taken off), so
 # that the other nets over the north row have room: with its 103 um that the pins alone need, the first floorplan with
-# pins on both layers overflowed there by 24,000 tracks, about a fifth over the capacity over each north-row macro
+# pins on both layers overflowed there by 24,000 tracks, about a fifth over the capacity over each north-row macro,
+# and at 62% (125 um) by about 10,000 along the whole corridor
 set corridor_track_use 0.50
 
 # cells after repair against those synthesized, by region, measured on the base's layout (run record r48): the
@@ -30,6 +31,10 @@ set tap_share 0.0166
 
 # each region's cells after repair at most this share of its free area, which is the placement density
 set place_density 0.50
+
+# placed setup repair aims 0.7 ns over: the tree clocks the statistics' accumulators 0.4 to 0.7 ns before the
+# solver's record registers that feed them, which read +0.358 ns at ss on the extraction with no placed margin
+set setup_margin 0.70
 
 # the register gap's mouth, where the register file's reads of every unit converge, held to this cell density over
 # this depth on either side of the gap's lower edge (derived in the floorplan, entry 16 of the design review)
@@ -57,38 +62,63 @@ foreach {unit patterns} [list loop0 {u_phase_store0.*} loop1 {u_phase_store1.* {
     dict set unit_registers $unit [list {*}[dict get $unit_registers $unit] {*}$patterns]
 }
 
-# the macro rows' gaps that a region takes besides its band boxes: none. Given the south row's gaps, loop 0 and loop 2
-# were split between a strip west of their table and a gap east of it, and their paths into the phase stores read
-# -8.2 ns at placement; given the north row's east gap, the hop logic was split from its band and its nets crowded
-# the corner of table 1. Those gaps are held to this cell density in global placement
+# the row gaps that no region takes, at this cell density in global placement. Given the south row's gaps, loop 0
+# and loop 2 were split between a strip west of their table and a gap east of it, and their paths into the phase
+# stores read -8.2 ns at placement
 set gap_density 10
 
 # each table between its two loops, the even one west of it, the odd one east of it, as in the base
 set tile_style wrapped
 set table_access 30.0
-# the histogram's port-0 pins, like the frequency table's, centred on the hop logic's band; the hop logic also takes
-# the north row's east gap beside the histogram, and the north row's west gap holds the register file under its pins.
-# With the histogram pushed east and the hop logic in the rest of the west gap over its band, the band between the
-# tiles narrowed to 162 um and global routing overflowed by 22,481 tracks (floorplan Y, run record r48)
-set histogram_place band
-set row_gaps {hop {north_east}}
+# the statistics are a region of their own in the north row's west gap, east of the register file, with the
+# histogram at the east end of that row. With the hop logic in its band and the row's east gap, the nets between the
+# two parts passed a 100 um mouth at table 1's north-west corner, or the tie channel over the histogram to the
+# register file, and global routing overflowed there by 1,700 tracks with the gates below in their units. The
+# statistics' read multiplexer stays with them, so that their 32-bit read data, not each counter, leaves the gap:
+# with that multiplexer in the hop logic's band, and the gates below in no unit, the gap's mouth overflowed by about
+# 18,500 tracks. Floorplan Y (run record r48), with the whole hop logic in that gap, overflowed by 22,481
+set histogram_place east
+set row_gaps {stats {north_west}}
+dict set unit_registers hop [lsearch -all -inline -not [dict get $unit_registers hop] u_stats.*]
+dict set unit_registers stats {u_stats.*}
+set reading_units {stats}
+set tile_units {tile0 {loop0 loop1} centre {hop stats} tile1 {loop2 loop3}}
+
+# the gates into each memory's port 0 join the unit that uses the port. Counted for no unit, the phase stores'
+# write-data multiplexers could land far from both ends (phase store 2's once in the tie channel over the north row),
+# and global routing overflowed by 8,975 tracks; by 1,701 with them in their units
+set memory_ports {
+    *u_phase_store0.* 0 loop0
+    *u_phase_store1.* 0 loop1
+    *u_phase_store2.* 0 loop2
+    *u_phase_store3.* 0 loop3
+    *u_histogram.* 0 stats
+    *u_freq_table.* 0 hop
+}
 
 # the channels over and under each table are kept clear of cells, as in the base: with loop 0 in the channel under
 # its table (42% of its free area), global routing of the first placed layout overflowed by 21,252 tracks, most in
-# that channel between the table's and phase store 0's port-0 pins; the loops' strips beside the tables, at the same
-# density, routed without overflow. The hop logic then takes the south row's gaps beside the frequency table and the
-# north row's east gap beside the histogram
+# that channel between the table's and phase store 0's port-0 pins
 set channel_density 0
-set table_shift 0.0
+# the tables one SRAM grid step low: the channels over them, with the north row's port-0 pins and the wires from the
+# hop logic to tile 1's east side, overflowed where those under them did not (291 tracks with the tables centred)
+set table_shift -6.9
+# each channel's mouths, 50 um into the loops' strips, at 20% cells: the wires into a channel turn there, and with
+# the loops packed up to the tables' corners global routing overflowed by 1,354 tracks, most at those corners
+set channel_mouth {50.0 20}
 
 # rows of cells under the south row and over the north row, beside the macros' halo, for the tie cells of their unused
 # port-1 pins (about four inputs a macro face each margin); the base's 30 um margins would leave the loop band 563 um
 # tall and the channels over and under each table 79 and 87 um, where the first floorplans overflowed at global route
 set tie_rows 2
 
-# global routing of the kept floorplan ends with overflow (1,009 tracks in its first run, none over 3 on one gcell
-# edge), which detailed routing cleared in three passes (1,269, 239, 0 violations), so the route stage goes on past it
+# global routing of the kept floorplan ends with overflow (132 tracks, none over 2 on one gcell edge), which detailed
+# routing cleared (12,267 violations in its first pass, 194 in its sixth, then none), so the route stage goes on past it
 set route_congestion_allowed 1
+
+# hold repair aims 90 ps over, not the base's 50: repaired to +57 ps on its own parasitics, the first pass-through
+# stage's input ports read -7 ps at ff on the extraction after the slew step
+set hold_margin 0.09
 
 # routed repair aims at the derivative's own setup goal of +0.5 ns at ss
 set eco_setup_margin 0.60
@@ -97,7 +127,7 @@ set eco_max_skew 0.10
 set eco_test_mode_nets 1
 # the routed repair leaves the input ports' delay cells alone: one drove 0.764 ns at ss in sign-off against 0.75 ns,
 # so a last step buffers each net over 0.70 ns on the sign-off's extraction whose driver is a delay cell or of drive
-# strength 1 or 2
+# strength 0, 1 or 2 (an o21ai_0 was left at 0.949 ns when strength 0 was not counted)
 set eco_slew_limit 0.70
 set eco_slew_buffer sky130_fd_sc_hd__buf_4
-set eco_slew_weak {__(dlygate|dlymetal|clkdlybuf).*|_[12]$}
+set eco_slew_weak {__(dlygate|dlymetal|clkdlybuf).*|_[012]$}
