@@ -284,7 +284,9 @@ def float_list(path, line, text):
 def interpolate(path, line, axis, values, point):
     if len(axis) == 1:
         return values[0], values[0], 0.0
-    if not axis[0] <= point <= axis[-1]:
+    # below the first index the table goes on along its first segment, as timing tools extend it; a timing model
+    # written from a layout may start its load index a little above the 0.02 pF that the tables are read at
+    if point > axis[-1] or point < axis[0] - (axis[1] - axis[0]):
         fail(path, line, f"{point} lies outside the table's index {axis[0]} to {axis[-1]}")
     upper = max(1, min(len(axis) - 1, bisect.bisect_left(axis, point)))
     weight = (point - axis[upper - 1]) / (axis[upper] - axis[upper - 1])
