@@ -67,26 +67,16 @@ extract_corners
 read_spef -corner slow $::env(SLEW_SPEF)
 set pins [slow_pins $eco_load_slew_limit]
 puts "load slew eco: [llength $pins] pins over $eco_load_slew_limit ns at slow on [file tail $::env(SLEW_SPEF)]"
-if {![llength $pins] && ![info exists eco_resize]} {
+if {![llength $pins]} {
     return
 }
 
 clear_fill
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set before [$inst getName] [$inst getLocation]
 }
 global_route -start_incremental
-
-# cells that a configuration resizes by name, on a path that sign-off finds short of its goal
-if {[info exists eco_resize]} {
-    foreach {name master} $eco_resize {
-        set inst [$block findInst $name]
-        puts "load slew eco: $name from [[$inst getMaster] getName] to $master"
-        $inst swapMaster [[ord::get_db] findMaster $master]
-    }
-}
-
 set index 0
 set repeaters 0
 foreach pin $pins {
@@ -168,8 +158,7 @@ foreach net [$block getNets] {
     set touched [string match eco_load_net_* [$net getName]]
     foreach term [$net getITerms] {
         set inst [$term getInst]
-        set now [list [$inst getLocation] [[$inst getMaster] getName]]
-        if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
+        if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne [$inst getLocation]} {
             set touched 1
         }
     }
