@@ -345,12 +345,13 @@ Runs named ``test=...`` are runs of the top-level testbench.
      - The corridor's raw pins take met3 and met1 in turn and its height is
        sized by its wires on both layers (152.32 um); the margins beside the
        macro rows are the halo and two rows of cells. The loop band is
-       632.26 um, with 113.10 and 121.66 um under and over each table after
-       snapping. The floorplan script checks the stack after snapping and
+       632.26 um, with 106.20 and 128.56 um under and over each table after
+       snapping (the tables one SRAM grid step low, run record r56). The floorplan script checks the stack after snapping and
        stops with "the bands do not fit" (the Specification, Floorplan, The
        compact derivative).
      - ``make compact-floorplan-cases``: a core of 570 rows, one under the
-       shortest that fits, stops the floorplan (57.9 um under the table).
+       shortest that fits, stops the floorplan (51.0 um under the table on
+       the mended netlist, r56).
        Run record r48.
    * - Compact derivative: with the base's tile share and the table channels
        kept clear, each loop strip has about 84,000 um\ :sup:`2` free for
@@ -361,12 +362,12 @@ Runs named ``test=...`` are runs of the top-level testbench.
      - The floorplan script sizes every region from its synthesized cells
        times the growth to routing (1.27) plus taps, against its free area at
        the placement density, spreads the room left over, and stops with
-       "the regions do not hold their cells" when one does not fit. The kept
-       floorplan holds every region at 43.6% or less; the hop logic takes the
-       north row's east gap and the register file the west gap.
-     - ``make compact-floorplan-cases``: a FIFO region made too small (93.6%)
+       "the regions do not hold their cells" when one does not fit. On the
+       mended netlist the floorplan holds every region at 49.5% or less; the
+       register file and the statistics take the north row's west gap.
+     - ``make compact-floorplan-cases``: a FIFO region made too small (93.8%)
        stops the floorplan. The placed density by region and the global
-       route's overflow of each floorplan tried, run record r48.
+       route's overflow of each floorplan tried, run records r48 and r56.
    * - Compact derivative: a die of 2,811.06 x 1,505 um (1.87:1), or one
        with its long side north to south, meets the area limit of
        4,232,800 um\ :sup:`2` and fits neither the slot nor the edges.

@@ -13,12 +13,11 @@ This page lists what the chip level must provide and what it can rely on. Its
 tables are written by ``make integration-tables`` from the abstract, the
 Liberty views and the clock reports of the base revision.
 
-The base, gear and metal revisions, revision B and the 100 MHz grade are laid
-out on the RTL of the three mends of run record r54. The compact derivative
-does not route on it, so its views, tables and figures on this page are those
-of its layout on the previous RTL (run records r48 and r49), which lacks the
-mends. Revision B's tree figures below come from its layout of r51 on the
-previous RTL, where the plan was judged.
+Every configuration is laid out on the RTL of the three mends of run record
+r54: the base and the metal revision in r54, the gear revision, revision B,
+the 100 MHz grade and the compact derivative again in r56. Revision B's tree
+figures below come from its layout of r51 on the previous RTL, where the plan
+was judged.
 
 Placement at the chip level
 ---------------------------
@@ -471,10 +470,9 @@ Revision B has the pins, supplies and outline of the base revision. Its
 abstract differs from the base's only in the antenna figures of the pins,
 which follow the routing. Its port timing, from its own Liberty views
 (``make integration-tables BUILD=build/b TABLE_OUT=doc/integration_tables_b.rst``),
-is that of its layout of r51 on the previous RTL: on the layout of r54 the
-table script stops, since the Liberty view's load index at typical starts at
-26 fF, above the 20 fF at which the tables are read, and the tables were not
-written again:
+is that of its layout of r56. The Liberty view's load index at typical starts
+at 26.8 fF there, so the 20 fF column extends that table along its first
+segment:
 
 .. include:: integration_tables_b.rst
    :start-after: .. begin ports
@@ -524,9 +522,9 @@ The neighbour may use the input delay plus the setup slack of the path into
 the enable, and no more. This budget counts from the mean arrival, as the
 Specification's budgets do, and holds for a chip tree that is balanced to the
 block's mean insertion delay. In the base, gear and metal revisions both
-paths have more than 1.1 ns of slack, in revision B more than 0.9 ns, and in
-the compact derivative's previous layout more than 0.6 ns. In the 100 MHz
-grade they are among the block's worst setup paths and leave about 0.27 ns
+paths have more than 1.1 ns of slack, in revision B more than 1.6 ns, and in
+the compact derivative more than 1.4 ns. In the 100 MHz
+grade they are among the block's worst setup paths and leave about 0.25 ns
 over the Specification's 6.0 ns. The chip should not count on more
 than the Specification's delay at these two pins.
 
@@ -624,23 +622,20 @@ layout of r54):
 .. include:: input_hold_f100.rst
 
 The compact derivative (``BUILD=build/compact`` with its settings, layout of
-r48 on the previous RTL):
+r56):
 
 .. include:: input_hold_compact.rst
 
 The register port leaves the least in the base, gear and metal revisions,
 revision B and the grade, +0.053 to +0.089 ns at ff on ``reg_addr`` and
-``reg_wdata`` into the register port's input registers on ``clk_reg`` (r54). In
-the compact derivative the capture bus is lowest. Its input buffers and
-hold buffers leave ``raw_in_data`` +0.023 ns at ff on the hand-off SPEF, and
-+0.005 ns on OpenRCX's extraction (the same script on
-``build/compact/final/extracted/fast.spef`` of ``make compact-timing``),
-against +0.007 ns in its sign-off (run record r49). The chip should count on
-no more than +0.005 ns there, which means that the digitizer's data must not
-change before the clock edge reaches the block's registers. The two
-extractions differed by up to 50 ps on a group, in either direction, in the
-compact derivative and the grade, so a group whose slack is within 50 ps of
-zero should be taken at the lower figure. The base, gear and metal revisions
+``reg_wdata`` into the register port's input registers on ``clk_reg`` (r54,
+r56), and so does the compact derivative, +0.085 ns on the hand-off SPEF and
++0.082 ns on OpenRCX's extraction (the same script on
+``build/compact/final/extracted/fast.spef`` of ``make compact-timing``, r56).
+Its capture bus leaves +0.156 and +0.122 ns there. The two extractions have
+differed by up to 50 ps on a group, in either direction, in the compact
+derivative and the grade, so a group whose slack is within 50 ps of zero
+should be taken at the lower figure. The base, gear and metal revisions
 and revision B were not timed on OpenRCX's extraction by this script.
 
 ``make input-hold-cases`` shows that the report fails, never passes, without
@@ -717,36 +712,36 @@ The register port and scan shift keep their 25 MHz clocks and budgets.
    :widths: 34 33 33
 
    * - Figure
-     - 83.33 MHz base (r30)
-     - 100 MHz grade (r46)
+     - 83.33 MHz base (r54, r55)
+     - 100 MHz grade (r56)
    * - ``clk_core`` period
      - 12.0 ns
      - 10.0 ns
    * - Worst setup slack, ss, ``func``
-     - +0.776 ns
-     - +0.186 ns
+     - +0.382 ns
+     - +0.082 ns
    * - Worst hold slack, ff
-     - +0.049 ns
-     - +0.078 ns
+     - +0.066 ns
+     - +0.051 ns
    * - Power at the workload, typical
-     - 117.9 mW, an estimate
-     - 136.3 mW, an estimate, at 100 Msps per channel
+     - 125.9 mW, an estimate
+     - 150.1 mW, an estimate, at 100 Msps per channel
    * - Cells, synthesized
-     - 39,059
-     - 43,682
-   * - Clock tree
+     - 43,552
+     - 56,184
+   * - Clock tree (layouts of r30 and r46)
      - the tree builder's, 13 to 15 cells from the pin
      - revision B's plan, 6 to 7 cells from the pin
-   * - ``clk_core`` insertion delay, mean at ss, tt, ff
-     - 5.150, 2.821, 1.926 ns
-     - 3.664, 2.008, 1.298 ns
+   * - ``clk_core`` insertion delay, mean at ss, tt, ff (``make clocks``)
+     - 5.030, 2.740, 1.808 ns
+     - 4.551, 2.488, 1.599 ns
    * - Views
      - ``views/abiu_pca``
      - ``views/abiu_pca_f100``
 
 The chip's ``clk_core`` tree balances to the mean insertion delay of the
 grade's registers, from which its Liberty views and SDC count every port
-delay. The grade's insertion delay is 1.5 ns shorter than the base's at ss,
+delay. The grade's insertion delay is 0.5 ns shorter than the base's at ss,
 so a chip that moves from the base to the grade must balance its tree again.
 
 .. include:: integration_tables_f100.rst
@@ -756,10 +751,7 @@ so a chip that moves from the base to the grade must balance its tree again.
 The grade's port timing at 10.0 ns, from its own Liberty views (``make
 integration-tables BUILD=build/f100 TABLE_OUT=doc/integration_tables_f100.rst``
 with the grade's SDC and settings, as ``flow/abiu_pca_f100/f100.mk`` passes
-them), and the clock figures above, are those of its layout of r44 on the
-previous RTL. On the layout of r54 the clock report fails on one table port
-1 ps outside its window (run record r55), so the tables were not written
-again:
+them), and the clock figures above, are those of its layout of r56:
 
 .. include:: integration_tables_f100.rst
    :start-after: .. begin ports
@@ -783,7 +775,7 @@ derivative).
 
    * - Figure
      - Base (r30)
-     - Compact derivative (r49)
+     - Compact derivative (r56)
    * - Die
      - 2,811.06 x 1,882.24 um, 5,291,090 um\ :sup:`2`, 1.4935:1
      - 2,518.04 x 1,680.96 um, 4,232,725 um\ :sup:`2`, 1.4980:1
@@ -792,7 +784,7 @@ derivative).
      - 2,497.80 x 1,659.20 um
    * - Utilization at the floorplan
      - 45.9%
-     - 57.6%
+     - 58.6% (57.6% with release 1.4's netlist)
    * - Sample and hop pins, west edge, met3
      - y = 483.1 to 1,151.3 um
      - y = 469.3 to 1,061.6 um
@@ -806,10 +798,10 @@ derivative).
        layer's pins 0.68 um apart
    * - Register-port pins, north edge, met2
      - x = 723.2 to 1,135.6 um
-     - x = 723.2 to 979.7 um
+     - x = 723.2 to 773.8 um
    * - Clock, reset, test and scan pins, south edge, met2
      - x = 723.2 to 1,034.0 um
-     - x = 723.2 to 938.3 um
+     - x = 723.2 to 945.7 um
    * - Views
      - ``views/abiu_pca``
      - ``views/abiu_pca_compact``
@@ -844,7 +836,7 @@ two ways:
 For the second way the chip keeps a channel 30 um wide beside each edge, as
 below (``make pin-channel BUILD=build/compact
 PIN_CHANNEL_OUT=doc/pin_channel_compact.rst`` on the layout of run record
-r48). The figures are computed from the pin shapes and track pitches alone.
+r56). The figures are computed from the pin shapes and track pitches alone.
 They have not been routed at the chip level, and no routing trial has
 checked them. The met3 pins need only their own tracks straight to the
 neighbour.
@@ -852,7 +844,10 @@ neighbour.
 .. include:: pin_channel_compact.rst
 
 The derivative's ``clk_core`` tree is the base's plan, built again on the new
-places. Its insertion delay and skew:
+places. Its insertion delay and skew are below. At ss, ``u_freq_table`` clock 1
+and ``u_histogram`` clock 0 arrive 0.240 and 0.192 ns ahead of the centre's
+mean flop arrival, outside the 150 ps window that ``make clocks`` holds (run
+record r56), so these tables were written with that failing report.
 
 .. include:: integration_tables_compact.rst
    :start-after: .. begin clocks

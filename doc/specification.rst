@@ -495,8 +495,8 @@ in the base's pin order. Function, RTL, netlist, macros, port budgets, the
 12.0 ns ``clk_core`` and every other target are the base's. Its floorplan is
 derived by the derivative's floorplan script from these limits, the macros and
 the netlist. The figures below are the ones that the script printed on the
-synthesized netlist of this release (``make compact-floorplan``, run record
-r48).
+mended RTL's synthesized netlist (``make compact-floorplan``, run record
+r56).
 
 *Outline.* The die keeps the base's margins (four rows and 22 sites on each
 side). The script takes the largest number of rows whose 1.5:1 core gives a
@@ -519,9 +519,9 @@ die within both limits:
    * - area; width over height
      - 4,144,350 um\ :sup:`2`
      - 4,232,725 um\ :sup:`2` (at most 4,232,800); 1.4980
-   * - utilization of the floorplan: 390,274 um\ :sup:`2` of cells and
+   * - utilization of the floorplan: 432,333 um\ :sup:`2` of cells and
        1,994,830 um\ :sup:`2` of macros
-     - 57.6%, 2,149,520 um\ :sup:`2` free
+     - 58.6%, 2,149,520 um\ :sup:`2` free
      -
 
 *Band stack.* The base's stack does not fit this core (Design review, entry
@@ -546,12 +546,13 @@ needs about 524 um. The derivative's stack, from south to north:
        ``u_phase_store2``; port 0 faces the loop band
    * - loop band
      - 632.26 um
-     - the remainder; each table (397.5 um) at its centre, with 113.10 um
-       below and 121.66 um above after snapping, against 60 um at least
+     - the remainder; each table (397.5 um) one SRAM grid step (6.9 um)
+       below its centre, with 106.20 um below and 128.56 um above after
+       snapping, against 60 um at least
    * - north macro row, N
      - 416.54 um
-     - ``u_phase_store1``, ``u_histogram`` (its port-0 pins centred on the hop
-       logic), ``u_phase_store3``
+     - ``u_phase_store1``, ``u_histogram`` (pushed east in its gap, beside
+       ``u_phase_store3``), ``u_phase_store3``
    * - tie channel
      - 19.66 um
      - the halo and two rows of cells, as in the south margin
@@ -578,24 +579,38 @@ of ``u_table0``, loop 1 east of it), the hop logic, tile 1 (loops 2 and 3
 around ``u_table1``) and the FIFO by the result pins. Each phase store's
 registers and gates join its own loop's region, beside which the store stands,
 and the strobes that the solver registers once for each tile join that tile's
-loop nearer the hop logic. The register port and file take the north row's
-west gap under their pins. The hop logic also takes the north row's east gap
-beside the histogram. The channels over and under each table are kept clear of
-cells, as in the base, since both macros have pins along them. The south row's
-gaps and the tie rows hold the clock pins' buffers, the ties and the spares,
-at a cell density of at most 10% in global placement, and the 100 um on
-either side of the register gap's lower edge, its mouth, where the register
-file's reads of every unit converge, at most 30%. Both boxes are computed from the macros'
-places and the band's edges, not given as coordinates (Design review, entry
-16). The clock gates that ``raw_in_valid`` and ``res_ready`` enable each take a
-20 um box at their pin.
+loop nearer the hop logic. The gates that drive a memory's port 0 join the unit
+that uses the port: the phase stores' their loops, the histogram's the
+statistics and the frequency table's the hop logic. Left to no unit, the
+phase stores' write-data multiplexers were placed far from both ends, and
+global routing overflowed by 8,975 tracks (run record r56).
+
+The north row's west gap holds the register port and file under their pins
+and, east of them, the statistics in a region of their own, with the histogram
+pushed east against ``u_phase_store3``. The gates that gather only from the statistics
+into the register file join the statistics, so that their 32-bit read data,
+not each counter, leaves the gap. With the statistics in the hop logic's band
+and the row's east gap, their nets passed a 100 um mouth at ``u_table1``'s
+north-west corner and the tie channel over the histogram, where global routing
+overflowed (run record r56).
+
+The channels over and under each table are kept clear of cells, as in the
+base, since both macros have pins along them, and their mouths, 50 um into the
+loop strips on either side, hold at most 20% cells, since the wires into a
+channel turn there. The south row's gaps and the tie rows hold the clock pins'
+buffers, the ties and the spares, at a cell density of at most 10% in global
+placement, and the 100 um on either side of the register gap's lower edge, its
+mouth, where the register file's reads of every unit converge, at most 30%.
+These boxes are computed from the macros' places and the band's edges, not
+given as coordinates (Design review, entry 16). The clock gates that
+``raw_in_valid`` and ``res_ready`` enable each take a 20 um box at their pin.
 
 Each region's cells after repair are its synthesized cells times 1.27, the
 growth from synthesis to routing that the base's layout showed by region (17
 to 27%), plus the tap cells' share of its free area (1.66%). The script sizes
 the tiles so that every region fits at the placement density of 50%, then
 spreads the room left over in proportion to the cells, which took every
-region to 43.6% or less:
+region to 49.5% or less:
 
 .. list-table::
    :header-rows: 1
@@ -608,41 +623,47 @@ region to 43.6% or less:
      - Free area (um\ :sup:`2`)
      - Share
    * - loop 0
-     - 6,213
-     - 59,832
-     - 78,998
-     - 181,376
-     - 43.6%
+     - 7,635
+     - 71,356
+     - 93,769
+     - 189,578
+     - 49.5%
    * - loop 1
-     - 6,198
-     - 59,193
-     - 78,154
-     - 179,476
-     - 43.5%
+     - 7,438
+     - 70,660
+     - 92,855
+     - 187,725
+     - 49.5%
    * - loop 2
-     - 6,223
-     - 59,576
-     - 78,660
-     - 180,617
-     - 43.6%
+     - 7,521
+     - 70,878
+     - 93,144
+     - 188,473
+     - 49.4%
    * - loop 3
-     - 6,140
-     - 59,213
-     - 78,183
-     - 179,686
-     - 43.5%
+     - 7,557
+     - 71,353
+     - 93,766
+     - 189,578
+     - 49.5%
    * - hop logic
-     - 9,711
-     - 93,477
-     - 123,484
-     - 287,255
-     - 43.0%
+     - 3,853
+     - 36,245
+     - 47,661
+     - 98,180
+     - 48.5%
+   * - statistics
+     - 6,163
+     - 60,263
+     - 80,016
+     - 209,786
+     - 38.1%
    * - FIFO
-     - 1,841
-     - 26,599
-     - 35,123
-     - 80,831
-     - 43.5%
+     - 1,762
+     - 26,642
+     - 35,013
+     - 70,973
+     - 49.3%
    * - pass-through, stage 1 and stage 2
      - 257, 258
      - 5,150, 5,170
@@ -650,32 +671,34 @@ region to 43.6% or less:
      - 45,696 each
      - 16.0%
    * - register port and file
-     - 1,000
-     - 13,739
-     - 19,399
-     - 117,465
-     - 16.5%
+     - 979
+     - 13,515
+     - 17,761
+     - 35,904
+     - 49.5%
 
-Tile 0 spans 10.12 to 1,071.80 um with its table at 306.36 um, the hop logic
-reaches 1,312.38 um, tile 1 reaches 2,375.90 um with its table at 1,602.64 um,
+Tile 0 spans 10.12 to 1,120.56 um with its table at 330.28 um, the hop logic
+reaches 1,278.34 um, tile 1 reaches 2,392.00 um with its table at 1,592.06 um,
 and the FIFO ends at 2,507.92 um. In the base each loop strip would hold its
 cells at about 74% at placement and 100% after repair (Design review, entry
-14).
+14). On the routed layout the hop logic, the FIFO and the register file end
+at 55 to 58% placed density, above the 50% that the 1.27 growth allows, and
+the loops at 47 to 49%.
 
 *Pins.* Every port stays on its base edge, in the base's order, on a track:
 140 sample and hop pins on the west edge and 130 result pins on the east edge,
 each spread on met3 over the loop band from 469.3 to 1,061.6 um (about 4 um
 apart); the raw pins as above; the 83 register-port pins on met2 on the north
-edge over the register gap, from 723.2 to 979.7 um; the 22 clock, reset, test
+edge over the register gap, from 723.2 to 773.8 um; the 22 clock, reset, test
 and scan pins on met2 on the south edge under the south row's west gap, from
-723.2 to 938.3 um. No pin lies in front of a macro, so each is reached without
+723.2 to 945.7 um. No pin lies in front of a macro, so each is reached without
 crossing one.
 
 *Power and clock.* The base's grid is laid again on the new outline and macro
 places: met5 straps over the whole die, met4 straps between the macros and a
 macro grid joining each macro's ring from met5. ``clk_core`` enters on the
 south edge at x = 723 um, and its tree's root stands in the hop logic's band
-(1,192 x 765 um); ``clk_reg`` enters beside it and its root stands in the
+(1,199 x 765 um); ``clk_reg`` enters beside it and its root stands in the
 register gap. The tree is the base's plan, with the SRAM clock pins held within
 150 ps of their tile's mean flop arrival.
 
@@ -683,8 +706,8 @@ register gap. The tree is the base's plan, with the SRAM clock pins held within
 snapping ("the bands do not fit") and when a region's cells after repair
 exceed its free area at the placement density ("the regions do not hold their
 cells"). ``make compact-floorplan-cases`` sees each stop once: on a core of
-570 rows, one under the shortest that fits, where the table has 57.9 um below
-it, and on a FIFO region made too small, at 93.6%.
+570 rows, one under the shortest that fits, where the table has 51.0 um below
+it, and on a FIFO region made too small, at 93.8% (run record r56).
 
 Spare cells, decoupling and routing room
 ----------------------------------------

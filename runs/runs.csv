@@ -61,3 +61,9 @@ r55,2026-12-26,34a32bd,signoff_gear_record,0.208,0.000,0.070,,0,,65513
 r55,2026-12-26,34a32bd,signoff_metal_record,0.244,0.000,0.088,,0,,64142
 r55,2026-12-26,34a32bd,signoff_b_record,0.406,0.000,0.064,,0,,64318
 r55,2026-12-26,34a32bd,signoff_f100_record,0.143,0.000,0.051,,0,,76715
+r56,2026-12-26,0293568,signoff_gear_record,0.208,0.000,0.070,,0,,65513
+r56,2026-12-26,0293568,signoff_f100_record,0.082,0.000,0.051,,0,,76723
+r56,2026-12-26,627cbb5,signoff_b_record,0.425,0.000,0.063,,0,,64000
+r56,2026-12-26,627cbb5,signoff_base_release,0.382,0.000,0.066,,0,,64166
+r56,2026-12-26,3eab200,signoff_gear_release,0.208,0.000,0.070,,0,,65513
+r56,2026-12-26,4631d3f,signoff_compact_record,0.49975,0.000,0.082,,0,,63316

@@ -71,7 +71,7 @@ set gap_density 10
 set tile_style wrapped
 set table_access 30.0
 # the statistics are a region of their own in the north row's west gap, east of the register file, with the
-# histogram at the east end of that row. With the hop logic in its band and the row's east gap, the nets between the
+# histogram pushed east against phase store 3. With the hop logic in its band and the row's east gap, the nets between the
 # two parts passed a 100 um mouth at table 1's north-west corner, or the tie channel over the histogram to the
 # register file, and global routing overflowed there by 1,700 tracks with the gates below in their units. The
 # statistics' read multiplexer stays with them, so that their 32-bit read data, not each counter, leaves the gap:

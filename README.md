@@ -10,9 +10,8 @@ settling, and at the end of the dwell reports each channel's return error in a
 257-bit capture bus passes through in two register stages. The block holds
 eight SRAM macros and about 43,600 cells. A 100 MHz speed grade of the same
 block, synthesized and laid out again for `clk_core` at 10.0 ns, is signed off
-as a configuration of its own. The compact derivative, the base's netlist laid
-out again on a die of at most 80% of the base's, was signed off on the RTL
-before the mends of run record r54 and does not route on the mended RTL.
+as a configuration of its own. So is the compact derivative, the base's
+netlist laid out again on a die of at most 80% of the base's.
 
 ![Routed die](doc/abiu_pca_die.png)
 
@@ -40,8 +39,10 @@ Releases 1.0 to 1.5 were built on the RTL before the three mends of run
 record r54 (a register-port reset during `CLEAR`, the store residual and
 `s_axis_tready`), and their layouts and checksums are built only at their
 commits. The mends change every configuration's layout, so the figures below
-are of the layouts on the mended RTL (r54) and their sign-offs (r55). No
-release has been named on them.
+are of the layouts on the mended RTL: the base and the metal revision of r54
+with their sign-offs of r55, and the gear revision, revision B, the grade and
+the compact derivative laid out again and signed off in r56. No release has
+been named on them.
 
 All configurations are built on the same frozen outline. The base revision
 (revision A) is rebuilt by `make`. The gear revision (`make gear-sources
@@ -57,49 +58,51 @@ out again with the base's floorplan and revision B's tree (`make
 f100-layout`), with the base's ports, pins, pin order and outline. The
 compact derivative is the base's synthesized netlist laid out again on an
 outline of its own (`make compact-layout`), with the base's ports and each
-edge's pin order; on the mended RTL it does not route (r54). Run records are
-in [runs/](runs/).
+edge's pin order. Run records are in [runs/](runs/).
 
-| Target | Specification | Base (r54, r55) | Gear (r54, r55) | Metal (r54, r55) | Revision B (r54, r55) | 100 MHz grade (r54, r55) |
-|---|---|---|---|---|---|---|
-| sign-off verdict (r55) | SIGNOFF PASS | PASS, 30 passed | FAIL, 30 passed; failed: electrical | PASS, 31 passed | FAIL, 30 passed; failed: goals | FAIL, 30 passed; failed: electrical |
-| setup slack, ss, `func` | at least 0 at 12.0 ns (the grade at 10.0 ns) | +0.382 ns, an estimate | +0.208 ns, an estimate | +0.244 ns, an estimate | +0.406 ns, an estimate | +0.143 ns, an estimate |
-| setup slack, ss, `shift` | at least 0 | +6.941 ns | +7.807 ns | +6.619 ns | +6.047 ns | +6.606 ns |
-| hold slack, every mode and corner | at least 0 | +0.066 ns, an estimate | +0.070 ns, an estimate | +0.088 ns, an estimate | +0.064 ns, an estimate | +0.051 ns, an estimate |
-| port registers from their mean, ss | as the limits | 0.228 ns | 0.179 ns | 0.300 ns | 0.280 ns | 0.478 ns |
-| clock slew at typical | at most 150 ps | 127 ps | 107 ps | 111 ps | 136 ps | 135 ps |
-| `clk_core` insertion delay at ss, mean |  | 5.09 ns | 5.15 ns | 6.20 ns | 3.63 ns | 4.72 ns |
-| static IR drop, typical, 4 mW per SRAM | 3% per rail | 0.065%, an estimate | 0.065%, an estimate | 0.065%, an estimate | 0.065%, an estimate | 0.072%, an estimate |
-| power at the workload, typical | reported | 125.9 mW (clock 11.42 mW), an estimate | 127.2 mW (clock 11.72 mW), an estimate | 126.9 mW (clock 11.55 mW), an estimate | 124.6 mW (clock 8.60 mW), an estimate | 150.1 mW (clock 13.31 mW), an estimate |
-| cells | nearest 37,000 with `CHANNELS` set; at most 74,000 times the size ratio | 43,552 synthesized, 64,166 placed | 43,786 synthesized, 65,513 placed | 43,293 synthesized, 64,142 placed | 43,552 synthesized, 64,318 placed | 56,184 synthesized, 76,715 placed |
-| DRC, LVS, routing, antennas | clean | 0 DRC, LVS clean, 0 router violations | 0 DRC, LVS clean, 0 router violations | 0 DRC, LVS clean, 0 router violations | 0 DRC, LVS clean, 0 router violations | 0 DRC, LVS clean, 0 router violations |
-| coverage | 90% lines and branches | 99.4% lines, 99.2% branches | 99.4% lines, 99.2% branches | 99.4% lines, 99.2% branches | 99.4% lines, 99.2% branches | 99.4% lines, 99.2% branches |
-| mutants | 26 of 30, 14 of 20 in control | 96.7% of 30, 90% of 20 | 96.7% of 30, 90% of 20 | 96.7% of 30, 90% of 20 | 96.7% of 30, 90% of 20 | 96.7% of 30, 90% of 20 |
-| SRAM clock pins against their tile's mean flop arrival (`make clocks`) | within 150 ps | pass at every corner | two of phase store 1 at -0.169 and -0.181 ns at ss: missed | five at -0.173 to -0.229 ns at ss: missed | pass at every corner | table ports in their one-sided window but `u_table1` clock 0: -0.101 ns against -0.100 ns: missed |
-| port registers from their mean (`make clocks`, ss) | at most 300 ps (500 ps for the grade) | 0.174 ns | 0.141 ns | 0.362 ns: missed | 0.199 ns | 0.419 ns |
-| global-route overflow before detailed routing | 0 | 37 tracks, all on edges with free tracks: missed | 3 tracks: missed | 27 tracks: missed | 22 tracks: missed | 1,117 tracks, 200 edges short: missed; detailed routing cleared it |
-| equivalence (sign-off) | proved | against synthesis proved; against the RTL proved but for 262 of 22,306 points, which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 260 of 22,348 points, which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 261 of 22,309 points, which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 262 of 22,306 points, which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 267 of 22,306 points, which rest on 20,000 random cycles |
-| compact derivative | | not laid out on the mended RTL: global routing 8,975 tracks over capacity, detailed routing stopped at 5,408 violations (r54); its views and sign-offs (r49, r50) are of the previous RTL |
-| throughput per channel, hop interval, records per hop | 83.33 Msps, 64, 1.0 | 83.333 Msps, 64, 1.0 in every configuration (100 Msps at 10.0 ns for the grade) |
+| Target | Specification | Base (r54, r55) | Gear (r56) | Metal (r54, r55) | Revision B (r56) | 100 MHz grade (r56) | Compact derivative (r56) |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| sign-off verdict | SIGNOFF PASS | PASS, 30 passed; `--release` PASS, 31 passed (r56) | PASS, 31 passed | PASS, 31 passed | OPEN, 30 passed; open: goals (setup) | PASS, 31 passed | FAIL, 30 passed; failed: goals (setup), now pending |
+| setup slack, ss, `func` | at least 0 at 12.0 ns (the grade at 10.0 ns); revision B and the compact derivative +0.5 ns | +0.382 ns, an estimate | +0.208 ns, an estimate | +0.244 ns, an estimate | +0.425 ns, an estimate: goal missed | +0.082 ns, an estimate | +0.49975 ns, an estimate: goal missed by 0.25 ps |
+| setup slack, ss, `shift` | at least 0 | +6.941 ns | +7.807 ns | +6.619 ns | +6.528 ns | +6.606 ns | +6.544 ns |
+| hold slack, every mode and corner | at least 0 | +0.066 ns, an estimate | +0.070 ns, an estimate | +0.088 ns, an estimate | +0.063 ns, an estimate | +0.051 ns, an estimate | +0.082 ns, an estimate |
+| port registers from their mean, ss | as the limits | 0.228 ns | 0.179 ns | 0.300 ns | 0.335 ns | 0.450 ns | 0.095 ns |
+| clock slew at typical | at most 150 ps | 127 ps | 107 ps | 111 ps | 139 ps | 135 ps | 125 ps |
+| `clk_core` insertion delay at ss, mean |  | 5.09 ns | 5.15 ns | 6.20 ns | 3.66 ns | 4.69 ns | 5.22 ns |
+| static IR drop, typical, 4 mW per SRAM | 3% per rail | 0.065%, an estimate | 0.065%, an estimate | 0.065%, an estimate | 0.065%, an estimate | 0.072%, an estimate | 0.061%, an estimate |
+| power at the workload, typical | reported; revision B's clock power at most 8.56 mW | 125.9 mW (clock 11.42 mW), an estimate | 127.2 mW (clock 11.72 mW), an estimate | 126.9 mW (clock 11.55 mW), an estimate | 124.2 mW (clock 8.54 mW), an estimate | 150.1 mW (clock 13.28 mW), an estimate | 126.6 mW (clock 11.88 mW), an estimate |
+| cells | nearest 37,000 with `CHANNELS` set; at most 74,000 times the size ratio | 43,552 synthesized, 64,166 placed | 43,786 synthesized, 65,513 placed | 43,293 synthesized, 64,142 placed | 43,552 synthesized, 64,000 placed | 56,184 synthesized, 76,723 placed | 43,552 synthesized (the base's netlist), 63,316 placed |
+| DRC, LVS, routing, antennas | clean | 0 DRC, LVS clean, 0 router violations | 0 DRC, LVS clean, 0 router violations | 0 DRC, LVS clean, 0 router violations | 0 DRC, LVS clean, 0 router violations | 0 DRC, LVS clean, 0 router violations | 0 DRC, LVS clean, 0 router violations |
+| coverage | 90% lines and branches | 99.4% lines, 99.2% branches | 99.4% lines, 99.2% branches | 99.4% lines, 99.2% branches | 99.4% lines, 99.2% branches | 99.4% lines, 99.2% branches | 99.4% lines, 99.2% branches |
+| mutants | 26 of 30, 14 of 20 in control | 96.7% of 30, 90% of 20 | 96.7% of 30, 90% of 20 | 96.7% of 30, 90% of 20 | 96.7% of 30, 90% of 20 | 96.7% of 30, 90% of 20 | 96.7% of 30, 90% of 20 |
+| SRAM clock pins against their tile's mean flop arrival (`make clocks`) | within 150 ps | pass at every corner | two of phase store 1 at -0.169 and -0.181 ns at ss: missed | five at -0.173 to -0.229 ns at ss: missed (r55) | pass at every corner | pass at every corner, the table ports in their one-sided window | `u_freq_table` clock 1 at -0.240 ns and `u_histogram` clock 0 at -0.192 ns at ss: missed |
+| port registers from their mean (`make clocks`, ss) | at most 300 ps (500 ps for the grade) | 0.174 ns | 0.141 ns | 0.362 ns: missed (r55) | 0.231 ns | 0.398 ns | 0.133 ns |
+| global-route overflow before detailed routing | 0 | 37 tracks, all on edges with free tracks: missed | 3 tracks: missed | 27 tracks: missed | 18 tracks: missed | 1,117 tracks, 200 edges short: missed; detailed routing cleared it | 132 tracks, at most 2 on one gcell edge: missed; detailed routing cleared it |
+| equivalence (sign-off) | proved | against synthesis proved; against the RTL proved but for 262 of 22,306 points, which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 260 of 22,348 points, which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 261 of 22,309 points, which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 262 of 22,306 points, which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 267 of 22,306 points, which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 262 of 22,306 points, which rest on 20,000 random cycles |
+| throughput per channel, hop interval, records per hop | 83.33 Msps, 64, 1.0 | 83.333 Msps, 64, 1.0 in every configuration (100 Msps at 10.0 ns for the grade) |  |  |  |  |  |
 
 Setup and hold are estimates, as power and IR drop are: the paths through the
 SRAMs are timed on their typical-only Liberty with the 10% derate of a
-typical-only view, and the base's worst setup path ends in the store
-residual's register beside loop 2. Only the base and the metal revision are
-signed off on the mended RTL (r55). The gear revision fails on one pin's
-slew at ss (0.775 ns), which the load slew step moved but did not cure, the
-grade on nine pins of its clock tree over the slew limit at ss (up to
-0.848 ns), and revision B on its goals, setup +0.41 ns against +0.5 ns and
-clock power 8.60 mW against 8.56 mW, both now listed in `signoff/pending`. The gear and metal revisions also miss the SRAM
-clock-pin window of the project's own clock report (`make clocks`) at ss,
-and the metal revision its 300 ps port-register target, since each is laid
-out with its own tree by the base's flow.
+typical-only view. The base, the gear and metal revisions and the grade are
+signed off on the mended RTL. Revision B is OPEN on its own setup goal of
++0.5 ns at +0.425 ns, and the compact derivative failed on the same goal
+0.25 ps short of it, both on paths through the ripple-carry adders of the
+statistics sums; both goals stand in `signoff/pending`, and the compact
+derivative's sign-off is being run again with it (run record r56). Revision B's clock power goal is met, 8.54 mW against 8.56 mW. The
+gear revision and the grade now pass on slew at ss, since the load slew step
+puts repeaters along the long wires that run round the SRAMs (r56). The
+gear and metal revisions and the compact derivative miss the SRAM clock-pin
+window of the project's own clock report (`make clocks`) at ss, and the
+metal revision its 300 ps port-register target, since their trees have no
+SRAM clock trim.
 
 The GDS, DEF, routed netlist and SPEF of each layout have their checksums in
-run record r55. Each was built once at 8 threads, and a second build from an
-empty folder was not made. The abstract and Liberty views of each
-configuration are committed under `views/` and compared with the rebuilt ones
-by each sign-off; the compact derivative's are of the previous RTL.
+run records r55 (base, metal) and r56 (gear, revision B, grade, compact
+derivative). The gear and grade layouts of r56 were rebuilt from their routed
+repair by the committed load slew step to the same DEF and netlist; no
+layout was built a second time from an empty folder. The abstract and
+Liberty views of each configuration are committed under `views/` and
+compared with the rebuilt ones by each sign-off.
 
 The metal change's picture (`doc/abiu_pca_metal_change.png`) is of its ECO in
 release 1.1.
@@ -128,9 +131,10 @@ record r54, commit 919ae03), and each has its place in the documents:
   the last stage of the core's reset synchronizer, and the sign-off's crossing
   check finds one synchronizer on `clk_core`.
 
-On the mended RTL the base and the metal revision are signed off; the gear
-revision and the grade fail on slew at ss, revision B on its goals, and the
-compact derivative does not route (r54, r55, and the open points below).
+On the mended RTL the base, the gear and metal revisions and the grade are
+signed off, revision B is OPEN on its setup goal, and the compact derivative
+failed on the same goal by 0.25 ps, now pending (r55, r56, and the open
+points below).
 
 The logic adds about 1,100 cells to each loop and makes four channels 6,560
 cells from the planned 37,000 where three are now 2,900 from it (r54); the
@@ -243,7 +247,8 @@ each was kept or dropped, are in r48.
 The derivative's routed die, the overfull gcell edges of its global route,
 and its placed units (`make die-picture congestion-picture unit-map
 BUILD=build/compact UNIT_REGIONS=build/compact/floorplan/regions.txt`,
-generated files).
+generated files) are now those of its layout on the mended RTL (r56); the
+table above is of release 1.4's layout.
 
 - The floorplan check stops when the stack does not fit after snapping or
   when a region's cells after repair exceed its free area at the placement
@@ -482,40 +487,46 @@ the synthesis, layout, simulation and equivalence tools named in
 
 ## Open points
 
-- The compact derivative does not route on the mended RTL: the loops' store
-  residual adds about 1,100 cells each, and its floorplan, the lowest of 16
-  at release 1.4, now ends global routing 8,975 tracks over capacity and
-  detailed routing at 5,408 violations around tile 1's table (r54). One trial
-  at a lower placement density stopped in the floorplan. It needs a new
-  floorplan, and it is not signed off on this RTL.
-- The gear and metal revisions, laid out with their own trees by the base's
-  flow, miss the project's SRAM clock-pin window of 150 ps (gear: two pins of
-  phase store 1 at -0.169 and -0.181 ns; metal: five pins at -0.173 to
-  -0.229 ns) and, in the metal revision, the 300 ps port-register target
-  (0.362 ns), in `make clocks` at ss; their sign-offs pass. `make
+- Revision B's setup slack is +0.425 ns against its goal of +0.5 ns (r56),
+  where the base itself reads +0.382 ns. Its worst paths run through the
+  ripple-carry chains of the statistics sums (0.77 ns a full adder at ss)
+  and into loop 1's offset. The routed repair aimed at +0.60 ns stopped at
+  +0.164 ns on the router's timing, which reads these paths about 0.2 ns
+  worse than the sign-off's, and a repair on the sign-off's extraction took
+  its changes back. The goal is listed in `signoff/pending`.
+- The compact derivative's setup slack is +0.49975 ns against its goal of
+  +0.5 ns at one endpoint, `u_stats.g_channel[0].sum[38]`, after a chain of
+  seven full adders; the next endpoint has +0.607 ns. Its first sign-off
+  failed there alone. An `a22o_2` in place of the chain's last `a22o_1` read
+  slower at that light load (+0.445 ns) and was taken back, and timing
+  checks of six other resizes on the path found none over +0.5 ns. The goal
+  is listed in `signoff/pending` (r56).
+- The gear and metal revisions and the compact derivative miss the
+  project's SRAM clock-pin window of 150 ps at ss in `make clocks` (gear: two
+  pins of phase store 1 at -0.169 and -0.181 ns; metal: five pins at -0.173
+  to -0.229 ns; compact: `u_freq_table` clock 1 at -0.240 ns and
+  `u_histogram` clock 0 at -0.192 ns), and the metal revision the 300 ps
+  port-register target (0.362 ns); the gear and metal sign-offs pass. `make
   signoff-scripts` fails there for them, so `make signoff` stops at the gear
   revision. The base flow has no SRAM clock trim, which revision B's has.
-- The gear revision fails its sign-off on one pin's slew at ss: the store
-  adder's input at the end of a long net from loop 0, 0.771 ns on the first
-  layout, and 0.775 ns at the input of the buffer that the load slew step put
-  at that load (r55). A repeater part of the way along the net was not tried.
-- The 100 MHz grade fails its sign-off on nine pins of its `clk_core` tree
-  over the 0.75 ns slew limit at ss, up to 0.848 ns (r55); its tree was not
-  changed for the mended netlist.
-- Revision B's setup slack is +0.41 ns against its goal of +0.5 ns, and its
-  clock power 8.60 mW, 24.7% under the base's, against 8.56 mW; its sign-off
-  failed on both goals, now listed in `signoff/pending` (r55).
-- The 100 MHz grade's clock report finds one table port 1 ps outside its
-  window (`u_table1` clock 0 at -0.101 ns against -0.100 ns), its global
-  routing ends 1,117 tracks over capacity with 200 edges short (detailed
-  routing cleared it), and synthesis at high effort chose a build of 56,192
-  cells, 29% above the base's. Its integration tables and revision B's are
-  those of the previous RTL (Integration notes).
+  The compact derivative's integration tables were written with its failing
+  clock report.
+- The 100 MHz grade's global routing ends 1,117 tracks over capacity with
+  200 edges short, which detailed routing cleared, and synthesis at high
+  effort chose a build of 56,184 cells, 29% above the base's. Its setup
+  slack fell from +0.143 ns (r55) to +0.082 ns (r56) with the load slew
+  step's 17 repeaters, one of them on a branch of its clock tree; the path
+  that lost the slack was not traced.
+- The compact derivative's hop, FIFO and register regions end at 55 to 58%
+  placed density, above the 50% that the floorplan's growth factor of 1.27
+  allows; it routes, and its layout check still holds the 57.6% utilization
+  of release 1.4's netlist, where the mended one gives 58.6% (r56).
 - Three channels now lie nearer the planned 37,000 cells than four (34,100
   against 43,560, r54); the channel count was chosen at trial synthesis and
   is kept.
-- The layouts on the mended RTL were each built once, and no `--release` run
-  or whole `make signoff` was made on them (r55).
+- No layout on the mended RTL was built a second time from an empty folder,
+  no whole `make signoff` was run on them, and only the base and the gear
+  revision had a `--release` run (r56).
 
 - `make signoff` ran its sign-offs three at a time near the machine's
   memory, about 43 of 47 GB in use at the peak (r50), and in r53 the kernel
