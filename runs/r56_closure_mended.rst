@@ -23,7 +23,7 @@ Verdicts
    abiu_pca_f100: SIGNOFF PASS abiu_pca_f100: 31 passed; not applicable: levels, faults, record
    abiu_pca_b: SIGNOFF OPEN abiu_pca_b (not signed off): 30 passed; open: goals; not applicable: levels, faults, record
    abiu_pca_compact: SIGNOFF FAIL abiu_pca_compact (not signed off): 30 passed; failed: goals; not applicable: levels, faults, record
-   abiu_pca_compact (again, with its setup goal pending): running when this record was first written
+   abiu_pca_compact (again, with its setup goal pending): SIGNOFF OPEN abiu_pca_compact (not signed off): 30 passed; open: goals; not applicable: levels, faults, record
    abiu_pca --release: SIGNOFF PASS abiu_pca: 31 passed; not applicable: frozen, levels, faults
    abiu_pca_gear --release: SIGNOFF PASS abiu_pca_gear: 32 passed; not applicable: levels, faults
 

@@ -62,7 +62,7 @@ edge's pin order. Run records are in [runs/](runs/).
 
 | Target | Specification | Base (r54, r55) | Gear (r56) | Metal (r54, r55) | Revision B (r56) | 100 MHz grade (r56) | Compact derivative (r56) |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | PASS, 30 passed; `--release` PASS, 31 passed (r56) | PASS, 31 passed | PASS, 31 passed | OPEN, 30 passed; open: goals (setup) | PASS, 31 passed | FAIL, 30 passed; failed: goals (setup), now pending |
+| sign-off verdict | SIGNOFF PASS | PASS, 30 passed; `--release` PASS, 31 passed (r56) | PASS, 31 passed | PASS, 31 passed | OPEN, 30 passed; open: goals (setup) | PASS, 31 passed | OPEN, 30 passed; open: goals (setup) |
 | setup slack, ss, `func` | at least 0 at 12.0 ns (the grade at 10.0 ns); revision B and the compact derivative +0.5 ns | +0.382 ns, an estimate | +0.208 ns, an estimate | +0.244 ns, an estimate | +0.425 ns, an estimate: goal missed | +0.082 ns, an estimate | +0.49975 ns, an estimate: goal missed by 0.25 ps |
 | setup slack, ss, `shift` | at least 0 | +6.941 ns | +7.807 ns | +6.619 ns | +6.528 ns | +6.606 ns | +6.544 ns |
 | hold slack, every mode and corner | at least 0 | +0.066 ns, an estimate | +0.070 ns, an estimate | +0.088 ns, an estimate | +0.063 ns, an estimate | +0.051 ns, an estimate | +0.082 ns, an estimate |
@@ -84,11 +84,12 @@ edge's pin order. Run records are in [runs/](runs/).
 Setup and hold are estimates, as power and IR drop are: the paths through the
 SRAMs are timed on their typical-only Liberty with the 10% derate of a
 typical-only view. The base, the gear and metal revisions and the grade are
-signed off on the mended RTL. Revision B is OPEN on its own setup goal of
-+0.5 ns at +0.425 ns, and the compact derivative failed on the same goal
-0.25 ps short of it, both on paths through the ripple-carry adders of the
-statistics sums; both goals stand in `signoff/pending`, and the compact
-derivative's sign-off is being run again with it (run record r56). Revision B's clock power goal is met, 8.54 mW against 8.56 mW. The
+signed off on the mended RTL. Revision B and the compact derivative are OPEN
+on their own setup goal of +0.5 ns, revision B at +0.425 ns and the compact
+derivative 0.25 ps short of it, on paths through the ripple-carry adders of
+the statistics sums, and both goals stand in `signoff/pending` (run record
+r56). The compact derivative's first sign-off failed on that goal alone, and
+its second, with the goal pending, reads OPEN. Revision B's clock power goal is met, 8.54 mW against 8.56 mW. The
 gear revision and the grade now pass on slew at ss, since the load slew step
 puts repeaters along the long wires that run round the SRAMs (r56). The
 gear and metal revisions and the compact derivative miss the SRAM clock-pin
@@ -132,9 +133,8 @@ record r54, commit 919ae03), and each has its place in the documents:
   check finds one synchronizer on `clk_core`.
 
 On the mended RTL the base, the gear and metal revisions and the grade are
-signed off, revision B is OPEN on its setup goal, and the compact derivative
-failed on the same goal by 0.25 ps, now pending (r55, r56, and the open
-points below).
+signed off, and revision B and the compact derivative are OPEN on their setup
+goals (r55, r56, and the open points below).
 
 The logic adds about 1,100 cells to each loop and makes four channels 6,560
 cells from the planned 37,000 where three are now 2,900 from it (r54); the
