@@ -26,6 +26,7 @@ Verdicts
    abiu_pca_compact (again, with its setup goal pending): SIGNOFF OPEN abiu_pca_compact (not signed off): 30 passed; open: goals; not applicable: levels, faults, record
    abiu_pca --release: SIGNOFF PASS abiu_pca: 31 passed; not applicable: frozen, levels, faults
    abiu_pca_gear --release: SIGNOFF PASS abiu_pca_gear: 32 passed; not applicable: levels, faults
+   abiu_pca_f100 --release: SIGNOFF PASS abiu_pca_f100: 32 passed; not applicable: levels, faults
 
 Long wires round the SRAMs
 --------------------------
@@ -279,7 +280,8 @@ Not done
 
 - A build of these layouts from an empty folder; only the load slew step of
   the gear and grade layouts was run again.
-- ``--release`` runs of the grade, revision B and the compact derivative, and
-  a whole ``make signoff`` (it stops at the gear revision's clock report).
+- ``--release`` runs of revision B and the compact derivative, which would
+  fail on their pending goals, and a whole ``make signoff`` (it stops at the
+  gear revision's clock report).
 - SRAM clock trims for the gear and metal revisions' trees, and the metal
   revision's port-register spread.

@@ -68,3 +68,4 @@ r56,2026-12-26,627cbb5,signoff_base_release,0.382,0.000,0.066,,0,,64166
 r56,2026-12-26,3eab200,signoff_gear_release,0.208,0.000,0.070,,0,,65513
 r56,2026-12-26,4631d3f,signoff_compact_record,0.49975,0.000,0.082,,0,,63316
 r56,2026-12-26,cdd8594,signoff_compact_record,0.49975,0.000,0.082,,0,,63316
+r56,2026-12-26,cdd8594,signoff_f100_release,0.082,0.000,0.051,,0,,76723

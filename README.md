@@ -62,7 +62,7 @@ edge's pin order. Run records are in [runs/](runs/).
 
 | Target | Specification | Base (r54, r55) | Gear (r56) | Metal (r54, r55) | Revision B (r56) | 100 MHz grade (r56) | Compact derivative (r56) |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | PASS, 30 passed; `--release` PASS, 31 passed (r56) | PASS, 31 passed | PASS, 31 passed | OPEN, 30 passed; open: goals (setup) | PASS, 31 passed | OPEN, 30 passed; open: goals (setup) |
+| sign-off verdict | SIGNOFF PASS | PASS, 30 passed; `--release` PASS, 31 passed (r56) | PASS, 31 passed; `--release` PASS, 32 passed | PASS, 31 passed | OPEN, 30 passed; open: goals (setup) | PASS, 31 passed; `--release` PASS, 32 passed | OPEN, 30 passed; open: goals (setup) |
 | setup slack, ss, `func` | at least 0 at 12.0 ns (the grade at 10.0 ns); revision B and the compact derivative +0.5 ns | +0.382 ns, an estimate | +0.208 ns, an estimate | +0.244 ns, an estimate | +0.425 ns, an estimate: goal missed | +0.082 ns, an estimate | +0.49975 ns, an estimate: goal missed by 0.25 ps |
 | setup slack, ss, `shift` | at least 0 | +6.941 ns | +7.807 ns | +6.619 ns | +6.528 ns | +6.606 ns | +6.544 ns |
 | hold slack, every mode and corner | at least 0 | +0.066 ns, an estimate | +0.070 ns, an estimate | +0.088 ns, an estimate | +0.063 ns, an estimate | +0.051 ns, an estimate | +0.082 ns, an estimate |
@@ -525,8 +525,8 @@ the synthesis, layout, simulation and equivalence tools named in
   against 43,560, r54); the channel count was chosen at trial synthesis and
   is kept.
 - No layout on the mended RTL was built a second time from an empty folder,
-  no whole `make signoff` was run on them, and only the base and the gear
-  revision had a `--release` run (r56).
+  no whole `make signoff` was run on them, and only the base, the gear
+  revision and the grade had a `--release` run (r56).
 
 - `make signoff` ran its sign-offs three at a time near the machine's
   memory, about 43 of 47 GB in use at the peak (r50), and in r53 the kernel
