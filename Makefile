@@ -545,11 +545,11 @@ SIGNOFF_JOBS ?= 2
 SIGNOFF_CORES ?= 5
 signoff: views signoff-scripts
 	$(MAKE) gear-sources
-	$(MAKE) gear-layout gear-equiv
+	$(MAKE) gear-synth gear-eco gear-equiv
 	$(MAKE) gds views signoff-scripts BUILD=$(GEAR)
 	$(MAKE) metal-sources
-	$(MAKE) metal-layout metal-equiv
-	$(MAKE) gds views signoff-scripts BUILD=$(METAL)
+	$(MAKE) metal-synth metal-eco metal-equiv
+	$(MAKE) gds views signoff-scripts metal-layers metal-layers-cases metal-reset-cases BUILD=$(METAL)
 	$(MAKE) b-layout
 	$(MAKE) gds views signoff-scripts clock-tree BUILD=$(REVISION_B)
 	$(MAKE) f100-layout

@@ -387,11 +387,11 @@ def intended_functions(addresses, states):
         wdata = s.vector('u_reg_file.access_wdata', 1)
         return control_write & wdata[0] & ~wdata[1] & ~s.reg('u_solver.running') & ~s.reg('u_solver.clearing')
 
-    def register_read(s):
+    def register_read_n(s):
         # rdata_hold <= access_write ? 0 : state == DATA ? memory_value : register_value, and register_value is
-        # stat_data in the statistics window (is_stat) and the register case only with is_register
-        return (~s.reg('u_reg_file.access_write') & ~state_is(s, 'DATA') & ~s.reg('u_reg_file.is_stat')
-                & s.reg('u_reg_file.is_register'))
+        # stat_data in the statistics window (is_stat) and the register case only with is_register; inverted
+        return ~(~s.reg('u_reg_file.access_write') & ~state_is(s, 'DATA') & ~s.reg('u_reg_file.is_stat')
+                 & s.reg('u_reg_file.is_register'))
 
     def status_address_n(s):
         # the case item ADDR_STATUS[3:0] of the register read, inverted
@@ -441,8 +441,8 @@ def intended_functions(addresses, states):
         'clearing': ('u_solver.clearing', lambda s: s.reg('u_solver.clearing')),
         # or of core reset: the synchronized core reset, low in reset
         'core_reset_n': ('rst_core (test_mode ? rst_core_n : second)', core_reset_n),
-        # read of STATUS bit 4: a register read outside the statistics window and the data state
-        'register_read': ('register read, not is_stat, not DATA', register_read),
+        # read of STATUS bit 4: a register read outside the statistics window and the data state, inverted
+        'register_read_n': ('!(register read, not is_stat, not DATA)', register_read_n),
         # at the STATUS address, inverted
         'status_address_n': ('!(access_addr[3:0] == STATUS)', status_address_n),
         # into one term of read data bit 4

@@ -7,11 +7,36 @@ synth = "build/gear/synth/abiu_pca.v"
 def = "build/gear/final/abiu_pca.def"
 gds = "build/gear/final/abiu_pca.gds"
 
-# the gear revision is laid out from its patched sources by the base's flow: a drop-in for the base, with the same
-# ports, pin places, pin order and outline
+# the change order freezes the clock tree, macros and pins of the routed base; at most 300 existing instances move
 [frozen]
 start = "build/flow/final/abiu_pca.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+keep = ["clock_tree", "pins", "pin_order", "outline", "ports", "placement"]
+except = [
+    "_50038_",
+    "rebuffer17118",
+    "rebuffer17120",
+    "hold33038",
+    "rebuffer9044",
+    "u_reg_file.gear_length\\[0\\]$_DFFE_PP0P_",
+    "u_reg_file.gear_length\\[1\\]$_DFFE_PP0P_",
+    "u_reg_file.gear_length\\[2\\]$_DFFE_PP0P_",
+    "u_reg_file.gear_length\\[3\\]$_DFFE_PP0P_",
+    "u_reg_file.gear_length\\[4\\]$_DFFE_PP0P_",
+    "gear_count\\[0\\]$_DFFE_PP0P_",
+    "gear_count\\[1\\]$_DFFE_PP0P_",
+    "gear_count\\[2\\]$_DFFE_PP0P_",
+    "gear_count\\[3\\]$_DFFE_PP0P_",
+    "gear_count\\[4\\]$_DFFE_PP0P_",
+    "u_loop0.gear_window$_DFF_PP0_",
+    "u_loop1.gear_window$_DFF_PP0_",
+    "u_loop2.gear_window$_DFF_PP0_",
+    "channel3.u_loop3.gear_window$_DFF_PP0_",
+]
+reason = "the ECO removes the gates and repeaters that its patch leaves without loads (_50038_, rebuffer17118, rebuffer17120) and a hold buffer of a rerouted net (hold33038), and its setup repair resizes rebuffer9044, whose larger cell is placed again; the fourteen new flops (GEAR_LENGTH, the gear counter and each loop's window flag) join existing clock leaves"
+
+[[goal]]
+figure = "cells_moved"
+max = 300
 
 [[mode]]
 name = "func"

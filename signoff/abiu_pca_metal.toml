@@ -7,11 +7,30 @@ synth = "build/metal/synth/abiu_pca.v"
 def = "build/metal/final/abiu_pca.def"
 gds = "build/metal/final/abiu_pca.gds"
 
-# the metal revision is laid out from its patched sources by the base's flow: a drop-in for the base, with the same
-# ports, pin places, pin order and outline
+# a change in metal only on the routed base: spare cells and their tie cells are reconnected and no cell is added,
+# removed, moved or resized; the change is routed on met1 to met3, so via3, met4, via4 and met5 keep every shape (li1
+# keeps its mask too, as the GDS comparison of make metal-layers shows, but the new met1 contacts on spare pins are
+# vias that touch li1)
 [frozen]
 start = "build/flow/final/abiu_pca.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
+layers = ["via3", "met4", "via4", "met5"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [[mode]]
 name = "func"

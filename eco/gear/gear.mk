@@ -13,34 +13,45 @@ gear-sources:
 	    || { echo "gear-sources: $$patch_file does not apply"; exit 1; }; \
 	done
 
-# the gear revision laid out from its patched sources by the base's flow and settings, in its own build folder
+# gear revision netlist, by the base's synthesis script and settings; the reference for the ECO's proof against
+# synthesis
 GEAR := build/gear
 GEAR_RTL = $(shell tclsh flow/lib/design_files.tcl designs/$(TOP)_gear.json)
-GEAR_FLOW = $(MAKE) FLOW_BUILD=$(GEAR) RTL='$(GEAR_RTL)'
+GEAR_NETLIST := $(GEAR)/synth/$(TOP).v
 
-.PHONY: gear-synth gear-layout gear-equiv gear-signoff
-gear-synth:
+.PHONY: gear-synth gear-eco gear-equiv gear-signoff
+gear-synth: $(GEAR_NETLIST)
+$(GEAR_NETLIST): RTL = $(GEAR_RTL)
+$(GEAR_NETLIST): $(MACRO_LIBS) $(MACRO_LEFS) tools/synth.tcl $(SDC_FILES)
 	@test -f $(GEAR_SOURCES)/rtl/$(TOP).sv || { echo "gear-synth: run make gear-sources first"; exit 1; }
-	$(GEAR_FLOW) synth
-gear-layout: gear-synth
-	$(GEAR_FLOW) final
-	$(MAKE) $(GEAR)/final/load_slew.log
+	@mkdir -p $(dir $@)
+	$(call synthesize,$@,$(GEAR)/synth/stages)
 
-# the load slew step on the routed database, on the sign-off's extraction of the repaired layout
-$(GEAR)/final/load_slew.log: $(GEAR)/final/inputs flow/abiu_pca/load_slew_eco.tcl flow/abiu_pca/load_slew.tcl
-	$(call load_slew,$(GEAR),$(FUNC_SDC))
+# GEAR_BASE may name a copy of the base's final folder, so that the ECO can be worked on while the base is rebuilt
+GEAR_BASE ?= $(FLOW_BUILD)/final
 
-# the routed netlist against the patched RTL
+# the change order's ECO on the routed base database: the new field, counter and selects wired into its netlist, the
+# base's gates found by their structure and function, new flops on existing clock leaves and scan chains, routed and
+# repaired in place with only new and resized cells placed; the base database is taken as it stands, never rebuilt
+# from here
+gear-eco: $(GEAR)/final/$(TOP).odb
+$(GEAR)/final/$(TOP).odb: eco/gear/gear_patch.tcl flow/abiu_pca/gear_eco.tcl $(SETUP) $(FLOW_LIB)
+	@test -f $(GEAR_BASE)/$(TOP).odb || { echo "gear-eco: no base database $(GEAR_BASE)/$(TOP).odb"; exit 1; }
+	@mkdir -p $(GEAR)/final
+	GEAR_BASE=$(GEAR_BASE) GEAR_BUILD=$(GEAR) $(call layout,flow/abiu_pca/gear_eco.tcl,$(GEAR)/final/layout.log)
+	grep '^gear eco:' $(GEAR)/final/layout.log
+
+# the ECO netlist against the patched RTL
 GEAR_EQUIV_NETLIST ?= $(GEAR)/final/$(TOP).v
 gear-equiv: RTL = $(GEAR_RTL)
 gear-equiv:
-	@test -f $(GEAR_EQUIV_NETLIST) || { echo "gear-equiv: run make gear-layout first"; exit 1; }
+	@test -f $(GEAR_EQUIV_NETLIST) || { echo "gear-equiv: run make gear-eco first"; exit 1; }
 	$(call prove_equal,$(GEAR_EQUIV_NETLIST),$(GEAR)/equiv)
 
-# the gear revision's sign-off: its layout and proof, its GDS and views, the project's own scripts on its netlist and
+# the gear revision's sign-off: the ECO and its proof, its GDS and views, the project's own scripts on its netlist and
 # chain list, and the sign-off command
 gear-signoff:
 	$(MAKE) gear-sources
-	$(MAKE) gear-layout gear-equiv
+	$(MAKE) gear-synth gear-eco gear-equiv
 	$(MAKE) gds views signoff-scripts BUILD=$(GEAR)
 	signoff run signoff/$(TOP)_gear.toml --out build/signoff_gear

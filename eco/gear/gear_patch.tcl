@@ -216,10 +216,10 @@ proc add_flop {name neighbour {reset_neighbour ""} {master sky130_fd_sc_hd__sdfr
     return $flop
 }
 
-# new flops follow an anchor of the same clock leaf in its chain, one after the other
-proc join_chain {flops reference} {
+# a chain link on the same clock leaf as the reference: a flop whose output drives the next link's scan input and
+# other loads; a synchronizer's first stage drives the D pin of its second stage alone, and keeps it next in the chain
+proc chain_anchor {reference {flops {}}} {
     set leaf [pin_net $reference CLK]
-    set anchor ""
     set candidates [list $reference]
     foreach term [$leaf getITerms] {
         if {[$term getInst] ne $reference && [lsearch -exact $flops [$term getInst]] < 0} {
@@ -227,7 +227,7 @@ proc join_chain {flops reference} {
         }
     }
     foreach candidate $candidates {
-        if {[$candidate findITerm SCD] eq "NULL"} continue
+        if {[$candidate findITerm SCD] eq "NULL" || [lsearch -exact $flops $candidate] >= 0} continue
         set next ""
         set others {}
         foreach term [[pin_net $candidate Q] getITerms] {
@@ -237,45 +237,75 @@ proc join_chain {flops reference} {
                 lappend others [[$term getMTerm] getName]
             }
         }
-        # a synchronizer's first stage drives the D pin of its second stage alone, and keeps it next in the chain
         if {$next ne "" && [llength $others] > 0 && $others ne "D"} {
-            set anchor $candidate
-            break
+            return [list $candidate $next]
         }
     }
-    if {$anchor eq ""} {
+    return ""
+}
+
+# new flops follow an anchor of the same clock leaf in its chain, one after the other
+proc join_chain {flops reference} {
+    set found [chain_anchor $reference $flops]
+    if {$found eq ""} {
         fail "gear patch: no chain link on the leaf of [$reference getName]"
     }
+    lassign $found anchor next
     set previous [pin_net $anchor Q]
     foreach flop $flops {
         connect $flop SCD $previous
         set previous [pin_net $flop Q]
     }
     connect [$next getInst] SCD $previous
-    puts "gear patch: [llength $flops] flops on the leaf [$leaf getName], in the chain after [$anchor getName]"
+    puts "gear patch: [llength $flops] flops on the leaf [[pin_net $reference CLK] getName], in the chain after [$anchor getName]"
 }
 
 # register file: the GAINS field's five bits, their write leg and their read leg
 
-# the read leg of ki_shift, GAINS bits 12:8, pairs each bit with the select of a GAINS read
+# the read leg of ki_shift, GAINS bits 12:8, pairs each bit with the select of a GAINS read: a net on another input
+# of a gate that takes the bit, in either polarity, in the cone of its read data holding register, common to all five
+# bits; with the select low, each such gate's output does not follow the bit
 set read_select ""
+set read_gates {}
 for {set bit 0} {$bit < 5} {incr bit} {
     set hold [find_register [format {u_reg_file.rdata_hold\[%d\]} [expr {$bit + 8}]]]
     set cone [fanin_gates [pin_net $hold D] 12]
     set partners {}
     foreach load [tree_loads [pin_net [find_register [format {u_reg_file.ki_shift\[%d\]} $bit]] Q]] {
         lassign $load term inverted
-        set pin [[$term getMTerm] getName]
-        if {$inverted || ![dict exists $cone [$term getInst]] || ![regexp {^([A-Z])([12])$} $pin -> letter number]} continue
-        set partner [[$term getInst] findITerm $letter[expr {3 - $number}]]
-        if {$partner ne "NULL"} {
-            lappend partners [$partner getNet]
+        if {![dict exists $cone [$term getInst]]} continue
+        lappend read_gates $term
+        foreach other [[$term getInst] getITerms] {
+            if {$other ne $term && [$other isInputSignal] && [$other getNet] ne "NULL"} {
+                lappend partners [$other getNet]
+            }
         }
     }
-    set read_select [expr {$bit == 0 ? $partners : [lmap net $read_select {expr {$net in $partners ? $net : [continue]}}]}]
+    set read_select [expr {$bit == 0 ? [lsort -unique $partners] : [lmap net $read_select {expr {$net in $partners ? $net : [continue]}}]}]
 }
 if {[llength $read_select] != 1} {
     fail "gear patch: no single GAINS read select ([llength $read_select] found)"
+}
+foreach term $read_gates {
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    set select_pin [lmap other [$inst getITerms] {expr {[$other getNet] eq [lindex $read_select 0] ? [[$other getMTerm] getName] : [continue]}}]
+    if {[llength $select_pin] != 1} {
+        fail "gear patch: [$inst getName] takes the GAINS read select on [llength $select_pin] pins"
+    }
+    set others [lsearch -all -inline -not -exact [input_pins $master] [[$term getMTerm] getName]]
+    set others [lsearch -all -inline -not -exact $others [lindex $select_pin 0]]
+    for {set code 0} {$code < (1 << [llength $others])} {incr code} {
+        set values [dict create [lindex $select_pin 0] 0]
+        foreach pin $others position [lsearch -all $others *] {
+            dict set values $pin [expr {($code >> $position) & 1}]
+        }
+        set low [cell_value $master [dict merge $values [dict create [[$term getMTerm] getName] 0]]]
+        set high [cell_value $master [dict merge $values [dict create [[$term getMTerm] getName] 1]]]
+        if {$low != $high} {
+            fail "gear patch: [$inst getName] ($master) follows ki_shift with the GAINS read select low"
+        }
+    }
 }
 set read_select [lindex $read_select 0]
 
@@ -485,7 +515,8 @@ foreach loop {u_loop0 u_loop1 u_loop2 channel3.u_loop3} {
     foreach inst [$block getInsts] {
         if {![string match $loop.* [$inst getName]] || [$inst findITerm CLK] eq "NULL" || [$inst findITerm Q] eq "NULL"} continue
         lassign [$inst getLocation] x y
-        if {abs($x - $centre_x) + abs($y - $centre_y) > [dbu 80.0] || [leaf_gated [pin_net $inst CLK]]} continue
+        if {abs($x - $centre_x) + abs($y - $centre_y) > [dbu 80.0] || [leaf_gated [pin_net $inst CLK]]
+            || [chain_anchor $inst] eq ""} continue
         set arrival [get_property [get_pins [string map {\\ ""} [$inst getName]]/CLK] arrival_max_rise]
         if {$reference eq "" || $arrival < $earliest} {
             set reference $inst
@@ -493,7 +524,7 @@ foreach loop {u_loop0 u_loop1 u_loop2 channel3.u_loop3} {
         }
     }
     if {$reference eq ""} {
-        fail "gear patch: no ungated clock leaf near the selects of $loop"
+        fail "gear patch: no ungated clock leaf with a chain link near the selects of $loop"
     }
     set reset_reference ""
     foreach inst [$block getInsts] {

@@ -49,15 +49,16 @@ proc connect {inst pin net} {
     $term connect $net
 }
 
-# taps: copies of each signal in the base netlist, taken where they run close to the clusters and below met4
-set record_valid [existing_net net26515]
+# taps: copies of each signal in the base netlist, taken where they run close to the clusters and below met4, each
+# shown equal to its intended function by make metal-taps
+set record_valid [existing_net u_solver.record_valid]
 set record_slip [existing_net {u_solver.record\[45\]}]
-set run_start [existing_net net20438]
-set clearing [existing_net _00742_]
-set core_reset_n [existing_net net30204]
-set register_read [existing_net net9545]
-set status_address_n [existing_net net26989]
-set register_bit4 [existing_net _02913_]
+set run_start [existing_net net21582]
+set clearing [existing_net u_solver.clearing]
+set core_reset_n [existing_net net15112]
+set register_read_n [existing_net _02028_]
+set status_address_n [existing_net net9900]
+set register_bit4 [existing_net net11349]
 
 # slip seen flop and its next state, in the hop cluster beside the solver's record
 set set_n [new_net slip_seen_set_n]
@@ -110,19 +111,19 @@ connect $gate Y $slip_seen_copy
 
 # read of STATUS bit 4: one term of bit 4 ahead of the read data register is cleared when a register read of the
 # STATUS address finds the flop set; the read condition excludes the statistics window and the data state
+set status_read [new_net status_read]
 set status_slip_n [new_net status_slip_n]
-set status_slip [new_net status_slip]
 set register_bit4_status [new_net register_bit4_status]
 
-set gate [cell spare_hop_1_nand2_2_0]
-connect $gate A $register_read
+set gate [cell spare_hop_0_nor2_2_0]
+connect $gate A $register_read_n
+connect $gate B $status_address_n
+connect $gate Y $status_read
+
+set gate [cell spare_hop_0_nand2_2_0]
+connect $gate A $status_read
 connect $gate B $slip_seen_copy
 connect $gate Y $status_slip_n
-
-set gate [cell spare_hop_0_nor2_2_0]
-connect $gate A $status_slip_n
-connect $gate B $status_address_n
-connect $gate Y $status_slip
 
 set loads {}
 foreach term [$register_bit4 getITerms] {
@@ -138,9 +139,9 @@ set ::moved_loads([$inst getName]/$pin) 1
 connect $inst $pin $register_bit4_status
 
 set gate [cell spare_hop_0_mux2_1_0]
-connect $gate S $status_slip
-connect $gate A0 $register_bit4
-connect $gate A1 [existing_net spare_hop_0_low]
+connect $gate S $status_slip_n
+connect $gate A0 [existing_net spare_hop_0_low]
+connect $gate A1 $register_bit4
 connect $gate X $register_bit4_status
 
 puts "metal patch: [llength $used] spare cells used"
