@@ -467,8 +467,8 @@ clock-cases: $(BUILD)/final/clocks_slow.log
 	grep 'clocks: FAIL' $(BUILD)/cases/clock_window.log | head -3
 
 # the load slew step on the routed database of build folder $(1), on the sign-off's extraction of the repaired layout,
-# with the functional constraints $(2); the routed repair's layout is kept beside the final one as repaired.*, and a
-# rerun of the step alone starts again from it
+# with the functional constraints $(2) and the settings $(3), flow/abiu_pca/load_slew.tcl if none; the routed
+# repair's layout is kept beside the final one as repaired.*, and a rerun of the step alone starts again from it
 define load_slew
 	if cmp -s $(1)/final/inputs $(1)/final/repaired.inputs; then \
 	    cp $(1)/final/repaired.odb $(1)/final/$(TOP).odb && cp $(1)/final/repaired.def $(1)/final/$(TOP).def; \
@@ -477,7 +477,7 @@ define load_slew
 	    && cp $(1)/final/inputs $(1)/final/repaired.inputs; \
 	fi
 	$(call extract,$(1)/final/repaired.def,max,$(1)/final/repaired_slow.spef)
-	SLEW_SPEF=$(1)/final/repaired_slow.spef BUILD=$(1) FUNC_SDC=$(2) FLOW_SETTINGS=flow/abiu_pca/load_slew.tcl \
+	SLEW_SPEF=$(1)/final/repaired_slow.spef BUILD=$(1) FUNC_SDC=$(2) FLOW_SETTINGS=$(or $(3),flow/abiu_pca/load_slew.tcl) \
 	    $(call layout,flow/abiu_pca/load_slew_eco.tcl,$(1)/final/load_slew.log.new)
 	grep '^load slew eco:' $(1)/final/load_slew.log.new && mv $(1)/final/load_slew.log.new $(1)/final/load_slew.log
 endef

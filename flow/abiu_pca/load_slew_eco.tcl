@@ -67,16 +67,35 @@ extract_corners
 read_spef -corner slow $::env(SLEW_SPEF)
 set pins [slow_pins $eco_load_slew_limit]
 puts "load slew eco: [llength $pins] pins over $eco_load_slew_limit ns at slow on [file tail $::env(SLEW_SPEF)]"
-if {![llength $pins]} {
+if {![llength $pins] && ![info exists eco_clock_delays]} {
     return
 }
 
 clear_fill
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getLocation]
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
+
+# clock pins that a configuration names get a buffer of their own ahead of them, beside their register: useful skew
+# for a capture register on a path that sign-off finds short of its goal, where the register's other paths have
+# slack to give
+if {[info exists eco_clock_delays]} {
+    set delay_index 0
+    foreach {pin master} $eco_clock_delays {
+        set term [$block findITerm $pin]
+        if {$term eq "NULL" || [[$term getNet] getSigType] ne "CLOCK"} {
+            fail "load slew eco: $pin is no clock pin"
+        }
+        lassign [[$term getInst] getLocation] x y
+        insert_buffer -buffer_cell $master -load_pins [get_pins $pin] -location [list [microns $x] [microns $y]] \
+            -buffer_name eco_clock_delay_$delay_index -net_name eco_clock_delay_net_$delay_index
+        puts "load slew eco: $pin behind a $master of its own"
+        incr delay_index
+    }
+}
+
 set index 0
 set repeaters 0
 foreach pin $pins {
@@ -155,10 +174,11 @@ foreach inst [$block getInsts] {
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
-    set touched [string match eco_load_net_* [$net getName]]
+    set touched [string match eco_*_net_* [$net getName]]
     foreach term [$net getITerms] {
         set inst [$term getInst]
-        if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne [$inst getLocation]} {
+        set now [list [$inst getLocation] [[$inst getMaster] getName]]
+        if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
             set touched 1
         }
     }

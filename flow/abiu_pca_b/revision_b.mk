@@ -45,9 +45,11 @@ $(REVISION_B)/final/$(TOP).odb: $(REVISION_B)/final/inputs
 	$(REVISION_B_ENV) $(call layout,flow/abiu_pca_b/final.tcl,$(REVISION_B)/final/layout.log)
 	grep -E '^(tree|eco):' $(REVISION_B)/final/layout.log
 
-# the load slew step on the routed database, on the sign-off's extraction of the repaired layout
-$(REVISION_B)/final/load_slew.log: $(REVISION_B)/final/$(TOP).odb flow/abiu_pca/load_slew_eco.tcl flow/abiu_pca/load_slew.tcl
-	$(call load_slew,$(REVISION_B),$(FUNC_SDC))
+# the load slew step on the routed database, on the sign-off's extraction of the repaired layout, with revision B's
+# own clock delays on the capture registers under its setup goal
+$(REVISION_B)/final/load_slew.log: $(REVISION_B)/final/$(TOP).odb flow/abiu_pca/load_slew_eco.tcl flow/abiu_pca/load_slew.tcl \
+    flow/abiu_pca_b/load_slew.tcl
+	$(call load_slew,$(REVISION_B),$(FUNC_SDC),flow/abiu_pca_b/load_slew.tcl)
 
 # clock power estimate at the tree stage, on the global routes and on the routed layout, each scaled to the sign-off
 # by what r40's layout gave at that stage (8.956 mW in its sign-off power run against 9.369, 9.794 and 9.077 mW); the

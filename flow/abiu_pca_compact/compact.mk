@@ -12,7 +12,7 @@ COMPACT_ENV = BUILD=$(COMPACT) FLOW_SETTINGS=$(COMPACT_SETTINGS)
 
 .PHONY: compact-layout compact-synth compact-floorplan compact-place compact-cts compact-route compact-final \
     compact-views compact-views-commit compact-scripts compact-global compact-density compact-floorplan-cases
-compact-layout: $(COMPACT)/final/$(TOP).odb
+compact-layout: $(COMPACT)/final/$(TOP).odb $(COMPACT)/final/load_slew.log
 
 # the base's synthesized netlist, as it is
 compact-synth: $(COMPACT)/synth/$(TOP).v
@@ -71,6 +71,11 @@ $(COMPACT)/final/$(TOP).odb: $(COMPACT)/final/inputs
 	SLEW_SPEF=$(COMPACT)/final/repaired_slow.spef $(COMPACT_ENV) \
 	    $(call layout,flow/abiu_pca_compact/slew_eco.tcl,$(COMPACT)/final/slew.log)
 	grep '^slew eco:' $(COMPACT)/final/slew.log
+
+# the last setup miss mended by name, through the load slew step
+$(COMPACT)/final/load_slew.log: $(COMPACT)/final/$(TOP).odb flow/abiu_pca/load_slew_eco.tcl flow/abiu_pca/load_slew.tcl \
+    flow/abiu_pca_compact/load_slew.tcl
+	$(call load_slew,$(COMPACT),$(FUNC_SDC),flow/abiu_pca_compact/load_slew.tcl)
 
 # placed density by region, against the floorplan's regions; COMPACT_STAGE names the stage
 COMPACT_STAGE ?= place
