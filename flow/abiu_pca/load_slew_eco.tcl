@@ -78,9 +78,9 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# clock pins that a configuration names get a buffer of their own ahead of them, beside their register: useful skew
-# for a capture register on a path that sign-off finds short of its goal, where the register's other paths have
-# slack to give
+# clock pins that a configuration names get a buffer of their own ahead of them, at the pin: useful skew for a
+# capture register on a path that sign-off finds short of its goal, where the register's other paths have slack to
+# give, or a later clock for an SRAM pin that the tree brings too early
 if {[info exists eco_clock_delays]} {
     set delay_index 0
     foreach {pin master} $eco_clock_delays {
@@ -88,7 +88,9 @@ if {[info exists eco_clock_delays]} {
         if {$term eq "NULL" || [[$term getNet] getSigType] ne "CLOCK"} {
             fail "load slew eco: $pin is no clock pin"
         }
-        lassign [[$term getInst] getLocation] x y
+        set box [$term getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
         insert_buffer -buffer_cell $master -load_pins [get_pins $pin] -location [list [microns $x] [microns $y]] \
             -buffer_name eco_clock_delay_$delay_index -net_name eco_clock_delay_net_$delay_index
         puts "load slew eco: $pin behind a $master of its own"
