@@ -393,10 +393,6 @@ def intended_functions(addresses, states):
         return ~(~s.reg('u_reg_file.access_write') & ~state_is(s, 'DATA') & ~s.reg('u_reg_file.is_stat')
                  & s.reg('u_reg_file.is_register'))
 
-    def status_address_n(s):
-        # the case item ADDR_STATUS[3:0] of the register read, inverted
-        return ~s.equals(access_addr(s, 3), addresses['STATUS'] & 15)
-
     def core_reset_n(s):
         # abiu_pca: rst_core from u_core_reset_sync; reset_sync: rst_n_out = test_mode ? rst_n_in : second
         test_mode = s.port('test_mode')
@@ -430,21 +426,30 @@ def intended_functions(addresses, states):
         read = ~s.reg('u_reg_file.access_write') & ~state_is(s, 'DATA') & s.reg('u_reg_file.is_stat')
         return ~(read & stat_data)
 
+    def address_bit(index, inverted):
+        def function(s):
+            bit = s.reg(f'u_reg_file.access_addr[{index}]')
+            return ~bit if inverted else bit
+        return function
+
     return {
-        # slip_seen_set_n = !(record_valid && record[45]): the record strobe of the solver
+        # slip_seen_set = record_slip_n ? 0 : record_valid: the solver's record strobe
         'record_valid': ('u_solver.record_valid', lambda s: s.reg('u_solver.record_valid')),
-        # and its slip flag, record[45]
-        'record_slip': ('u_solver.record[45]', lambda s: s.reg('u_solver.record[45]')),
+        # and its slip flag, record[45], inverted
+        'record_slip_n': ('!u_solver.record[45]', lambda s: ~s.reg('u_solver.record[45]')),
         # cleared in a cycle of a run start (performed, as the solver decodes it)
         'run_start': ('run_start', run_start),
-        # or of CLEAR running (STATUS bit 2)
-        'clearing': ('u_solver.clearing', lambda s: s.reg('u_solver.clearing')),
+        # or of CLEAR running (STATUS bit 2), inverted
+        'clearing_n': ('!u_solver.clearing', lambda s: ~s.reg('u_solver.clearing')),
         # or of core reset: the synchronized core reset, low in reset
         'core_reset_n': ('rst_core (test_mode ? rst_core_n : second)', core_reset_n),
         # read of STATUS bit 4: a register read outside the statistics window and the data state, inverted
         'register_read_n': ('!(register read, not is_stat, not DATA)', register_read_n),
-        # at the STATUS address, inverted
-        'status_address_n': ('!(access_addr[3:0] == STATUS)', status_address_n),
+        # at the STATUS address, decoded from copies of the address bits
+        'address_bit0_n': ('!access_addr[0]', address_bit(0, True)),
+        'address_bit1': ('access_addr[1]', address_bit(1, False)),
+        'address_bit2': ('access_addr[2]', address_bit(2, False)),
+        'address_bit3': ('access_addr[3]', address_bit(3, False)),
         # into one term of read data bit 4
         'register_bit4': ('!(statistics read of channels 2, 3, bit 4)', register_bit4),
     }
@@ -610,6 +615,9 @@ def main():
         taps[name] = plain(net)
         say(f'{name} taken at {taps[name]} instead of the patch\'s net')
     addresses, states = rtl_constants(args.rtl)
+    # the patch decodes the STATUS address from the bits' copies as !a3 & !a2 & a1 & !a0
+    if addresses['STATUS'] & 15 != 0b0010:
+        fail(f'the patch decodes STATUS as 2, and the register map gives {addresses["STATUS"]:#x}')
     intended = intended_functions(addresses, states)
     # the patch's spare cluster tie nets are not taps
     taps = {name: net for name, net in taps.items() if not re.fullmatch(r'spare_\w+_low', net)}

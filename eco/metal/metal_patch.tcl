@@ -50,47 +50,55 @@ proc connect {inst pin net} {
 }
 
 # taps: copies of each signal in the base netlist, taken where they run close to the clusters and below met4, each
-# shown equal to its intended function by make metal-taps
-set record_valid [existing_net u_solver.record_valid]
-set record_slip [existing_net {u_solver.record\[45\]}]
+# shown equal to its intended function by make metal-taps; a tap that travels to a cluster is strongly driven (the
+# solver's record and clear flags through their inverters), since a flop's own output or a drive-2 cell on the way
+# left its wire over the 0.75 ns slew limit at slow, as did the record strobe's inverted copy, whose wire runs on
+# to another load
+set record_valid [existing_net net4567]
+set record_slip_n [existing_net net19133]
 set run_start [existing_net net21582]
-set clearing [existing_net u_solver.clearing]
+set clearing_n [existing_net _00732_]
 set core_reset_n [existing_net net15112]
 set register_read_n [existing_net _02028_]
-set status_address_n [existing_net net9900]
+set address_bit0_n [existing_net net3320]
+set address_bit1 [existing_net net27152]
+set address_bit2 [existing_net net3346]
+set address_bit3 [existing_net net3360]
 set register_bit4 [existing_net net11349]
 
-# slip seen flop and its next state, in the hop cluster beside the solver's record
-set set_n [new_net slip_seen_set_n]
+# slip seen flop and its next state, in the hop cluster beside the solver's record (the set term a mux, since the
+# strong copies of the two record bits have opposite senses):
+# next = (slip_seen | record_valid & record[45]) & !(reset | run start | clearing)
+set set [new_net slip_seen_set]
 set hold_n [new_net slip_seen_hold_n]
 set keep [new_net slip_seen_keep]
 set clear [new_net slip_seen_clear]
 set next [new_net slip_seen_next]
 set slip_seen [new_net slip_seen]
-set low [existing_net spare_hop_3_low]
 
-set gate [cell spare_hop_3_nand2_2_0]
-connect $gate A $record_valid
-connect $gate B $record_slip
-connect $gate Y $set_n
+set gate [cell spare_hop_3_mux2_1_1]
+connect $gate S $record_slip_n
+connect $gate A0 $record_valid
+connect $gate A1 [existing_net spare_hop_3_low]
+connect $gate X $set
+
+set gate [cell spare_hop_3_nor2_2_1]
+connect $gate A $slip_seen
+connect $gate B $set
+connect $gate Y $hold_n
 
 set gate [cell spare_hop_3_mux2_1_0]
-connect $gate S $slip_seen
-connect $gate A0 $set_n
-connect $gate A1 $low
-connect $gate X $hold_n
-
-set gate [cell spare_hop_3_nor2_2_0]
-connect $gate A $run_start
-connect $gate B $clearing
-connect $gate Y $keep
+connect $gate S $run_start
+connect $gate A0 $clearing_n
+connect $gate A1 [existing_net spare_hop_3_low]
+connect $gate X $keep
 
 set gate [cell spare_hop_3_nand2_2_1]
 connect $gate A $keep
 connect $gate B $core_reset_n
 connect $gate Y $clear
 
-set gate [cell spare_hop_3_nor2_2_1]
+set gate [cell spare_hop_3_nor2_2_2]
 connect $gate A $hold_n
 connect $gate B $clear
 connect $gate Y $next
@@ -99,32 +107,61 @@ set flop [cell spare_hop_3_dfxtp_1_0]
 connect $flop D $next
 connect $flop Q $slip_seen
 
-# two inverters carry the bit towards the register read, since the flop cannot drive the distance
+# three inverters carry the bit west to the register read's cluster, one in each cluster on the way, since a drive-2
+# cell cannot drive more than about 300 um of wire within the slew limit; in hop cluster 1 a nand2 with both inputs
+# on the bit serves, since the held wires shut in the outputs of its inverters, a nor2 there rose too slowly (1.06 ns
+# on the wire to hop cluster 0), and the tie cell's high output shorted to its low one
 set slip_seen_n [new_net slip_seen_n]
 set slip_seen_copy [new_net slip_seen_copy]
+set slip_seen_far_n [new_net slip_seen_far_n]
 set gate [cell spare_hop_3_inv_2_0]
 connect $gate A $slip_seen
 connect $gate Y $slip_seen_n
 set gate [cell spare_hop_2_inv_2_0]
 connect $gate A $slip_seen_n
 connect $gate Y $slip_seen_copy
+set gate [cell spare_hop_1_nand2_2_1]
+connect $gate A $slip_seen_copy
+connect $gate B $slip_seen_copy
+connect $gate Y $slip_seen_far_n
 
 # read of STATUS bit 4: one term of bit 4 ahead of the read data register is cleared when a register read of the
-# STATUS address finds the flop set; the read condition excludes the statistics window and the data state
-set status_read [new_net status_read]
-set status_slip_n [new_net status_slip_n]
-set register_bit4_status [new_net register_bit4_status]
+# STATUS address (2) finds the flop set; the read condition excludes the statistics window and the data state, and
+# the address is decoded from the copies of its bits that run past the cluster
+set address_high_zero [new_net status_address_high_zero]
+set address_low_n [new_net status_address_low_n]
+set read_low [new_net status_read_low]
+set status_read_n [new_net status_read_n]
+set status_slip [new_net status_slip]
 
 set gate [cell spare_hop_0_nor2_2_0]
-connect $gate A $register_read_n
-connect $gate B $status_address_n
-connect $gate Y $status_read
+connect $gate A $address_bit2
+connect $gate B $address_bit3
+connect $gate Y $address_high_zero
 
 set gate [cell spare_hop_0_nand2_2_0]
-connect $gate A $status_read
-connect $gate B $slip_seen_copy
-connect $gate Y $status_slip_n
+connect $gate A $address_bit0_n
+connect $gate B $address_bit1
+connect $gate Y $address_low_n
 
+set gate [cell spare_hop_0_nor2_2_1]
+connect $gate A $register_read_n
+connect $gate B $address_low_n
+connect $gate Y $read_low
+
+set gate [cell spare_hop_0_nand2_2_1]
+connect $gate A $read_low
+connect $gate B $address_high_zero
+connect $gate Y $status_read_n
+
+set gate [cell spare_hop_0_nor2_2_2]
+connect $gate A $status_read_n
+connect $gate B $slip_seen_far_n
+connect $gate Y $status_slip
+
+# the term's tap reaches the cluster through two inverters, the first in hop cluster 1 (a nand2 with both inputs on it)
+# and the second here; the
+# gated term goes back through two inverters, the last of which drives the wire to the term's load in the read logic
 set loads {}
 foreach term [$register_bit4 getITerms] {
     if {[$term isInputSignal]} {
@@ -136,12 +173,35 @@ if {[llength $loads] != 1} {
 }
 lassign [lindex $loads 0] inst pin
 set ::moved_loads([$inst getName]/$pin) 1
+set register_bit4_status [new_net register_bit4_status]
 connect $inst $pin $register_bit4_status
 
+set register_bit4_far_n [new_net register_bit4_far_n]
+set register_bit4_far [new_net register_bit4_far]
+set register_bit4_gated [new_net register_bit4_gated]
+set register_bit4_gated_n [new_net register_bit4_gated_n]
+
+set gate [cell spare_hop_1_nand2_2_2]
+connect $gate A $register_bit4
+connect $gate B $register_bit4
+connect $gate Y $register_bit4_far_n
+
+set gate [cell spare_hop_0_inv_2_0]
+connect $gate A $register_bit4_far_n
+connect $gate Y $register_bit4_far
+
 set gate [cell spare_hop_0_mux2_1_0]
-connect $gate S $status_slip_n
-connect $gate A0 [existing_net spare_hop_0_low]
-connect $gate A1 $register_bit4
-connect $gate X $register_bit4_status
+connect $gate S $status_slip
+connect $gate A0 $register_bit4_far
+connect $gate A1 [existing_net spare_hop_0_low]
+connect $gate X $register_bit4_gated
+
+set gate [cell spare_hop_0_inv_2_1]
+connect $gate A $register_bit4_gated
+connect $gate Y $register_bit4_gated_n
+
+set gate [cell spare_hop_0_inv_2_2]
+connect $gate A $register_bit4_gated_n
+connect $gate Y $register_bit4_status
 
 puts "metal patch: [llength $used] spare cells used"

@@ -42,7 +42,7 @@ foreach corner {slow fast} {
 set report $metal/final/timing.rpt
 report_worst_slack -max -digits 3 > $report
 report_worst_slack -min -digits 3 >> $report
-foreach net {slip_seen_next register_bit4_status slip_seen_n status_slip_n} {
+foreach net {slip_seen_next register_bit4_status slip_seen_far_n status_slip} {
     report_checks -path_delay max -through [get_nets $net] -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
     report_checks -path_delay min -through [get_nets $net] -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
 }
