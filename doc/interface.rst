@@ -94,7 +94,9 @@ a register, except ``scan_out`` in the functional mode.
    * - ``test_mode``
      - in
      - static
-     - 1 bypasses the reset synchronizers for scan. 0 in functional use.
+     - 1 bypasses the reset synchronizers for scan, but ``s_axis_tready``
+       still rises two ``clk_core`` edges after the core reset's release. 0 in
+       functional use.
    * - ``scan_en``
      - in
      - static
@@ -210,7 +212,8 @@ Return error, stores and statistics
 -----------------------------------
 
 Each state *s* has, per channel, a phase-store word ``P(s)`` holding the phase
-of the state at *t* = 0 in bits 31:1 and the visited flag in bit 0. Software
+of the state at *t* = 2, the frame of the prediction below, in bits 31:1 and
+the visited flag in bit 0. Software
 clears the stores before the first run (see ``CONTROL.CLEAR``).
 
 When a dwell of state *s* closes with offset accumulator *O* (40 bits) on a
@@ -344,8 +347,12 @@ The first two terms of *r* are the angle of the table word that derotated the
 sample, and *c* is the detected angle ``atan(yq / yi)`` in units of
 2\ :sup:`-32` turn to within about 2%, so their sum is the source's phase at
 ``x(k-5)``, and 5\ *F* carries it to cycle *k*. The stored phase thus holds
-the source's phase at *t* = 0 whatever the loop has left uncorrected, and free
-of the table's angle steps. A sample below 1/8 of full scale gives no
+the source's phase at *t* = 2 whatever the loop has left uncorrected, and free
+of the table's angle steps: the loop uses ``P(s) + F·(t − 2)`` (Prediction),
+so the store that makes the next visit's step equal to the true return error
+is the source's phase at *t* = 2, the sample at the pins two cycles after the
+one in which the core performs the write that starts the run. It differs from
+the source's phase at *t* = 0 by 2\ *F*. A sample below 1/8 of full scale gives no
 residual.
 
 Timing of a hop

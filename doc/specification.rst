@@ -204,7 +204,7 @@ the store residual's own error. ``scripts/accuracy_bound.py`` derives it from
 the loop's linear response and checks records simulated bit for bit against
 it (``make accuracy-bound``). The worst simulated record came 1.18 ×
 2\ :sup:`-11` turn beyond 2% of its true return error. The stored phase
-itself lies within 2\ :sup:`-12` turn of the source's, since the residual's
+itself lies within 2\ :sup:`-12` turn of the source's phase at *t* = 2, since the residual's
 estimate errs by at most 1.9% of the detected angle, which at a settled close
 with the default ``SETTLE_THRESHOLD`` stays below about 0.003 turn. The workload run of the testbench checks every settled record
 against the true return error with this bound.
