@@ -453,3 +453,24 @@ Runs named ``test=...`` are runs of the top-level testbench.
      - The grade built again from its placement to its recorded DEF (run
        record r51), and ``make signoff`` from a clean clone meeting the
        checksums of r44 and r48 (run record r53).
+   * - After the RTL mends changed every mask of the base, the gear and metal
+       revisions were laid out from their patched sources by the base's flow,
+       each with its own placement and clock tree. Their sign-off
+       configurations then kept only ports, pins, pin order and outline, so
+       the change order's freeze (clock tree, macros, pins, at most 300
+       cells moved) and the metal revision's rule of a change in metal only
+       were neither held nor checked, and nothing listed them as missed.
+     - major
+     - Both revisions are ECOs on the mended base's routed database again:
+       the gear patch finds the base's gates by structure and function and
+       joins its new flops to existing leaves and chains, and the metal patch
+       reconnects spare cells through taps that ``make metal-taps`` shows
+       equal to their intended functions. The gear configuration's
+       ``[frozen]`` table keeps clock tree, pins, pin order, outline, ports and
+       placement, with only the ECO's own cells excepted, and a
+       ``cells_moved`` goal of at most 300; the metal configuration keeps base
+       layers, clock tree, pins, pin order, outline and ports, freezes via3,
+       met4, via4 and met5, and has goals of 0 cells added, removed, resized
+       and moved.
+     - The gear and metal sign-offs' frozen and goals checks, and ``make
+       metal-taps metal-layers`` with their failing cases, run record r57.

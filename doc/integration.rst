@@ -14,8 +14,9 @@ tables are written by ``make integration-tables`` from the abstract, the
 Liberty views and the clock reports of the base revision.
 
 Every configuration is laid out on the RTL of the three mends of run record
-r54: the base and the metal revision in r54, the gear revision, revision B,
-the 100 MHz grade and the compact derivative again in r56. Revision B's tree
+r54: the base in r54, the 100 MHz grade in r56, and the gear and metal
+revisions as ECOs on the base's routed database, revision B and the compact
+derivative in r57. Revision B's tree
 figures below come from its layout of r51 on the previous RTL, where the plan
 was judged.
 
@@ -470,7 +471,7 @@ Revision B has the pins, supplies and outline of the base revision. Its
 abstract differs from the base's only in the antenna figures of the pins,
 which follow the routing. Its port timing, from its own Liberty views
 (``make integration-tables BUILD=build/b TABLE_OUT=doc/integration_tables_b.rst``),
-is that of its layout of r56. The Liberty view's load index at typical starts
+is that of its layout of r57. The Liberty view's load index at typical starts
 at 26.8 fF there, so the 20 fF column extends that table along its first
 segment:
 
@@ -604,32 +605,32 @@ The base revision (layout of r54):
 
 .. include:: input_hold_base.rst
 
-The gear revision (``BUILD=build/gear``, layout of r54):
+The gear revision (``BUILD=build/gear``, layout of r57):
 
 .. include:: input_hold_gear.rst
 
-The metal revision (``BUILD=build/metal``, layout of r54):
+The metal revision (``BUILD=build/metal``, layout of r57):
 
 .. include:: input_hold_metal.rst
 
-Revision B (``BUILD=build/b``, layout of r54):
+Revision B (``BUILD=build/b``, layout of r57):
 
 .. include:: input_hold_b.rst
 
 The 100 MHz grade (``BUILD=build/f100`` with its constraints and settings,
-layout of r54):
+layout of r56):
 
 .. include:: input_hold_f100.rst
 
 The compact derivative (``BUILD=build/compact`` with its settings, layout of
-r56):
+r57):
 
 .. include:: input_hold_compact.rst
 
 The register port leaves the least in the base, gear and metal revisions,
 revision B and the grade, +0.053 to +0.089 ns at ff on ``reg_addr`` and
-``reg_wdata`` into the register port's input registers on ``clk_reg`` (r54,
-r56), and so does the compact derivative, +0.085 ns on the hand-off SPEF and
+``reg_wdata`` into the register port's input registers on ``clk_reg`` (r54 to
+r57), and so does the compact derivative, +0.085 ns on the hand-off SPEF and
 +0.082 ns on OpenRCX's extraction (the same script on
 ``build/compact/final/extracted/fast.spef`` of ``make compact-timing``, r56).
 Its capture bus leaves +0.156 and +0.122 ns there. The two extractions have
@@ -672,12 +673,12 @@ therefore be at least 4 while ``GEAR_LENGTH`` is not 0. Both fields are in
 so ``KP_SHIFT`` is lowered below 4 only while the run is stopped.
 
 At the chip level the two revisions are interchangeable. They have the same
-ports, outline, pin shapes and places, macro places, clocks, resets, port
-budgets and SDC, and the same supply pins and straps, because the gear
-revision is laid out by the base's flow on the base's floorplan and its
-sign-off holds ports, pins, pin order and outline against the base's final
-DEF. The Liberty views, the netlist, the SPEF and the GDS differ, and in the
-abstract the antenna figures of the pins. The tables on this page are those
+ports, outline, pin shapes, layers and obstructions, the same clocks, resets,
+port budgets and SDC, and the same supply pins and straps, because the change
+order freezes the clock tree, the macros and the pins and the gear revision is
+an ECO on the base's routed database. Only the Liberty views, the netlist, the
+SPEF and the GDS differ, and in the abstract the antenna figures of pins whose
+nets the ECO reroutes. The tables on this page are those
 of the base revision. The gear revision's abstract and Liberty
 views are in ``views/abiu_pca_gear``, and a chip that takes the gear revision
 uses them for its timing and its antenna check.
@@ -685,15 +686,17 @@ uses them for its timing and its antenna check.
 Metal revision
 --------------
 
-The metal revision adds ``STATUS.SLIP_SEEN`` (bit 4) to the base revision,
-and the Interface specifies it. It is laid out by the base's flow on the
-base's floorplan, so its ports, pin shapes and places, outline, macro places
-and straps are the base's, and its sign-off holds ports, pins, pin order and
-outline against the base's final DEF. Every mask differs from the base's, and
-a chip that moves from the base to the metal revision exchanges the GDS, the
-netlist, the SPEF and the views (``views/abiu_pca_metal``). The bit's flop is
+The metal revision adds ``STATUS.SLIP_SEEN`` (bit 4) to the base revision in
+metal only, and the Interface specifies it. Its cells, their places, the
+clock tree, the pins and met4 and met5 are those of the base, and the masks
+that differ are mcon, met1, via, met2, via2 and met3. A chip that moves from
+the base to the metal revision exchanges those masks, the netlist, the SPEF
+and the Liberty views (``views/abiu_pca_metal``). The abstract has the same
+pins, shapes and antenna figures as the base's and lists the two supply pins
+first, since the metal layout is read back from its DEF. The bit's flop is
 cleared by clock edges while the core reset is asserted, so ``clk_core`` must
-run during the core reset's minimum length of 10 cycles.
+run during the core reset's minimum length of 10 cycles. The flop is outside
+the scan chains, which are otherwise unchanged.
 
 The 100 MHz grade
 -----------------
@@ -844,10 +847,12 @@ neighbour.
 .. include:: pin_channel_compact.rst
 
 The derivative's ``clk_core`` tree is the base's plan, built again on the new
-places. Its insertion delay and skew are below. At ss, ``u_freq_table`` clock 1
-and ``u_histogram`` clock 0 arrive 0.240 and 0.192 ns ahead of the centre's
-mean flop arrival, outside the 150 ps window that ``make clocks`` holds (run
-record r56), so these tables were written with that failing report.
+places. Its insertion delay and skew are below. The tree brought
+``u_freq_table`` clock 1 and ``u_histogram`` clock 0 0.240 and 0.192 ns ahead
+of the centre's mean flop arrival at ss, so each has a ``clkbuf_2`` of its own
+at its pin (``flow/abiu_pca_compact/load_slew.tcl``), and every SRAM clock pin
+lies within the 150 ps window that ``make clocks`` holds at every corner (run
+record r57).
 
 .. include:: integration_tables_compact.rst
    :start-after: .. begin clocks

@@ -809,11 +809,15 @@ all loops is loaded by the resume strobe, and each loop's stage 5 selects
 ``KP_SHIFT`` of that cycle, and counts down in every PI update, so updates 0
 to ``GEAR_LENGTH`` − 1 of the dwell are boosted and a later write acts from
 the next hop. The change is a patch on a copy of the shared sources
-(``eco/gear``), and the revision is laid out from the patched sources by the
-base's flow, since the shared RTL's store residual changed every mask of the
-base. Its ECO on the released base's routed database, which kept the clock
-tree, the macros and the pins and moved no cell, runs at commit 0c3b271
-(``eco/gear/gear_eco.mk``).
+(``eco/gear``), and the revision is an ECO on the base's routed database
+under the change order's freeze: the clock tree, the macros and the pins are
+kept, the new field, counter, window flags and 128 selects are wired into the
+base's netlist with the base's gates found by their structure and function,
+the 14 new flops join existing clock leaves and scan chains, and only new and
+resized cells are placed (``eco/gear/gear_patch.tcl``,
+``flow/abiu_pca/gear_eco.tcl``). The sign-off holds the clock tree, pins, pin
+order, outline, ports and placement against the base's routed DEF, with the
+ECO's own cells excepted, and at most 300 cells moved.
 
 Inside the window the proportional gain per update is four times the one
 given above, 0.39 to 0.79 at the default ``KP_SHIFT`` of 2 for amplitudes
@@ -862,12 +866,14 @@ with ``clear`` set by the synchronized core reset, a run start or ``CLEAR``
 running. It has no reset of its own and is cleared by a clock edge in reset,
 so ``clk_core`` must run during the core reset's minimum length of 10 cycles.
 
-The revision is laid out from the patched sources by the base's flow, since
-the shared RTL's store residual changed every mask of the base, so the flop is
-a scan flop in a chain like every other. Up to commit 0c3b271 the change was
-made in metal only on the released base's routed database, from 11 spare
-cells with no cell added, removed, moved or resized, and that ECO runs at
-that commit (``eco/metal/metal_eco.mk``).
+The change is made in metal only on the base's routed database, from 11
+spare cells of the hop clusters, with no cell added, removed, moved or
+resized: the flop is a spare ``dfxtp_1`` without reset or scan, the one
+functional flop outside the scan chains, and the changed nets are routed on
+met1 to met3 with every other wire held, so via3, met4, via4 and met5 keep
+their shapes (``eco/metal/metal_patch.tcl``; its taps on the base's netlist
+are checked against their intended functions by ``make metal-taps``, and the
+masks against the base's GDS by ``make metal-layers``).
 
 Revision B: planned clock tree
 ------------------------------
@@ -879,5 +885,15 @@ and no ``SLIP_SEEN``, and the base's outline, pins, pin order, ports, macro
 places and logic, but for buffers, sizes and copies of the clock gates. The
 sign-off compares its layout with the base's under ``[frozen]`` (``logic``,
 ``ports``, ``pins``, ``pin_order``, ``outline``). The gear and metal
-revisions are laid out by the base's flow, with revision A's tree, and do not
+revisions are ECOs on revision A's routed database, with its tree, and do not
 carry revision B's.
+
+Revision B's setup goal of +0.5 ns is met with useful skew: the four capture
+registers under it after routing, three statistics sums at the ends of their
+ripple-carry chains and loop 1's offset register, are each clocked through a
+``clkbuf_1`` of their own, which delays their clock by about 0.15 ns at ss
+where their own outputs have more than 1.5 ns of setup slack
+(``flow/abiu_pca_b/load_slew.tcl``). The compact derivative does the same for
+its one such register, ``u_stats.g_channel[0].sum[38]``, and gives the two
+SRAM clock pins that its tree brings too early a ``clkbuf_2`` of their own
+(``flow/abiu_pca_compact/load_slew.tcl``).

@@ -69,3 +69,8 @@ r56,2026-12-26,3eab200,signoff_gear_release,0.208,0.000,0.070,,0,,65513
 r56,2026-12-26,4631d3f,signoff_compact_record,0.49975,0.000,0.082,,0,,63316
 r56,2026-12-26,cdd8594,signoff_compact_record,0.49975,0.000,0.082,,0,,63316
 r56,2026-12-26,cdd8594,signoff_f100_release,0.082,0.000,0.051,,0,,76723
+r57,2026-12-26,beb75d7,signoff_gear_record,0.244,0.000,0.093,,0,,64857
+r57,2026-12-26,beb75d7,signoff_metal_stopped,,,,,,,
+r57,2026-12-26,fe17f8f,signoff_b_record,0.515,0.000,0.063,,0,,64004
+r57,2026-12-26,8f76e40,signoff_metal_record,0.382,0.000,0.066,,0,,64166
+r57,2026-12-26,8f76e40,signoff_compact_record,0.607,0.000,0.082,,0,,63319

@@ -39,17 +39,18 @@ Releases 1.0 to 1.5 were built on the RTL before the three mends of run
 record r54 (a register-port reset during `CLEAR`, the store residual and
 `s_axis_tready`), and their layouts and checksums are built only at their
 commits. The mends change every configuration's layout, so the figures below
-are of the layouts on the mended RTL: the base and the metal revision of r54
-with their sign-offs of r55, and the gear revision, revision B, the grade and
-the compact derivative laid out again and signed off in r56. No release has
-been named on them.
+are of the layouts on the mended RTL: the base of r54 with its sign-off of
+r55, the grade laid out again and signed off in r56, and the gear and metal
+revisions made again as ECOs on the base's routed database, revision B and
+the compact derivative, signed off in r57. No release has been named on
+them.
 
 All configurations are built on the same frozen outline. The base revision
 (revision A) is rebuilt by `make`. The gear revision (`make gear-sources
-gear-layout`) and the metal revision (`make metal-sources metal-layout`),
-which adds `STATUS.SLIP_SEEN`, are laid out from their patched sources by the
-base's flow; up to commit 0c3b271 they were ECOs on the base's routed
-database. Revision B is the
+gear-synth gear-eco`) is the change order's ECO on the base's routed
+database, under its freeze, and the metal revision (`make metal-sources
+metal-synth metal-eco`), which adds `STATUS.SLIP_SEEN`, a change in metal
+only on the same database from its spare cells. Revision B is the
 base laid out again from its placed database, with its free-running flops
 drawn into one cluster for each leaf and a clock tree built to a written plan
 on them (`make b-layout`), with the base's function, pins and logic. The 100
@@ -60,53 +61,52 @@ compact derivative is the base's synthesized netlist laid out again on an
 outline of its own (`make compact-layout`), with the base's ports and each
 edge's pin order. Run records are in [runs/](runs/).
 
-| Target | Specification | Base (r54, r55) | Gear (r56) | Metal (r54, r55) | Revision B (r56) | 100 MHz grade (r56) | Compact derivative (r56) |
+| Target | Specification | Base (r54, r55) | Gear (r57) | Metal (r57) | Revision B (r57) | 100 MHz grade (r56) | Compact derivative (r57) |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | PASS, 30 passed; `--release` PASS, 31 passed (r56) | PASS, 31 passed; `--release` PASS, 32 passed | PASS, 31 passed | OPEN, 30 passed; open: goals (setup) | PASS, 31 passed; `--release` PASS, 32 passed | OPEN, 30 passed; open: goals (setup) |
-| setup slack, ss, `func` | at least 0 at 12.0 ns (the grade at 10.0 ns); revision B and the compact derivative +0.5 ns | +0.382 ns, an estimate | +0.208 ns, an estimate | +0.244 ns, an estimate | +0.425 ns, an estimate: goal missed | +0.082 ns, an estimate | +0.49975 ns, an estimate: goal missed by 0.25 ps |
-| setup slack, ss, `shift` | at least 0 | +6.941 ns | +7.807 ns | +6.619 ns | +6.528 ns | +6.606 ns | +6.544 ns |
-| hold slack, every mode and corner | at least 0 | +0.066 ns, an estimate | +0.070 ns, an estimate | +0.088 ns, an estimate | +0.063 ns, an estimate | +0.051 ns, an estimate | +0.082 ns, an estimate |
-| port registers from their mean, ss | as the limits | 0.228 ns | 0.179 ns | 0.300 ns | 0.335 ns | 0.450 ns | 0.095 ns |
-| clock slew at typical | at most 150 ps | 127 ps | 107 ps | 111 ps | 139 ps | 135 ps | 125 ps |
-| `clk_core` insertion delay at ss, mean |  | 5.09 ns | 5.15 ns | 6.20 ns | 3.66 ns | 4.69 ns | 5.22 ns |
+| sign-off verdict | SIGNOFF PASS | PASS, 30 passed; `--release` PASS, 31 passed (r56) | PASS, 31 passed | PASS, 31 passed | PASS, 31 passed | PASS, 31 passed; `--release` PASS, 32 passed | PASS, 31 passed |
+| setup slack, ss, `func` | at least 0 at 12.0 ns (the grade at 10.0 ns); revision B and the compact derivative +0.5 ns | +0.382 ns, an estimate | +0.244 ns, an estimate | +0.382 ns, an estimate | +0.515 ns, an estimate | +0.082 ns, an estimate | +0.607 ns, an estimate |
+| setup slack, ss, `shift` | at least 0 | +6.941 ns | +6.941 ns | +6.941 ns | +6.528 ns | +6.606 ns | +6.544 ns |
+| hold slack, every mode and corner | at least 0 | +0.066 ns, an estimate | +0.093 ns, an estimate | +0.066 ns, an estimate | +0.063 ns, an estimate | +0.051 ns, an estimate | +0.082 ns, an estimate |
+| port registers from their mean, ss | as the limits | 0.228 ns | 0.232 ns | 0.229 ns | 0.335 ns | 0.450 ns | 0.095 ns |
+| clock slew at typical | at most 150 ps | 127 ps | 134 ps | 127 ps | 139 ps | 135 ps | 125 ps |
+| `clk_core` insertion delay at ss, mean |  | 5.09 ns | 5.10 ns | 5.09 ns | 3.66 ns | 4.69 ns | 5.22 ns |
 | static IR drop, typical, 4 mW per SRAM | 3% per rail | 0.065%, an estimate | 0.065%, an estimate | 0.065%, an estimate | 0.065%, an estimate | 0.072%, an estimate | 0.061%, an estimate |
-| power at the workload, typical | reported; revision B's clock power at most 8.56 mW | 125.9 mW (clock 11.42 mW), an estimate | 127.2 mW (clock 11.72 mW), an estimate | 126.9 mW (clock 11.55 mW), an estimate | 124.2 mW (clock 8.54 mW), an estimate | 150.1 mW (clock 13.28 mW), an estimate | 126.6 mW (clock 11.88 mW), an estimate |
-| cells | nearest 37,000 with `CHANNELS` set; at most 74,000 times the size ratio | 43,552 synthesized, 64,166 placed | 43,786 synthesized, 65,513 placed | 43,293 synthesized, 64,142 placed | 43,552 synthesized, 64,000 placed | 56,184 synthesized, 76,723 placed | 43,552 synthesized (the base's netlist), 63,316 placed |
+| power at the workload, typical | reported; revision B's clock power at most 8.56 mW | 125.9 mW (clock 11.42 mW), an estimate | 126.5 mW (clock 11.45 mW), an estimate | 125.9 mW (clock 11.42 mW), an estimate | 124.2 mW (clock 8.54 mW), an estimate | 150.1 mW (clock 13.28 mW), an estimate | 126.6 mW (clock 11.89 mW), an estimate |
+| cells | nearest 37,000 with `CHANNELS` set; at most 74,000 times the size ratio | 43,552 synthesized, 64,166 placed | 43,786 synthesized, 64,857 placed | 43,293 synthesized (the proof's reference), 64,166 placed (the base's cells) | 43,552 synthesized, 64,004 placed | 56,184 synthesized, 76,723 placed | 43,552 synthesized (the base's netlist), 63,319 placed |
 | DRC, LVS, routing, antennas | clean | 0 DRC, LVS clean, 0 router violations | 0 DRC, LVS clean, 0 router violations | 0 DRC, LVS clean, 0 router violations | 0 DRC, LVS clean, 0 router violations | 0 DRC, LVS clean, 0 router violations | 0 DRC, LVS clean, 0 router violations |
 | coverage | 90% lines and branches | 99.4% lines, 99.2% branches | 99.4% lines, 99.2% branches | 99.4% lines, 99.2% branches | 99.4% lines, 99.2% branches | 99.4% lines, 99.2% branches | 99.4% lines, 99.2% branches |
 | mutants | 26 of 30, 14 of 20 in control | 96.7% of 30, 90% of 20 | 96.7% of 30, 90% of 20 | 96.7% of 30, 90% of 20 | 96.7% of 30, 90% of 20 | 96.7% of 30, 90% of 20 | 96.7% of 30, 90% of 20 |
-| SRAM clock pins against their tile's mean flop arrival (`make clocks`) | within 150 ps | pass at every corner | two of phase store 1 at -0.169 and -0.181 ns at ss: missed | five at -0.173 to -0.229 ns at ss: missed (r55) | pass at every corner | pass at every corner, the table ports in their one-sided window | `u_freq_table` clock 1 at -0.240 ns and `u_histogram` clock 0 at -0.192 ns at ss: missed |
-| port registers from their mean (`make clocks`, ss) | at most 300 ps (500 ps for the grade) | 0.174 ns | 0.141 ns | 0.362 ns: missed (r55) | 0.231 ns | 0.398 ns | 0.133 ns |
-| global-route overflow before detailed routing | 0 | 37 tracks, all on edges with free tracks: missed | 3 tracks: missed | 27 tracks: missed | 18 tracks: missed | 1,117 tracks, 200 edges short: missed; detailed routing cleared it | 132 tracks, at most 2 on one gcell edge: missed; detailed routing cleared it |
-| equivalence (sign-off) | proved | against synthesis proved; against the RTL proved but for 262 of 22,306 points, which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 260 of 22,348 points, which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 261 of 22,309 points, which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 262 of 22,306 points, which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 267 of 22,306 points, which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 262 of 22,306 points, which rest on 20,000 random cycles |
+| SRAM clock pins against their tile's mean flop arrival (`make clocks`) | within 150 ps | pass at every corner | pass at every corner | pass at every corner | pass at every corner | pass at every corner, the table ports in their one-sided window | pass at every corner |
+| port registers from their mean (`make clocks`, ss) | at most 300 ps (500 ps for the grade) | 0.174 ns | 0.177 ns | 0.175 ns | 0.231 ns | 0.398 ns | 0.133 ns |
+| global-route overflow before detailed routing | 0 | 37 tracks, all on edges with free tracks: missed | the base's routes; the ECO's 1,158 rerouted nets routed with 0 violations | the base's routes; the change's 34 nets routed on met1 to met3 with 0 violations | 18 tracks: missed | 1,117 tracks, 200 edges short: missed; detailed routing cleared it | 132 tracks, at most 2 on one gcell edge: missed; detailed routing cleared it |
+| equivalence (sign-off) | proved | against synthesis proved; against the RTL proved but for 262 of 22,306 points, which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 263 of 22,348 points, which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 261 of 22,309 points, which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 262 of 22,306 points, which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 267 of 22,306 points, which rest on 20,000 random cycles | against synthesis proved; against the RTL proved but for 262 of 22,306 points, which rest on 20,000 random cycles |
+| ECO rules (sign-off `[frozen]` and goals) | gear: clock tree, macros and pins frozen, at most 300 cells moved; metal: metal only | | clock tree, pins, pin order, outline, ports and placement kept but for the ECO's 19 own cells; 1 cell moved, 692 added, 4 removed, 10 resized | base layers, clock tree, pins, pin order, outline and ports kept, via3, met4, via4 and met5 unchanged; 0 cells added, removed, resized or moved; 34 nets rerouted | | | |
 | throughput per channel, hop interval, records per hop | 83.33 Msps, 64, 1.0 | 83.333 Msps, 64, 1.0 in every configuration (100 Msps at 10.0 ns for the grade) |  |  |  |  |  |
 
 Setup and hold are estimates, as power and IR drop are: the paths through the
 SRAMs are timed on their typical-only Liberty with the 10% derate of a
-typical-only view. The base, the gear and metal revisions and the grade are
-signed off on the mended RTL. Revision B and the compact derivative are OPEN
-on their own setup goal of +0.5 ns, revision B at +0.425 ns and the compact
-derivative 0.25 ps short of it, on paths through the ripple-carry adders of
-the statistics sums, and both goals stand in `signoff/pending` (run record
-r56). The compact derivative's first sign-off failed on that goal alone, and
-its second, with the goal pending, reads OPEN. Revision B's clock power goal is met, 8.54 mW against 8.56 mW. The
-gear revision and the grade now pass on slew at ss, since the load slew step
-puts repeaters along the long wires that run round the SRAMs (r56). The
-gear and metal revisions and the compact derivative miss the SRAM clock-pin
-window of the project's own clock report (`make clocks`) at ss, and the
-metal revision its 300 ps port-register target, since their trees have no
-SRAM clock trim.
+typical-only view. Every configuration is signed off on the mended RTL (run records r55, r56 and r57).
+Revision B and the compact derivative meet their own setup goal of +0.5 ns
+since their capture registers under it, at the ends of the statistics sums'
+ripple-carry chains and loop 1's offset, are clocked through a buffer of their
+own (r57), and revision B still meets its clock power goal (8.54 mW against
+8.56 mW). The gear and metal revisions keep the base's tree, so their SRAM
+clock pins and port registers pass the project's own clock report (`make
+clocks`); the compact derivative's two early SRAM clock pins have a buffer of
+their own.
 
 The GDS, DEF, routed netlist and SPEF of each layout have their checksums in
-run records r55 (base, metal) and r56 (gear, revision B, grade, compact
-derivative). The gear and grade layouts of r56 were rebuilt from their routed
-repair by the committed load slew step to the same DEF and netlist; no
-layout was built a second time from an empty folder. The abstract and
-Liberty views of each configuration are committed under `views/` and
-compared with the rebuilt ones by each sign-off.
+run records r55 (base), r56 (grade) and r57 (gear, metal, revision B,
+compact derivative). The compact derivative's stages were built again from
+its floorplan in r57 to r56's routed repair, and the grade's load slew step
+again to its recorded DEF; no other layout was built a second time from an
+empty folder. The abstract and Liberty views of each configuration are
+committed under `views/` and compared with the rebuilt ones by each
+sign-off.
 
-The metal change's picture (`doc/abiu_pca_metal_change.png`) is of its ECO in
-release 1.1.
+The metal change's picture (`doc/abiu_pca_metal_change.png`, `make
+metal-picture`, a generated file) shows its rerouted nets and spare cells
+over the routed layout of r57.
 
 ## Three RTL mends after release 1.5
 
@@ -132,9 +132,7 @@ record r54, commit 919ae03), and each has its place in the documents:
   the last stage of the core's reset synchronizer, and the sign-off's crossing
   check finds one synchronizer on `clk_core`.
 
-On the mended RTL the base, the gear and metal revisions and the grade are
-signed off, and revision B and the compact derivative are OPEN on their setup
-goals (r55, r56, and the open points below).
+On the mended RTL every configuration is signed off (r55, r56, r57).
 
 The logic adds about 1,100 cells to each loop and makes four channels 6,560
 cells from the planned 37,000 where three are now 2,900 from it (r54); the
@@ -432,16 +430,22 @@ and the floorplan and scan target check with its failing cases.
 
 `make` builds the base layout to the routed database and the hand-off views
 (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of each mode) under
-`build/flow`. `make gear-sources gear-layout gear-equiv` applies the gear
-change order to a copy of the sources, synthesizes it and lays it out by the
-base's flow in `build/gear`, and proves the routed netlist equal to the
-patched RTL; `make gds views BUILD=build/gear` writes its GDS and views.
-`make metal-sources metal-layout metal-equiv` does the same for the metal
-change in `build/metal`. Up to commit 0c3b271 both were ECOs on the base's
-routed database; their rules are kept in `eco/gear/gear_eco.mk` and
-`eco/metal/metal_eco.mk`, which the Makefile does not include, and run only
-at that commit, since their patches name gates and nets of that commit's
-base netlist. `make b-layout` lays out
+`build/flow`. `make gear-sources gear-synth gear-eco gear-equiv` applies the gear change
+order to a copy of the sources, synthesizes it as the proof's reference, makes
+the change as an ECO on the base's routed database in `build/gear` under the
+change order's freeze (the base's gates found by their structure and
+function, the new flops on existing clock leaves and scan chains, only new
+and resized cells placed), and proves the ECO's netlist equal to the patched
+RTL; `make gds views BUILD=build/gear` writes its GDS and views. `make
+metal-sources metal-synth metal-eco metal-equiv` makes the metal change in
+`build/metal` from the base's spare cells, routed on met1 to met3 with every
+other wire held, and proves it equal; `make metal-taps metal-taps-cases`
+checks the patch's taps against their intended functions, and `make
+metal-layers metal-layers-cases` the masks that differ from the base's GDS.
+The rules that laid both revisions out from their patched sources by the
+base's flow are kept in `eco/gear/gear_layout.mk` and
+`eco/metal/metal_layout.mk`, which the Makefile does not include, and run at
+commit 509cd3a. `make b-layout` lays out
 revision B from the base's placed database into `build/b`, its own placement
 stage first, `make gds views clock-tree BUILD=build/b` writes its GDS, views
 and tree report, and `make b-clock-power` its clock power estimate at the
@@ -487,154 +491,89 @@ the synthesis, layout, simulation and equivalence tools named in
 
 ## Open points
 
-- Revision B's setup slack is +0.425 ns against its goal of +0.5 ns (r56),
-  where the base itself reads +0.382 ns. Its worst paths run through the
-  ripple-carry chains of the statistics sums (0.77 ns a full adder at ss)
-  and into loop 1's offset. The routed repair aimed at +0.60 ns stopped at
-  +0.164 ns on the router's timing, which reads these paths about 0.2 ns
-  worse than the sign-off's, and a repair on the sign-off's extraction took
-  its changes back. The goal is listed in `signoff/pending`.
-- The compact derivative's setup slack is +0.49975 ns against its goal of
-  +0.5 ns at one endpoint, `u_stats.g_channel[0].sum[38]`, after a chain of
-  seven full adders; the next endpoint has +0.607 ns. Its first sign-off
-  failed there alone. An `a22o_2` in place of the chain's last `a22o_1` read
-  slower at that light load (+0.445 ns) and was taken back, and timing
-  checks of six other resizes on the path found none over +0.5 ns. The goal
-  is listed in `signoff/pending` (r56).
-- The gear and metal revisions and the compact derivative miss the
-  project's SRAM clock-pin window of 150 ps at ss in `make clocks` (gear: two
-  pins of phase store 1 at -0.169 and -0.181 ns; metal: five pins at -0.173
-  to -0.229 ns; compact: `u_freq_table` clock 1 at -0.240 ns and
-  `u_histogram` clock 0 at -0.192 ns), and the metal revision the 300 ps
-  port-register target (0.362 ns); the gear and metal sign-offs pass. `make
-  signoff-scripts` fails there for them, so `make signoff` stops at the gear
-  revision. The base flow has no SRAM clock trim, which revision B's has.
-  The compact derivative's integration tables were written with its failing
-  clock report.
+- The metal change drives wires of up to about 400 um between the hop
+  clusters and the register read logic from drive-2 spare cells, and its
+  first form failed the slew limit at ss on 22 pins (up to 1.19 ns, r57).
+  The second form relays each long run through a cell in each cluster on the
+  way and taps strongly driven copies; its worst such pin is 0.688 ns at ss on the sign-off's parasitics (a `nor2` input on the register read tap).
+  In hop cluster 1 the held wires shut in the inverters' outputs, so two
+  `nand2` cells with both inputs on one net serve as inverters there. The
+  change takes 18 of the hop clusters' 44 spare gates, among them all of
+  cluster 0's inverters and `nor2` cells, and one of their eight spare
+  flops; a later metal change near the register file meets the same
+  distances with fewer cells.
+- Revision B's four and the compact derivative's one capture register under
+  +0.5 ns, and the derivative's two early SRAM clock pins, are named by
+  instance in `flow/abiu_pca_b/load_slew.tcl` and
+  `flow/abiu_pca_compact/load_slew.tcl` (r57); a layout built from another
+  netlist or placement must find its own.
 - The 100 MHz grade's global routing ends 1,117 tracks over capacity with
   200 edges short, which detailed routing cleared, and synthesis at high
   effort chose a build of 56,184 cells, 29% above the base's. Its setup
   slack fell from +0.143 ns (r55) to +0.082 ns (r56) with the load slew
   step's 17 repeaters, one of them on a branch of its clock tree; the path
-  that lost the slack was not traced.
-- The compact derivative's hop, FIFO and register regions end at 55 to 58%
-  placed density, above the 50% that the floorplan's growth factor of 1.27
-  allows; it routes, and its layout check still holds the 57.6% utilization
-  of release 1.4's netlist, where the mended one gives 58.6% (r56).
+  that lost the slack was not traced. Its port registers lie within 0.450 ns
+  of their mean at ss in the sign-off, inside its 500 ps window but over the
+  base's own 300 ps. The skew that its loop stages lose to their clock was
+  measured only on the previous RTL's layouts (r44).
+- The compact derivative's global routing ends 132 tracks over capacity, at
+  most 2 on one gcell edge, which detailed routing clears (r56). Its hop,
+  FIFO and register regions end at 55 to 58% placed density, above the 50%
+  that the floorplan's growth factor of 1.27 allows, and its layout check
+  still holds the 57.6% utilization of release 1.4's netlist, where the
+  mended one gives 58.6% (r56).
+- The derivative's corridor differs from the plan: its raw pins take met3 and
+  met1 in turn and it is 152.32 um tall, sized by its wires, where the plan
+  gave about 190 um on its pins on met3 alone. A chip that moves from the
+  base to the derivative routes the capture bus to met1 pins too.
+- The derivative's final stage runs OpenRCX to choose the nets of its slew
+  step, since the router's own extraction reads slew lower than the
+  sign-off's; the routed repair itself works on the router's extraction.
+- The base's density limit at the register gap's mouth is in fixed
+  coordinates (Design review); the derivative derives its own from the
+  floorplan's edges.
+- The base's global routing ends 37 tracks over the adjusted capacity (r54),
+  and revision B's 18 (r56), all on gcell edges with free tracks, where the
+  target is 0. Detailed routing ends with no violation. Trials on an earlier
+  netlist (r33) found no setting that brought the base's figure to 0.
+- Revision B's skew is 0.980 ns at ss in the sign-off against 0.393 ns in
+  the base, since its tree is balanced by structure and sizing rather than by
+  padding; its setup (+0.515 ns) and hold (+0.063 ns) are met (r57).
+- Revision B's leaves are not fuller than the base's plan intended: a
+  `clkbuf_8` holds the register pins to 0.21 ns at slow only up to about
+  70 fF, so the tree splits clusters over 80 fF in its estimate, and the
+  free-running upper wire is not shorter; the saving is in the leaves' wire
+  and their smaller buffers (r51).
+- The flow's global routes read the register pins' clock slew higher than
+  the routed extraction, so the slew is judged on the routed figure.
 - Three channels now lie nearer the planned 37,000 cells than four (34,100
   against 43,560, r54); the channel count was chosen at trial synthesis and
   is kept.
-- No layout on the mended RTL was built a second time from an empty folder,
-  no whole `make signoff` was run on them, and only the base, the gear
-  revision and the grade had a `--release` run (r56).
-
-- `make signoff` ran its sign-offs three at a time near the machine's
-  memory, about 43 of 47 GB in use at the peak (r50), and in r53 the kernel
-  ended the base's routing check for want of memory at 42 GB in use. It now
-  runs two at a time by default (`SIGNOFF_JOBS`); a whole `make signoff` at
+- No layout on the mended RTL was built a second time from an empty folder
+  but the compact derivative's stages up to its routed repair and the
+  grade's load slew step (r57), no whole `make signoff` was run on them, and
+  only the base and the grade had a `--release` run (r56).
+- `make signoff` runs two sign-offs at a time by default (`SIGNOFF_JOBS`),
+  since three at a time ran out of memory in r53; a whole `make signoff` at
   two was not run.
-- The 100 MHz grade's loop stage paths lose up to 0.263 ns to their clock at
-  middle arrivals (loop 3, stage 5), where 0.15 ns was the aim; four stage
-  rows of loops 1 to 3 are over it, and stage 2 loses nothing. Three trees
-  were tried (r44). The limit is a few leaves late at their fastest size
-  under branches that balancing sized down; sizing those branches up moved
-  the SRAM clock pins out of their windows.
-- On the previous RTL the 100 MHz grade's global routing ended with 34 tracks over the adjusted
-  capacity where the target is 0, all on edges with free tracks. Across
-  seventeen layouts of the grade the figure moved between 8 and 97 with the
-  repair behind each change of the tree, and two reserve settings did not
-  bring it to zero (r44). Detailed routing ends with no violation.
-- The grade's port registers lie within 0.439 ns of their mean at ss, inside
-  the sign-off's 500 ps window with macros to which its targets hold it, but
-  over the base's own 300 ps.
-- The compact derivative's global routing ends with 1,009 tracks of
-  overflow (met1 437, met2 18, met3 536, met4 18, at most 3 on one gcell edge)
-  where the target is 0 (r48). Sixteen floorplans were judged at global
-  route; every one that widened the channels over and under the tables or the
-  corridor narrowed another band, and the kept one is the lowest. Detailed
-  routing cleared it in seven passes and ends with no violation. The target
-  is not a sign-off check, so it stands here and in r48, not in
-  `signoff/pending`.
-- The derivative's corridor differs from the plan: its raw pins take met3 and
-  met1 in turn and it is 152.32 um tall, sized by its wires, where the plan
-  gave about 190 um on its pins on met3 alone; with 190 um the loop band's
-  channels were 99 and 101 um and detailed routing stalled (r48). A chip that
-  moves from the base to the derivative routes the capture bus to met1 pins
-  too.
-- The derivative's floorplan places the clock gates that `raw_in_valid` and
-  `res_ready` enable at their pins, and placement puts them there, but the
-  tree builder moves them about 180 and 330 um towards their registers. Held
-  at their pins through the tree, one SRAM clock pin came 0.219 ns from its
-  tile's mean, outside the 150 ps window, and the skew rose to 0.322 ns (r48),
-  so the released layout keeps the tree builder's places. Both budgets stay
-  above the Specification's 6.0 ns (9.08 and 6.68 ns).
-- The derivative's hold slack at ff is +0.007 ns, on the capture bus's input
-  ports into the first pass-through stage, against +0.049 ns in the base. It
-  is met, with little margin.
-- The derivative's floorplans before the kept one were run on earlier states
-  of its floorplan script, and their build folders are gone; their figures in
-  r48 are the ones that their logs gave at the time and were not built again.
-- The derivative's final stage runs OpenRCX to choose the nets of its slew
-  step, since the router's own extraction read 0.68 ns on a net that the
-  sign-off read at 0.763 ns (r48); the routed repair itself still works on
-  the router's extraction.
-- The register gap's density limit of the base is still in fixed
-  coordinates (Design review): the base's layout is released with recorded
-  checksums and is unchanged; the derivative derives its own from the
-  floorplan's edges.
-- On the previous RTL revision B's global routing ended with 57 tracks on 55 gcell edges over the
-  adjusted capacity before detailed routing, all on edges with free tracks,
-  where the target is 0 and r40 had 16 (r51). The clustered flops and the
-  setup repair at placement made the placement denser around the clusters;
-  lowering the routing reserves on met1 to met3 did not bring the figure to 0
-  and cost 0.11 ns of flow setup. Detailed routing ends with no violation.
-- Revision B's skew is 0.989 ns at ss in the sign-off against 0.321 ns in the
-  base, since its tree is balanced by structure and sizing rather than by
-  padding. Its setup (+0.700 ns) and hold (+0.073 ns) are met, and it needs
-  816 hold buffers against the base's 1,180.
-- Revision B's leaves did not get fuller, as the plan intended: a `clkbuf_8`
-  holds the register pins to 0.21 ns at slow only up to about 70 fF, so the
-  tree splits clusters over 80 fF in its estimate, and the free-running upper
-  wire stayed at r40's (43.5 against 41.7 mm). The saving is in the leaves'
-  wire and their smaller buffers (r51).
-- The attempts for revision B other than the kept one, and the trials on the
-  way, are not kept as flows; their figures are from their logs, the flow's
-  clock power estimate and partial sign-off runs (r51). The layouts of r40
-  and r41 are superseded, as are the trees tried on them (r40).
-- The flow's global routes read the register pins' clock slew higher than
-  the routed extraction (60 pins over 150 ps at typical on revision B's
-  global routes, none routed), so the slew is judged on the routed figure.
-- On the previous RTL the base's global routing ended with 16 tracks over the adjusted capacity (r19, r20),
-  on gcell edges that all have free tracks, where the target is 0. The router
-  ends its rounds once no edge is short of real tracks, and below about 20
-  tracks the figure moves with the layout rather than with any setting that
-  was tried. In trials on the same netlist (r33) the cells that the density
-  limit at the register gap's mouth pushes out pile up along its east edge;
-  extending it east and routing every net again after the repair came
-  nearest, at one track beside the histogram SRAM's corner, for 0.14 ns of
-  setup at global route, and no trial reached 0, so the flow is unchanged.
-  Detailed routing ends with no violation.
-- Up to commit 0c3b271, the gear ECO registered the gear window in a flag beside each loop's
+- The gear ECO registers the gear window in a flag beside each loop's
   selects, and the gear RTL patch describes the same flags (`gear_window` in
   each loop, set from the counter's next state), so that the sign-off's
-  register comparison pairs them (r24 failed equiv and rtl before the patch
-  had them; the Design review has the finding).
-- Up to commit 0c3b271, the gear ECO added 194 cells with 14 flops where the change order estimates
-  about 100 gates and ten flops: the 128 selects are one gate per bit, and a
-  window flag in each loop keeps the 1.9 mm from the counter to loop 0 off
-  the selects' path.
+  register comparison pairs them (Design review). It adds 195 cells with 14
+  flops where the change order estimates about 100 gates and ten flops: the
+  128 selects are one gate per bit, and a window flag in each loop keeps the
+  1.9 mm from the counter to loop 0 off the selects' path. Its repair then
+  adds about 500 buffers (r57).
 - The gear revision is stable only with `KP_SHIFT` of at least 4 (and
   `KI_SHIFT` at least `KP_SHIFT` + 3) while `GEAR_LENGTH` is not 0
   (`make loop-stability`, bound 2 sin(pi/18) = 0.347). Below it the loop rings
   as the Specification states. The document Settling of the gear revision compares the settling
   of both revisions on RTL, without noise and at one `KI_SHIFT`.
 - Three mutants survive in both revisions and are equivalent, as argued
-  in run record r28: 22 (`u_loop0.run_length` never reset), 103 (104 before
-  the mends; `step == STEP_ADD` stuck at 1 in the prediction add's enable)
-  and 108 (`u_solver.spacing` never reset). The sign-off did not decide them within
-  its time limit, so they count as survivors. Mutant 18 (loop 2's top Booth
-  digit of -2 dropped) survived until r28, because no channel 2 sample fell
-  below -0.75 of full scale; the full-scale bench run now catches it.
+  in run record r28: 22 (`u_loop0.run_length` never reset), 103
+  (`step == STEP_ADD` stuck at 1 in the prediction add's enable) and 108
+  (`u_solver.spacing` never reset). The sign-off did not decide them within
+  its time limit, so they count as survivors.
 - The gear revision's bench holds the sign-off's maximum of twelve runs, so
   its full-scale pass follows the pass-through run (`+test=pass_through
   +full_scale`) rather than standing alone.
@@ -644,11 +583,11 @@ the synthesis, layout, simulation and equivalence tools named in
 - Setup and hold slack, power and IR drop rest on the SRAMs' typical-only
   Liberty with the 10% derate of a typical-only view and are estimates; the
   drop is fed at the block's met5 straps.
-- Up to commit 0c3b271, the metal revision's slip seen flop was a spare `dfxtp_1` without reset or
-  scan, cleared through gates from the synchronized reset and the one
-  functional flop outside the scan chains. On the mended RTL it is a scan flop
-  in a chain; `clk_core` must still run during the core reset.
-- Up to commit 0c3b271, the metal revision's sign-off kept via3, met4, via4 and met5 frozen, not
+- The metal revision's slip seen flop is a spare `dfxtp_1` without reset or
+  scan, cleared through gates from the synchronized reset, and the one
+  functional flop outside the scan chains; `clk_core` must run during the
+  core reset.
+- The metal revision's sign-off keeps via3, met4, via4 and met5 frozen, not
   li1: the new met1 contacts on spare pins count there as vias on li1,
   although the GDS comparison finds the li1 mask unchanged.
 - `SLIP_SEEN`'s rule that a clear wins over a slip in the same cycle cannot
@@ -656,7 +595,5 @@ the synthesis, layout, simulation and equivalence tools named in
   no run start, `CLEAR` or core reset meets them; a mutant that reversed it
   would be equivalent. Whether a clear acts in its own cycle or the next one
   cannot be seen at the register port either; the set cycle is checked
-  exactly. A second mutant draw on the metal sources (seed 2, outside the
-  sign-off) left base-logic survivors 4 and 21 (counter carries that a short
-  run cannot reach) and 32 (bit 1 of loop 3's integral term, not decided).
+  exactly.
 - There is one level, so no flat timing across a hierarchy is needed.
