@@ -866,7 +866,7 @@ with ``clear`` set by the synchronized core reset, a run start or ``CLEAR``
 running. It has no reset of its own and is cleared by a clock edge in reset,
 so ``clk_core`` must run during the core reset's minimum length of 10 cycles.
 
-The change is made in metal only on the base's routed database, from 11
+The change is made in metal only on the base's routed database, from 19
 spare cells of the hop clusters, with no cell added, removed, moved or
 resized: the flop is a spare ``dfxtp_1`` without reset or scan, the one
 functional flop outside the scan chains, and the changed nets are routed on

@@ -28,6 +28,8 @@ Verdicts
    abiu_pca_metal: SIGNOFF PASS abiu_pca_metal: 31 passed; not applicable: levels, faults, record
    abiu_pca_b: SIGNOFF PASS abiu_pca_b: 31 passed; not applicable: levels, faults, record
    abiu_pca_compact: SIGNOFF PASS abiu_pca_compact: 31 passed; not applicable: levels, faults, record
+   abiu_pca_gear --release: SIGNOFF PASS abiu_pca_gear: 32 passed; not applicable: levels, faults
+   abiu_pca_metal --release: SIGNOFF PASS abiu_pca_metal: 32 passed; not applicable: levels, faults
 
 Gear revision
 -------------
@@ -222,8 +224,11 @@ MD5 of the layouts of this run, each built at 8 threads.
 Not done
 --------
 
-- ``--release`` runs of these four configurations, and a whole ``make
-  signoff``.
+- ``--release`` runs of revision B and the compact derivative, and a whole
+  ``make signoff``. The gear and metal revisions' ``--release`` runs started
+  on commit 617766b, with CI (``.ci/run`` on a clean clone, empty home)
+  beside them, which passed in 49 minutes; it had also passed on fbd9ef3 in
+  47 minutes beside the metal and compact sign-offs.
 - A build of the gear and metal ECOs, revision B and the compact derivative
   from an empty folder; the compact derivative's stages from its floorplan to
   its routed repair were built again here, to r56's DEF.

@@ -74,3 +74,5 @@ r57,2026-12-26,beb75d7,signoff_metal_stopped,,,,,,,
 r57,2026-12-26,fe17f8f,signoff_b_record,0.515,0.000,0.063,,0,,64004
 r57,2026-12-26,8f76e40,signoff_metal_record,0.382,0.000,0.066,,0,,64166
 r57,2026-12-26,8f76e40,signoff_compact_record,0.607,0.000,0.082,,0,,63319
+r57,2026-12-26,617766b,signoff_gear_release,0.244,0.000,0.093,,0,,64857
+r57,2026-12-26,617766b,signoff_metal_release,0.382,0.000,0.066,,0,,64166
