@@ -30,6 +30,8 @@ Verdicts
    abiu_pca_compact: SIGNOFF PASS abiu_pca_compact: 31 passed; not applicable: levels, faults, record
    abiu_pca_gear --release: SIGNOFF PASS abiu_pca_gear: 32 passed; not applicable: levels, faults
    abiu_pca_metal --release: SIGNOFF PASS abiu_pca_metal: 32 passed; not applicable: levels, faults
+   abiu_pca_b --release: SIGNOFF PASS abiu_pca_b: 32 passed; not applicable: levels, faults
+   abiu_pca_compact --release: SIGNOFF PASS abiu_pca_compact: 32 passed; not applicable: levels, faults
 
 Gear revision
 -------------
@@ -224,9 +226,9 @@ MD5 of the layouts of this run, each built at 8 threads.
 Not done
 --------
 
-- ``--release`` runs of revision B and the compact derivative, and a whole
-  ``make signoff``. The gear and metal revisions' ``--release`` runs started
-  on commit 617766b, with CI (``.ci/run`` on a clean clone, empty home)
+- A whole ``make signoff``. The gear and metal revisions' ``--release`` runs
+  started on commit 617766b, revision B's and the compact derivative's on
+  ef6571b, with CI (``.ci/run`` on a clean clone, empty home)
   beside them, which passed in 49 minutes; it had also passed on fbd9ef3 in
   47 minutes beside the metal and compact sign-offs.
 - A build of the gear and metal ECOs, revision B and the compact derivative

@@ -63,7 +63,7 @@ edge's pin order. Run records are in [runs/](runs/).
 
 | Target | Specification | Base (r54, r55) | Gear (r57) | Metal (r57) | Revision B (r57) | 100 MHz grade (r56) | Compact derivative (r57) |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | PASS, 30 passed; `--release` PASS, 31 passed (r56) | PASS, 31 passed; `--release` PASS, 32 passed | PASS, 31 passed; `--release` PASS, 32 passed | PASS, 31 passed | PASS, 31 passed; `--release` PASS, 32 passed | PASS, 31 passed |
+| sign-off verdict | SIGNOFF PASS | PASS, 30 passed; `--release` PASS, 31 passed (r56) | PASS, 31 passed; `--release` PASS, 32 passed | PASS, 31 passed; `--release` PASS, 32 passed | PASS, 31 passed; `--release` PASS, 32 passed | PASS, 31 passed; `--release` PASS, 32 passed | PASS, 31 passed; `--release` PASS, 32 passed |
 | setup slack, ss, `func` | at least 0 at 12.0 ns (the grade at 10.0 ns); revision B and the compact derivative +0.5 ns | +0.382 ns, an estimate | +0.244 ns, an estimate | +0.382 ns, an estimate | +0.515 ns, an estimate | +0.082 ns, an estimate | +0.607 ns, an estimate |
 | setup slack, ss, `shift` | at least 0 | +6.941 ns | +6.941 ns | +6.941 ns | +6.528 ns | +6.606 ns | +6.544 ns |
 | hold slack, every mode and corner | at least 0 | +0.066 ns, an estimate | +0.093 ns, an estimate | +0.066 ns, an estimate | +0.063 ns, an estimate | +0.051 ns, an estimate | +0.082 ns, an estimate |
@@ -551,9 +551,8 @@ the synthesis, layout, simulation and equivalence tools named in
 - No layout on the mended RTL was built from an empty folder (the compact
   derivative's stages from its floorplan to its routed repair and the grade's
   load slew step were built again to their recorded DEF, r57), and no whole
-  `make signoff` was run on them. Revision B and the compact derivative have
-  no `--release` run; the base and the grade had theirs in r56, the gear and
-  metal revisions in r57.
+  `make signoff` was run on them. Each configuration had a `--release` run:
+  the base and the grade in r56, the other four in r57.
 - `make signoff` runs two sign-offs at a time by default (`SIGNOFF_JOBS`),
   since three at a time ran out of memory in r53; a whole `make signoff` at
   two was not run.
