@@ -227,10 +227,10 @@ Not done
 --------
 
 - A whole ``make signoff``. The gear and metal revisions' ``--release`` runs
-  started on commit 617766b, revision B's and the compact derivative's on
-  ef6571b, with CI (``.ci/run`` on a clean clone, empty home)
-  beside them, which passed in 49 minutes; it had also passed on fbd9ef3 in
-  47 minutes beside the metal and compact sign-offs.
+  started on commit 617766b, with CI (``.ci/run`` on a clean clone, empty
+  home) beside them, which passed in 49 minutes (it had also passed on
+  fbd9ef3 in 47 minutes beside the metal and compact sign-offs); revision B's
+  and the compact derivative's started on ef6571b.
 - A build of the gear and metal ECOs, revision B and the compact derivative
   from an empty folder; the compact derivative's stages from its floorplan to
   its routed repair were built again here, to r56's DEF.
