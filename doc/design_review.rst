@@ -474,3 +474,14 @@ Runs named ``test=...`` are runs of the top-level testbench.
        and moved.
      - The gear and metal sign-offs' frozen and goals checks, and ``make
        metal-taps metal-layers`` with their failing cases, run record r57.
+   * - A store residual ratio of the loop's table changed by one step (*R*
+       of mantissa 22 at 97 instead of 96). The bench drove the loops at a
+       few fixed amplitudes, which reached 6 of the 128 residual bins at a
+       settled close, so the change passed every run.
+     - major
+     - The RTL is unchanged. The full-scale run ends with a pass whose
+       amplitudes reach each of the 96 bins of leading one 27 to 29 at a
+       settled close with ``E >>> 12`` not 0, counted at the reference model,
+       and fails unless all 96 are reached.
+     - ``test=full_scale`` fails on the changed ratio at 12 ns and at 10 ns,
+       and with ``+skip_bin=N`` (run record r58).

@@ -141,6 +141,19 @@ order, the status bits' timing, unused bits, the broadcast window during a
 run, the core addresses, the capture data in reset and the beats taken while
 ready is low).
 
+## Store residual bins in the bench
+
+The full-scale run of the testbench ends with a pass that sets each
+channel's amplitude to the middle of one store residual bin (leading one of
+`yi` at 27, 28 or 29 and mantissa 0 to 31, 96 bins), so that each of the 32
+ratios *R* of the loop's table enters a stored phase at three shifts, which
+the register port reads against the model. A monitor of the reference model
+counts a bin only at a settled close whose residual had `E >>> 12` not 0;
+missed bins are given again in up to two more passes, and the run fails
+unless all 96 are reached (`+skip_bin=N` leaves one out, and the run then
+fails). A ratio of mantissa 22 changed from 96 to 97 fails the run at 12 ns
+and at 10 ns (run record r58).
+
 ## Closed in release 1.5
 
 Revision B signed off on its clock power (run records r51 to r53), in
@@ -596,4 +609,13 @@ the synthesis, layout, simulation and equivalence tools named in
   would be equivalent. Whether a clear acts in its own cycle or the next one
   cannot be seen at the register port either; the set cycle is checked
   exactly.
+- The store residual bins of leading one 30 (`yi` of at least 2^30, which
+  only clipped samples give, at mantissa 13 at most) are reached only in bin
+  30/0, in the full-scale dwells, so that shift's select is tested for that
+  bin alone (r58).
+- The bench's store residual pass was run in the sign-off's bench, coverage
+  and mutants checks of the base and the gear revision and the bench checks
+  of the metal revision and the 100 MHz grade (r58), but not in its
+  gate-level runs or a whole sign-off, for which no layout was built; the
+  verdicts of r55 to r57 are on the bench before it.
 - There is one level, so no flat timing across a hierarchy is needed.
