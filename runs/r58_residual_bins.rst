@@ -98,6 +98,10 @@ metal-sources``:
 - 100 MHz grade, ``--only lock,design,bench``: SIGNOFF PARTIAL, 3 passed; 96
   of 96 bins in 25 dwells.
 
+The four-state simulator's bench target (``tools/bench.mk``), limited to
+``+test=full_scale`` at 12 ns, passes on the RTL with 96 of 96 bins in 24
+dwells.
+
 In both the base and the gear revision the survivors are the three of run
 record r28 (22, 103 and 108).
 Revision B and the compact derivative use the base's bench.
