@@ -106,6 +106,10 @@ In both the base and the gear revision the survivors are the three of run
 record r28 (22, 103 and 108).
 Revision B and the compact derivative use the base's bench.
 
+CI (``.ci/run`` on a clean clone with an empty HOME) passed on 339caa2, the
+code of this run, in 37 minutes, with 96 of 96 bins in each of the four
+benches' full-scale runs.
+
 Not done
 --------
 
