@@ -484,4 +484,7 @@ Runs named ``test=...`` are runs of the top-level testbench.
        settled close with ``E >>> 12`` not 0, counted at the reference model,
        and fails unless all 96 are reached.
      - ``test=full_scale`` fails on the changed ratio at 12 ns and at 10 ns,
-       and with ``+skip_bin=N`` (run record r58).
+       and with ``+skip_bin=N`` (run record r58); it fails on each of the 32
+       ratios changed by one step up or down at 12 ns, and passes in each
+       configuration's whole sign-off, its gate-level runs included (run
+       record r59).
