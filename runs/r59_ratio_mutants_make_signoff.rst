@@ -165,7 +165,8 @@ CI
 ``.ci/run`` on another clean clone of b1b3c4e, with an empty HOME and the
 locked files beside it, passed in 34 minutes (01:01:20 to 01:35:02 UTC),
 beside the build above; its four benches' full-scale runs each reached 96 of
-96 bins (24 dwells, the grade's 25).
+96 bins (24 dwells, the grade's 25). It passed again on 42619f9, the commit
+that added this record, in 37 minutes (04:54:31 to 05:31:38 UTC).
 
 Not done
 --------
