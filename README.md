@@ -85,9 +85,15 @@ edge's pin order. Run records are in [runs/](runs/).
 
 Setup and hold are estimates, as power and IR drop are: the paths through the
 SRAMs are timed on their typical-only Liberty with the 10% derate of a
-typical-only view. Every configuration is signed off on the mended RTL (run
-records r55, r56 and r57), and again on the same layouts, built from an
-empty build folder, with the testbench's store residual pass (r59).
+typical-only view. The design is not signed off: the requirements sign it
+off on one `make signoff` from a clean checkout that runs every step and
+script of its recipe and gives SIGNOFF PASS at every level, and no such run
+has passed on the mended RTL. In r59 that run stopped at the 100 MHz
+grade's own timing report (open points below); the rest of its recipe, run
+by its own commands, gave SIGNOFF PASS for each configuration on the mended
+RTL (as r55, r56 and r57 had), on layouts built from an empty build folder,
+with the testbench's store residual pass. The miss stands in
+`signoff/pending`.
 Revision B and the compact derivative meet their own setup goal of +0.5 ns
 since their capture registers under it, at the ends of the statistics sums'
 ripple-carry chains and loop 1's offset, are clocked through a buffer of their
@@ -133,7 +139,9 @@ record r54, commit 919ae03), and each has its place in the documents:
   the last stage of the core's reset synchronizer, and the sign-off's crossing
   check finds one synchronizer on `clk_core`.
 
-On the mended RTL every configuration is signed off (r55, r56, r57, r59).
+On the mended RTL each configuration's sign-off gives SIGNOFF PASS (r55,
+r56, r57, r59), but no single `make signoff` has yet passed on it, so the
+design is not signed off (see above).
 
 The logic adds about 1,100 cells to each loop and makes four channels 6,560
 cells from the planned 37,000 where three are now 2,900 from it (r54); the
