@@ -60,13 +60,21 @@ set loop_stages {
 
 # classes by start and end: a port as port:NAME, a pin as REGISTER/PIN with the register's bit index and cell suffix
 # taken off; the first rule that matches both ends wins
+# the store residual's registers stand beside each loop, off its five-cycle path (Specification, Tracking loop), and
+# every path into them is a single-cycle path of clk_core as planned: the unwound offset loses F in each cycle and
+# takes 5F less the prediction at a reload, from the predictor's frequency word and the phase store's prediction
+# register; the angle history, the top bits of yi, the amplitude terms beside E and the O + r register move on the
+# filter's clock gate
+# revision B's planned tree, which the grade shares, splits a gated branch over copies of its clock gate, each named
+# after the gate with _copy and a number and driven by the same enable; the metal revision's STATUS.SLIP_SEEN is a
+# spare flop of the base that the change connects, and keeps the spare's name
 set rules {
     {port path, reset or scan enable} {port:rst_core_n port:rst_reg_n port:scan_en} *
     {port path, input}                port:* *
     {port path, output}               * port:*
     {reset release}                   */* {*/RESET_B */SET_B}
     {scan chain}                      */* */SCD
-    {clock gate enable}               */* {*.u_cell/GATE *.u_cell/SCE}
+    {clock gate enable}               */* {*.u_cell/GATE *.u_cell/SCE *.u_cell_copy*/GATE *.u_cell_copy*/SCE}
     {table read}                      {*u_table?.u_sram/dout*} {*u_loop?.cosine/D *u_loop?.sine/D}
     {loop stage 1, address}           {*u_loop?.phase_sum/* *u_loop?.phase_carry/*} {*u_table?.u_sram/addr*}
 }
@@ -80,6 +88,9 @@ foreach {stage name registers} $loop_stages {
 lappend rules {*}{
     {dwell capture}                   */* {*u_loop?.cap_*/D}
     {tile-edge sample register}       */* {*u_loop?.edge_*/D}
+    {store residual}                  */* {*u_loop?.unwound/D *u_loop?.angle_history/D *u_loop?.in_phase_top/D
+                                           *u_loop?.amplitude_applicable/D *u_loop?.amplitude_scale/D
+                                           *u_loop?.error_clamped/D *u_loop?.residual/D *u_loop?.residual_applicable/D}
     {phase store port}                */* {*u_phase_store?.u_mem.u_sram/*}
     {frequency table port}            */* {*u_freq_table.u_sram/*}
     {histogram port}                  */* {*u_histogram.u_sram/*}
@@ -99,6 +110,7 @@ lappend rules {*}{
     {memory read data}                */* {freq_read_data/D table?_read_data/D}
     {port register}                   */* {sample_data/D sample_valid/D hop_event/D hop_event_state/D}
     {reset synchronizer}              */* {u_core_reset_sync.*/D u_reg_reset_sync.*/D}
+    {metal change, slip seen}         */* {spare_*/D}
 }
 set missing_class [expr {[info exists ::env(TIMING_DROP_CLASS)] ? $::env(TIMING_DROP_CLASS) : ""}]
 
