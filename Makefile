@@ -32,6 +32,11 @@ MACRO_LIBS := $(SRAMS:%=$(FLOW_BUILD)/lib/%.lib)
 comma := ,
 space := $(empty) $(empty)
 
+# a rule whose recipe fails loses the targets that it wrote, so that a later make runs it again rather than taking a
+# report or layout that a failed check left behind as made; the load slew step, which changes the final stage's
+# database in place, puts that stage's layout back itself
+.DELETE_ON_ERROR:
+
 include tools/tools.mk
 
 # settings that the layout scripts read
@@ -468,18 +473,23 @@ clock-cases: $(BUILD)/final/clocks_slow.log
 
 # the load slew step on the routed database of build folder $(1), on the sign-off's extraction of the repaired layout,
 # with the functional constraints $(2) and the settings $(3), flow/abiu_pca/load_slew.tcl if none; the routed
-# repair's layout is kept beside the final one as repaired.*, and a rerun of the step alone starts again from it
+# repair's layout is kept beside the final one as repaired.*, a rerun of the step alone starts again from it, and a
+# failed step puts it back as the final layout
 define load_slew
 	if cmp -s $(1)/final/inputs $(1)/final/repaired.inputs; then \
-	    cp $(1)/final/repaired.odb $(1)/final/$(TOP).odb && cp $(1)/final/repaired.def $(1)/final/$(TOP).def; \
+	    cp $(1)/final/repaired.odb $(1)/final/$(TOP).odb && cp $(1)/final/repaired.def $(1)/final/$(TOP).def \
+	    && cp $(1)/final/repaired.v $(1)/final/$(TOP).v; \
 	else \
 	    cp $(1)/final/$(TOP).odb $(1)/final/repaired.odb && cp $(1)/final/$(TOP).def $(1)/final/repaired.def \
-	    && cp $(1)/final/inputs $(1)/final/repaired.inputs; \
+	    && cp $(1)/final/$(TOP).v $(1)/final/repaired.v && cp $(1)/final/inputs $(1)/final/repaired.inputs; \
 	fi
 	$(call extract,$(1)/final/repaired.def,max,$(1)/final/repaired_slow.spef)
-	SLEW_SPEF=$(1)/final/repaired_slow.spef BUILD=$(1) FUNC_SDC=$(2) FLOW_SETTINGS=$(or $(3),flow/abiu_pca/load_slew.tcl) \
-	    $(call layout,flow/abiu_pca/load_slew_eco.tcl,$(1)/final/load_slew.log.new)
-	grep '^load slew eco:' $(1)/final/load_slew.log.new && mv $(1)/final/load_slew.log.new $(1)/final/load_slew.log
+	( SLEW_SPEF=$(1)/final/repaired_slow.spef BUILD=$(1) FUNC_SDC=$(2) FLOW_SETTINGS=$(or $(3),flow/abiu_pca/load_slew.tcl) \
+	    $(call layout,flow/abiu_pca/load_slew_eco.tcl,$(1)/final/load_slew.log.new) ) \
+	    && grep '^load slew eco:' $(1)/final/load_slew.log.new \
+	    || { cp $(1)/final/repaired.odb $(1)/final/$(TOP).odb && cp $(1)/final/repaired.def $(1)/final/$(TOP).def \
+	        && cp $(1)/final/repaired.v $(1)/final/$(TOP).v; echo "load slew eco: failed, the repaired layout put back"; exit 1; }
+	mv $(1)/final/load_slew.log.new $(1)/final/load_slew.log
 endef
 
 # sign-off scripts of the project: scan shift and reset state of the routed netlist, and the layout targets

@@ -572,13 +572,18 @@ the synthesis, layout, simulation and equivalence tools named in
 - Three channels now lie nearer the planned 37,000 cells than four (34,100
   against 43,560, r54); the channel count was chosen at trial synthesis and
   is kept.
-- `make signoff` on a clean clone (r59) stops at the 100 MHz grade's own
-  timing report (`make f100-timing`): the ninth worst setup path of the
-  grade's layout, `u_predictor.freq_word[5]` to `u_loop0.unwound[31]` at
-  +0.366 ns, falls in none of the report's path classes. The failed rule
-  leaves its output file behind, so a second `make` takes it as made and
-  goes on without the report. Neither is mended; r59 ran the rest of the
-  recipe by its own commands, and its six sign-offs, two at a time, passed.
+- `make signoff` on a clean clone of b1b3c4e (r59) stopped at the 100 MHz
+  grade's own timing report (`make f100-timing`): its ninth worst setup
+  path, `u_predictor.freq_word[5]` to `u_loop0.unwound[31]` at +0.366 ns,
+  fell in none of the report's path classes, and the failed rule left its
+  report behind, so that a second `make` took it as made. The report now
+  has a class for the store residual's registers, and for revision B's
+  clock gate copies and the metal revision's slip-seen flop, so that the
+  worst path into every endpoint of the six layouts has a class; a rule
+  whose recipe fails now loses the targets that it wrote
+  (`.DELETE_ON_ERROR`), and a failed load slew step puts the repaired
+  layout back. No whole `make signoff` has run since, so the miss stands in
+  `signoff/pending`.
 - The gear ECO registers the gear window in a flag beside each loop's
   selects, and the gear RTL patch describes the same flags (`gear_window` in
   each loop, set from the counter's next state), so that the sign-off's
