@@ -80,3 +80,4 @@ r57,2026-12-26,ef6571b,signoff_b_release,0.515,0.000,0.063,,0,,64004
 r57,2026-12-26,ef6571b,signoff_compact_release,0.607,0.000,0.082,,0,,63319
 r58,2026-12-26,a880edf,bench_residual_bins,,,,,,,
 r59,2026-12-27,b1b3c4e,ratio_mutants_make_signoff,,,,,0,,
+r60,2026-12-27,73cc552,make_signoff,,,,,0,,

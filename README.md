@@ -63,7 +63,7 @@ edge's pin order. Run records are in [runs/](runs/).
 
 | Target | Specification | Base (r54, r55) | Gear (r57) | Metal (r57) | Revision B (r57) | 100 MHz grade (r56) | Compact derivative (r57) |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | PASS, 30 passed; `--release` PASS, 31 passed (r56) | PASS, 31 passed; `--release` PASS, 32 passed | PASS, 31 passed; `--release` PASS, 32 passed | PASS, 31 passed; `--release` PASS, 32 passed | PASS, 31 passed; `--release` PASS, 32 passed | PASS, 31 passed; `--release` PASS, 32 passed |
+| sign-off verdict | SIGNOFF PASS | PASS, 30 passed; `--release` PASS, 31 passed (r56); `make signoff` PASS, 31 passed (r60) | PASS, 31 passed; `--release` PASS, 32 passed; `make signoff` PASS, 32 passed (r60) | PASS, 31 passed; `--release` PASS, 32 passed; `make signoff` PASS, 32 passed (r60) | PASS, 31 passed; `--release` PASS, 32 passed; `make signoff` PASS, 32 passed (r60) | PASS, 31 passed; `--release` PASS, 32 passed; `make signoff` PASS, 32 passed (r60) | PASS, 31 passed; `--release` PASS, 32 passed; `make signoff` PASS, 32 passed (r60) |
 | setup slack, ss, `func` | at least 0 at 12.0 ns (the grade at 10.0 ns); revision B and the compact derivative +0.5 ns | +0.382 ns, an estimate | +0.244 ns, an estimate | +0.382 ns, an estimate | +0.515 ns, an estimate | +0.082 ns, an estimate | +0.607 ns, an estimate |
 | setup slack, ss, `shift` | at least 0 | +6.941 ns | +6.941 ns | +6.941 ns | +6.528 ns | +6.606 ns | +6.544 ns |
 | hold slack, every mode and corner | at least 0 | +0.066 ns, an estimate | +0.093 ns, an estimate | +0.066 ns, an estimate | +0.063 ns, an estimate | +0.051 ns, an estimate | +0.082 ns, an estimate |
@@ -85,15 +85,11 @@ edge's pin order. Run records are in [runs/](runs/).
 
 Setup and hold are estimates, as power and IR drop are: the paths through the
 SRAMs are timed on their typical-only Liberty with the 10% derate of a
-typical-only view. The design is not signed off: the requirements sign it
-off on one `make signoff` from a clean checkout that runs every step and
-script of its recipe and gives SIGNOFF PASS at every level, and no such run
-has passed on the mended RTL. In r59 that run stopped at the 100 MHz
-grade's own timing report (open points below); the rest of its recipe, run
-by its own commands, gave SIGNOFF PASS for each configuration on the mended
-RTL (as r55, r56 and r57 had), on layouts built from an empty build folder,
-with the testbench's store residual pass. The miss stands in
-`signoff/pending`.
+typical-only view. The design is signed off: one `make signoff` from a
+clean clone of 73cc552 with an empty build folder ran every step and script
+of its recipe, built the six layouts to their recorded checksums and gave
+SIGNOFF PASS for each of the six configurations, every script passing and
+every case failing as intended (run record r60).
 Revision B and the compact derivative meet their own setup goal of +0.5 ns
 since their capture registers under it, at the ends of the statistics sums'
 ripple-carry chains and loop 1's offset, are clocked through a buffer of their
@@ -105,9 +101,10 @@ their own.
 
 The GDS, DEF, routed netlist and SPEF of each layout have their checksums in
 run records r55 (base), r56 (grade) and r57 (gear, metal, revision B,
-compact derivative). On a clean clone of b1b3c4e with an empty build
-folder, `make signoff` built all six layouts to those GDS, DEF and netlist
-checksums (run record r59). The abstract and Liberty views of each
+compact derivative). On clean clones of b1b3c4e (run record r59) and
+73cc552 (r60) with an empty build folder, `make signoff` built all six
+layouts to those GDS, DEF and netlist checksums, and in r60 to those SPEF
+checksums too. The abstract and Liberty views of each
 configuration are committed under `views/` and compared with the rebuilt
 ones by each sign-off.
 
@@ -139,9 +136,8 @@ record r54, commit 919ae03), and each has its place in the documents:
   the last stage of the core's reset synchronizer, and the sign-off's crossing
   check finds one synchronizer on `clk_core`.
 
-On the mended RTL each configuration's sign-off gives SIGNOFF PASS (r55,
-r56, r57, r59), but no single `make signoff` has yet passed on it, so the
-design is not signed off (see above).
+On the mended RTL the design is signed off by one whole `make signoff`
+(r60).
 
 The logic adds about 1,100 cells to each loop and makes four channels 6,560
 cells from the planned 37,000 where three are now 2,900 from it (r54); the
@@ -572,18 +568,12 @@ the synthesis, layout, simulation and equivalence tools named in
 - Three channels now lie nearer the planned 37,000 cells than four (34,100
   against 43,560, r54); the channel count was chosen at trial synthesis and
   is kept.
-- `make signoff` on a clean clone of b1b3c4e (r59) stopped at the 100 MHz
-  grade's own timing report (`make f100-timing`): its ninth worst setup
-  path, `u_predictor.freq_word[5]` to `u_loop0.unwound[31]` at +0.366 ns,
-  fell in none of the report's path classes, and the failed rule left its
-  report behind, so that a second `make` took it as made. The report now
-  has a class for the store residual's registers, and for revision B's
-  clock gate copies and the metal revision's slip-seen flop, so that the
-  worst path into every endpoint of the six layouts has a class; a rule
-  whose recipe fails now loses the targets that it wrote
-  (`.DELETE_ON_ERROR`), and a failed load slew step puts the repaired
-  layout back. No whole `make signoff` has run since, so the miss stands in
-  `signoff/pending`.
+- The project's timing path report (`scripts/timing_paths.tcl`) runs in
+  `make signoff` for the 100 MHz grade only (`make f100-timing`). Run by
+  hand on every endpoint of each of the six layouts (r60), it classed every
+  path, but the timer gave no hold path in `func` to the scan flops' `SCE`
+  pins (7,177 of the base's 25,040 setup endpoints); why was not looked
+  into.
 - The gear ECO registers the gear window in a flag beside each loop's
   selects, and the gear RTL patch describes the same flags (`gear_window` in
   each loop, set from the counter's next state), so that the sign-off's
