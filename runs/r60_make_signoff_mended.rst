@@ -207,7 +207,8 @@ CI
 
 ``.ci/run`` on another clean clone of 73cc552, with an empty HOME and the
 locked files beside it, passed in 37 minutes (07:11:21 to 07:48:43 UTC),
-beside the run above.
+beside the run above. It passed again on 68591f3, the commit that added
+this record, in 38 minutes (10:52:28 to 11:30:24 UTC).
 
 Not done
 --------
